@@ -1,0 +1,302 @@
+// ============================================================================
+// llc_ring_stop.sv
+// Ring stop: input buffers, ejection, output arbiter
+// ============================================================================
+
+module llc_ring_stop
+  import llc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [NODE_W-1:0] node_id,
+  input  logic              init_done,
+
+  input  logic              ring_in_valid,
+  input  logic [FLIT_W-1:0] ring_in_flit,
+  output logic [1:0]        ring_in_credit,
+  output logic              ring_out_valid,
+  output logic [FLIT_W-1:0] ring_out_flit,
+  input  logic [1:0]        ring_out_credit,
+
+  output logic              req_valid,
+  output logic [FLIT_W-1:0] req_flit,
+  input  logic              req_ready,
+  output logic              rsp_valid,
+  output logic [FLIT_W-1:0] rsp_flit,
+  input  logic              rsp_ready,
+
+  input  logic              line_valid,
+  input  logic [FLIT_W-1:0] line_flit,
+  output logic              line_ready,
+  input  logic              msg_rsp_valid,
+  input  logic [FLIT_W-1:0] msg_rsp_flit,
+  output logic              msg_rsp_ready,
+  input  logic              writeback_valid,
+  input  logic [FLIT_W-1:0] writeback_flit,
+  output logic              writeback_ready,
+  input  logic              msg_req_valid,
+  input  logic [FLIT_W-1:0] msg_req_flit,
+  output logic              msg_req_ready
+);
+
+  // Output sources in priority order
+  localparam int SRC_RSP_PASS  = 0;
+  localparam int SRC_LINE      = 1;
+  localparam int SRC_MSG_RSP   = 2;
+  localparam int SRC_REQ_PASS  = 3;
+  localparam int SRC_WRITEBACK = 4;
+  localparam int SRC_MSG_REQ   = 5;
+  localparam int SOURCES       = 6;
+
+  logic              active;
+  logic [NODE_W-1:0] node_id_q;
+
+  logic              in_valid_q;
+  logic [FLIT_W-1:0] in_flit_q;
+  logic              in_local;
+  logic              in_class;
+
+  logic              req_head_valid;
+  logic [FLIT_W-1:0] req_head_flit;
+  logic              req_head_local;
+  logic              req_pop;
+  logic              rsp_head_valid;
+  logic [FLIT_W-1:0] rsp_head_flit;
+  logic              rsp_head_local;
+  logic              rsp_pop;
+
+  logic [1:0]        freed;
+  logic [1:0]        freed_q;
+  logic [1:0]        in_credit_q;
+
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0] source_last;
+  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] open_grant;
+  logic               grant_last;
+  logic               lock_q;
+  logic [SOURCES-1:0] lock_source_q;
+  logic               rsp_turn_q;
+  logic               req_turn_q;
+
+  logic [2:0]         rsp_credits_q;
+  logic [2:0]         req_credits_q;
+  logic [1:0]         out_credit_q;
+  logic               rsp_pass_ok;
+  logic               rsp_inject_ok;
+  logic               req_pass_ok;
+  logic               req_inject_ok;
+  logic               rsp_taken;
+  logic               req_taken;
+
+  logic               out_valid_q;
+  logic [FLIT_W-1:0]  out_flit_q;
+  logic [FLIT_W-1:0]  out_flit_next;
+
+  // Nothing leaves the buffers while the core is in reset or initialising
+  assign active = ~rst & init_done;
+
+  always_ff @(posedge clk) begin
+    node_id_q <= node_id;
+  end
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_flit_q <= ring_in_flit;
+  end
+
+  assign in_local = (in_flit_q[HDR_DEST_LSB +: NODE_W] == node_id_q);
+  assign in_class = in_flit_q[HDR_CLASS_BIT];
+
+  // Input buffers
+  llc_ring_buffer #(
+    .DEPTH (REQ_SLOTS * REQ_SLOT_FLITS)
+  ) u_req_buffer (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (in_valid_q & (in_class == CLASS_REQ)),
+    .in_flit    (in_flit_q),
+    .in_local   (in_local),
+    .head_valid (req_head_valid),
+    .head_flit  (req_head_flit),
+    .head_local (req_head_local),
+    .pop        (req_pop)
+  );
+
+  llc_ring_buffer #(
+    .DEPTH (RSP_SLOTS * RSP_SLOT_FLITS)
+  ) u_rsp_buffer (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (in_valid_q & (in_class == CLASS_RSP)),
+    .in_flit    (in_flit_q),
+    .in_local   (in_local),
+    .head_valid (rsp_head_valid),
+    .head_flit  (rsp_head_flit),
+    .head_local (rsp_head_local),
+    .pop        (rsp_pop)
+  );
+
+  // Ejection
+  assign req_valid = active & req_head_valid & req_head_local;
+  assign req_flit  = req_head_flit;
+  assign rsp_valid = active & rsp_head_valid & rsp_head_local;
+  assign rsp_flit  = rsp_head_flit;
+
+  assign req_pop = (req_valid & req_ready) | grant[SRC_REQ_PASS];
+  assign rsp_pop = (rsp_valid & rsp_ready) | grant[SRC_RSP_PASS];
+
+  // Credit return
+  // A slot is free once its last flit has left; the credit goes out one
+  // cycle later from a register at the west edge.
+  assign freed[0] = req_pop & req_head_flit[HDR_LAST_BIT];
+  assign freed[1] = rsp_pop & rsp_head_flit[HDR_LAST_BIT];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freed_q     <= '0;
+      in_credit_q <= '0;
+    end else begin
+      freed_q     <= freed;
+      in_credit_q <= freed_q;
+    end
+  end
+
+  assign ring_in_credit = in_credit_q;
+
+  // Downstream credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_credit_q <= '0;
+    end else begin
+      out_credit_q <= ring_out_credit;
+    end
+  end
+
+  assign rsp_pass_ok   = (rsp_credits_q != 3'd0);
+  assign rsp_inject_ok = (rsp_credits_q >= 3'd2);
+  assign req_pass_ok   = (req_credits_q != 3'd0);
+  assign req_inject_ok = (req_credits_q >= 3'd2);
+
+  // Output arbiter
+  assign source_valid[SRC_RSP_PASS]  = active & rsp_head_valid & ~rsp_head_local;
+  assign source_valid[SRC_LINE]      = active & line_valid;
+  assign source_valid[SRC_MSG_RSP]   = active & msg_rsp_valid;
+  assign source_valid[SRC_REQ_PASS]  = active & req_head_valid & ~req_head_local;
+  assign source_valid[SRC_WRITEBACK] = active & writeback_valid;
+  assign source_valid[SRC_MSG_REQ]   = active & msg_req_valid;
+
+  assign source_last[SRC_RSP_PASS]  = rsp_head_flit[HDR_LAST_BIT];
+  assign source_last[SRC_LINE]      = line_flit[HDR_LAST_BIT];
+  assign source_last[SRC_MSG_RSP]   = msg_rsp_flit[HDR_LAST_BIT];
+  assign source_last[SRC_REQ_PASS]  = req_head_flit[HDR_LAST_BIT];
+  assign source_last[SRC_WRITEBACK] = writeback_flit[HDR_LAST_BIT];
+  assign source_last[SRC_MSG_REQ]   = msg_req_flit[HDR_LAST_BIT];
+
+  always_comb begin
+    open_grant = '0;
+    if (source_valid[SRC_RSP_PASS] && rsp_pass_ok) begin
+      open_grant[SRC_RSP_PASS] = 1'b1;
+    end else if ((source_valid[SRC_LINE] || source_valid[SRC_MSG_RSP]) && rsp_inject_ok) begin
+      if (source_valid[SRC_LINE] && (!source_valid[SRC_MSG_RSP] || !rsp_turn_q)) begin
+        open_grant[SRC_LINE] = 1'b1;
+      end else begin
+        open_grant[SRC_MSG_RSP] = 1'b1;
+      end
+    end else if (source_valid[SRC_REQ_PASS] && req_pass_ok) begin
+      open_grant[SRC_REQ_PASS] = 1'b1;
+    end else if ((source_valid[SRC_WRITEBACK] || source_valid[SRC_MSG_REQ]) && req_inject_ok) begin
+      if (source_valid[SRC_WRITEBACK] && (!source_valid[SRC_MSG_REQ] || !req_turn_q)) begin
+        open_grant[SRC_WRITEBACK] = 1'b1;
+      end else begin
+        open_grant[SRC_MSG_REQ] = 1'b1;
+      end
+    end
+  end
+
+  // A message holds the link until its last flit
+  assign grant      = lock_q ? (lock_source_q & source_valid) : open_grant;
+  assign grant_last = |(grant & source_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_q        <= 1'b0;
+      lock_source_q <= '0;
+    end else if (|grant) begin
+      lock_q        <= ~grant_last;
+      lock_source_q <= grant;
+    end
+  end
+
+  // Local sources of a class take turns
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_turn_q <= 1'b0;
+      req_turn_q <= 1'b0;
+    end else if (!lock_q) begin
+      if (grant[SRC_LINE]) begin
+        rsp_turn_q <= 1'b1;
+      end
+      if (grant[SRC_MSG_RSP]) begin
+        rsp_turn_q <= 1'b0;
+      end
+      if (grant[SRC_WRITEBACK]) begin
+        req_turn_q <= 1'b1;
+      end
+      if (grant[SRC_MSG_REQ]) begin
+        req_turn_q <= 1'b0;
+      end
+    end
+  end
+
+  // Credit counters, one slot per message
+  assign rsp_taken = ~lock_q & (open_grant[SRC_RSP_PASS] | open_grant[SRC_LINE] | open_grant[SRC_MSG_RSP]);
+  assign req_taken = ~lock_q & (open_grant[SRC_REQ_PASS] | open_grant[SRC_WRITEBACK] | open_grant[SRC_MSG_REQ]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_credits_q <= 3'(RSP_SLOTS);
+      req_credits_q <= 3'(REQ_SLOTS);
+    end else begin
+      rsp_credits_q <= rsp_credits_q + 3'(out_credit_q[1]) - 3'(rsp_taken);
+      req_credits_q <= req_credits_q + 3'(out_credit_q[0]) - 3'(req_taken);
+    end
+  end
+
+  // Output register
+  assign line_ready      = grant[SRC_LINE];
+  assign msg_rsp_ready   = grant[SRC_MSG_RSP];
+  assign writeback_ready = grant[SRC_WRITEBACK];
+  assign msg_req_ready   = grant[SRC_MSG_REQ];
+
+  assign out_flit_next = ({FLIT_W{grant[SRC_RSP_PASS]}} & rsp_head_flit)
+                       | ({FLIT_W{grant[SRC_LINE]}} & line_flit)
+                       | ({FLIT_W{grant[SRC_MSG_RSP]}} & msg_rsp_flit)
+                       | ({FLIT_W{grant[SRC_REQ_PASS]}} & req_head_flit)
+                       | ({FLIT_W{grant[SRC_WRITEBACK]}} & writeback_flit)
+                       | ({FLIT_W{grant[SRC_MSG_REQ]}} & msg_req_flit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= |grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_flit_q <= out_flit_next;
+  end
+
+  assign ring_out_valid = out_valid_q;
+  assign ring_out_flit  = out_flit_q;
+
+endmodule
