@@ -295,6 +295,8 @@ module llc_bank
     end
   end
 
+  // Idle cycles load zeros, which decode as a clean word, so the flags stay
+  // low outside a beat without a reset on the data path.
   always_comb begin
     raw_d = '0;
     for (int lane = 0; lane < LANES; lane++)
@@ -353,11 +355,10 @@ module llc_bank
       rdata_valid_q <= syndrome_valid_q;
   end
 
-  // Flags are forced low outside a valid beat
   always_ff @(posedge clk) begin
     rdata_q               <= fixed_data;
-    rdata_corrected_q     <= corrected & {2{syndrome_valid_q}};
-    rdata_uncorrectable_q <= uncorrectable & {2{syndrome_valid_q}};
+    rdata_corrected_q     <= corrected;
+    rdata_uncorrectable_q <= uncorrectable;
   end
 
   assign rdata_valid         = rdata_valid_q;
