@@ -95,6 +95,7 @@ module llc_spine
   logic                  rsp_beat_q;
   logic                  rsp_bypass;
   logic                  rsp_release;
+  logic                  rsp_vacate;
   logic [30:0]           rsp_header;
 
   logic [PAYLOAD_W-1:0]  wb_data_q    [WB_LINES][2];
@@ -106,6 +107,7 @@ module llc_spine
   logic [1:0]            wb_used_q;
   logic [1:0]            wb_flit_q;
   logic                  wb_release;
+  logic                  wb_vacate;
   logic [30:0]           wb_header;
   logic                  wb_done_q;
   logic [7:0]            wb_done_tag_q;
@@ -202,6 +204,11 @@ module llc_spine
   assign rsp_bypass  = return_valid_q & ~return_q.to_wb & (return_q.line == rsp_head_q) & (return_beat_q == rsp_beat_q);
   assign rsp_release = line_ready & rsp_beat_q;
 
+  // A line counts as free from the cycle in which its last flit is taken,
+  // which is always the cycle after its first, because the output holds the
+  // link for the whole message. This saves a cycle of occupancy per line.
+  assign rsp_vacate = line_ready & ~rsp_beat_q;
+
   always_ff @(posedge clk) begin
     if (rsp_allocate) begin
       rsp_header_q[rsp_tail_q] <= bank_cmd_header[30:0];
@@ -234,7 +241,7 @@ module llc_spine
       if (line_ready) begin
         rsp_beat_q <= ~rsp_beat_q;
       end
-      rsp_used_q <= rsp_used_q + 3'(rsp_allocate) - 3'(rsp_release);
+      rsp_used_q <= rsp_used_q + 3'(rsp_allocate) - 3'(rsp_vacate);
     end
   end
 
@@ -248,6 +255,7 @@ module llc_spine
   // Writeback buffer
   // A MemWr leaves only when both beats are in: address flit, then the line.
   assign wb_release = writeback_ready & (wb_flit_q == 2'd2);
+  assign wb_vacate  = writeback_ready & (wb_flit_q == 2'd1);
 
   always_ff @(posedge clk) begin
     if (wb_allocate) begin
@@ -282,7 +290,7 @@ module llc_spine
       if (writeback_ready) begin
         wb_flit_q <= (wb_flit_q == 2'd2) ? 2'd0 : wb_flit_q + 2'd1;
       end
-      wb_used_q <= wb_used_q + 2'(wb_allocate) - 2'(wb_release);
+      wb_used_q <= wb_used_q + 2'(wb_allocate) - 2'(wb_vacate);
     end
   end
 
