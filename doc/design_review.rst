@@ -1,0 +1,105 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan, with fixes and tests
+.. ============================================================================
+
+============================
+Bemidji-LLC design review
+============================
+
+The plan was reviewed twice before design by working concrete cases through
+it, and the following table lists every fault shown (R1 to R14 from the first
+review, S1 to S6 from a second reading of the revised plan), with its fix and
+the test or run that covers it.
+
+.. table:: Review findings
+
+   ==== ============================================== ======== ================================================ ==============================
+   Id   Failing case                                   Severity Fix                                              Covered by
+   ==== ============================================== ======== ================================================ ==============================
+   R1   With lookups fixed to odd cycles and update    serious  A lookup may take the macros in any cycle. Each  ``+test=phases`` (every hit at
+        writes to even ones, a hit that arrived in the          update is written in the next cycle without a    11 cycles in both phases), the
+        wrong phase waited a cycle and took 12 cycles,          lookup, and a bypass of two entries covers       Murphi pipeline model (``make
+        which left no margin.                                   updates not yet written.                         model``)
+   R2   Cores 0 and 1 (group 0) read a line, core 0    serious  The fast path is taken only when the presence    ``+test=coherence``, the
+        sends ``GetM``, sees only its own group marked          vector is empty. Otherwise ``Inv`` goes to every Murphi message model with two
+        and becomes owner without ``Inv``, and core 1           core of every marked group except the requester. cores in one group
+        keeps a stale copy.
+   R3   While a miss invalidates its victim, a         serious  The entry records the victim's address, and the  ``+test=coherence`` (a request
+        ``GetS`` to the victim hits the old tag and             victim and the requested line are both busy      to the victim during eviction
+        sets a group bit that the fill then erases, so          until the fill has written the new tag.          gets ``Retry``), the Murphi
+        a later ``GetM`` skips that core.                                                                        message model
+   R4   With two flits of credit held back, every stop serious  Multi-flit messages first got an n + 3 flit      ``+test=ring``, the Murphi
+        can hold a three-flit message at the head of            rule. That rule was replaced by message slots    message model on a ring of
+        its buffer with two flits free downstream, and          (S1).                                            three stops
+        the request class stops on the whole ring.
+   R5   Dirty victim data waiting for request credits  serious  Victim data has a writeback buffer of two lines  ``+test=writeback`` (request
+        fills the response buffer, so no read can               of its own.                                      credits withheld while read
+        issue and requests back up onto the ring.                                                                hits continue)
+   R6   A core reset of one slice alone loses the      serious  ``rst_n`` is the processor's core reset,         ``+test=reset_core`` (ring,
+        flits in its buffers, leaves the credit counts          asserted at every ring stop, core and memory     core and memory models reset
+        of both links in disagreement and erases                controller together. The specification states    together, in mid-traffic)
+        ownership that cores still hold.                        that a slice is not reset alone.
+   R7   The express stages took the core reset, so     serious  The express stages take no reset and keep        ``+test=reset_core``
+        words in flight and words arriving during the           forwarding.                                      (continuous express traffic,
+        reset were lost on a channel that has no                                                                 four cycles, no loss), the
+        handshake.                                                                                               four-state run
+   R8   With way mask 0x0001 and a miss outstanding in serious  A miss that finds no way gets ``Retry`` before   ``+test=regs``
+        a set, a second miss to that set takes an               it takes an entry. A write that would make
+        entry and finds no way to evict. A mask of              ``WAY_MASK`` zero answers SLVERR and keeps the
+        zero fails on every miss.                               old value.
+   R9   The core reset stopped ``axi_clk``, so no      serious  The AXI reset resets the divider and holds the   the four-state run from
+        AXI4-Lite register saw an edge during reset             clock gate open, so the AXI4-Lite domain sees    power-up, ``+test=reset_axi``
+        and the handshake outputs were unknown at the           every ``clk`` pulse while in reset. The core
+        first divided edge.                                     reset does not touch the divider.
+   R10  With bank 3's eastbound express register 99 um serious  Each express register sits near the edge that it flat timing in all four bank
+        from the edge that it drives, its output could          drives. Budgets count from the mean clock        contexts
+        reach ``exp_e_out`` after the slice's 375 ps            arrival, and 0.50 ns outside each side of the
+        budget.                                                 bank leaves 0.125 ns for the top's buffers and
+                                                                the skew.
+   R11  Only the 595 ps ceiling was given, so an end   serious  The clock budget is 250 ps from the root to each flat timing and its clock
+        bank's late sinks, with a port register                 bank clock pin and 250 ps inside. Port registers report across both levels
+        clocked to match them, left the ring outputs            sit at the mean arrival, ring registers within
+        or the bank command inputs short.                       20 um of their pins, and useful skew is used
+                                                                only inside a level.
+   R12  Two ring buffers, a five-line response buffer  serious  The depths are stated. The first synthesis       the first synthesis count
+        and the miss and fill queue come to about               counts the top, ``MFQ_DEPTH`` is set within 8 to
+        9,500 flops, so the top is nearer 25,000 cells          24 to come nearest the estimate, and the planned
+        than 16,000.                                            size is corrected.
+   R13  Rotated 128x64 macros put their M4 pins on a   serious  The tag, directory and pseudo-LRU macros form    the floorplan check of macro
+        horizontal edge, reachable only by vias from            one unrotated row along the north side of the    orientation, the placed layout
+        M5, and two unrotated facing columns of six             spine centre, in facing pairs around narrow      picture
+        are 130 um tall, more than the 74 um spine.             channels.
+   R14  A beat is two code words, so lanes decoded in  minor    Two decoders and two encoders sit in the north   the first synthesis count of
+        their own channels would need four decoders             strip, shared by both halves.                    the bank
+        and four encoders per bank.
+   S1   Under flit counting, one-flit messages split   serious  Credits count message slots, 4 request slots of  the Murphi message model,
+        the reserved flit space, so each buffer can             3 flits and 5 response slots of 2 flits. A       ``+test=ring``
+        keep one or two free flits while every head is          message is injected with two free slots and
+        a three-flit message that needs three, and the          passes with one.
+        ring deadlocks.
+   S2   An AXI reset alone erased the                  serious  Every configuration register is in the ``clk``   ``+test=reset_axi`` (registers
+        memory-controller node table and the way mask           domain and is reset by ``rst_n`` only. The AXI   and cache traffic unchanged by
+        while cache traffic ran.                                reset clears only the slave's transfer state and the AXI reset alone)
+                                                                the divider.
+   S3   Because the classes are not ordered, ``Inv``   serious  Rules for cores (the interface specification,    ``+test=coherence``, the
+        overtaking ``DataS`` left the requester                 section 5.3). A core with ``GetS`` pending       Murphi message model
+        caching invalidated data, and a forward                 answers ``Inv`` and uses the data once without
+        overtaking ``DataM`` found no line at the new           caching it. A core with ``GetM`` pending holds a
+        owner, leaving a stale copy.                            forward until ``DataM`` has arrived. The Murphi
+                                                                model delivers both classes unordered.
+   S4   A ``PutM`` that crossed a forward could leave  serious  ``FwdAck`` is removed. The owner answers every   ``+test=coherence``, the
+        the line waiting for a ``FwdAck`` that never            forward with ``FwdData`` until it receives       Murphi message model
+        came, or write stale data over the forwarded            ``WbAck``, ``FwdData`` is written as dirty, and
+        line.                                                   a ``PutM`` from a core that is not the owner
+                                                                gets ``WbAck`` and its data is discarded.
+   S5   Six-flit buffers under the n + 3 rule let the  serious  5 response slots of 2 flits and 4 request slots  ``+test=workload`` against a
+        slice inject a line only with five flits free           of 3 flits. The credit loop leaves two response  downstream stop model with the
+        downstream, which cut read-hit throughput to            slots free at a line every two cycles.           real credit loop
+        half or less.
+   S6   Holding the clock gate open as soon as the AXI serious  The AXI4-Lite registers see the reset at         ``+test=reset_axi`` (reset in
+        reset was asserted clocked AXI4-Lite registers          ordinary divided edges first, and the gate is    each cycle of a transfer), the
+        that were not yet reset at twice the rate that          held open four cycles later.                     four-state run
+        their paths are timed for, in the middle of a
+        transfer.
+   ==== ============================================== ======== ================================================ ==============================

@@ -1,0 +1,750 @@
+.. ============================================================================
+.. specification.rst
+.. Bemidji-LLC slice specification and physical plan
+.. ============================================================================
+
+=============================
+Bemidji-LLC specification
+=============================
+
+1 Design
+========
+
+Bemidji-LLC is one 128 KB slice of the shared last-level cache of a 128-core
+server processor, which has 128 slices and 16 MB of cache in all. The slice
+is 16-way set-associative with 64-byte lines, so it holds 2,048 lines in 128
+sets. It is the home of its lines and keeps a directory of the cores that
+hold them. It is built in ASAP7 at 1.067 GHz (0.937 ns, one sixth of the
+DDR5-6400 transfer rate) and is signed off at SS, 0.63 V, 100 C with 5% OCV,
+with hold also checked at FF.
+
+The design has two levels. The top, ``llc_slice``, holds the ring stop, the
+tag pipeline, replacement, the directory, the miss and fill queue, the spine
+and the registers. The bank partition, ``llc_bank``, is hardened once and
+placed four times (``u_bank0`` to ``u_bank3``, west to east) in one
+orientation. Bank b holds the data of the 32 sets whose index modulo 4 is b,
+so consecutive sets rotate over the banks.
+
+Physical addresses are 44 bits. Bits 19:13 select the set, bits 14:13 of
+which select the bank, and bits 43:20 are the 24-bit tag. Bits 12:6 select
+the slice and are neither stored nor checked. The interface specification,
+section 1, gives the fields.
+
+The organisation follows from these figures, as the following table shows.
+
+.. table:: Organisation
+
+   ======================== ============================================
+   Item                     Value
+   ======================== ============================================
+   Capacity                 128 KB, 2,048 lines of 64 bytes
+   Sets and ways            128 sets of 16 ways
+   Banks                    4, each with 32 sets (512 lines)
+   Bank row                 2 lines, 256 rows per bank
+   Bank line address        row ``{set[6:2], way[3:1]}``, half ``way[0]``
+   Code word                144 bits, 128 data and 16 check bits
+   Beat                     256 data bits, two code words
+   Line                     2 beats, in lanes 2h and 2h+1 of one row
+   Tag way                  32 bits, 24 tag, 2 state, 6 check bits
+   Directory way            16 bits
+   ======================== ============================================
+
+2 Units
+=======
+
+Every SRAM, clock gate and synchroniser stands behind a wrapper, so the
+kit's cells are named in one place. The units and their modules are listed in
+the following table.
+
+.. table:: Units
+
+   ========================= ====== ======================================================
+   Module                    Level  Function
+   ========================= ====== ======================================================
+   ``llc_slice``             top    integration of the units, the banks and the express
+                                    channel
+   ``llc_ring_stop``         top    input buffers per class counted in message slots,
+                                    ejection by node, pass-through, output arbiter,
+                                    credit counters
+   ``llc_tag_pipe``          top    lookup pipeline, hit and state decision, bypass,
+                                    bank command issue, initialisation sweep
+   ``llc_tag_ecc_encoder``   top    encoder of the tag way's single-error-correcting,
+                                    double-error-detecting code (26 data, 6 check bits)
+   ``llc_tag_ecc_decoder``   top    correction and detection for the 16 ways of a lookup
+   ``llc_plru``              top    15-bit tree pseudo-LRU per set, victim choice under
+                                    the way mask
+   ``llc_directory``         top    presence vector and owner update
+   ``llc_mfq``               top    miss and fill queue of ``MFQ_DEPTH`` entries (8 to 24,
+                                    16 planned), invalidation sequencer,
+                                    acknowledgement counters
+   ``llc_spine``             top    command and write-data broadcast to the banks, read
+                                    return, response buffer (5 lines), writeback buffer
+                                    (2 lines)
+   ``llc_regs``              top    AXI4-Lite slave, way mask, memory-controller node
+                                    table, error counts and logs
+   ``llc_bank``              bank   port registers, lane sequencer, express channel
+                                    stages
+   ``llc_bch_encoder``       bank   (144,128) double-error-correcting BCH encoder, two
+                                    per bank, one per word of a beat
+   ``llc_bch_decoder``       bank   BCH decoder, two per bank, shared by both halves
+   ``llc_clock_gate``        both   wrapper of the kit's clock gate
+   ``llc_clock_divider``     top    divide-by-two clock for AXI4-Lite and its reset
+                                    sequence
+   ``llc_reset_sync``        top    two-stage reset synchroniser, asynchronous assertion
+   ``llc_sram_*``            both   one wrapper per macro type
+   ========================= ====== ======================================================
+
+3 Memories
+==========
+
+The slice holds 61 macros. Their organisation follows from the line and set
+counts and from the need to read all 16 ways of a set in one cycle. The
+following table lists them with their sizes from the kit.
+
+.. table:: Macros
+
+   ============ ======================= ====== ============= ========== ===========================================
+   Use          Macro                   Count  Size (um)     Power (mW) Organisation
+   ============ ======================= ====== ============= ========== ===========================================
+   Tags         ``fakeram7_128x64``     8      16.72 x 21.60 1.5        one set per word, two ways of 32 bits per
+                                                                        macro, all read at once
+   Directory    ``fakeram7_128x64``     4      16.72 x 21.60 1.5        one set per word, four ways of 16 bits per
+                                                                        macro
+   Pseudo-LRU   ``fakeregfile_64x64``   1      8.36 x 28.00  1.2        two sets per word, written through the bit
+                                                                        mask, one read and one write port
+   Bank data    ``fakeram_256x128``     8 per  16.72 x 84.00 3.5        two per lane, one 128-bit word each
+                                        bank
+   Bank check   ``fakeram7_256x32``     4 per  8.36 x 42.00  1.2        one per lane, 16 check bits for each of the
+                                        bank                            lane's two words
+   ============ ======================= ====== ============= ========== ===========================================
+
+A set's 16 tag ways take 512 bits and its directory ways 256 bits, so eight
+and four 64-bit macros of 128 words read a whole set at once. The 15
+pseudo-LRU bits of a set fit twice in a 64-bit word, and the two-port macro
+lets an update be written in the same cycle as a lookup reads. The
+single-port macros have no write mask, so every write to them replaces a
+whole word.
+
+A bank has four lanes of 288 bits, each lane being the two 144-bit code words
+of one beat. A bank row holds two lines. ``cmd_half`` selects lanes 0 and 1
+or lanes 2 and 3, and the two beats of a line are read or written in
+consecutive cycles, one lane each. The count is 8 + 4 + 1 = 13 macros at the
+top and 4 x 12 = 48 in the banks.
+
+A tag way holds the tag, a 2-bit line state and 6 check bits. In the clean
+and dirty states the 16 directory bits are a presence vector with one bit
+for each group of eight cores. In the owned state they hold the owner's core
+number.
+
+4 Pipeline and latency
+======================
+
+4.1 Tag pipeline
+----------------
+
+A lookup may take the tag, directory and pseudo-LRU macros in any cycle, and
+lookups are at least two cycles apart. Each lookup's state, directory and
+pseudo-LRU update is written in the next cycle that has no lookup, so no hit
+waits for a write slot. A lookup that reads a set whose update is still
+unwritten takes the update from a bypass of two entries. Nothing else stalls
+a hit.
+
+Arbitration into the pipeline gives fills first, then replays from the miss
+and fill queue, then new requests. A request enters only when everything it
+may need is reserved, so the pipeline never stalls after arbitration. The
+pipeline issues at most one bank command every two cycles, so the banks and
+the shared read return never collide. A read is issued only when the
+response buffer has a free line reserved for it. The response buffer holds
+five lines, which covers a read from issue until its second beat leaves.
+Victim data for ``MemWr`` goes to a writeback buffer of two lines of its own,
+so read data never waits behind request credits.
+
+4.2 Read hit
+------------
+
+The following table lists the register stages of a read hit. Cycle 0 is the
+cycle in which the request is on ``ring_in``.
+
+.. table:: Stages of a read hit
+
+   ====== ========== =========================== ==========================================================
+   Cycle  Stage      Place                       Work
+   ====== ========== =========================== ==========================================================
+   0      input      west edge of the spine      flit captured into the ring stop's input register
+   1      arbitrate  spine                       decode, arbitration, set index to the tag, directory and
+                                                 pseudo-LRU macros
+   2      array      spine centre                tag and directory read, raw ways registered
+   3      compare    spine centre                correction of 16 ways, tag compare, state decision, bank
+                                                 command registered
+   4      command    spine to bank               broadcast along the spine, bank input register
+   5      address    bank                        row and lane to the bank macros
+   6      read       bank                        beat 0 read, raw 288 bits registered
+   7      syndrome   bank                        BCH syndromes registered
+   8      correct    bank                        error locator and correction, bank output register
+   9      return     spine                       read return from the four banks, staged
+   10     output     east edge of the spine      response buffer and output register
+   11                east edge                   first beat on ``ring_out``
+   ====== ========== =========================== ==========================================================
+
+A read hit therefore takes 11 cycles from ``ring_in`` to the first data flit
+on ``ring_out`` when the output and a response slot are free, whatever the
+cycle in which it arrives. The limit is 12 cycles, so one cycle is kept as
+margin for a repeater register in the spine or a third decoder stage. A stage
+added for one bank must be added for all four, so that the latency does not
+depend on the bank. The bank's part (command at its port in cycle t, beat 0
+on ``rdata`` in cycle t+5) is given in the interface specification, section
+8.2.
+
+4.3 Throughput
+--------------
+
+The slice sustains one 64-byte read hit every two cycles, which is the rate
+at which the pipeline issues bank commands and at which a two-flit line
+leaves on ``ring_out``. That is 64 B x 1.067 GHz / 2 = 34.1 GB/s against the
+required 34 GB/s, a margin of 0.4%. At this rate the output link carries a
+data flit in every cycle, and a passing message takes priority over the
+slice's own, so the figure holds only while no other flit needs the link.
+The throughput run therefore carries read hits alone, against a downstream
+stop that returns credits with the real credit loop of section 5.
+
+4.4 Express channel
+-------------------
+
+The express channel has one register per bank in each direction and no
+other register, so it takes exactly 4 cycles from ``exp_e_in`` to
+``exp_e_out`` and from ``exp_w_in`` to ``exp_w_out``. Its registers take no
+reset and no enable.
+
+5 Ring flow control
+===================
+
+Each ring stop has an input buffer for each class. Credits count message
+slots, and a slot holds the longest message of its class whatever the length
+of the message that takes it. The following table gives the buffers.
+
+.. table:: Input buffers of one ring stop
+
+   ========= ======= ============== ======= =====================
+   Class     Slots   Flits a slot   Flits   Longest message
+   ========= ======= ============== ======= =====================
+   request   4       3              12      ``PutM``, ``MemWr``
+   response  5       2              10      ``DataS``, ``DataM``,
+                                            ``FwdData``, ``MemData``
+   ========= ======= ============== ======= =====================
+
+A message that originates at a stop is injected only when at least two slots
+of its class are free downstream, and a message that passes through is sent
+when at least one is free. An injection therefore never takes the last free
+slot of a buffer, so every class always keeps a free slot somewhere on the
+ring, and the message just upstream of it can move. Responses always sink,
+because each is awaited by an entry or by a core's own request tracking, and
+memory controllers always accept ``MemWr``. The interface specification,
+section 3.2, gives the exact rules, including the order at a stop's output.
+
+Credits were first counted in flits, with an n-flit message injected only
+when n + 3 flits were free. One-flit messages then split the reserved space.
+Each buffer on the ring can be left with one or two free flits while the
+message at the head of every buffer upstream is a three-flit message that
+needs three, and the request class stops on the whole ring (the design
+review, case S1). Counting slots removes the split, because every message
+needs exactly one slot.
+
+The response slots are sized for the read-hit rate. A slot is freed by the
+downstream stop three cycles after the message's first flit arrived, and its
+credit reaches the sender's counter two cycles later (one on the wire and
+one in the sender's input register). From the sender's count a slot is
+therefore held for five cycles. Lines sent in cycles t, t+2 and t+4 are all
+held in cycle t+4, so a line every two cycles holds at most three slots, and
+of five slots two stay free. Before each injection at most two are held, so
+the two-slot rule never delays the next line, and one passing response may
+be in flight as well without delaying it. A buffer of six flits under the
+flit rule allowed half this rate or less (the design review, case S5). The
+request class carries the slice's ``Inv``, forwards, ``MemRd`` and ``MemWr``,
+for which no rate is required.
+
+6 Coherence protocol
+====================
+
+The slice is a blocking home. At most one transaction is open on a line, and
+every transaction ends at the slice. A hit that needs no other party is
+answered from the pipeline. ``GetS`` on a clean or dirty line sets the
+requester's group bit. ``GetM`` on a line whose presence vector is empty
+makes the requester the owner. Every other case takes a miss and fill queue
+entry, which makes the line busy. A request to a busy line, or one that
+needs an entry when none is free, is answered with ``Retry``. The interface
+specification, section 5, gives the outcome of every request and the line
+states.
+
+A miss chooses its victim by pseudo-LRU among the ways that the way mask
+allows and that no entry holds. The entry records the victim's address as
+well as the requested one, and both are busy until the fill has written the
+new tag. A victim with sharers is invalidated first, an owned victim is
+recalled, and a dirty victim is read from its bank and sent as ``MemWr``.
+``MemRd`` is sent only when the victim has left, so fill data never needs a
+buffer. ``MemData`` is written to the bank as it arrives, and the request is
+then replayed through the pipeline as a hit.
+
+The following decisions fix faults that the design review found in the
+protocol, and the interface specification states each of them as a rule.
+
+* ``GetM`` takes the fast path only when the presence vector is empty. A
+  marked group may hold any of its eight cores, including one beside the
+  requester, so ``Inv`` goes to every core of every marked group except the
+  requester (the design review, R2).
+* There is no ``FwdAck``. The owner answers every ``FwdGetS`` and ``FwdGetM``
+  with ``FwdData``, also after it has sent ``PutM``, until it receives
+  ``WbAck`` (case S4).
+* ``FwdData`` is always written as dirty, because the slice cannot tell
+  whether the owner modified the line, and a dirty line reaches memory when
+  it is evicted (case S4).
+* ``PutM`` from a core that is not the owner is a ``PutM`` that crossed a
+  forward, whose ``FwdData`` has already delivered the data. It gets
+  ``WbAck`` and its data is discarded (case S4).
+* The request and response classes are not ordered with respect to each
+  other. ``Inv`` can overtake ``DataS``, and a forward can overtake
+  ``DataM``. The rules for cores in the interface specification, section
+  5.3, keep this from leaving a stale copy (case S3).
+* A miss that finds no way that the mask allows and no entry holds gets
+  ``Retry`` before it takes an entry, and the way mask never holds zero
+  (R8).
+
+The message protocol and the tag pipeline with its bypass are model-checked
+in Murphi (``make model``) at the smallest size at which two requests meet on
+one line. The message model has one slice, three cores of which two share a
+presence group, one memory controller, a line and a victim in one set, and
+unordered delivery in both classes. The pipeline model runs the stages of
+section 4.1 cycle by cycle with their tables. Each counterexample that the
+models give becomes a directed testbench case. The models' own descriptions
+say what each leaves out.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The slice has one clock input. The AXI4-Lite clock is made inside by a clock
+gate whose enable toggles every core cycle, so it is ``clk`` divided by two
+and synchronous to it. The following table lists the clocks by their SDC
+names.
+
+.. table:: Clocks
+
+   ============ ========================================== ========= ====== ==========================================
+   Clock        Source                                     Period    Mode   Notes
+   ============ ========================================== ========= ====== ==========================================
+   ``clk``      port ``clk``                               0.937 ns  func   core clock, 1.067 GHz
+   ``axi_clk``  output of the clock gate in                1.874 ns  func   generated, divide by 2, rising edges on
+                ``u_clock_divider``                                         every second ``clk`` rising edge
+   ``scan_clk`` port ``clk``                               10 ns     shift  scan shift at 100 MHz
+   ============ ========================================== ========= ====== ==========================================
+
+The divider's toggle register and the gate's enable are in the ``clk``
+domain. The output ``axi_phase`` is a ``clk`` register that is high in the
+core cycle that ends with an ``axi_clk`` rising edge, and logic outside times
+its AXI4-Lite transfers from it. Paths between ``clk`` and ``axi_clk`` are
+synchronous and are timed as such. A ``clk`` register that samples an
+``axi_clk`` signal takes it once per divided period.
+
+7.2 Resets
+----------
+
+There are two resets. ``rst_n`` resets the core domain and ``axi_rst_n`` the
+AXI4-Lite domain. Both are asserted asynchronously and released through a
+two-stage synchroniser on ``clk``. Every other control register takes a
+synchronous reset from the synchroniser's output, distributed through
+registers. Data registers take no reset.
+
+``rst_n`` is the processor's core reset, asserted for every ring stop, core
+and memory controller together, so ring credits and directory contents
+restart consistently. It clears the ring stop, the tag pipeline, the miss and
+fill queue, the spine, the banks' control and every register of the
+interface specification, section 7. After its release an initialisation
+sweep writes every set of the tag, directory and pseudo-LRU macros in 128
+cycles. While the core is in reset or sweeping, the ring stop returns no
+credit and sends no flit, and the AXI4-Lite slave accepts no transfer. A core
+reset of one slice while its ring neighbours and the cores run is not
+supported, because flits in its buffers would be lost, the credit counts on
+both links would disagree, and the sweep would erase ownership that cores
+still hold (the design review, R6).
+
+``axi_rst_n`` may be asserted alone at any time. It clears only the AXI4-Lite
+slave's transfer state and the clock divider. Every configuration, status and
+error register is in the ``clk`` domain and is reset by ``rst_n`` only, so an
+AXI reset alone leaves the way mask, the memory-controller node table and all
+cache traffic unchanged (case S2). A transfer in progress is abandoned
+without a response.
+
+The express channel has no reset. Its stages load their input every cycle,
+so they hold known values four cycles after their input does and keep
+forwarding through a core reset (R7).
+
+The AXI reset follows a fixed sequence, so that no AXI4-Lite register that
+is still live is clocked faster than its paths are timed for (case S6):
+
+#. The AXI4-Lite registers see the reset at ordinary divided edges.
+#. Four cycles later the clock gate is held open, so that ``axi_clk`` runs at
+   the rate of ``clk`` and ``axi_phase`` stays high. The AXI4-Lite domain then
+   receives every ``clk`` pulse, and its synchronous reset acts even at
+   power-up, when the divider's state is unknown and no divided edge exists
+   (R9).
+#. When the reset is released, the divider restarts in a known phase, and
+   the AXI4-Lite reset register, clocked by ``axi_clk``, releases at a
+   divided edge.
+
+The core reset does not touch the divider.
+
+7.3 Minimum reset lengths
+-------------------------
+
+Each reset's minimum length covers every register, pipeline and handshake
+that it must clear. The synchroniser's two stages are counted although they
+assert at once, so that the count also bounds the release. The following
+table derives the core reset's length.
+
+.. table:: Minimum length of ``rst_n``
+
+   ====== ===================================================================
+   Cycles Step
+   ====== ===================================================================
+   2      synchroniser, two stages
+   2      distribution registers in the top, at most two to any unit or bank
+   1      bank input register
+   1      one edge at every control register with the reset asserted
+   2      ring neighbours, reset in the same cycle: a flit or credit sent in
+          the last cycle before a neighbour's ring stop takes its reset, on
+          the link and in the input register, where the reset clears it
+   8      sum
+   ====== ===================================================================
+
+The minimum is 16 cycles, twice the sum, which leaves a margin of 8 cycles.
+The following table derives the AXI reset's length.
+
+.. table:: Minimum length of ``axi_rst_n``
+
+   ====== ===================================================================
+   Cycles Step
+   ====== ===================================================================
+   2      synchroniser, two stages
+   4      ordinary divided edges before the gate is held open
+   2      AXI4-Lite reset register, then one edge at every AXI4-Lite register,
+          at full rate
+   8      sum
+   ====== ===================================================================
+
+The minimum is again 16 cycles, with a margin of 8 cycles. At power-up only
+the full-rate part resets the AXI4-Lite domain, and it is included in the
+sum. After either reset, an access in the first cycle waits and is not lost.
+The ring stop holds flits that arrive during the sweep in its input buffers,
+and the AXI4-Lite slave keeps its ready outputs low until ``STATUS.ready`` is
+set.
+
+7.4 Modes
+---------
+
+There are two modes. In ``func`` both functional clocks run. In ``shift``,
+``scan_en`` is 1 by case analysis, every clock gate is open through its test
+enable, and ``rst_n`` and ``axi_rst_n`` are held inactive by case analysis.
+``scan_clk`` is then the only clock, and it reaches the AXI4-Lite registers
+through the open gate. Each case analysis carries its reason in the
+constraints.
+
+Scan chains are stitched after placement. The slice has 8 chains and each
+bank 4, and each slice chain passes through two of the 16 bank chains. The
+ports ``scan_en``, ``scan_in`` and ``scan_out`` stand in the RTL of both
+levels, with the outputs tied low until the chains are stitched.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The figures of this section are a first cut, derived from the macro sizes and
+the cell estimates. The final outline follows from the first synthesis, and
+a later revision of this section records it.
+
+The outline is a rectangle of about 582 by 323 um (1.8:1, 0.188 mm2), with
+its long north side facing the core. The width follows from the row of banks,
+and the height from the ratio. The following table derives both.
+
+.. table:: Outline of the slice
+
+   ======================================================= ==========
+   Part                                                    Size (um)
+   ======================================================= ==========
+   west column of top rows                                 15
+   four banks, 132 um each                                 528
+   three channels between banks, 8 um each                 24
+   east column of top rows                                 15
+   width                                                   582
+   banks                                                   236
+   channel between the banks and the spine                 8
+   spine                                                   74
+   strip of top rows along the north edge                  5
+   height (582 / 1.8)                                      323
+   ======================================================= ==========
+
+No channel between banks, or between a bank and the spine, is wider than the
+12 um that the requirements allow.
+
+8.2 Bank
+--------
+
+A bank is about 132 um wide and 236 um high. It has four lane columns, each
+two ``fakeram_256x128`` stacked with a ``fakeram7_256x32`` above them, 16.72
+um wide and 2 x 84 + 42 = 210 um tall. The columns are ordered lane 0
+(mirrored, pins east), channel A, lane 1 (pins west), lane 2 (mirrored),
+channel B, lane 3 (pins west), so that every macro faces a channel with its
+pins. The columns take 66.9 um of the width, and the other 65.1 um form the
+two channels and the halos at the edges. The remaining 26 um of the height is
+a strip along the north edge that holds the port registers, the raw data
+registers and the two decoders and encoders.
+
+Raw data runs up the channels to the north strip on M5, which the macros
+leave free. The macros block M1 to M4, so the express channel crosses the
+bank on M6 over them. Each express register sits near the edge that it
+drives, the eastbound one in channel B and the westbound one in channel A.
+Express pins on the west and east edges have the same height and bit order,
+so the wires between banks are straight.
+
+The macros take 12,640 um2, 41% of the bank's 31,152 um2. Bank utilization,
+the area of cells and macros over the bank's area, is 52%, which leaves
+3,560 um2 for the cells. That is a mean of 0.17 um2 for the 21,000 cells of
+the estimate, a plan figure that the first synthesis replaces.
+
+8.3 Spine and top
+-----------------
+
+The spine carries the ring from the west to the east edge. The twelve
+``fakeram7_128x64`` and the ``fakeregfile_64x64`` form one row along the north
+side of the spine centre, between banks 1 and 2. The macros alone make the
+row 209 um long and 28 um high. They are not rotated, because their pins
+are on M4 along one vertical edge. They stand in facing pairs (mirrored and
+plain) around narrow logic channels, with the compare logic below the row
+(R13). The buses to the banks
+run in the lower spine. The miss and fill queue sits beside the tag row, and
+the registers sit under the AXI4-Lite pins at the north edge.
+
+The command and write-data bus runs from the centre to every bank's north
+edge, and the read return runs back the same way. The end banks are three
+times as far from the centre as the inner banks, so the bus registers at the
+centre are placed for the end banks. Ring registers sit within about 20 um of
+their pins.
+
+The top's buffers are flop-heavy. The ring input buffers hold 22 flits of
+288 bits, the response buffer five lines and the writeback buffer two, about
+9,900 flops before the miss and fill queue and the pipeline. The top is
+therefore likely to exceed its estimate of 16,000 cells. The first synthesis
+counts it, ``MFQ_DEPTH`` is then set within 8 to 24 to come nearest the
+estimate, and the planned size is corrected from that count (R12).
+
+8.4 Pins
+--------
+
+Pins are ordered along each edge in the order of the objects that they
+connect to inside, so that the wires between them do not cross. Bank pins
+on the north edge follow the order of the spine's bus, and the express pins
+keep one order through all four banks. The following table counts the bank's
+pins from the interface specification, section 8.1.
+
+.. table:: Bank pins by edge
+
+   ====== ================================================================== ===== ======= ==========
+   Edge   Ports                                                              Pins  Length  Pitch
+   ====== ================================================================== ===== ======= ==========
+   north  command 13 (``cmd_valid``, ``cmd_write``, ``cmd_row``,             541   132 um  0.244 um
+          ``cmd_half``, ``cmd_inject``), ``wdata`` 256, ``rdata_valid``,
+          ``rdata`` and flags 261, ``clk``, ``rst_n``, scan 9
+   west   ``exp_e_in``, ``exp_w_out``                                        288   236 um  0.819 um
+   east   ``exp_e_out``, ``exp_w_in``                                        288   236 um  0.819 um
+   south  none                                                               0     132 um
+   ====== ================================================================== ===== ======= ==========
+
+The north edge is the dense one. At 0.244 um its pins need one M5 track in
+five (M5 pitch 0.048 um), so they fit in one layer. The side edges need one M6 track in twelve (M6 pitch 0.064 um).
+
+The following table counts the slice's pins from the interface
+specification, section 2. The ring pins sit at spine height and the express
+pins at bank height, so each group is given against its own span.
+
+.. table:: Slice pins by edge
+
+   ====== ================================================================== ===== ============= ========
+   Edge   Ports                                                              Pins  Span          Pitch
+   ====== ================================================================== ===== ============= ========
+   west   ``ring_in_valid``, ``ring_in_flit``, ``ring_in_credit``            291   spine, 74 um  0.254 um
+   west   ``exp_e_in``, ``exp_w_out``                                        288   banks, 236 um 0.819 um
+   east   ``ring_out_valid``, ``ring_out_flit``, ``ring_out_credit``         291   spine, 74 um  0.254 um
+   east   ``exp_e_out``, ``exp_w_in``                                        288   banks, 236 um 0.819 um
+   north  AXI4-Lite 106 (addresses 24, data 64, strobes 4, responses 4,      136   582 um        4.28 um
+          handshakes 10), ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``,
+          ``ring_node_id`` 9, scan 17
+   south  none                                                               0     582 um
+   ====== ================================================================== ===== ============= ========
+
+The slice has 1,294 pins. The ring pins need one M4 track in five (M4 pitch
+0.048 um). The north pins sit near the centre, above the registers, where a
+span of 100 um still gives a pitch of 0.74 um.
+
+9 Clock and power
+=================
+
+9.1 Clock
+---------
+
+The clock enters at the centre of the north edge. A trunk runs along the
+spine to the four bank clock pins and to the top's leaves. Insertion may not
+exceed 595 ps at any register (714 ps on ``axi_clk``), and skew across both
+levels may not exceed 100 ps, so the top's tree is balanced against each
+bank's own insertion. The following table gives the first clock budget.
+
+.. table:: Clock budget
+
+   ================================================ =========
+   Part                                             Budget
+   ================================================ =========
+   root to each bank clock pin                      250 ps
+   bank clock pin to its registers and macros       250 ps
+   top's leaves, balanced to the same total         500 ps
+   margin to the insertion limit                    95 ps
+   skew across both levels                          100 ps
+   ================================================ =========
+
+SRAM clock pins join the register tree. Port budgets count from the mean
+clock arrival at the registers, and sign-off holds registers on port paths
+within 30 ps of that mean, so port registers take no useful skew. Registers
+inside a level, such as the spine's bus registers, may be clocked early
+within the skew limit where flat timing needs it (R11).
+
+9.2 Power
+---------
+
+Static IR drop may not exceed 3% of the supply in total, and the drops of
+the two levels add. The bank keeps 1% (6.3 mV at 0.63 V) and the top 2%
+(12.6 mV). The following table gives the macro power that the analysis
+assumes.
+
+.. table:: Macro power
+
+   ============================ ====== ============ ==========
+   Macro                        Count  Each (mW)    Total (mW)
+   ============================ ====== ============ ==========
+   ``fakeram_256x128``          32     3.5          112.0
+   ``fakeram7_256x32``          16     1.2          19.2
+   ``fakeram7_128x64``          12     1.5          18.0
+   ``fakeregfile_64x64``        1      1.2          1.2
+   all macros                   61                  150.4
+   ============================ ====== ============ ==========
+
+A bank's macros take 32.8 mW (52 mA at 0.63 V), which the bank's own grid
+must carry within its 1%. The supply is fed from bumps on M9.
+
+9.3 Layers and cells
+--------------------
+
+The following table gives the layers of each level.
+
+.. table:: Layers
+
+   ====== =================== ================================================
+   Level  Signals             Power
+   ====== =================== ================================================
+   bank   M1 to M6            supply pins on M6
+   top    M1 to M7            M7 straps to the banks' M6 pins through a macro
+                              grid, M8 and M9 for power only, bumps on M9
+   ====== =================== ================================================
+
+SLVT cells may not exceed 32% of the cells. LVT is the main flavour, and SLVT
+is used only in timing repair.
+
+10 Bank constraint set
+======================
+
+One bank build must meet its port budgets in all four placed contexts. Every
+bank port is registered inside the bank, so each budget splits one cycle
+(0.937 ns less 30 ps of uncertainty) between the top and the bank. The
+following table gives the first budgets, derived from the floorplan.
+
+.. table:: First bank budgets
+
+   ============================ ============================== ======== ========
+   Group                        Ports                          Outside  Inside
+   ============================ ============================== ======== ========
+   command                      ``cmd_*``, ``rst_n``           0.45 ns  0.457 ns
+   write data                   ``wdata``                      0.45 ns  0.457 ns
+   read data                    ``rdata_valid``, ``rdata``,    0.45 ns  0.457 ns
+                                ``rdata_corrected``,
+                                ``rdata_uncorrectable``
+   express in                   ``exp_e_in``, ``exp_w_in``     0.50 ns  0.407 ns
+   express out                  ``exp_e_out``, ``exp_w_out``   0.50 ns  0.407 ns
+   clock latency                ``clk``                        0.25 ns
+   ============================ ============================== ======== ========
+
+The command and write-data inputs allow 0.45 ns outside the bank, which
+covers the path from the spine centre to an end bank, and the read data the
+same on the way back. The express ports allow 0.50 ns outside on each side.
+A bank's register-to-pin path and the next bank's pin-to-register path then
+have 0.407 ns each, which leaves 0.093 ns of the cycle for the 8 um channel
+and the clock skew between them, so two banks and their channel share one
+cycle. At the slice's
+own express ports the outside delay is 0.375 ns, which leaves 0.125 ns for
+the top's buffers across the end column and the clock skew at the end banks
+(R10). The bank's clock latency is the top's insertion to the bank clock
+pins.
+
+The budgets are rebudgeted once, after both levels have closed. Flat timing
+with extracted parasitics across both levels, in all four bank contexts at
+the slow corner, gives for each port group the worst slack of its paths and
+the delay on the top's side. The new outside budget is that delay plus half
+of the slack, so the top and the bank each keep half. A path that fails flat
+is repaired on the side that exceeds its budget before the split. The bank is
+then built once against the new set, which is frozen. The budget record
+gives each port group's budget before and after.
+
+11 Targets
+==========
+
+The following table lists every target of the requirements, the figure that
+shows it and the check that measures it. No result is recorded in this
+revision.
+
+.. table:: Targets
+
+   ============================ ================================== ============================== ======================================
+   Target                       Limit                              Figure                         Measured by
+   ============================ ================================== ============================== ======================================
+   core clock                   1.067 GHz (0.937 ns)               setup and hold slack           sign-off timing, both levels
+   AXI4-Lite clock              533 MHz, divided, synchronous      ``axi_clk`` period and slack   sign-off timing and crossings
+   scan shift                   100 MHz                            slack in ``shift``             sign-off timing, scan shift
+                                                                                                  simulation through every chain
+   asynchronous clocks          none                               crossings                      sign-off crossings
+   modes                        ``func``, ``shift``                slack in each mode             sign-off timing
+   corners                      SS 0.63 V 100 C, hold also at FF,  corners and derates            sign-off corners and constraints
+                                5% OCV
+   uncertainty                  setup 30 ps, hold 10 ps            constraints                    sign-off constraints
+   ring ports                   515 ps in and out                  port budgets and slack         sign-off constraints and slack
+   express ports                375 ps in and out                  port budgets and slack         sign-off constraints and slack
+   AXI4-Lite ports              840 ps in and out on ``axi_clk``   port budgets and slack         sign-off constraints and slack
+   read hit latency             at most 12 cycles                  ``read_hit_latency_max``       testbench, ``+test=workload``
+   express latency              exactly 4 cycles                   ``express_latency_min``,       testbench, ``+test=workload``
+                                                                   ``express_latency_max``
+   read hit throughput          34 GB/s                            ``read_hit_gbps``              testbench, ``+test=workload``
+   bank utilization             52%                                cell and macro area            floorplan check
+   channels                     at most 12 um                      channel widths                 floorplan check
+   layers                       banks M1 to M6, top to M7, M8 and  routing layers                 floorplan check, sign-off routing
+                                M9 for power
+   clock insertion              595 ps, 714 ps on ``axi_clk``      clock latency                  sign-off clocks, flat timing
+   clock skew                   100 ps across both levels          clock skew                     flat timing
+   SLVT cells                   at most 32%                        share of cells                 count on the final netlists
+   static IR drop               3% per rail, bank 1%, top 2%       drop per level                 sign-off IR analysis, both levels
+   cells                        about 100,000 (21,000 a bank,      synthesized cells              first synthesis, sign-off size
+                                16,000 top)
+   macros                       61                                 placed macros                  floorplan check
+   miss and fill queue          8 to 24 entries                    ``MFQ_DEPTH``                  first synthesis
+   flat timing                  met in every bank context          setup and hold slack           flat timing
+   sign-off                     every check passes at both levels  verdict                        ``make signoff``
+   reset                        no control output unknown          unknown outputs                four-state simulation
+   reset lengths                16 cycles each, alone and together resets at minimum length       testbench, ``+test=reset_core``,
+                                                                                                  ``+test=reset_axi``
+   ============================ ================================== ============================== ======================================
