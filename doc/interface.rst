@@ -3,9 +3,9 @@
 .. Bemidji-LLC ports, messages and registers
 .. ============================================================================
 
-=============================
-Bemidji-LLC interface
-=============================
+====================================
+Bemidji-LLC interface specification
+====================================
 
 Bemidji-LLC is one 128 KB slice of the shared last-level cache of a 128-core
 server processor. It is 16-way set-associative with 64-byte lines (128 sets,
@@ -58,10 +58,10 @@ The slice ports are listed by group in the following table.
    ``axi_phase``             out   1      high in each cycle that ends with an ``axi_clk`` rising edge
    ``ring_in_valid``         in    1      a flit is on ``ring_in_flit``
    ``ring_in_flit``          in    288    flit from the upstream (west) ring stop
-   ``ring_in_credit``        out   2      one message slot freed in this stop's input buffer; bit 0 request, bit 1 response
+   ``ring_in_credit``        out   2      one message slot freed in this stop's input buffer (bit 0 request, bit 1 response)
    ``ring_out_valid``        out   1      a flit is on ``ring_out_flit``
    ``ring_out_flit``         out   288    flit to the downstream (east) ring stop
-   ``ring_out_credit``       in    2      one message slot freed downstream; bit 0 request, bit 1 response
+   ``ring_out_credit``       in    2      one message slot freed downstream (bit 0 request, bit 1 response)
    ``ring_node_id``          in    9      this slice's node number, static
    ``exp_e_in``              in    144    express channel, eastbound, entering on the west edge
    ``exp_e_out``             out   144    express channel, eastbound, leaving on the east edge
@@ -158,7 +158,7 @@ against a stop of its own kind.
 ------------
 
 A flit whose ``dest`` equals ``ring_node_id`` is taken off the ring by the
-slice; every other flit passes through. A message for the slice that it does
+slice. Every other flit passes through. A message for the slice that it does
 not expect (an unknown opcode, an opcode of the wrong class, or an
 acknowledgement or data message that no entry awaits) is dropped and counted
 in ``PROTO_ERR_CNT``.
@@ -210,7 +210,7 @@ number, and the slice's copy may be stale.
 5.2 Requests
 ------------
 
-The slice is a blocking home: at most one transaction is open on a line, and
+The slice is a blocking home. At most one transaction is open on a line, and
 a line with an open transaction is busy. The outcome of each request is given
 below.
 
@@ -239,9 +239,9 @@ A request that needs a miss and fill queue entry when none is free gets
 Retry. A miss whose set has no way that the way mask allows and that no entry
 holds gets Retry before it takes an entry. A miss records its victim's
 address, and both the victim and the requested line are busy until the fill
-has written the new tag. A victim with sharers is invalidated first; an owned
-victim is recalled with FwdGetM; a dirty victim, or a recalled one, is sent
-to its memory controller as MemWr. MemRd is sent only after the victim's
+has written the new tag. A victim with sharers is invalidated first, and an
+owned victim is recalled with FwdGetM. A dirty victim, or a recalled one, is
+sent to its memory controller as MemWr. MemRd is sent only after the victim's
 MemWr has been sent, or at once when there is none. The slice's data answer
 for a request that needed a transaction is read again from the bank after the
 fill or the forward has written it.
@@ -269,11 +269,11 @@ request for a line that they own.
 ----------
 
 Tag entries carry a single-error-correcting, double-error-detecting code. A
-single error is corrected for the lookup and counted; the stored entry is
+single error is corrected for the lookup and counted. The stored entry is
 rewritten only if the lookup updates that way. A way with a double error is
 taken as invalid and counted as uncorrectable. Line data carries a
-double-error-correcting code in each 128-bit word. Corrected words are counted;
-an uncorrectable word is counted and logged, and the data is sent as read.
+double-error-correcting code in each 128-bit word. Corrected words are counted.
+An uncorrectable word is counted and logged, and the data is sent as read.
 
 6 Clocks and resets
 ===================
@@ -292,7 +292,7 @@ cycle with ``axi_phase`` high.
 ----------
 
 ``rst_n`` is the processor's core reset. It is asserted for every ring stop,
-core and memory controller together; a core reset of one slice while the
+core and memory controller together. A core reset of one slice while the
 ring runs is not supported. ``axi_rst_n`` may be asserted alone at any time.
 Both are asserted asynchronously and released synchronously inside the
 slice.
@@ -308,13 +308,15 @@ slice.
    ``axi_rst_n`` 16 cycles    the AXI4-Lite slave's transfer state and the clock divider
    ============= ============ ===================================================================
 
+The specification, section 7.3, derives both minimum lengths.
+
 While the core is in reset or initialising, the ring stop neither takes flits
 off its input buffers nor returns credits, ``ring_out_valid`` is low, and the
 AXI4-Lite slave accepts no transfer. Flits that arrive in that time wait in
 the input buffers. ``STATUS.ready`` is set when the initialisation ends. The
 express channel has no reset and keeps forwarding through a core reset. An
 AXI reset alone leaves the registers of section 7 and all cache traffic
-unchanged; a transfer in progress is abandoned without a response.
+unchanged. A transfer in progress is abandoned without a response.
 
 When ``axi_rst_n`` is asserted, the AXI4-Lite registers first see the reset
 at ordinary divided edges. Four cycles later the clock gate is held open, so
