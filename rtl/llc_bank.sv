@@ -107,7 +107,8 @@ module llc_bank
   end
 
   // Lanes 2h take beat 0 and lanes 2h+1 beat 1 one cycle later, for reads
-  // and writes alike.
+  // and writes alike. With commands two cycles apart, no macro is then asked
+  // for two accesses in one cycle.
   logic [LANES-1:0]                 lane_ce;
   logic [LANES-1:0]                 lane_we;
   logic [LANES-1:0][BANK_ROW_W-1:0] lane_addr;
@@ -131,9 +132,9 @@ module llc_bank
   // Write encoding
   // ==========================================================================
 
-  logic [CHECK_W-1:0]          check0;
-  logic [CHECK_W-1:0]          check1;
-  logic [WORD_W-1:0]           inject_mask;
+  logic [CHECK_W-1:0]           check0;
+  logic [CHECK_W-1:0]           check1;
+  logic [WORD_W-1:0]            inject_mask;
   logic [LANES-1:0][LANE_W-1:0] lane_wdata;
 
   llc_bch_encoder u_encoder0 (
@@ -154,6 +155,7 @@ module llc_bank
     inject_mask[3] = &cmd_inject_q;
   end
 
+  // Only the beat 0 lanes see the injection
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       lane_wdata[lane] = {check1, check0, wdata_q};

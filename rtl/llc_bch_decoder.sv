@@ -90,11 +90,11 @@ module llc_bch_decoder (
     return masks;
   endfunction
 
-  localparam logic [GF_W-1:0][CODE_W-1:0]          S1_MASK      = syndrome_masks(1);
-  localparam logic [GF_W-1:0][CODE_W-1:0]          S3_MASK      = syndrome_masks(3);
-  localparam logic [GF_W-1:0][GF_W-1:0]            SQUARE_MASK  = square_masks();
-  localparam logic [GF_W-1:0][GF_W*GF_W-1:0]       PRODUCT_MASK = product_masks();
-  localparam logic [CODE_W-1:0][GF_W-1:0][GF_W-1:0] CHIEN_MASK  = chien_masks();
+  localparam logic [GF_W-1:0][CODE_W-1:0]           S1_MASK      = syndrome_masks(1);
+  localparam logic [GF_W-1:0][CODE_W-1:0]           S3_MASK      = syndrome_masks(3);
+  localparam logic [GF_W-1:0][GF_W-1:0]             SQUARE_MASK  = square_masks();
+  localparam logic [GF_W-1:0][GF_W*GF_W-1:0]        PRODUCT_MASK = product_masks();
+  localparam logic [CODE_W-1:0][GF_W-1:0][GF_W-1:0] CHIEN_MASK   = chien_masks();
 
   // ==========================================================================
   // Syndrome stage
@@ -140,13 +140,14 @@ module llc_bch_decoder (
   // Chien search
   // ==========================================================================
 
-  // Each locator bit is the parity of a subset of S1, split into nibbles so
-  // that the 144 positions share 32 small parity terms.
-  logic [15:0]                low_parity;
-  logic [15:0]                high_parity;
-  logic [GF_W-1:0][15:0]      high_term;
-  logic [GF_W-1:0]            locator_error;
-  logic [CODE_W-1:0]          root;
+  // Position j is in error when S1 alpha^(2j) + S1^2 alpha^j = S3 + S1^3.
+  // Each bit of the left side is the parity of a subset of S1, split into
+  // nibbles so that the 144 positions share 32 small parity terms.
+  logic [15:0]           low_parity;
+  logic [15:0]           high_parity;
+  logic [GF_W-1:0][15:0] high_term;
+  logic [GF_W-1:0]       residue;
+  logic [CODE_W-1:0]     root;
 
   always_comb begin
     for (int subset = 0; subset < 16; subset++) begin
@@ -161,8 +162,8 @@ module llc_bch_decoder (
 
     for (int position = 0; position < CODE_W; position++) begin
       for (int row = 0; row < GF_W; row++)
-        locator_error[row] = low_parity[CHIEN_MASK[position][row][3:0]] ^ high_term[row][CHIEN_MASK[position][row][7:4]];
-      root[position] = ~|locator_error;
+        residue[row] = low_parity[CHIEN_MASK[position][row][3:0]] ^ high_term[row][CHIEN_MASK[position][row][7:4]];
+      root[position] = ~|residue;
     end
   end
 
@@ -177,7 +178,8 @@ module llc_bch_decoder (
   logic repair;
 
   // The scaled locator has degree two at most, so no more than two roots
-  // are set and their count follows from the OR and the parity.
+  // are set and their count follows from the OR and the parity. A zero x^2
+  // term (S3 = S1^3) is a single error and needs one root, else two.
   always_comb begin
     s1_zero       = ~|s1_q;
     sigma2_zero   = ~|sigma2_scaled_q;
