@@ -409,7 +409,11 @@ beat 0 is lane 2h and beat 1 lane 2h+1. A read command in cycle t gives beat 0
 on ``rdata`` with ``rdata_valid`` in cycle t+5 and beat 1 in cycle t+6. A
 write takes beat 0 of ``wdata`` in cycle t and beat 1 in t+1. A read issued
 two or more cycles after a write to the same row and half returns the written
-data. ``rdata_valid`` is low in every other cycle. The top addresses line
+data. ``rdata_valid`` is low in every other cycle, and ``rdata`` and its
+flags are then zero. Bit 1 of ``rdata_corrected`` and ``rdata_uncorrectable``
+belongs to ``rdata[255:128]`` and bit 0 to ``rdata[127:0]``. The bank
+registers ``rst_n`` once more, so a command is accepted from the second cycle
+after ``rst_n`` is seen high. The top addresses line
 ``{set[6:2], way}`` of bank ``set[1:0]`` as row ``{set[6:2], way[3:1]}`` and
 half ``way[0]``.
 
@@ -427,7 +431,10 @@ generator polynomial g(x) = 0x16F63, the product of the minimal polynomials
 of alpha and alpha^3. Data bit i is the coefficient of x^(16+i), and r(x) is
 d(x) x^16 modulo g(x). The decoder corrects every error of one or two bits in
 the 144 and flags as uncorrectable every pattern whose error locator does not
-have as many distinct roots in positions 0 to 143 as its degree.
+have as many distinct roots in positions 0 to 143 as its degree, and every
+pattern with a zero first syndrome and a non-zero second one. An error in the
+check bits alone is corrected and flagged like any other. An uncorrectable
+word leaves the bank as it was read.
 
 ``cmd_inject`` on a write flips stored bits of word 0 of beat 0 after
 encoding: 1 flips data bit 0, 2 flips data bits 0 and 1, and 3 flips data
