@@ -80,7 +80,7 @@ module llc_regs (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  logic        accept_q;
+  logic        accept;
 
   logic        write_request;
   logic [9:0]  write_word;
@@ -101,10 +101,10 @@ module llc_regs (
   logic [1:0]  data_inject_q;
   logic [15:0] tag_corrected_q;
   logic [15:0] tag_uncorrectable_q;
-  logic [31:0] tag_log_q;
+  logic [12:0] tag_log_q;
   logic [15:0] data_corrected_q;
   logic [15:0] data_uncorrectable_q;
-  logic [31:0] data_log_q;
+  logic [14:0] data_log_q;
   logic [15:0] proto_count_q;
 
   logic        clear_tag;
@@ -117,15 +117,13 @@ module llc_regs (
   logic        data_log_uncorrectable;
 
   // Transfers only while the core runs
-  always_ff @(posedge clk) begin
-    accept_q <= ~rst & init_done;
-  end
+  assign accept = ~rst & init_done;
 
   // AXI4-Lite slave
   llc_regs_axi u_axi (
     .axi_clk           (axi_clk),
     .axi_reset_request (axi_reset_request),
-    .accept            (accept_q),
+    .accept            (accept),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -253,7 +251,7 @@ module llc_regs (
       tag_corrected_q     <= saturate_add(tag_corrected_q, 16'(tag_corrected_add));
       tag_uncorrectable_q <= saturate_add(tag_uncorrectable_q, 16'(tag_uncorrectable_add));
       if (tag_err_valid) begin
-        tag_log_q <= {1'b1, 19'h00000, tag_err_uncorrectable, tag_err_way, tag_err_set};
+        tag_log_q <= {1'b1, tag_err_uncorrectable, tag_err_way, tag_err_set};
       end
     end
   end
@@ -274,8 +272,8 @@ module llc_regs (
     end else if (data_err_valid) begin
       data_corrected_q     <= saturate_add(data_corrected_q, 16'(data_corrected_add));
       data_uncorrectable_q <= saturate_add(data_uncorrectable_q, 16'(data_uncorrectable_add));
-      data_log_q           <= {1'b1, 17'h00000, data_log_uncorrectable, data_log_word, data_err_beat,
-                               data_err_half, data_err_row, data_err_bank};
+      data_log_q           <= {1'b1, data_log_uncorrectable, data_log_word, data_err_beat, data_err_half,
+                               data_err_row, data_err_bank};
     end
   end
 
@@ -298,9 +296,9 @@ module llc_regs (
       WORD_STATUS:        read_data = {31'h0000_0000, init_done};
       WORD_ERR_CLEAR:     read_data = '0;
       WORD_TAG_ERR_CNT:   read_data = {tag_uncorrectable_q, tag_corrected_q};
-      WORD_TAG_ERR_LOG:   read_data = tag_log_q;
+      WORD_TAG_ERR_LOG:   read_data = {tag_log_q[12], 19'h00000, tag_log_q[11:0]};
       WORD_DATA_ERR_CNT:  read_data = {data_uncorrectable_q, data_corrected_q};
-      WORD_DATA_ERR_LOG:  read_data = data_log_q;
+      WORD_DATA_ERR_LOG:  read_data = {data_log_q[14], 17'h00000, data_log_q[13:0]};
       WORD_TAG_INJECT:    read_data = tag_inject_q;
       WORD_DATA_INJECT:   read_data = {30'h0000_0000, data_inject_q};
       WORD_PROTO_ERR_CNT: read_data = {16'h0000, proto_count_q};

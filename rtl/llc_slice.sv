@@ -304,6 +304,11 @@ module llc_slice
   assign exp_west[BANKS] = exp_w_in;
   assign exp_w_out       = exp_west[0];
 
+  // Scan chains are stitched after placement
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BANK_SCAN-1:0] bank_scan_out [BANKS];
+  /* verilator lint_on UNUSEDSIGNAL */
+
   llc_bank u_bank0 (
     .clk                 (clk),
     .rst_n               (bank_rst_n_q[0]),
@@ -323,7 +328,7 @@ module llc_slice
     .exp_w_out           (exp_west[0]),
     .scan_en             (scan_en),
     .scan_in             ('0),
-    .scan_out            ()
+    .scan_out            (bank_scan_out[0])
   );
 
   llc_bank u_bank1 (
@@ -345,7 +350,7 @@ module llc_slice
     .exp_w_out           (exp_west[1]),
     .scan_en             (scan_en),
     .scan_in             ('0),
-    .scan_out            ()
+    .scan_out            (bank_scan_out[1])
   );
 
   llc_bank u_bank2 (
@@ -367,7 +372,7 @@ module llc_slice
     .exp_w_out           (exp_west[2]),
     .scan_en             (scan_en),
     .scan_in             ('0),
-    .scan_out            ()
+    .scan_out            (bank_scan_out[2])
   );
 
   llc_bank u_bank3 (
@@ -389,7 +394,7 @@ module llc_slice
     .exp_w_out           (exp_west[3]),
     .scan_en             (scan_en),
     .scan_in             ('0),
-    .scan_out            ()
+    .scan_out            (bank_scan_out[3])
   );
 
   // ==========================================================================
@@ -442,7 +447,6 @@ module llc_slice
     .proto_err              (proto_err)
   );
 
-  // Scan chains are stitched after placement
   assign scan_out = '0;
 
 endmodule
