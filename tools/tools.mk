@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk
+# Tool names and options for every flow step
+# ============================================================================
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+# Tools
+SYNTH_EXE   := gatesyn
+PNR_EXE     := /usr/local/bin/laypnr
+SIM_EXE     := poppy
+EQUIV_EXE   := eqcheck
+
+# Synthesis
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 8
+SYNTH_SDC_DIR := /opt/signoff
+SYNTH_CMD      = $(SYNTH_EXE) --run-record $$SYNTH_OUT_DIR/run.json $(SYNTH_SCRIPT)
+
+# Place and route, as the layout flow's tool
+PNR_ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+endif
