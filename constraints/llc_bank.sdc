@@ -1,0 +1,78 @@
+# ============================================================================
+# llc_bank.sdc
+# Bank constraints shared by both modes
+# ============================================================================
+
+# Times are in ps and loads in fF, the units of the kit's libraries. The mode
+# file creates the clock and names it in port_clock before sourcing this one.
+
+# ----------------------------------------------------------------------------
+# Clock margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have a typical view only, so their own delays take 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+# The clock port has no driving cell, so the timing views written from this
+# file count no driver delay into their arcs.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
+
+# ----------------------------------------------------------------------------
+# Command and write data, north edge
+# ----------------------------------------------------------------------------
+
+set command_ports [get_ports {rst_n cmd_valid cmd_write cmd_row[*] cmd_half cmd_inject[*] wdata[*]}]
+set_input_delay {*}$outside -max 450 $command_ports
+set_input_delay {*}$outside -min 0   $command_ports
+
+# ----------------------------------------------------------------------------
+# Read data, north edge
+# ----------------------------------------------------------------------------
+
+set read_ports [get_ports {rdata_valid rdata[*] rdata_corrected[*] rdata_uncorrectable[*]}]
+set_output_delay {*}$outside -max 450 $read_ports
+set_output_delay {*}$outside -min 0   $read_ports
+
+# ----------------------------------------------------------------------------
+# Express channel, west and east edges
+# ----------------------------------------------------------------------------
+
+set express_inputs  [get_ports {exp_e_in[*] exp_w_in[*]}]
+set express_outputs [get_ports {exp_e_out[*] exp_w_out[*]}]
+set_input_delay  {*}$outside -max 500 $express_inputs
+set_input_delay  {*}$outside -min 0   $express_inputs
+set_output_delay {*}$outside -max 500 $express_outputs
+set_output_delay {*}$outside -min 0   $express_outputs
+
+# ----------------------------------------------------------------------------
+# Scan, north edge
+# ----------------------------------------------------------------------------
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 450 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,208 @@
+# ============================================================================
+# flow.mk
+# Synthesis and layout targets of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF := $(ASAP7_DIR)/lef
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_llc_bank  = $(addprefix rtl/,llc_pkg.sv llc_bch_encoder.sv llc_bch_decoder.sv \
+                  llc_sram_256x128.sv llc_sram_256x32.sv llc_bank.sv)
+# The top sees the bank as a hard block through its timing view
+RTL_llc_slice = rtl/llc_pkg.sv \
+                $(filter-out rtl/llc_pkg.sv $(RTL_llc_bank),$(sort $(wildcard rtl/*.sv)))
+
+SRAMS_llc_bank  = fakeram_256x128 fakeram7_256x32
+SRAMS_llc_slice = fakeram7_128x64 fakeregfile_64x64
+
+SDC_llc_bank  = $(wildcard constraints/llc_bank*.sdc)
+SDC_llc_slice = $(wildcard constraints/llc_slice*.sdc)
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+
+# Worst-case libraries, LVT first as the main flavour
+SYNTH_VTS = LVT RVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, so no register may use it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the content of a file or setting that it reads
+# changes: its key file is written anew on every call, and replaced only if
+# it differs.
+define stage_key
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Layout flow calls
+# ----------------------------------------------------------------------------
+
+results_dir = build/$(1)/results/asap7/$(1)/base
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  VERILOG_FILES='$(abspath $(RTL_$(1)))' NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' $(PNR_ORFS_ARGS)
+
+ORFS_SETTINGS = $(NUM_CORES) $(DONT_USE) $(PNR_ORFS_ARGS)
+
+FLOORPLAN_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Each saved database also goes out as DEF, which other tools read
+write_def = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+  RUN_LOG_NAME_STEM=write_def_$(2) \
+  ODB_FILE=$(CURDIR)/$(call results_dir,$(1))/$(2).odb \
+  DEF_FILE=$(CURDIR)/$(call results_dir,$(1))/$(2).def
+
+# ----------------------------------------------------------------------------
+# Rules of one level
+# ----------------------------------------------------------------------------
+
+define level_rules
+$(1)_BUILD   := build/$(1)
+$(1)_RESULTS := $(call results_dir,$(1))
+$(1)_NETLIST := build/$(1)/synth/$(1).v
+$(1)_SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(SYNTH_CMD) $(SYNTH_THREADS)
+
+# Synthesis
+build/$(1)/keys/synth.key: FORCE
+	$$(call stage_key,$$(RTL_$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$($(1)_SYNTH_SETTINGS))
+
+$$($(1)_NETLIST): build/$(1)/keys/synth.key
+	@mkdir -p $$(@D)
+	DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_LIBS='$$(SYNTH_LIBS)' SYNTH_LEFS='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef)' \
+	SYNTH_MACRO_LIBS='$$(SRAMS_$(1):%=$$(ASAP7_LIB)/%.lib)' SYNTH_DONT_USE='$$(DONT_USE)' \
+	SYNTH_RTL='$$(RTL_$(1))' SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
+	$$(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@cat $$(@D)/vt.txt
+
+# Floorplan: outline, SRAMs, pins, taps and power grid
+build/$(1)/keys/floorplan.key: FORCE
+	$$(call stage_key,flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_NETLIST) build/$(1)/keys/floorplan.key
+	$$(call orfs,$(1)) $$(FLOORPLAN_STEPS)
+	$$(call write_def,$(1),2_floorplan)
+
+# Global placement
+build/$(1)/keys/place.key: FORCE
+	$$(call stage_key,flow/$(1)/config.mk $$(SDC_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb build/$(1)/keys/place.key
+	$$(call orfs,$(1)) $$(GLOBAL_PLACE_STEPS)
+	$$(call write_def,$(1),3_3_place_gp)
+
+# Repair and detailed placement
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(call orfs,$(1)) $$(DETAIL_PLACE_STEPS)
+	$$(call write_def,$(1),3_place)
+
+# Placement checks
+build/$(1)/checks/%.pass: $$($(1)_RESULTS)/%.odb flow/scripts/check_placed.tcl $$(SDC_$(1))
+	@mkdir -p $$(@D)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_$$*_func CHECK_ODB=$$*.odb CHECK_SDC=$(CURDIR)/constraints/$(1)_func.sdc
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_$$*_shift CHECK_ODB=$$*.odb CHECK_SDC=$(CURDIR)/constraints/$(1)_shift.sdc
+	@touch $$@
+
+# Floorplan and scan targets on the placed level
+build/$(1)/checks/floorplan.pass: $$($(1)_RESULTS)/3_place.odb scripts/check_floorplan.tcl flow/$(1)/config.mk
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DEF=$$($(1)_RESULTS)/3_place.def \
+	LEF_FILES='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$(1)/checks/floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|Error' build/$(1)/checks/floorplan.log; exit 1; }
+	@grep -E '^(pass|note|check_floorplan)' build/$(1)/checks/floorplan.log
+	@touch $$@
+
+# Picture of the placed level
+build/$(1)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_RESULTS)/3_place.def IMAGE_FILE=$$@ \
+	LEF_FILES='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$(1)/picture.log 2>&1
+endef
+
+$(eval $(call level_rules,llc_bank))
+$(eval $(call level_rules,llc_slice))
+
+# ----------------------------------------------------------------------------
+# Bank
+# ----------------------------------------------------------------------------
+
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-picture
+
+bank-synth: $(llc_bank_NETLIST)
+bank-floorplan: $(llc_bank_RESULTS)/2_floorplan.odb
+bank-place: $(llc_bank_RESULTS)/3_place.odb
+bank-picture: build/llc_bank/llc_bank_placed.png
+
+# Views of the placed bank for the top, one corner a session, because a
+# session with both corners gives the fast view the slow clock-to-output.
+BANK_VIEWS = $(addprefix $(llc_bank_RESULTS)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib)
+
+bank-abstract: $(BANK_VIEWS)
+
+$(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb
+	$(call orfs,llc_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call orfs,llc_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# ----------------------------------------------------------------------------
+# Slice top
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-synth slice-floorplan slice-place slice-picture
+
+EXTRA_LEFS_llc_slice = $(CURDIR)/$(llc_bank_RESULTS)/llc_bank.lef
+
+slice-synth: $(llc_slice_NETLIST)
+slice-floorplan: $(llc_slice_RESULTS)/2_floorplan.odb
+slice-place: $(llc_slice_RESULTS)/3_place.odb
+slice-picture: build/llc_slice/llc_slice_placed.png
+
+$(llc_slice_RESULTS)/2_floorplan.odb: $(BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Synthesis and global placement of the bank, then a check that fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply.
+.PHONY: ci-flow check-floorplan
+ci-flow: build/llc_bank/checks/3_3_place_gp.pass
+
+check-floorplan: build/llc_bank/checks/floorplan.pass $(if $(wildcard $(llc_slice_RESULTS)/3_place.odb),build/llc_slice/checks/floorplan.pass)
