@@ -13,6 +13,7 @@ module llc_mfq #(
   input  logic [71:0]                   mc_node,
 
   // Allocation from the compare stage
+  input  logic                          capture_valid,
   input  logic                          alloc_valid,
   input  logic [1:0]                    alloc_kind,
   input  logic [37:0]                   alloc_line,
@@ -446,9 +447,11 @@ module llc_mfq #(
     end
   end
 
+  // Fields of the free entry load on every compare-stage operation, so the
+  // late allocation decision only reaches the state register.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (alloc_valid && (free_index == INDEX_W'(e))) begin
+      if (capture_valid && free_valid && (free_index == INDEX_W'(e))) begin
         kind_q[e]         <= alloc_kind;
         line_q[e]         <= alloc_line;
         victim_tag_q[e]   <= alloc_victim_tag;

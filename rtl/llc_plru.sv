@@ -11,6 +11,7 @@
 //
 // Update: every node on the path of the way used is set to point away from
 // it, so the bit becomes the inverse of that way's bit at the node's level.
+// The way used comes one-hot, which keeps the update a few gates deep.
 //
 // Victim: start at the root and follow the bits. Where the subtree pointed
 // to holds no allowed way, take the other child. Allowed ways are those of
@@ -22,7 +23,7 @@ module llc_plru (
   input  logic [15:0] allowed,
   output logic [3:0]  victim,
   output logic        victim_valid,
-  input  logic [3:0]  touch_way,
+  input  logic [15:0] touch_select,
   output logic [14:0] touched_state
 );
 
@@ -64,10 +65,23 @@ module llc_plru (
   // Update on use
   always_comb begin
     logic [3:0] node;
-    touched_state = state;
+    int         span;
+    logic in_node;
+    logic in_lower;
     for (int level = 0; level < 4; level++) begin
-      node = 4'((1 << level) - 1) + (touch_way >> (4 - level));
-      touched_state[node] = !touch_way[3 - level];
+      span = 16 >> level;
+      for (int j = 0; j < (1 << level); j++) begin
+        node = 4'((1 << level) - 1 + j);
+        in_node = 1'b0;
+        in_lower = 1'b0;
+        for (int i = 0; i < span; i++) begin
+          in_node = in_node | touch_select[j * span + i];
+          if (i < span / 2) begin
+            in_lower = in_lower | touch_select[j * span + i];
+          end
+        end
+        touched_state[node] = in_node ? in_lower : state[node];
+      end
     end
   end
 

@@ -157,6 +157,7 @@ module llc_tag_pipe #(
     .rst                (rst),
     .node_id            (node_id),
     .mc_node            (mc_node),
+    .capture_valid      (s3_valid_q),
     .alloc_valid        (alloc_valid),
     .alloc_kind         (alloc_kind),
     .alloc_line         (s3_line_q),
@@ -277,7 +278,8 @@ module llc_tag_pipe #(
   assign writeback_ok         = ({1'b0, wb_free} > {1'b0, writebacks_in_flight});
   assign answer_ok            = ((rsp_fifo_count_q + 3'(s3_is_request)) < 3'(RSP_FIFO_DEPTH));
 
-  // Entry operations
+  // Entry operations; the one in the compare stage waits for its result
+  logic [MFQ_DEPTH-1:0] s3_entry_busy_q;
   logic [MFQ_DEPTH-1:0] entry_eligible;
   logic                 entry_candidate;
   logic [INDEX_W-1:0]   entry_pick;
@@ -285,7 +287,7 @@ module llc_tag_pipe #(
   always_comb begin
     for (int e = 0; e < MFQ_DEPTH; e++) begin
       entry_eligible[e] = ((replay_pending[e] && read_ok) || (writeback_pending[e] && writeback_ok))
-                          && !(s3_valid_q && (s3_kind_q >= K_REPLAY) && (s3_entry_q == INDEX_W'(e)));
+                          && !s3_entry_busy_q[e];
     end
     entry_candidate = |entry_eligible;
     entry_pick = '0;
@@ -547,9 +549,14 @@ module llc_tag_pipe #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_valid_q <= 1'b0;
+      s3_valid_q      <= 1'b0;
+      s3_entry_busy_q <= '0;
     end else begin
-      s3_valid_q <= s2_valid_q;
+      s3_valid_q      <= s2_valid_q;
+      s3_entry_busy_q <= '0;
+      if (s2_valid_q && (s2_kind_q >= K_REPLAY)) begin
+        s3_entry_busy_q[s2_entry_q] <= 1'b1;
+      end
     end
   end
 
@@ -634,7 +641,7 @@ module llc_tag_pipe #(
     .allowed       (way_mask & ~s3_held_q),
     .victim        (victim_way),
     .victim_valid  (victim_valid),
-    .touch_way     (select_way),
+    .touch_select  (select),
     .touched_state (touched_plru)
   );
 
@@ -745,8 +752,10 @@ module llc_tag_pipe #(
     partner_word = '0;
     for (int i = 0; i < 16; i++) begin
       raw_data = s3_tag_data_q[i];
-      if (s3_data_error_q[i]) begin
-        raw_data[s3_position_q[i]] = !raw_data[s3_position_q[i]];
+      for (int b = 0; b < 26; b++) begin
+        if (s3_data_error_q[i] && (s3_position_q[i] == 5'(b))) begin
+          raw_data[b] = !raw_data[b];
+        end
       end
       if (select[i ^ 1]) begin
         partner_word = partner_word | {s3_tag_check_q[i], raw_data};
@@ -771,16 +780,19 @@ module llc_tag_pipe #(
     if (rst) begin
       upd_valid_q   <= 1'b0;
       upd_pending_q <= 1'b0;
-    end else if (s3_valid_q && (tag_we || dir_we || plru_we)) begin
+    end else if (s3_valid_q) begin
       upd_valid_q   <= 1'b1;
-      upd_pending_q <= 1'b1;
+      upd_pending_q <= tag_we || dir_we || plru_we;
     end else if (upd_write) begin
       upd_pending_q <= 1'b0;
     end
   end
 
+  // The data registers load on every operation to keep the write enables
+  // off the late decisions. An operation without writes leaves nothing
+  // unwritten, so its cleared write flags also stop the bypass.
   always_ff @(posedge clk) begin
-    if (s3_valid_q && (tag_we || dir_we || plru_we)) begin
+    if (s3_valid_q) begin
       upd_set_q       <= s3_set;
       upd_tag_we_q    <= tag_we;
       upd_tag_macro_q <= select_way[3:1];
