@@ -256,13 +256,7 @@ module llc_tag_pipe #(
   assign ack_index = rsp_index;
 
   // Reservations for what an arbitrated operation may need
-  logic        cmd_read_q;
-  logic        cmd_read_d_q;
-  logic        cmd_wb_q;
-  logic        cmd_wb_d_q;
   logic [2:0]  rsp_fifo_count_q;
-  logic [2:0]  reads_in_flight;
-  logic [1:0]  writebacks_in_flight;
   logic        read_ok;
   logic        writeback_ok;
   logic        answer_ok;
@@ -272,11 +266,11 @@ module llc_tag_pipe #(
   assign s3_may_read   = s3_valid_q && ((s3_kind_q == K_GETS) || (s3_kind_q == K_GETM) || (s3_kind_q == K_REPLAY));
   assign s3_is_request = s3_valid_q && ((s3_kind_q == K_GETS) || (s3_kind_q == K_GETM) || (s3_kind_q == K_PUTM));
 
-  assign reads_in_flight      = 3'(s3_may_read) + 3'(cmd_read_q) + 3'(cmd_read_d_q);
-  assign writebacks_in_flight = 2'(s3_valid_q && (s3_kind_q == K_WRITEBACK)) + 2'(cmd_wb_q) + 2'(cmd_wb_d_q);
-  assign read_ok              = (rsp_free > reads_in_flight);
-  assign writeback_ok         = ({1'b0, wb_free} > {1'b0, writebacks_in_flight});
-  assign answer_ok            = ((rsp_fifo_count_q + 3'(s3_is_request)) < 3'(RSP_FIFO_DEPTH));
+  // The spine counts a read from the cycle its command is on the port, so
+  // only the command being decided in the compare stage is not yet seen.
+  assign read_ok      = (rsp_free > 3'(s3_may_read));
+  assign writeback_ok = (wb_free > 2'(s3_valid_q && (s3_kind_q == K_WRITEBACK)));
+  assign answer_ok    = ((rsp_fifo_count_q + 3'(s3_is_request)) < 3'(RSP_FIFO_DEPTH));
 
   // Entry operations; the one in the compare stage waits for its result
   logic [MFQ_DEPTH-1:0] s3_entry_busy_q;
@@ -820,18 +814,10 @@ module llc_tag_pipe #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_cmd_valid   <= 4'd0;
-      cmd_read_q       <= 1'b0;
-      cmd_read_d_q     <= 1'b0;
-      cmd_wb_q         <= 1'b0;
-      cmd_wb_d_q       <= 1'b0;
       data_inject_used <= 1'b0;
       tag_inject_used  <= 1'b0;
     end else begin
       bank_cmd_valid   <= command ? (4'd1 << s3_set[1:0]) : 4'd0;
-      cmd_read_q       <= grant_gets || grant_getm;
-      cmd_read_d_q     <= cmd_read_q;
-      cmd_wb_q         <= writeback_read;
-      cmd_wb_d_q       <= cmd_wb_q;
       data_inject_used <= command_write && (data_inject != 2'd0);
       tag_inject_used  <= s3_valid_q && tag_inject;
     end
