@@ -37,6 +37,10 @@ Physical addresses are 44 bits wide.
    5:0      offset  byte in the line, ignored
    ======== ======= ==========================================
 
+Every line that a slice holds has the same slice field, so the slice takes
+bits 12:6 of the addresses that it sends (a victim's too) from the request
+that caused them.
+
 Cores are ring nodes 0 to 127, and core c belongs to presence group c / 8.
 Other node numbers (slices, memory controllers) are set by the processor and
 are not interpreted by the slice beyond its own ``ring_node_id`` and the

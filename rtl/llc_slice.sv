@@ -6,7 +6,7 @@
 module llc_slice
   import llc_pkg::*;
 #(
-  parameter int MFQ_DEPTH = 16
+  parameter int MFQ_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
