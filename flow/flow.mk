@@ -51,8 +51,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ----------------------------------------------------------------------------
 
 # A stage reruns only when the content of a file or setting that it reads
-# changes: its key file is written anew on every call, and replaced only if
-# it differs.
+# changes, the previous stage's result included: its key file is written
+# anew on every call, and replaced only if it differs.
 define stage_key
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
@@ -98,30 +98,30 @@ $(1)_SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(SYNTH_CMD) $(SYN
 
 # Synthesis
 build/$(1)/keys/synth.key: FORCE
-	$$(call stage_key,$$(RTL_$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$($(1)_SYNTH_SETTINGS))
+	$$(call stage_key,$$(RTL_$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk $$(EXTRA_LIBS_$(1)),$$($(1)_SYNTH_SETTINGS))
 
 $$($(1)_NETLIST): build/$(1)/keys/synth.key
 	@mkdir -p $$(@D)
 	DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) SYNTH_THREADS=$$(SYNTH_THREADS) \
-	SYNTH_LIBS='$$(SYNTH_LIBS)' SYNTH_LEFS='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef)' \
-	SYNTH_MACRO_LIBS='$$(SRAMS_$(1):%=$$(ASAP7_LIB)/%.lib)' SYNTH_DONT_USE='$$(DONT_USE)' \
+	SYNTH_LIBS='$$(SYNTH_LIBS)' SYNTH_LEFS='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
+	SYNTH_MACRO_LIBS='$$(SRAMS_$(1):%=$$(ASAP7_LIB)/%.lib) $$(EXTRA_LIBS_$(1))' SYNTH_DONT_USE='$$(DONT_USE)' \
 	SYNTH_RTL='$$(RTL_$(1))' SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
 	$$(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/vt.txt
 
 # Floorplan: outline, SRAMs, pins, taps and power grid
-build/$(1)/keys/floorplan.key: FORCE
-	$$(call stage_key,flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) tools/tools.mk,$$(ORFS_SETTINGS))
+build/$(1)/keys/floorplan.key: FORCE $$($(1)_NETLIST)
+	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) tools/tools.mk,$$(ORFS_SETTINGS))
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_NETLIST) build/$(1)/keys/floorplan.key
+$$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 	$$(call orfs,$(1)) $$(FLOORPLAN_STEPS)
 	$$(call write_def,$(1),2_floorplan)
 
 # Global placement
-build/$(1)/keys/place.key: FORCE
-	$$(call stage_key,flow/$(1)/config.mk $$(SDC_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+build/$(1)/keys/place.key: FORCE $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call stage_key,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(SDC_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb build/$(1)/keys/place.key
+$$($(1)_RESULTS)/3_3_place_gp.odb: build/$(1)/keys/place.key
 	$$(call orfs,$(1)) $$(GLOBAL_PLACE_STEPS)
 	$$(call write_def,$(1),3_3_place_gp)
 
@@ -172,13 +172,18 @@ bank-picture: build/llc_bank/llc_bank_placed.png
 
 # Views of the placed bank for the top, one corner a session, because a
 # session with both corners gives the fast view the slow clock-to-output.
+# The flow's own constraints name the slow library in set_driving_cell, so
+# the views are written from a copy without those lines.
 BANK_VIEWS = $(addprefix $(llc_bank_RESULTS)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib)
 
 bank-abstract: $(BANK_VIEWS)
 
-$(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb
-	$(call orfs,llc_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call orfs,llc_bank) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+$(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb flow/scripts/write_views.tcl
+	grep -v set_driving_cell $(llc_bank_RESULTS)/3_place.sdc > $(llc_bank_RESULTS)/3_place_views.sdc
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_ODB=3_place.odb VIEW_SDC=3_place_views.sdc CORNERS=slow
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_ODB=3_place.odb VIEW_SDC=3_place_views.sdc CORNERS=fast
 
 # ----------------------------------------------------------------------------
 # Slice top
@@ -186,14 +191,18 @@ $(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb
 
 .PHONY: slice-synth slice-floorplan slice-place slice-picture
 
+# The bank views stand in for the bank in synthesis and layout of the top
 EXTRA_LEFS_llc_slice = $(CURDIR)/$(llc_bank_RESULTS)/llc_bank.lef
+EXTRA_LIBS_llc_slice = $(CURDIR)/$(llc_bank_RESULTS)/llc_bank_slow.lib
+
+build/llc_slice/keys/synth.key: $(BANK_VIEWS)
 
 slice-synth: $(llc_slice_NETLIST)
 slice-floorplan: $(llc_slice_RESULTS)/2_floorplan.odb
 slice-place: $(llc_slice_RESULTS)/3_place.odb
 slice-picture: build/llc_slice/llc_slice_placed.png
 
-$(llc_slice_RESULTS)/2_floorplan.odb: $(BANK_VIEWS)
+build/llc_slice/keys/floorplan.key: $(BANK_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -8,8 +8,15 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+# The batch viewer has no display controls, so the supply wiring, which would
+# hide the cells, is dropped from this session's copy before drawing.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 
-save_image -width 900 $::env(IMAGE_FILE)
+save_image -width 500 $::env(IMAGE_FILE)
