@@ -1,0 +1,33 @@
+.. ============================================================================
+.. README.rst
+.. Table of the runs of both levels
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Runs
+======
+
+Each run that decided something has a record of its own beside this table.
+Slack is at the slow corner in the functional mode, hold at the fast corner,
+both with ideal clocks and wires estimated from placement, since no run has
+reached the clock tree yet. Area is that of the standard cells, without
+macros. DRC is not counted before routing.
+
+The following table lists the runs.
+
+========= ========= ============== ========= ============ ========= ========= ===== ========= =======
+Run       Level     Stage reached  WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Area (um2) Cells
+========= ========= ============== ========= ============ ========= ========= ===== ========= =======
+bank_r1   llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306     9,248
+bank_r2   llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693     11,814
+bank_r3   llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a       n/a
+slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425     65,666
+slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932    93,552
+========= ========= ============== ========= ============ ========= ========= ===== ========= =======
+
+Synthesis slack is the synthesis tool's estimate of the layout, in ps to
+spare. The placed pictures are ``bank_r2_placed.png`` and
+``slice_r2_placed.png``.
