@@ -23,11 +23,13 @@ buffer holds 3,493 and the response buffer 2,913), the spine (4,301) and the
 tag pipeline (3,753, of which the miss and fill queue holds 2,048). The
 count rests on the RTL and the queue depth, which the RTL owners set.
 
-The following table compares the count with the plan.
+With the miss and fill queue then set to 8 entries, the same synthesis gave
+59,897 cells and 14,478 registers, still over the limit. The following table
+compares both counts with the plan.
 
-============ ========= ========== =========
-Figure       Estimate  Limit      Synthesis
-============ ========= ========== =========
-Cells        16,000    32,000     65,666
-Registers    9,500     n/a        15,417
-============ ========= ========== =========
+============ ========= ========== ========= ===============
+Figure       Estimate  Limit      First     Queue of 8
+============ ========= ========== ========= ===============
+Cells        16,000    32,000     65,666    59,897
+Registers    9,500     n/a        15,417    14,478
+============ ========= ========== ========= ===============
