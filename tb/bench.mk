@@ -1,0 +1,34 @@
+# ============================================================================
+# bench.mk
+# Build and run the slice testbench
+# ============================================================================
+
+BENCH_BUILD ?= build/tb
+BENCH_RUNS  := workload phases misses coherence ring writeback reset_core \
+               reset_axi errors regs random1 random2
+BENCH_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*.sv)) \
+               $(wildcard models/*.sv) tb/kit_cells.sv \
+               tb/llc_tb_pkg.sv tb/llc_tb_model.sv tb/llc_tb_agents.sv tb/llc_tb.sv
+BENCH_BIN   := $(BENCH_BUILD)/obj_dir/llc_tb
+
+plusargs_random1 := +test=random +seed=1
+plusargs_random2 := +test=random +seed=2
+plusargs_for = $(if $(plusargs_$(1)),$(plusargs_$(1)),+test=$(1))
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+
+$(BENCH_BIN): $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module llc_tb -Mdir $(BENCH_BUILD)/obj_dir -o llc_tb $(BENCH_FILES) \
+	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
+
+bench-%: $(BENCH_BIN)
+	@$(BENCH_BIN) $(call plusargs_for,$*) +period_ns=0.937 > $(BENCH_BUILD)/$*.log 2>&1; \
+	  tail -1 $(BENCH_BUILD)/$*.log | grep -qx 'BENCH PASS' \
+	  && echo "$*: pass" || (grep -m5 'FAIL\|Error' $(BENCH_BUILD)/$*.log; echo "$*: FAIL"; exit 1)
+
+bench: $(BENCH_BIN)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench-$$run || status=1; \
+	done; exit $$status

@@ -1,0 +1,1906 @@
+// ============================================================================
+// llc_tb.sv
+// Self-checking top-level testbench of the slice
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module llc_tb;
+
+  import llc_tb_pkg::*;
+  import llc_tb_model::*;
+  import llc_tb_agents::*;
+
+  // ==========================================================================
+  // Clock, resets and ports
+  // ==========================================================================
+
+  real  period_ns = 0.937;
+  real  half_high;
+  real  half_low;
+  int   seed = 1;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  logic         axi_phase;
+  logic         ring_in_valid;
+  flit_t        ring_in_flit;
+  logic [1:0]   ring_in_credit;
+  logic         ring_out_valid;
+  flit_t        ring_out_flit;
+  logic [1:0]   ring_out_credit;
+  logic [8:0]   ring_node_id;
+  logic [143:0] exp_e_in;
+  logic [143:0] exp_e_out;
+  logic [143:0] exp_w_in;
+  logic [143:0] exp_w_out;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  llc_slice dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .axi_phase       (axi_phase),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_flit    (ring_in_flit),
+    .ring_in_credit  (ring_in_credit),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_flit   (ring_out_flit),
+    .ring_out_credit (ring_out_credit),
+    .ring_node_id    (ring_node_id),
+    .exp_e_in        (exp_e_in),
+    .exp_e_out       (exp_e_out),
+    .exp_w_in        (exp_w_in),
+    .exp_w_out       (exp_w_out),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.937;
+    half_high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    half_low  = period_ns - half_high;
+    forever begin
+      #(half_low) clk = 1'b1;
+      #(half_high) clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Samples taken in the middle of each cycle
+  // ==========================================================================
+
+  logic         s_out_valid;
+  flit_t        s_out_flit;
+  logic [1:0]   s_in_credit;
+  logic         s_phase;
+  logic [143:0] s_exp_e;
+  logic [143:0] s_exp_w;
+  logic         s_awready;
+  logic         s_wready;
+  logic         s_bvalid;
+  logic [1:0]   s_bresp;
+  logic         s_arready;
+  logic         s_rvalid;
+  logic [31:0]  s_rdata;
+  logic [1:0]   s_rresp;
+  logic [39:0]  s_axi_outputs;
+  logic [39:0]  s_axi_outputs_prev;
+  logic         s_phase_prev;
+
+  always @(negedge clk) begin
+    s_axi_outputs_prev = s_axi_outputs;
+    s_phase_prev       = s_phase;
+    s_out_valid        = ring_out_valid;
+    s_out_flit         = ring_out_flit;
+    s_in_credit        = ring_in_credit;
+    s_phase            = axi_phase;
+    s_exp_e            = exp_e_out;
+    s_exp_w            = exp_w_out;
+    s_awready          = s_axi_awready;
+    s_wready           = s_axi_wready;
+    s_bvalid           = s_axi_bvalid;
+    s_bresp            = s_axi_bresp;
+    s_arready          = s_axi_arready;
+    s_rvalid           = s_axi_rvalid;
+    s_rdata            = s_axi_rdata;
+    s_rresp            = s_axi_rresp;
+    s_axi_outputs      = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                          s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  event   tick;
+  longint cycle_limit = 20000;
+  bit     core_in_reset = 1'b1;
+  bit     axi_in_reset = 1'b1;
+  longint core_release_cycle;
+  longint core_assert_cycle;
+  longint quiet_until;
+  longint axi_assert_cycle;
+  longint axi_release_cycle = -1;
+  longint phase_check_from = 1 << 30;
+
+  // Upstream stop: slots free in the slice's input buffers
+  int     in_free [2];
+  bit     in_hold [2];
+  bit     pass_one_slot;
+  int     in_idle_percent;
+  bit     tx_active;
+  longint in_sent_times [2][$];
+  int     in_credit_delay_min = 1000;
+  int     in_credit_delay_max;
+  msg_t   tx_msg;
+  int     tx_index;
+
+  // Downstream stop: slots of the bench's buffer as the slice may count them
+  int     out_free [2];
+  longint credit_due [2][$];
+  bit     withhold [2];
+  bit     credit_pulse [2];
+  bit     rx_active;
+  msg_t   rx_msg;
+  int     rx_count;
+  int     out_messages;
+
+  // Log of the slice's messages for directed cases
+  msg_t   slice_log [$];
+  bit     slice_log_on;
+
+  // Express channel
+  logic [143:0] exp_e_hist [16];
+  logic [143:0] exp_w_hist [16];
+  longint       exp_check_from = 16;
+  int           exp_latency_min = 1000;
+  int           exp_latency_max = 0;
+  longint       exp_words;
+
+  // AXI4-Lite master
+  logic         m_awvalid;
+  logic         m_wvalid;
+  logic         m_arvalid;
+  logic [11:0]  m_awaddr;
+  logic [31:0]  m_wdata;
+  logic [3:0]   m_wstrb;
+  logic [11:0]  m_araddr;
+  bit           wr_start;
+  bit           wr_busy;
+  bit           wr_finished;
+  bit           wr_abandoned;
+  bit           aw_done;
+  bit           w_done;
+  int           wr_mode;
+  int           wr_delay;
+  logic [11:0]  wr_addr;
+  logic [31:0]  wr_data;
+  logic [3:0]   wr_strb;
+  logic [1:0]   wr_resp;
+  bit           rd_start;
+  bit           rd_busy;
+  bit           rd_finished;
+  bit           rd_abandoned;
+  bit           ar_done;
+  logic [11:0]  rd_addr;
+  logic [31:0]  rd_data;
+  logic [1:0]   rd_resp;
+  longint       ar_cycle;
+  longint       aw_cycle;
+
+  // ==========================================================================
+  // Ring output: downstream stop
+  // ==========================================================================
+
+  function automatic bit slice_opcode_ok(int cls, int opcode);
+    if (cls == CLS_REQ)
+      return opcode >= OP_INV && opcode <= OP_MEMWR;
+    return opcode <= OP_RETRY;
+  endfunction
+
+  function automatic void check_slice_format(ref msg_t m);
+    int cls;
+    int opcode;
+    int data_first;
+    cls    = m.hdr.cls;
+    opcode = m.hdr.opcode;
+    if (!slice_opcode_ok(cls, opcode)) begin
+      fail($sformatf("slice sent %s, which it never starts", op_name(cls, opcode)));
+      return;
+    end
+    if (m.flits != flits_of(cls, opcode))
+      fail($sformatf("%s of %0d flits, expected %0d", op_name(cls, opcode), m.flits,
+                     flits_of(cls, opcode)));
+    data_first = 0;
+    if (has_address(cls, opcode)) begin
+      m.addr = m.payload[0][43:0];
+      m.line = line_of(m.addr);
+      if (m.payload[0][255:44] != '0)
+        fail($sformatf("%s carries non-zero payload above the address", op_name(cls, opcode)));
+      data_first = 1;
+    end
+    if (has_line(cls, opcode))
+      m.data = {m.payload[data_first + 1], m.payload[data_first]};
+    else if (!has_address(cls, opcode) && m.payload[0] != '0)
+      fail($sformatf("%s carries a non-zero payload", op_name(cls, opcode)));
+    if (cls == CLS_REQ && (opcode == OP_MEMRD || opcode == OP_MEMWR)) begin
+      if (m.hdr.dest < CORES)
+        fail($sformatf("%s addressed to core %0d", op_name(cls, opcode), m.hdr.dest));
+    end else if (m.hdr.dest >= CORES) begin
+      fail($sformatf("%s addressed to node %0d, which is no core", op_name(cls, opcode), m.hdr.dest));
+    end
+  endfunction
+
+  function automatic void complete_out_message(msg_t m);
+    out_messages++;
+    if (m.hdr.src != SLICE_NODE) begin
+      msg_t expected;
+      if (pass_expected[m.hdr.cls].size() == 0) begin
+        fail($sformatf("message from node %0d on ring_out that was never passed in", m.hdr.src));
+        return;
+      end
+      expected = pass_expected[m.hdr.cls].pop_front();
+      pass_seen++;
+      if (expected.flits != m.flits || expected.hdr != m.hdr)
+        fail($sformatf("pass-through %s message out of order or altered: header %h flits %0d, expected %h flits %0d",
+                       m.hdr.cls ? "response" : "request", m.hdr, m.flits, expected.hdr, expected.flits));
+      else
+        for (int i = 0; i < m.flits; i++)
+          if (expected.payload[i] != m.payload[i])
+            fail($sformatf("pass-through payload changed in flit %0d", i));
+      return;
+    end
+    check_slice_format(m);
+    if (!slice_opcode_ok(m.hdr.cls, m.hdr.opcode))
+      return;
+    note($sformatf("out %s", msg_text(m)));
+    if (slice_log_on)
+      slice_log.push_back(m);
+    slice_message(m);
+    if (m.hdr.dest < CORES || !(m.hdr.cls == CLS_REQ && m.hdr.opcode == OP_MEMWR))
+      schedule_delivery(m);
+  endfunction
+
+  function automatic void monitor_out();
+    header_t h;
+    int      cls;
+    h   = s_out_flit[287:256];
+    cls = h.cls;
+    if (s_out_valid) begin
+      if (!rx_active) begin
+        int need;
+        rx_msg         = new_msg(cls, h.opcode, h.src, h.dest, h.tag);
+        rx_msg.t_first = now;
+        rx_count       = 0;
+        rx_active      = 1'b1;
+        need = (h.src != SLICE_NODE) ? 1 : 2;
+        if (out_free[cls] < need)
+          fail($sformatf("%s message sent with %0d free downstream slots (needs %0d)",
+                         cls ? "response" : "request", out_free[cls], need));
+        out_free[cls]--;
+        credit_due[cls].push_back(now + 4);
+      end else begin
+        header_t first;
+        first      = rx_msg.hdr;
+        first.last = h.last;
+        if (first != h)
+          fail($sformatf("flit header changed within a message: %h then %h", rx_msg.hdr, h));
+      end
+      if (rx_count < 3)
+        rx_msg.payload[rx_count] = s_out_flit[255:0];
+      rx_count++;
+      if (rx_count > 3)
+        fail("message longer than three flits on ring_out");
+      if (h.last) begin
+        rx_msg.flits = rx_count;
+        rx_active    = 1'b0;
+        complete_out_message(rx_msg);
+      end
+    end else if (rx_active) begin
+      fail("flits of one message not in consecutive cycles on ring_out");
+      rx_active = 1'b0;
+    end
+    for (int c = 0; c < 2; c++)
+      if (credit_pulse[c])
+        out_free[c]++;
+  endfunction
+
+  // ==========================================================================
+  // Ring input: upstream stop
+  // ==========================================================================
+
+  function automatic int slots_needed(msg_t m);
+    return (m.pass && pass_one_slot) ? 1 : 2;
+  endfunction
+
+  task automatic drive_ring_in();
+    if (core_in_reset) begin
+      ring_in_valid <= 1'b0;
+      tx_active     = 1'b0;
+      return;
+    end
+    if (!tx_active) begin
+      int chosen;
+      chosen = -1;
+      if (in_idle_percent == 0 || int'($urandom_range(99)) >= in_idle_percent)
+        for (int c = 1; c >= 0; c--)
+          if (chosen < 0 && !in_hold[c] && to_slice[c].size() > 0 &&
+              in_free[c] >= slots_needed(to_slice[c][0]))
+            chosen = c;
+      if (chosen >= 0) begin
+        tx_msg = to_slice[chosen].pop_front();
+        in_free[chosen]--;
+        in_sent_times[chosen].push_back(now);
+        tx_index  = 0;
+        tx_active = 1'b1;
+        arrived(tx_msg, now);
+        if (tx_msg.pass)
+          pass_expected[chosen].push_back(tx_msg);
+        note($sformatf("in  %s", msg_text(tx_msg)));
+      end
+    end
+    if (tx_active) begin
+      ring_in_valid <= 1'b1;
+      ring_in_flit  <= flit_of(tx_msg, tx_index);
+      tx_index++;
+      if (tx_index == tx_msg.flits)
+        tx_active = 1'b0;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_flit  <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+  endtask
+
+  function automatic void take_in_credits();
+    int slots [2];
+    slots[CLS_REQ] = REQ_SLOTS;
+    slots[CLS_RSP] = RSP_SLOTS;
+    for (int c = 0; c < 2; c++)
+      if (s_in_credit[c] && !core_in_reset) begin
+        if (in_sent_times[c].size() > 0) begin
+          int delay;
+          delay = int'(now - in_sent_times[c].pop_front());
+          if (delay < in_credit_delay_min)
+            in_credit_delay_min = delay;
+          if (delay > in_credit_delay_max)
+            in_credit_delay_max = delay;
+          note($sformatf("ring_in_credit %s after %0d cycles", c ? "response" : "request", delay));
+        end
+        in_free[c]++;
+        if (in_free[c] > slots[c])
+          fail($sformatf("ring_in_credit returned a %s slot that was never taken",
+                         c ? "response" : "request"));
+      end
+  endfunction
+
+  task automatic drive_out_credits();
+    for (int c = 0; c < 2; c++) begin
+      credit_pulse[c] = 1'b0;
+      if (!core_in_reset && !withhold[c] && credit_due[c].size() > 0 && credit_due[c][0] <= now) begin
+        void'(credit_due[c].pop_front());
+        credit_pulse[c] = 1'b1;
+      end
+    end
+    ring_out_credit <= {credit_pulse[1], credit_pulse[0]};
+  endtask
+
+  // ==========================================================================
+  // Express channel
+  // ==========================================================================
+
+  function automatic int express_latency(logic [143:0] word, ref logic [143:0] hist [16]);
+    for (int k = 1; k < 16; k++)
+      if (hist[(now - k) & 15] == word)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic void check_express();
+    int latency_e;
+    int latency_w;
+    if (now < exp_check_from)
+      return;
+    latency_e = express_latency(s_exp_e, exp_e_hist);
+    latency_w = express_latency(s_exp_w, exp_w_hist);
+    if (s_exp_e != exp_e_hist[(now - 4) & 15])
+      fail($sformatf("exp_e_out word came %0d cycles after exp_e_in, not 4", latency_e));
+    if (s_exp_w != exp_w_hist[(now - 4) & 15])
+      fail($sformatf("exp_w_out word came %0d cycles after exp_w_in, not 4", latency_w));
+    for (int i = 0; i < 2; i++) begin
+      int latency;
+      latency = i ? latency_w : latency_e;
+      if (latency < 0)
+        latency = 99;
+      if (latency < exp_latency_min)
+        exp_latency_min = latency;
+      if (latency > exp_latency_max)
+        exp_latency_max = latency;
+    end
+    exp_words += 2;
+  endfunction
+
+  task automatic drive_express();
+    logic [143:0] word_e;
+    logic [143:0] word_w;
+    word_e = {$urandom, $urandom, $urandom, $urandom, 16'($urandom)};
+    word_w = {$urandom, $urandom, $urandom, $urandom, 16'($urandom)};
+    exp_e_hist[now & 15] = word_e;
+    exp_w_hist[now & 15] = word_w;
+    exp_e_in <= word_e;
+    exp_w_in <= word_w;
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master, registered on the edges that axi_phase marks
+  // ==========================================================================
+
+  task automatic axi_master_step();
+    if (axi_in_reset) begin
+      if (wr_busy || wr_start) begin
+        wr_abandoned = 1'b1;
+        wr_busy      = 1'b0;
+        wr_start     = 1'b0;
+      end
+      if (rd_busy || rd_start) begin
+        rd_abandoned = 1'b1;
+        rd_busy      = 1'b0;
+        rd_start     = 1'b0;
+      end
+      m_awvalid = 1'b0;
+      m_wvalid  = 1'b0;
+      m_arvalid = 1'b0;
+    end else if (s_phase) begin
+
+      // Handshakes at this edge
+      if (m_awvalid && s_awready) begin
+        aw_done   = 1'b1;
+        m_awvalid = 1'b0;
+        aw_cycle  = now;
+      end
+      if (m_wvalid && s_wready) begin
+        w_done   = 1'b1;
+        m_wvalid = 1'b0;
+      end
+      if (s_bvalid) begin
+        if (!wr_busy)
+          fail("B response with no write in progress");
+        else if (!(aw_done && w_done))
+          fail("B response before both address and data were taken");
+        else begin
+          wr_resp     = s_bresp;
+          wr_busy     = 1'b0;
+          wr_finished = 1'b1;
+        end
+      end
+      if (m_arvalid && s_arready) begin
+        ar_done   = 1'b1;
+        m_arvalid = 1'b0;
+        ar_cycle  = now;
+      end
+      if (s_rvalid) begin
+        if (!rd_busy)
+          fail("R response with no read in progress");
+        else if (!ar_done)
+          fail("R response before the read address was taken");
+        else begin
+          rd_data     = s_rdata;
+          rd_resp     = s_rresp;
+          rd_busy     = 1'b0;
+          rd_finished = 1'b1;
+        end
+      end
+
+      // New transfers
+      if (wr_busy && wr_delay > 0) begin
+        wr_delay--;
+        if (wr_delay == 0) begin
+          if (wr_mode == 1)
+            m_wvalid = !w_done;
+          else
+            m_awvalid = !aw_done;
+        end
+      end
+      if (wr_start && !wr_busy) begin
+        wr_start = 1'b0;
+        wr_busy  = 1'b1;
+        aw_done  = 1'b0;
+        w_done   = 1'b0;
+        m_awaddr = wr_addr;
+        m_wdata  = wr_data;
+        m_wstrb  = wr_strb;
+        wr_delay = (wr_mode == 0) ? 0 : 2;
+        m_awvalid = (wr_mode != 2);
+        m_wvalid  = (wr_mode != 1);
+      end
+      if (rd_start && !rd_busy) begin
+        rd_start  = 1'b0;
+        rd_busy   = 1'b1;
+        ar_done   = 1'b0;
+        m_araddr  = rd_addr;
+        m_arvalid = 1'b1;
+      end
+    end
+    s_axi_awvalid <= m_awvalid;
+    s_axi_awaddr  <= m_awaddr;
+    s_axi_wvalid  <= m_wvalid;
+    s_axi_wdata   <= m_wdata;
+    s_axi_wstrb   <= m_wstrb;
+    s_axi_arvalid <= m_arvalid;
+    s_axi_araddr  <= m_araddr;
+    s_axi_bready  <= 1'b1;
+    s_axi_rready  <= 1'b1;
+  endtask
+
+  function automatic void check_axi_timing();
+    if (now < 24)
+      return;
+    if (!s_phase_prev && s_axi_outputs != s_axi_outputs_prev)
+      fail("AXI4-Lite output changed on a clk edge that is not an axi_clk edge");
+    if (!axi_in_reset && now >= phase_check_from && s_phase == s_phase_prev)
+      fail($sformatf("axi_phase did not alternate (stayed %0d)", s_phase));
+    if (axi_in_reset && now >= axi_assert_cycle + 8 && !s_phase)
+      fail("axi_phase low while the AXI4-Lite reset is held");
+  endfunction
+
+  // ==========================================================================
+  // Cycle step
+  // ==========================================================================
+
+  always @(posedge clk) begin
+
+    // Cycle that ends here
+    if ((core_in_reset && now >= core_assert_cycle + 4) || (!core_in_reset && now < quiet_until)) begin
+      if (s_out_valid && now > 2)
+        fail("ring_out_valid high during the core reset or initialisation");
+      if (s_in_credit != 0 && now > 2)
+        fail("ring_in_credit pulsed during the core reset or initialisation");
+    end
+    if (!core_in_reset)
+      monitor_out();
+    take_in_credits();
+    check_express();
+    check_axi_timing();
+
+    // Cycle that starts here
+    now = now + 1;
+    if (!core_in_reset) begin
+      agents_step();
+      background_step();
+    end
+    drive_out_credits();
+    drive_ring_in();
+    drive_express();
+    axi_master_step();
+    update_contention();
+
+    if (now > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (fail_count >= fail_limit)
+      finish_run();
+    -> tick;
+  end
+
+  bit run_done;
+
+  function automatic void finish_run();
+    run_done = 1'b1;
+    $display("RUN %s: %0d cycles, %0d data answers (%0d hits), %0d retries, %0d pass-through, %0d express words",
+             test_name, now, data_answers, hits_seen, retries_seen, pass_seen, exp_words);
+    $finish(0);
+  endfunction
+
+  // The verdict comes last, after the simulator's own line for $finish
+  final begin
+    if (fail_count == 0 && run_done)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  function automatic void bench_core_reset();
+    model_reset();
+    agents_reset();
+    tx_active  = 1'b0;
+    rx_active  = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      credit_due[c].delete();
+      in_sent_times[c].delete();
+      withhold[c] = 1'b0;
+      in_hold[c]  = 1'b0;
+    end
+    regs_reset();
+  endfunction
+
+  function automatic void bench_core_release();
+    in_free[CLS_REQ]  = REQ_SLOTS;
+    in_free[CLS_RSP]  = RSP_SLOTS;
+    out_free[CLS_REQ] = REQ_SLOTS;
+    out_free[CLS_RSP] = RSP_SLOTS;
+    core_release_cycle = now;
+    quiet_until        = now + INIT_CYCLES;
+  endfunction
+
+  // Asserts the core reset a quarter cycle after an edge and releases it
+  // exactly length cycles later
+  task automatic core_reset(int length, bit with_axi = 1'b0);
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = now;
+    bench_core_reset();
+    if (with_axi) begin
+      axi_rst_n        = 1'b0;
+      axi_in_reset     = 1'b1;
+      axi_assert_cycle = now;
+    end
+    #(period_ns * length);
+    rst_n = 1'b1;
+    if (with_axi) begin
+      axi_rst_n         = 1'b1;
+      axi_in_reset      = 1'b0;
+      axi_release_cycle = now;
+      phase_check_from  = now + 8;
+    end
+    core_in_reset = 1'b0;
+    bench_core_release();
+    @(tick);
+  endtask
+
+  task automatic axi_reset(int length);
+    #(period_ns * 0.25);
+    axi_rst_n        = 1'b0;
+    axi_in_reset     = 1'b1;
+    axi_assert_cycle = now;
+    #(period_ns * length);
+    axi_rst_n         = 1'b1;
+    axi_in_reset      = 1'b0;
+    axi_release_cycle = now;
+    phase_check_from  = now + 8;
+    @(tick);
+  endtask
+
+  task automatic power_up();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    bench_core_reset();
+    core_in_reset = 1'b1;
+    axi_in_reset  = 1'b1;
+    wait_cycles(20);
+    #(period_ns * 0.25);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    core_in_reset     = 1'b0;
+    axi_in_reset      = 1'b0;
+    axi_release_cycle = now;
+    phase_check_from  = now + 8;
+    bench_core_release();
+    @(tick);
+    wait_cycles(4);
+    if (s_bvalid || s_rvalid)
+      fail("AXI4-Lite response valid after reset");
+    axi_read(REG_STATUS, value, resp);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS.ready is %0d when the first transfer is accepted", value[0]));
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                           output logic [1:0] resp, input int mode = 0);
+    longint start;
+    start        = now;
+    wr_addr      = addr;
+    wr_data      = data;
+    wr_strb      = strb;
+    wr_mode      = mode;
+    wr_finished  = 1'b0;
+    wr_abandoned = 1'b0;
+    wr_start     = 1'b1;
+    while (!wr_finished && !wr_abandoned) begin
+      @(tick);
+      if (now - start > 2000) begin
+        fail($sformatf("AXI write to %h never answered", addr));
+        resp = 2'bxx;
+        return;
+      end
+    end
+    resp = wr_finished ? wr_resp : 2'bxx;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    longint start;
+    start        = now;
+    rd_addr      = addr;
+    rd_finished  = 1'b0;
+    rd_abandoned = 1'b0;
+    rd_start     = 1'b1;
+    while (!rd_finished && !rd_abandoned) begin
+      @(tick);
+      if (now - start > 2000) begin
+        fail($sformatf("AXI read of %h never answered", addr));
+        data = 'x;
+        resp = 2'bxx;
+        return;
+      end
+    end
+    data = rd_data;
+    resp = rd_finished ? rd_resp : 2'bxx;
+  endtask
+
+  function automatic logic [31:0] reg_expected(logic [11:0] addr);
+    case (addr & 12'hFFC)
+      REG_ID:          return 32'h4C4C4331;
+      REG_WAY_MASK:    return {16'h0, way_mask};
+      REG_STATUS:      return 32'h1;
+      REG_TAG_INJECT:  return tag_inject;
+      REG_DATA_INJECT: return {30'h0, data_inject};
+      default:
+        if ((addr & 12'hFFC) >= REG_MC_NODE0 && (addr & 12'hFFC) <= REG_MC_NODE0 + 12'h1C)
+          return {23'h0, mc_node[((addr & 12'hFFC) - REG_MC_NODE0) >> 2]};
+    endcase
+    return 32'h0;
+  endfunction
+
+  task automatic check_reg(logic [11:0] addr, logic [31:0] expected, string what = "");
+    logic [31:0] value;
+    logic [1:0]  resp;
+    axi_read(addr, value, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("read of %h answered %0d", addr, resp));
+    else if (value !== expected)
+      fail($sformatf("register %h reads %h, expected %h %s", addr, value, expected, what));
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [1:0] expected_resp = RESP_OKAY,
+                           logic [3:0] strb = 4'hF, int mode = 0);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp, mode);
+    if (resp !== expected_resp)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", data, addr, resp, expected_resp));
+  endtask
+
+  task automatic set_way_mask(logic [15:0] mask);
+    write_reg(REG_WAY_MASK, {16'h0, mask});
+    way_mask = mask;
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  function automatic int request(int core, int op, line_addr_t line);
+    int key;
+    key = core_request(core, op, line);
+    if (key < 0)
+      fail($sformatf("bench: core %0d cannot send %s for line %h now", core, op_name(CLS_REQ, op), line));
+    return key;
+  endfunction
+
+  task automatic wait_request(int key, int limit = 3000);
+    longint start;
+    start = now;
+    while (reqs.exists(key)) begin
+      @(tick);
+      if (now - start > limit) begin
+        fail($sformatf("request of core %0d tag %0d not completed in %0d cycles", key / 256, key % 256, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit bench_idle();
+    return agents_idle() && !tx_active && !rx_active && credit_due[0].size() == 0 &&
+           credit_due[1].size() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 5000);
+    longint start;
+    start = now;
+    while (!bench_idle()) begin
+      @(tick);
+      if (now - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d requests open, %0d/%0d queued, %0d/%0d pass-through missing",
+                       limit, reqs.size(), to_slice[0].size(), to_slice[1].size(),
+                       pass_expected[0].size(), pass_expected[1].size()));
+        foreach (reqs[key])
+          $display("  open: core %0d tag %0d %s line %h sent %0d answered %0d",
+                   reqs[key].core, reqs[key].tag, op_name(CLS_REQ, reqs[key].op), reqs[key].line,
+                   reqs[key].t_sent, reqs[key].answered);
+        return;
+      end
+    end
+    wait_cycles(8);
+    if (in_free[CLS_REQ] != REQ_SLOTS || in_free[CLS_RSP] != RSP_SLOTS)
+      fail($sformatf("slice holds input slots when idle: %0d of %0d request, %0d of %0d response free",
+                     in_free[CLS_REQ], REQ_SLOTS, in_free[CLS_RSP], RSP_SLOTS));
+  endtask
+
+  task automatic wait_for_log(int cls, int opcode, line_addr_t line, int limit = 2000);
+    longint start;
+    bit     found;
+    start = now;
+    found = 1'b0;
+    while (!found) begin
+      foreach (slice_log[i])
+        if (slice_log[i].hdr.cls == cls && slice_log[i].hdr.opcode == opcode && slice_log[i].line == line)
+          found = 1'b1;
+      if (!found) begin
+        @(tick);
+        if (now - start > limit) begin
+          fail($sformatf("no %s for line %h in %0d cycles", op_name(cls, opcode), line, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  function automatic int count_log(int cls, int opcode, line_addr_t line, int dest = -1);
+    int n;
+    n = 0;
+    foreach (slice_log[i])
+      if (slice_log[i].hdr.cls == cls && slice_log[i].hdr.opcode == opcode &&
+          (slice_log[i].line == line || cls == CLS_RSP) && (dest < 0 || slice_log[i].hdr.dest == dest))
+        n++;
+    return n;
+  endfunction
+
+  // ==========================================================================
+  // Background traffic, stepped once a cycle
+  // ==========================================================================
+
+  line_addr_t bg_lines [$];
+  int         bg_cores [$];
+  int         bg_percent;
+  int         bg_pass_percent;
+  int         bg_max_open = 24;
+  int         bg_withhold_percent;
+
+  function automatic void background_step();
+    if (bg_pass_percent > 0 && int'($urandom_range(99)) < bg_pass_percent) begin
+      int cls;
+      cls = int'($urandom_range(1));
+      if (to_slice[cls].size() < 6)
+        queue_pass(cls, 1 + int'($urandom_range(cls ? 1 : 2)));
+    end
+    if (bg_withhold_percent > 0) begin
+      for (int c = 0; c < 2; c++)
+        if (withhold[c] ? int'($urandom_range(99)) < 4
+                        : int'($urandom_range(999)) < bg_withhold_percent)
+          withhold[c] = !withhold[c];
+    end
+    if (bg_percent > 0 && int'($urandom_range(99)) < bg_percent && reqs.size() < bg_max_open &&
+        bg_lines.size() > 0 && bg_cores.size() > 0) begin
+      int         core;
+      line_addr_t line;
+      int         choice;
+      core   = bg_cores[$urandom_range(bg_cores.size() - 1)];
+      line   = bg_lines[$urandom_range(bg_lines.size() - 1)];
+      choice = int'($urandom_range(99));
+      if (!core_busy(core, line))
+        case (core_state(core, line))
+          C_I:
+            void'(core_request(core, (choice < 65) ? OP_GETS : OP_GETM, line));
+          C_S:
+            if (choice < 40)
+              void'(core_request(core, OP_GETM, line));
+            else if (choice < 60)
+              core_drop_shared(core, line);
+          default:
+            if (choice < 45)
+              void'(core_request(core, OP_PUTM, line));
+            else if (choice < 75)
+              core_store(core, line);
+        endcase
+    end
+  endfunction
+
+  task automatic random_traffic(int cycles, line_addr_t lines [$], int cores [$], int percent,
+                                int pass_percent = 0, int withhold_percent = 0);
+    bg_lines            = lines;
+    bg_cores            = cores;
+    bg_percent          = percent;
+    bg_pass_percent     = pass_percent;
+    bg_withhold_percent = withhold_percent;
+    wait_cycles(cycles);
+    bg_percent          = 0;
+    bg_pass_percent     = 0;
+    bg_withhold_percent = 0;
+    withhold[0]         = 1'b0;
+    withhold[1]         = 1'b0;
+  endtask
+
+  function automatic line_addr_t random_line_in(int set, int mc = -1);
+    logic [23:0] tag;
+    tag = 24'($urandom);
+    if (mc >= 0)
+      tag[2:0] = 3'(mc);
+    return make_line(int'(tag), set);
+  endfunction
+
+  function automatic int log_index(int cls, int opcode, line_addr_t line);
+    foreach (slice_log[i])
+      if (slice_log[i].hdr.cls == cls && slice_log[i].hdr.opcode == opcode && slice_log[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic serve(int core, int op, line_addr_t line);
+    wait_request(request(core, op, line));
+  endtask
+
+  // ==========================================================================
+  // workload: sustained read hits
+  // ==========================================================================
+
+  task automatic run_workload();
+    line_addr_t lines [$];
+    int         hits;
+    longint     first_answer;
+    longint     last_answer;
+    int         latency_max;
+    real        gbps;
+    keep_shared = 1'b0;
+    cycle_limit = 8000;
+
+    // Warm-up misses, one line in each of 64 sets
+    for (int i = 0; i < 64; i++) begin
+      lines.push_back(random_line_in(i));
+      void'(request(i, OP_GETS, lines[i]));
+      if (i % 4 == 3)
+        wait_cycles(6);
+    end
+    wait_idle();
+
+    // Measured window: one hit every two cycles
+    answers.delete();
+    retries_seen = 0;
+    for (int n = 0; n < 480; n++) begin
+      int         core;
+      line_addr_t line;
+      core = (n * 37) % CORES;
+      line = lines[$urandom_range(lines.size() - 1)];
+      while (core_busy(core, line))
+        core = (core + 1) % CORES;
+      void'(request(core, OP_GETS, line));
+      wait_cycles(2);
+    end
+    wait_idle();
+
+    hits         = 0;
+    latency_max  = 0;
+    first_answer = 1 << 40;
+    last_answer  = 0;
+    foreach (answers[i]) begin
+      if (!answers[i].hit)
+        continue;
+      hits++;
+      if (answers[i].t_answer < first_answer)
+        first_answer = answers[i].t_answer;
+      if (answers[i].t_answer > last_answer)
+        last_answer = answers[i].t_answer;
+      if (answers[i].latency > latency_max)
+        latency_max = answers[i].latency;
+    end
+    if (hits != 480)
+      fail($sformatf("%0d of 480 reads were answered as hits", hits));
+    if (retries_seen != 0)
+      fail($sformatf("%0d retries in the read-hit workload", retries_seen));
+    gbps = (hits > 1 && last_answer > first_answer)
+         ? real'((hits - 1) * 64) / (real'(last_answer - first_answer) * period_ns) : 0.0;
+    $display("FIGURE read_hit_gbps %0.2f", gbps);
+    $display("FIGURE read_hit_latency_max %0d", latency_max);
+    $display("FIGURE express_latency_min %0d", exp_latency_min);
+    $display("FIGURE express_latency_max %0d", exp_latency_max);
+    $display("FIGURE cycles %0d", now);
+    $display("workload: ring_in credits returned %0d to %0d cycles after the first flit",
+             in_credit_delay_min, in_credit_delay_max);
+    if (gbps < 34.0)
+      fail($sformatf("read-hit bandwidth %0.2f GB/s, below 34", gbps));
+    if (latency_max > 12)
+      fail($sformatf("read-hit latency reached %0d cycles, above 12", latency_max));
+  endtask
+
+  // ==========================================================================
+  // phases: hits in both cycle phases, each at 11 cycles
+  // ==========================================================================
+
+  task automatic run_phases();
+    line_addr_t lines [$];
+    int         gaps [8] = '{2, 2, 3, 3, 4, 5, 7, 16};
+    int         even;
+    int         odd;
+    keep_shared = 1'b0;
+    cycle_limit = 6000;
+    for (int i = 0; i < 32; i++) begin
+      lines.push_back(random_line_in(i * 4 + (i % 4)));
+      void'(request(i, OP_GETS, lines[i]));
+      if (i % 4 == 3)
+        wait_cycles(6);
+    end
+    wait_idle();
+
+    answers.delete();
+    hit_latency_exact = 11;
+    for (int n = 0; n < 300; n++) begin
+      int core;
+      core = (n * 11) % CORES;
+      void'(request(core, OP_GETS, lines[$urandom_range(lines.size() - 1)]));
+      wait_cycles(gaps[$urandom_range(7)]);
+    end
+    wait_idle();
+    hit_latency_exact = 0;
+
+    even = 0;
+    odd  = 0;
+    foreach (answers[i])
+      if (answers[i].hit) begin
+        if (answers[i].t_sent % 2 == 0)
+          even++;
+        else
+          odd++;
+      end
+    $display("phases: %0d hits arrived in even cycles, %0d in odd cycles", even, odd);
+    if (even + odd != 300)
+      fail($sformatf("%0d of 300 reads were answered as hits", even + odd));
+    if (even < 50 || odd < 50)
+      fail("hits did not arrive in both phases");
+  endtask
+
+  // ==========================================================================
+  // misses: victims of every kind, write-back before read, fills
+  // ==========================================================================
+
+  task automatic check_order(line_addr_t victim, line_addr_t fill, bit with_memwr);
+    int memwr_at;
+    int memrd_at;
+    memwr_at = log_index(CLS_REQ, OP_MEMWR, victim);
+    memrd_at = log_index(CLS_REQ, OP_MEMRD, fill);
+    if (memrd_at < 0)
+      fail($sformatf("no MemRd for line %h", fill));
+    if (with_memwr && memwr_at < 0)
+      fail($sformatf("no MemWr for victim %h", victim));
+    if (!with_memwr && memwr_at >= 0)
+      fail($sformatf("MemWr for clean victim %h", victim));
+    if (with_memwr && memwr_at > memrd_at)
+      fail($sformatf("MemRd of %h before the MemWr of its victim %h", fill, victim));
+  endtask
+
+  task automatic run_misses();
+    line_addr_t lines [$];
+    line_addr_t victims [$];
+    line_addr_t pool [$];
+    int         cores [$];
+    store_percent = 100;
+    cycle_limit   = 12000;
+    set_way_mask(16'h0010);
+    slice_log_on = 1'b1;
+
+    // Clean victim with sharers
+    for (int i = 0; i < 8; i++)
+      lines.push_back(random_line_in(10 + i / 2, i % 8));
+    serve(8, OP_GETS, lines[0]);
+    serve(9, OP_GETS, lines[0]);
+    slice_log.delete();
+    serve(16, OP_GETS, lines[1]);
+    if (count_log(CLS_REQ, OP_INV, lines[0]) != 8)
+      fail($sformatf("clean victim: %0d Inv, expected 8", count_log(CLS_REQ, OP_INV, lines[0])));
+    check_order(lines[0], lines[1], 1'b0);
+
+    // Dirty victim
+    serve(0, OP_GETM, lines[2]);
+    serve(0, OP_PUTM, lines[2]);
+    slice_log.delete();
+    serve(24, OP_GETS, lines[3]);
+    check_order(lines[2], lines[3], 1'b1);
+
+    // Owned victim
+    serve(1, OP_GETM, lines[4]);
+    slice_log.delete();
+    serve(32, OP_GETS, lines[5]);
+    if (count_log(CLS_REQ, OP_FWDGETM, lines[4], 1) != 1)
+      fail("owned victim was not recalled with one FwdGetM");
+    check_order(lines[4], lines[5], 1'b1);
+
+    // Dirty victim with sharers
+    serve(2, OP_GETM, lines[6]);
+    serve(40, OP_GETS, lines[6]);
+    slice_log.delete();
+    serve(48, OP_GETS, lines[7]);
+    if (count_log(CLS_REQ, OP_INV, lines[6]) != 16)
+      fail($sformatf("dirty shared victim: %0d Inv, expected 16", count_log(CLS_REQ, OP_INV, lines[6])));
+    check_order(lines[6], lines[7], 1'b1);
+
+    // Victims read back from memory
+    for (int i = 0; i < 8; i += 2)
+      serve(56, OP_GETS, lines[i]);
+    set_way_mask(16'hFFFF);
+    wait_idle();
+
+    // Whole sets with the way mask open
+    for (int set = 0; set < 3; set++)
+      for (int i = 0; i < 22; i++)
+        pool.push_back(random_line_in(90 + set, i % 8));
+    for (int c = 0; c < 12; c++)
+      cores.push_back(c * 5);
+    store_percent = 70;
+    random_traffic(5000, pool, cores, 45);
+    wait_idle();
+    slice_log_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // coherence: directed cases from the design review and the core rules
+  // ==========================================================================
+
+  task automatic run_coherence();
+    line_addr_t x;
+    line_addr_t v;
+    line_addr_t y;
+    int         first;
+    int         second;
+    store_percent = 100;
+    cycle_limit   = 12000;
+    slice_log_on  = 1'b1;
+
+    // Two sharers in one group, one upgrades: Inv to the other
+    x = random_line_in(20);
+    serve(0, OP_GETS, x);
+    serve(1, OP_GETS, x);
+    slice_log.delete();
+    serve(0, OP_GETM, x);
+    if (count_log(CLS_REQ, OP_INV, x, 1) != 1)
+      fail("GetM of core 0: core 1 of the same group got no Inv");
+    if (count_log(CLS_REQ, OP_INV, x, 0) != 0)
+      fail("GetM of core 0: the requester got an Inv");
+    if (count_log(CLS_REQ, OP_INV, x) != 7)
+      fail($sformatf("GetM of core 0: %0d Inv, expected 7", count_log(CLS_REQ, OP_INV, x)));
+    if (core_state(1, x) != C_I)
+      fail("core 1 still holds the line after the upgrade of core 0");
+
+    // Request to a victim during its eviction gets Retry
+    set_way_mask(16'h0001);
+    v = random_line_in(21);
+    y = random_line_in(21);
+    serve(8, OP_GETS, v);
+    ack_delay_min = 60;
+    ack_delay_max = 60;
+    slice_log.delete();
+    first = request(16, OP_GETS, y);
+    wait_for_log(CLS_REQ, OP_INV, v);
+    second = request(24, OP_GETS, v);
+    reqs[second].expect_retry = 1'b1;
+    wait_request(first);
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    wait_request(second);
+    set_way_mask(16'hFFFF);
+
+    // Inv overtakes DataS: the reader answers InvAck and uses the data once
+    x = random_line_in(22);
+    serve(2, OP_GETS, x);
+    rsp_delay_extra[40] = 80;
+    first = request(40, OP_GETS, x);
+    while (reqs.exists(first) && !reqs[first].answered)
+      @(tick);
+    second = request(48, OP_GETM, x);
+    wait_request(second);
+    wait_request(first);
+    rsp_delay_extra.delete();
+    if (core_state(40, x) != C_I)
+      fail("reader kept a copy of DataS that an Inv overtook");
+    if (inv_during_gets == 0)
+      fail("the Inv did not overtake the DataS");
+    serve(40, OP_GETS, x);
+
+    // PutM crossing FwdGetM
+    x = random_line_in(23);
+    serve(56, OP_GETM, x);
+    first  = request(64, OP_GETM, x);
+    second = request(56, OP_PUTM, x);
+    reqs[second].expect_retry = 1'b1;
+    wait_request(first);
+    wait_request(second);
+    serve(72, OP_GETS, x);
+
+    // PutM crossing FwdGetS
+    x = random_line_in(24);
+    serve(72, OP_GETM, x);
+    first  = request(80, OP_GETS, x);
+    second = request(72, OP_PUTM, x);
+    reqs[second].expect_retry = 1'b1;
+    wait_request(first);
+    wait_request(second);
+    serve(88, OP_GETM, x);
+
+    // Forward overtakes DataM: the new owner holds it until its data arrives
+    x = random_line_in(25);
+    rsp_delay_extra[96] = 80;
+    first = request(96, OP_GETM, x);
+    while (reqs.exists(first) && !reqs[first].answered)
+      @(tick);
+    second = request(104, OP_GETM, x);
+    wait_request(first);
+    wait_request(second);
+    rsp_delay_extra.delete();
+    if (count_log(CLS_REQ, OP_FWDGETM, x, 96) != 1)
+      fail("second GetM did not forward to the first owner");
+    if (forwards_held == 0)
+      fail("the forward did not overtake the DataM");
+
+    run_case_files();
+    wait_idle();
+    slice_log_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Directed case files: one step a line
+  // ==========================================================================
+
+  task automatic run_case_file(string path);
+    int         fd;
+    int         count;
+    string      word;
+    int         core;
+    string      op;
+    int         line_index;
+    int         arg;
+    int         keys [int];
+    line_addr_t names [int];
+    int         op_code;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return;
+    $display("case file %s", path);
+    while (!$feof(fd)) begin
+      count = $fscanf(fd, "%s", word);
+      if (count != 1)
+        break;
+      if (word.substr(0, 0) == "#") begin
+        void'($fgets(word, fd));
+        continue;
+      end
+      case (word)
+        "send": begin
+          count = $fscanf(fd, "%d %s %d", core, op, line_index);
+          if (!names.exists(line_index))
+            names[line_index] = random_line_in(60 + line_index % 4);
+          op_code = (op == "GetS") ? OP_GETS : (op == "GetM") ? OP_GETM : OP_PUTM;
+          keys[core * 16 + line_index] = request(core, op_code, names[line_index]);
+        end
+        "retry": begin
+          count = $fscanf(fd, "%d %d", core, line_index);
+          if (keys.exists(core * 16 + line_index) && reqs.exists(keys[core * 16 + line_index]))
+            reqs[keys[core * 16 + line_index]].expect_retry = 1'b1;
+        end
+        "wait": begin
+          count = $fscanf(fd, "%d", arg);
+          wait_cycles(arg);
+        end
+        "hold": begin
+          count = $fscanf(fd, "%d %d", core, arg);
+          rsp_delay_extra[core] = arg;
+        end
+        "drain": begin
+          wait_idle();
+          rsp_delay_extra.delete();
+        end
+        default:
+          fail($sformatf("%s: unknown step %s", path, word));
+      endcase
+    end
+    $fclose(fd);
+    wait_idle();
+    rsp_delay_extra.delete();
+  endtask
+
+  task automatic run_case_files();
+    int    fd;
+    string name;
+    fd = $fopen("tests/cases/coherence.lst", "r");
+    if (fd == 0) begin
+      fail("tests/cases/coherence.lst cannot be read");
+      return;
+    end
+    while ($fscanf(fd, "%s", name) == 1)
+      run_case_file({"tests/cases/", name});
+    $fclose(fd);
+  endtask
+
+  // ==========================================================================
+  // ring: saturation with long messages and pass-through
+  // ==========================================================================
+
+  task automatic run_ring();
+    line_addr_t pool [$];
+    int         cores [$];
+    int         long_pass;
+    cycle_limit   = 12000;
+    store_percent = 100;
+    pass_one_slot = 1'b1;
+    for (int set = 0; set < 2; set++)
+      for (int i = 0; i < 20; i++)
+        pool.push_back(random_line_in(100 + set * 4, i % 8));
+    for (int c = 0; c < 16; c++)
+      cores.push_back(c * 8 + c % 8);
+
+    // Long pass-through messages of both classes, back to back
+    for (int i = 0; i < 40; i++) begin
+      queue_pass(CLS_REQ, 3);
+      queue_pass(CLS_RSP, 2);
+    end
+    random_traffic(3500, pool, cores, 70, 70, 12);
+    wait_idle(8000);
+    long_pass = pass_seen;
+    $display("ring: %0d pass-through messages in order", long_pass);
+    if (long_pass < 800)
+      fail($sformatf("only %0d pass-through messages went through", long_pass));
+    pass_one_slot = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // writeback: dirty victims stalled on request credits, hits go on
+  // ==========================================================================
+
+  task automatic run_writeback();
+    line_addr_t hit_lines [$];
+    line_addr_t miss_lines [$];
+    int         miss_keys [$];
+    int         hit_keys [$];
+    int         stalled;
+    store_percent = 100;
+    keep_shared   = 1'b0;
+    cycle_limit   = 10000;
+    set_way_mask(16'h0003);
+
+    // Two dirty lines in each of six sets
+    for (int set = 40; set < 46; set++)
+      for (int way = 0; way < 2; way++) begin
+        line_addr_t line;
+        line = random_line_in(set);
+        serve(set - 40, OP_GETM, line);
+        serve(set - 40, OP_PUTM, line);
+      end
+    for (int i = 0; i < 24; i++) begin
+      hit_lines.push_back(random_line_in(64 + i));
+      void'(request(i, OP_GETS, hit_lines[i]));
+    end
+    wait_idle();
+
+    // Request credits withheld: victims wait, hits must not
+    withhold[CLS_REQ] = 1'b1;
+    for (int set = 40; set < 46; set++) begin
+      miss_lines.push_back(random_line_in(set));
+      miss_keys.push_back(request(100 + set - 40, OP_GETS, miss_lines[set - 40]));
+    end
+    wait_cycles(40);
+    hit_latency_limit = 12;
+    for (int n = 0; n < 200; n++) begin
+      hit_keys.push_back(request(8 + (n * 13) % 90, OP_GETS, hit_lines[$urandom_range(23)]));
+      wait_cycles(3);
+    end
+    foreach (hit_keys[i])
+      wait_request(hit_keys[i], 400);
+    stalled = 0;
+    foreach (miss_keys[i])
+      if (reqs.exists(miss_keys[i]))
+        stalled++;
+    $display("writeback: 200 hits served while %0d misses waited for request credits", stalled);
+    if (stalled < 3)
+      fail($sformatf("only %0d misses were held by the withheld credits", stalled));
+    hit_latency_limit = 0;
+    withhold[CLS_REQ] = 1'b0;
+    wait_idle();
+    set_way_mask(16'hFFFF);
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset in mid-traffic
+  // ==========================================================================
+
+  task automatic first_access_after_core_reset(real offset);
+    int          key;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    line_addr_t  line;
+    #(period_ns * offset);
+    rst_n             = 1'b0;
+    core_in_reset     = 1'b1;
+    core_assert_cycle = now;
+    bench_core_reset();
+    #(period_ns * RESET_MIN);
+    rst_n         = 1'b1;
+    core_in_reset = 1'b0;
+    bench_core_release();
+    line = random_line_in(3);
+    key  = request(5, OP_GETS, line);
+    axi_read(REG_STATUS, value, resp);
+    if (ar_cycle - core_release_cycle < INIT_CYCLES)
+      fail($sformatf("AXI4-Lite read accepted %0d cycles after the core reset, during initialisation",
+                     ar_cycle - core_release_cycle));
+    if (value !== 32'h1)
+      fail($sformatf("STATUS reads %h after initialisation", value));
+    wait_request(key);
+    check_reg(REG_WAY_MASK, 32'hFFFF, "after the core reset");
+    check_reg(REG_MC_NODE0 + 12'h8, 32'h102, "after the core reset");
+  endtask
+
+  task automatic run_reset_core();
+    line_addr_t pool [$];
+    int         cores [$];
+    cycle_limit = 8000;
+    for (int set = 0; set < 3; set++)
+      for (int i = 0; i < 14; i++)
+        pool.push_back(random_line_in(set * 33, i % 8));
+    for (int c = 0; c < 16; c++)
+      cores.push_back(c * 3);
+    set_way_mask(16'h0F0F);
+    write_reg(REG_MC_NODE0 + 12'h8, 32'h102);
+
+    bg_lines        = pool;
+    bg_cores        = cores;
+    bg_percent      = 60;
+    bg_pass_percent = 20;
+    wait_cycles(700);
+    first_access_after_core_reset(0.25);
+    wait_cycles(500);
+    first_access_after_core_reset(0.75);
+    bg_percent      = 0;
+    bg_pass_percent = 0;
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // reset_axi: AXI4-Lite reset alone and with the core reset
+  // ==========================================================================
+
+  task automatic run_reset_axi();
+    line_addr_t  pool [$];
+    int          cores [$];
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [8:0]  old_node;
+    logic [8:0]  new_node;
+    int          answers_before;
+    int          answers_in_reset;
+    cycle_limit = 12000;
+    for (int set = 0; set < 2; set++)
+      for (int i = 0; i < 12; i++)
+        pool.push_back(random_line_in(set * 50 + 7, (i % 4 == 1) ? 0 : i % 4));
+    for (int c = 0; c < 12; c++)
+      cores.push_back(c * 10);
+    bg_lines        = pool;
+    bg_cores        = cores;
+    bg_percent      = 50;
+    bg_pass_percent = 10;
+
+    set_way_mask(16'h0FF0);
+    write_reg(REG_MC_NODE0 + 12'h4, 32'h141);
+    mc_node[1] = 9'h141;
+    answers_in_reset = 0;
+
+    // Reset in each cycle of a write
+    for (int k = 0; k < 12; k++) begin
+      old_node     = mc_node[5];
+      new_node     = 9'(old_node ^ (9'h011 << (k % 4)));
+      wr_addr      = REG_MC_NODE0 + 12'h14;
+      wr_data      = {23'h0, new_node};
+      wr_strb      = 4'hF;
+      wr_mode      = k % 3;
+      wr_finished  = 1'b0;
+      wr_abandoned = 1'b0;
+      wr_start     = 1'b1;
+      wait_cycles(k);
+      answers_before = data_answers;
+      axi_reset(RESET_MIN);
+      answers_in_reset += data_answers - answers_before;
+      axi_read(REG_MC_NODE0 + 12'h14, value, resp);
+      if (resp !== RESP_OKAY || (value !== {23'h0, old_node} && value !== {23'h0, new_node}))
+        fail($sformatf("MC_NODE5 reads %h after a write cut by the AXI4-Lite reset (old %h, new %h)",
+                       value, old_node, new_node));
+      mc_node[5] = value[8:0];
+      check_reg(REG_WAY_MASK, 32'h0FF0, "after the AXI4-Lite reset");
+      check_reg(REG_MC_NODE0 + 12'h4, 32'h141, "after the AXI4-Lite reset");
+    end
+
+    // Reset in each cycle of a read
+    for (int k = 0; k < 10; k++) begin
+      rd_addr      = REG_ID;
+      rd_finished  = 1'b0;
+      rd_abandoned = 1'b0;
+      rd_start     = 1'b1;
+      wait_cycles(k);
+      answers_before = data_answers;
+      axi_reset(RESET_MIN);
+      answers_in_reset += data_answers - answers_before;
+      if (rd_finished && rd_data !== 32'h4C4C4331)
+        fail($sformatf("ID read %h", rd_data));
+      check_reg(REG_ID, 32'h4C4C4331, "after the AXI4-Lite reset");
+    end
+    $display("reset_axi: %0d cache answers while the AXI4-Lite reset was held", answers_in_reset);
+    if (answers_in_reset == 0)
+      fail("cache traffic stopped during the AXI4-Lite reset");
+
+    // Both resets together at the minimum length
+    core_reset(RESET_MIN, 1'b1);
+    check_reg(REG_WAY_MASK, 32'hFFFF, "after both resets");
+    check_reg(REG_MC_NODE0 + 12'h4, 32'h101, "after both resets");
+    check_reg(REG_STATUS, 32'h1, "after both resets");
+    wait_cycles(400);
+    bg_percent      = 0;
+    bg_pass_percent = 0;
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // errors: injection, counts, logs and clears
+  // ==========================================================================
+
+  task automatic run_errors();
+    line_addr_t  x;
+    logic [31:0] log_value;
+    logic [1:0]  resp;
+    store_percent = 0;
+    cycle_limit   = 10000;
+    set_way_mask(16'h0020);
+
+    // Single tag error, corrected on each lookup
+    x = random_line_in(30);
+    serve(0, OP_GETM, x);
+    write_reg(REG_TAG_INJECT, 32'h0000_0001);
+    tag_inject = 32'h1;
+    check_reg(REG_TAG_INJECT, 32'h1);
+    serve(0, OP_PUTM, x);
+    tag_inject = 32'h0;
+    check_reg(REG_TAG_INJECT, 32'h0, "after the tag write");
+    serve(8, OP_GETS, x);
+    serve(16, OP_GETS, x);
+    serve(24, OP_GETS, x);
+    check_reg(REG_TAG_ERR_CNT, 32'h0000_0003, "after three lookups of a single error");
+    check_reg(REG_TAG_ERR_LOG, 32'h8000_0000 | (5 << 7) | 30);
+    check_reg(REG_DATA_ERR_CNT, 32'h0);
+    write_reg(REG_ERR_CLEAR, 32'h1);
+    check_reg(REG_TAG_ERR_CNT, 32'h0, "after ERR_CLEAR");
+    check_reg(REG_TAG_ERR_LOG, 32'h0, "after ERR_CLEAR");
+
+    // Double tag error: the way reads as invalid, the line is fetched again
+    x = random_line_in(31);
+    serve(0, OP_GETM, x);
+    write_reg(REG_TAG_INJECT, 32'h0000_0003);
+    serve(0, OP_PUTM, x);
+    home[x].st = 0;
+    slice_log_on = 1'b1;
+    slice_log.delete();
+    serve(8, OP_GETS, x);
+    if (count_log(CLS_REQ, OP_MEMRD, x) != 1)
+      fail("line with an uncorrectable tag was not read again from memory");
+    slice_log_on = 1'b0;
+    // The miss and the fill both read the set before the fill rewrites the way
+    axi_read(REG_TAG_ERR_CNT, log_value, resp);
+    if (log_value !== 32'h0001_0000 && log_value !== 32'h0002_0000)
+      fail($sformatf("TAG_ERR_CNT reads %h after a miss on a double error, expected one or two uncorrectable",
+                     log_value));
+    check_reg(REG_TAG_ERR_LOG, 32'h8000_0000 | (1 << 11) | (5 << 7) | 31);
+    write_reg(REG_ERR_CLEAR, 32'h1);
+
+    // Data errors of one, two and three bits in word 0 of beat 0
+    x = random_line_in(32);
+    log_value = 32'h8000_0000 | (1 << 10) | (((8 << 3) | 2) << 2) | 0;
+    for (int bits = 1; bits <= 3; bits++) begin
+      serve(0, OP_GETM, x);
+      write_reg(REG_DATA_INJECT, bits);
+      check_reg(REG_DATA_INJECT, bits);
+      serve(0, OP_PUTM, x);
+      check_reg(REG_DATA_INJECT, 32'h0, "after the line write");
+      write_reg(REG_ERR_CLEAR, 32'h2);
+      check_reg(REG_DATA_ERR_CNT, 32'h0, "after ERR_CLEAR");
+      check_reg(REG_DATA_ERR_LOG, 32'h0, "after ERR_CLEAR");
+      if (bits == 3)
+        truth[x] = truth_value(x) ^ 512'hB;
+      serve(8, OP_GETS, x);
+      serve(16, OP_GETS, x);
+      if (bits < 3) begin
+        check_reg(REG_DATA_ERR_CNT, 32'h0000_0002, $sformatf("after two reads of a %0d-bit error", bits));
+        check_reg(REG_DATA_ERR_LOG, log_value, $sformatf("after a %0d-bit error", bits));
+      end else begin
+        check_reg(REG_DATA_ERR_CNT, 32'h0002_0000, "after two reads of a 3-bit error");
+        check_reg(REG_DATA_ERR_LOG, log_value | (1 << 13), "after a 3-bit error");
+      end
+      check_reg(REG_TAG_ERR_CNT, 32'h0);
+    end
+    write_reg(REG_ERR_CLEAR, 32'h3);
+    check_reg(REG_DATA_ERR_CNT, 32'h0, "after ERR_CLEAR");
+    set_way_mask(16'hFFFF);
+
+    // Unexpected messages are dropped and counted
+    queue_unexpected(CLS_REQ, 9, 1, 1);
+    queue_unexpected(CLS_REQ, 15, 2, 1);
+    queue_unexpected(CLS_RSP, 7, 3, 1);
+    queue_unexpected(CLS_RSP, OP_INVACK, 250, 1);
+    queue_unexpected(CLS_RSP, OP_MEMDATA, 251, 2);
+    queue_unexpected(CLS_RSP, OP_FWDDATA, 252, 2);
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, proto_expected, "after unexpected messages");
+    serve(9, OP_GETS, x);
+    check_reg(REG_PROTO_ERR_CNT, proto_expected, "after normal traffic");
+  endtask
+
+  // ==========================================================================
+  // regs: every register, responses, strobes and routing
+  // ==========================================================================
+
+  task automatic run_regs();
+    logic [11:0] ro [7] = '{REG_ID, REG_STATUS, REG_TAG_ERR_CNT, REG_TAG_ERR_LOG, REG_DATA_ERR_CNT,
+                            REG_DATA_ERR_LOG, REG_PROTO_ERR_CNT};
+    logic [11:0] unused [8] = '{12'h02C, 12'h030, 12'h034, 12'h03C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] value;
+    logic [1:0]  resp;
+    line_addr_t  x;
+    line_addr_t  y;
+    int          first;
+    int          second;
+    cycle_limit = 12000;
+
+    // Reset values
+    for (int a = 0; a < 12'h60; a += 4)
+      if (a <= 12'h028 || a >= 12'h040)
+        check_reg(12'(a), reg_expected(12'(a)), "at reset");
+    check_reg(12'h001, 32'h4C4C4331, "with address bits 1:0 set");
+    check_reg(12'h006, 32'h0000FFFF, "with address bits 1:0 set");
+
+    // Unused addresses and read-only registers
+    foreach (unused[i]) begin
+      axi_read(unused[i], value, resp);
+      if (resp !== RESP_DECERR)
+        fail($sformatf("read of unused %h answered %0d", unused[i], resp));
+      write_reg(unused[i], 32'hFFFF_FFFF, RESP_DECERR);
+    end
+    foreach (ro[i]) begin
+      write_reg(ro[i], 32'h0000_0000, RESP_SLVERR, 4'hF, i % 3);
+      write_reg(ro[i], 32'hFFFF_FFFF, RESP_SLVERR);
+      check_reg(ro[i], reg_expected(ro[i]), "after a refused write");
+    end
+
+    // WAY_MASK: fields, strobes, zero refused
+    set_way_mask(16'h5678);
+    write_reg(REG_WAY_MASK, 32'h1234_5678);
+    check_reg(REG_WAY_MASK, 32'h5678);
+    write_reg(REG_WAY_MASK, 32'hAAAA_BBCC, RESP_OKAY, 4'b0001, 1);
+    check_reg(REG_WAY_MASK, 32'h56CC, "after a strobe on byte 0");
+    write_reg(REG_WAY_MASK, 32'hAAAA_BBCC, RESP_OKAY, 4'b0010, 2);
+    check_reg(REG_WAY_MASK, 32'hBBCC, "after a strobe on byte 1");
+    write_reg(REG_WAY_MASK, 32'h0000_0000, RESP_OKAY, 4'b1100);
+    check_reg(REG_WAY_MASK, 32'hBBCC, "after strobes on unused bytes");
+    write_reg(REG_WAY_MASK, 32'h0000_0000, RESP_SLVERR);
+    check_reg(REG_WAY_MASK, 32'hBBCC, "after a refused zero");
+    set_way_mask(16'h00FF);
+    write_reg(REG_WAY_MASK, 32'h0000_FF00, RESP_SLVERR, 4'b0001);
+    check_reg(REG_WAY_MASK, 32'h00FF, "after a strobe that would clear it");
+    write_reg(REG_WAY_MASK, 32'h0000_0000, RESP_SLVERR, 4'b0011, 1);
+    check_reg(REG_WAY_MASK, 32'h00FF, "after a refused zero");
+
+    // Injection registers and the write-only clear
+    write_reg(REG_TAG_INJECT, 32'hDEAD_BEEF);
+    check_reg(REG_TAG_INJECT, 32'hDEAD_BEEF);
+    write_reg(REG_TAG_INJECT, 32'h0000_0000, RESP_OKAY, 4'b0110);
+    check_reg(REG_TAG_INJECT, 32'hDE00_00EF, "after strobes on bytes 1 and 2");
+    write_reg(REG_TAG_INJECT, 32'h0);
+    check_reg(REG_TAG_INJECT, 32'h0);
+    write_reg(REG_DATA_INJECT, 32'hFFFF_FFFF);
+    check_reg(REG_DATA_INJECT, 32'h3);
+    write_reg(REG_DATA_INJECT, 32'h0);
+    write_reg(REG_ERR_CLEAR, 32'h3);
+    check_reg(REG_ERR_CLEAR, 32'h0, "write-only register");
+
+    // Node table, strobes per byte
+    for (int n = 0; n < 8; n++) begin
+      write_reg(REG_MC_NODE0 + 12'(4 * n), 32'hFFFF_FE00 | (32'h1C0 + n), RESP_OKAY, 4'hF, n % 3);
+      mc_node[n] = 9'(32'h1C0 + n);
+    end
+    for (int n = 0; n < 8; n++)
+      check_reg(REG_MC_NODE0 + 12'(4 * n), 32'h1C0 + n);
+    write_reg(REG_MC_NODE0, 32'h0000_0000, RESP_OKAY, 4'b0010);
+    mc_node[0] = 9'h0C0;
+    check_reg(REG_MC_NODE0, 32'h0C0, "after a strobe on byte 1");
+
+    // Write and read in one transfer cycle
+    wr_addr = REG_MC_NODE0 + 12'h4;
+    wr_data = 32'h1E1;
+    wr_strb = 4'hF;
+    wr_mode = 0;
+    wr_finished  = 1'b0;
+    wr_abandoned = 1'b0;
+    wr_start = 1'b1;
+    axi_read(REG_ID, value, resp);
+    while (!wr_finished)
+      @(tick);
+    mc_node[1] = 9'h1E1;
+    if (value !== 32'h4C4C4331 || wr_resp !== RESP_OKAY)
+      fail("write and read in the same cycle");
+    check_reg(REG_MC_NODE0 + 12'h4, 32'h1E1);
+
+    // Misses routed by the node table: MemRd and MemWr of every controller
+    slice_log_on = 1'b1;
+    slice_log.delete();
+    set_way_mask(16'h0001);
+    for (int n = 0; n < 8; n++) begin
+      x = random_line_in(70 + n, n);
+      y = random_line_in(70 + n, 7 - n);
+      serve(8 * n, OP_GETM, x);
+      serve(8 * n, OP_PUTM, x);
+      serve(8 * n + 1, OP_GETS, y);
+      if (count_log(CLS_REQ, OP_MEMWR, x, mc_node[n]) != 1)
+        fail($sformatf("MemWr of a line of controller %0d not sent to MC_NODE%0d", n, n));
+      if (count_log(CLS_REQ, OP_MEMRD, y, mc_node[7 - n]) != 1)
+        fail($sformatf("MemRd of a line of controller %0d not sent to MC_NODE%0d", 7 - n, 7 - n));
+    end
+
+    // Way mask of one way: a second miss to the set is retried
+    x = random_line_in(80);
+    y = random_line_in(80);
+    hold_memdata[x] = 1'b1;
+    first = request(0, OP_GETS, x);
+    wait_for_log(CLS_REQ, OP_MEMRD, x);
+    second = request(8, OP_GETS, y);
+    reqs[second].expect_retry = 1'b1;
+    begin
+      longint start;
+      start = now;
+      while (reqs.exists(second) && reqs[second].retries == 0 && now - start < 400)
+        @(tick);
+      if (reqs.exists(second) && reqs[second].retries == 0)
+        fail("second miss to a set whose only way is held got no Retry");
+    end
+    release_memdata(x);
+    wait_request(first);
+    wait_request(second);
+    slice_log_on = 1'b0;
+
+    // Defaults back
+    set_way_mask(16'hFFFF);
+    for (int n = 0; n < 8; n++) begin
+      write_reg(REG_MC_NODE0 + 12'(4 * n), 32'h100 + n);
+      mc_node[n] = 9'(32'h100 + n);
+    end
+
+    // Unexpected message counted
+    queue_unexpected(CLS_REQ, 12, 0, 1);
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, 32'h1, "after one unexpected message");
+    check_reg(REG_STATUS, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic on colliding sets
+  // ==========================================================================
+
+  task automatic run_random();
+    line_addr_t pool [$];
+    int         cores [$];
+    int         sets [3];
+    cycle_limit   = 14000;
+    ack_delay_max = 12;
+    req_delay_max = 16;
+    rsp_delay_max = 16;
+    sets[0] = int'($urandom_range(127));
+    sets[1] = (sets[0] + 4) % 128;
+    sets[2] = (sets[0] + 1) % 128;
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 20; i++)
+        pool.push_back(random_line_in(sets[s]));
+    for (int c = 0; c < 8; c++)
+      cores.push_back(c);
+    for (int c = 0; c < 4; c++) begin
+      cores.push_back(8 + c);
+      cores.push_back(16 + c * 2);
+      cores.push_back(120 + c * 2);
+    end
+    random_traffic(2000, pool, cores, 45, 15, 6);
+    set_way_mask(16'h00F0);
+    random_traffic(1200, pool, cores, 45, 15, 6);
+    set_way_mask(16'hFFFF);
+    random_traffic(1500, pool, cores, 45, 15, 6);
+    wait_idle(8000);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    regs_reset();
+    ring_node_id    = 9'(SLICE_NODE);
+    ring_in_valid   = 1'b0;
+    ring_in_flit    = '0;
+    ring_out_credit = '0;
+    exp_e_in        = '0;
+    exp_w_in        = '0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    s_axi_awvalid   = 1'b0;
+    s_axi_wvalid    = 1'b0;
+    s_axi_arvalid   = 1'b0;
+    s_axi_bready    = 1'b1;
+    s_axi_rready    = 1'b1;
+    s_axi_awaddr    = '0;
+    s_axi_araddr    = '0;
+    s_axi_wdata     = '0;
+    s_axi_wstrb     = '0;
+    power_up();
+    case (test_name)
+      "workload":   run_workload();
+      "phases":     run_phases();
+      "misses":     run_misses();
+      "coherence":  run_coherence();
+      "ring":       run_ring();
+      "writeback":  run_writeback();
+      "reset_core": run_reset_core();
+      "reset_axi":  run_reset_axi();
+      "errors":     run_errors();
+      "regs":       run_regs();
+      "random":     run_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
