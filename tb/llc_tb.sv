@@ -257,6 +257,9 @@ module llc_tb;
       m.line = line_of(m.addr);
       if (m.payload[0][255:44] != '0)
         fail($sformatf("%s carries non-zero payload above the address", op_name(cls, opcode)));
+      if (m.addr[12:6] != SLICE_FIELD)
+        fail($sformatf("%s of line %h carries slice field %h, requests carry %h", op_name(cls, opcode),
+                       m.line, m.addr[12:6], SLICE_FIELD));
       data_first = 1;
     end
     if (has_line(cls, opcode))
@@ -1177,6 +1180,7 @@ module llc_tb;
     for (int c = 0; c < 12; c++)
       cores.push_back(c * 5);
     store_percent = 70;
+    bg_max_open   = 12;
     random_traffic(5000, pool, cores, 45);
     wait_idle();
     slice_log_on = 1'b0;
@@ -1294,45 +1298,62 @@ module llc_tb;
     int         fd;
     int         count;
     string      word;
-    int         core;
     string      op;
-    int         line_index;
-    int         arg;
+    int         core;
+    int         index;
+    int         value;
     int         keys [int];
     line_addr_t names [int];
-    int         op_code;
     fd = $fopen(path, "r");
-    if (fd == 0)
+    if (fd == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
       return;
+    end
     $display("case file %s", path);
-    while (!$feof(fd)) begin
-      count = $fscanf(fd, "%s", word);
-      if (count != 1)
-        break;
+    while ($fscanf(fd, "%s", word) == 1) begin
       if (word.substr(0, 0) == "#") begin
         void'($fgets(word, fd));
         continue;
       end
       case (word)
         "send": begin
-          count = $fscanf(fd, "%d %s %d", core, op, line_index);
-          if (!names.exists(line_index))
-            names[line_index] = random_line_in(60 + line_index % 4);
-          op_code = (op == "GetS") ? OP_GETS : (op == "GetM") ? OP_GETM : OP_PUTM;
-          keys[core * 16 + line_index] = request(core, op_code, names[line_index]);
+          count = $fscanf(fd, "%d %s %d", core, op, index);
+          if (!names.exists(index))
+            names[index] = random_line_in(60 + index / 8);
+          if (op != "GetS" && op != "GetM" && op != "PutM")
+            fail($sformatf("%s: unknown request %s", path, op));
+          else
+            keys[core * 64 + index] = request(core, (op == "GetS") ? OP_GETS :
+                                                    (op == "GetM") ? OP_GETM : OP_PUTM, names[index]);
+        end
+        "store": begin
+          count = $fscanf(fd, "%d %d", core, index);
+          if (names.exists(index))
+            core_store(core, names[index]);
         end
         "retry": begin
-          count = $fscanf(fd, "%d %d", core, line_index);
-          if (keys.exists(core * 16 + line_index) && reqs.exists(keys[core * 16 + line_index]))
-            reqs[keys[core * 16 + line_index]].expect_retry = 1'b1;
-        end
-        "wait": begin
-          count = $fscanf(fd, "%d", arg);
-          wait_cycles(arg);
+          count = $fscanf(fd, "%d %d", core, index);
+          if (keys.exists(core * 64 + index) && reqs.exists(keys[core * 64 + index]))
+            reqs[keys[core * 64 + index]].expect_retry = 1'b1;
+          else
+            fail($sformatf("%s: no request of core %0d for line %0d to expect Retry for", path, core, index));
         end
         "hold": begin
-          count = $fscanf(fd, "%d %d", core, arg);
-          rsp_delay_extra[core] = arg;
+          count = $fscanf(fd, "%d %d", core, value);
+          rsp_delay_extra[core] = value;
+        end
+        "ackdelay": begin
+          count = $fscanf(fd, "%d", value);
+          ack_delay_min = value;
+          ack_delay_max = value;
+        end
+        "mask": begin
+          count = $fscanf(fd, "%h", value);
+          set_way_mask(16'(value));
+        end
+        "wait": begin
+          count = $fscanf(fd, "%d", value);
+          wait_cycles(value);
         end
         "drain": begin
           wait_idle();
@@ -1345,6 +1366,10 @@ module llc_tb;
     $fclose(fd);
     wait_idle();
     rsp_delay_extra.delete();
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    if (way_mask != 16'hFFFF)
+      set_way_mask(16'hFFFF);
   endtask
 
   task automatic run_case_files();
@@ -1420,13 +1445,16 @@ module llc_tb;
     end
     wait_idle();
 
-    // Request credits withheld: victims wait, hits must not
+    // Request credits withheld: victims wait, hits must not. The fills that
+    // got out before the credits ran out land before the hits start.
+    mc_latency_min    = 20;
+    mc_latency_max    = 24;
     withhold[CLS_REQ] = 1'b1;
     for (int set = 40; set < 46; set++) begin
       miss_lines.push_back(random_line_in(set));
       miss_keys.push_back(request(100 + set - 40, OP_GETS, miss_lines[set - 40]));
     end
-    wait_cycles(40);
+    wait_cycles(150);
     hit_latency_limit = 12;
     for (int n = 0; n < 200; n++) begin
       hit_keys.push_back(request(8 + (n * 13) % 90, OP_GETS, hit_lines[$urandom_range(23)]));

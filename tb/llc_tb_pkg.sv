@@ -16,6 +16,9 @@ package llc_tb_pkg;
   localparam int INIT_CYCLES = 128;
   localparam int RESET_MIN   = 16;
 
+  // Every line of this slice carries one slice field in address bits 12:6
+  localparam logic [6:0] SLICE_FIELD = 7'h2B;
+
   localparam int CLS_REQ = 0;
   localparam int CLS_RSP = 1;
 
@@ -152,7 +155,7 @@ package llc_tb_pkg;
   endfunction
 
   function automatic logic [43:0] addr_of(line_addr_t line);
-    return {line, 13'($urandom)};
+    return {line, SLICE_FIELD, 6'($urandom)};
   endfunction
 
   // Initial memory contents follow from the address, so no array is filled
