@@ -41,6 +41,12 @@ read_rtl -top $design {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Clock gates in place of the hold multiplexers, on the levels that name a
+# gate cell
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
