@@ -153,8 +153,10 @@ take turns, and within its own requests, ``MemWr`` and one-flit requests take
 turns. Messages of one class that pass through leave in the order in which
 they arrived. No other order holds between messages.
 
-A slot is normally freed three cycles after the message's first flit
-arrived, and its credit is on ``ring_in_credit`` one cycle later. Five
+A slot is normally freed four cycles after the message's first flit
+arrived, and its credit is on ``ring_in_credit`` one cycle later. A flit
+that passes through is on ``ring_out`` three cycles after it was on
+``ring_in`` when the output is free and a slot downstream allows it. Five
 response slots therefore let the slice send one line every two cycles
 against a stop of its own kind.
 

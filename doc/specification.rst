@@ -171,29 +171,32 @@ cycle in which the request is on ``ring_in``.
    Cycle  Stage      Place                       Work
    ====== ========== =========================== ==========================================================
    0      input      west edge of the spine      flit captured into the ring stop's input register
-   1      arbitrate  spine                       decode, arbitration, set index to the tag, directory and
+   1      spine      spine centre                flit carried to the spine register beside the input
+                                                 buffers
+   2      arbitrate  spine centre                decode, arbitration, set index to the tag, directory and
                                                  pseudo-LRU macros
-   2      array      spine centre                tag and directory read, raw ways registered
-   3      compare    spine centre                correction of 16 ways, tag compare, state decision, bank
+   3      array      spine centre                tag and directory read, raw ways registered
+   4      compare    spine centre                correction of 16 ways, tag compare, state decision, bank
                                                  command registered
-   4      command    spine to bank               broadcast along the spine, bank input register
-   5      address    bank                        row and lane to the bank macros
-   6      read       bank                        beat 0 read, raw 288 bits registered
-   7      syndrome   bank                        BCH syndromes registered
-   8      correct    bank                        error locator and correction, bank output register
-   9      return     spine                       read return from the four banks, staged
-   10     output     east edge of the spine      response buffer and output register
-   11                east edge                   first beat on ``ring_out``
+   5      command    spine to bank               broadcast along the spine, bank input register
+   6      address    bank                        row and lane to the bank macros
+   7      read       bank                        beat 0 read, raw 288 bits registered
+   8      syndrome   bank                        BCH syndromes registered
+   9      correct    bank                        error locator and correction, bank output register
+   10     return     spine                       read return from the four banks, staged
+   11     output     spine to east edge          response buffer and output register
+   12                east edge                   first beat on ``ring_out``
    ====== ========== =========================== ==========================================================
 
-A read hit therefore takes 11 cycles from ``ring_in`` to the first data flit
+A read hit therefore takes 12 cycles from ``ring_in`` to the first data flit
 on ``ring_out`` when the output and a response slot are free, whatever the
-cycle in which it arrives. The limit is 12 cycles, so one cycle is kept as
-margin for a repeater register in the spine or a third decoder stage. A stage
-added for one bank must be added for all four, so that the latency does not
-depend on the bank. The bank's part (command at its port in cycle t, beat 0
-on ``rdata`` in cycle t+5) is given in the interface specification, section
-8.2.
+cycle in which it arrives. This is the limit. The input buffers, the output
+arbiter and the tag pipeline sit at the spine centre, half the die from the
+west pins, and the spine register of cycle 1 carries every arriving flit
+there. It takes the cycle that the first plan kept as margin, so no stage
+can be added on this path. The bank's part (command at its port in cycle t,
+beat 0 on ``rdata`` in cycle t+5) is given in the interface specification,
+section 8.2.
 
 4.3 Throughput
 --------------
@@ -250,12 +253,13 @@ review, case S1). Counting slots removes the split, because every message
 needs exactly one slot.
 
 The response slots are sized for the read-hit rate. A slot is freed by the
-downstream stop three cycles after the message's first flit arrived, and its
-credit reaches the sender's counter two cycles later (one on the wire and
-one in the sender's input register). From the sender's count a slot is
-therefore held for five cycles. Lines sent in cycles t, t+2 and t+4 are all
-held in cycle t+4, so a line every two cycles holds at most three slots, and
-of five slots two stay free. Before each injection at most two are held, so
+downstream stop four cycles after the message's first flit arrived (one
+cycle in each of the input and spine registers), and its credit reaches the
+sender's counter two cycles later (one on the wire and one in the sender's
+input register). From the sender's count a slot is therefore held for six
+cycles. Lines sent in cycles t, t+2 and t+4 are all held in cycle t+5, and
+the first slot is free again in cycle t+6, so a line every two cycles holds
+at most three slots, and of five slots two stay free. Before each injection at most two are held, so
 the two-slot rule never delays the next line, and one passing response may
 be in flight as well without delaying it. A buffer of six flits under the
 flit rule allowed half this rate or less (the design review, case S5). The

@@ -49,10 +49,11 @@ module llc_ring_stop
   localparam int SOURCES       = 6;
 
   logic              active;
-  logic [NODE_W-1:0] node_id_q;
 
   logic              in_valid_q;
   logic [FLIT_W-1:0] in_flit_q;
+  logic              spine_valid_q;
+  logic [FLIT_W-1:0] spine_flit_q;
   logic              in_local;
   logic              in_class;
 
@@ -96,10 +97,6 @@ module llc_ring_stop
   // Nothing leaves the buffers while the core is in reset or initialising
   assign active = ~rst & init_done;
 
-  always_ff @(posedge clk) begin
-    node_id_q <= node_id;
-  end
-
   // Input register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,8 +110,25 @@ module llc_ring_stop
     in_flit_q <= ring_in_flit;
   end
 
-  assign in_local = (in_flit_q[HDR_DEST_LSB +: NODE_W] == node_id_q);
-  assign in_class = in_flit_q[HDR_CLASS_BIT];
+  // Spine register
+  // The input register stays at the west pins and the buffers sit at the
+  // spine centre beside the tag pipeline, so every flit takes one more
+  // register on the way. This keeps both the ejection handshake and the
+  // pass-through to the east edge within half the die.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_valid_q <= 1'b0;
+    end else begin
+      spine_valid_q <= in_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_flit_q <= in_flit_q;
+  end
+
+  assign in_local = (spine_flit_q[HDR_DEST_LSB +: NODE_W] == node_id);
+  assign in_class = spine_flit_q[HDR_CLASS_BIT];
 
   // Input buffers
   llc_ring_buffer #(
@@ -122,8 +136,8 @@ module llc_ring_stop
   ) u_req_buffer (
     .clk        (clk),
     .rst        (rst),
-    .in_valid   (in_valid_q & (in_class == CLASS_REQ)),
-    .in_flit    (in_flit_q),
+    .in_valid   (spine_valid_q & (in_class == CLASS_REQ)),
+    .in_flit    (spine_flit_q),
     .in_local   (in_local),
     .head_valid (req_head_valid),
     .head_flit  (req_head_flit),
@@ -136,8 +150,8 @@ module llc_ring_stop
   ) u_rsp_buffer (
     .clk        (clk),
     .rst        (rst),
-    .in_valid   (in_valid_q & (in_class == CLASS_RSP)),
-    .in_flit    (in_flit_q),
+    .in_valid   (spine_valid_q & (in_class == CLASS_RSP)),
+    .in_flit    (spine_flit_q),
     .in_local   (in_local),
     .head_valid (rsp_head_valid),
     .head_flit  (rsp_head_flit),

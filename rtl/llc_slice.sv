@@ -97,6 +97,18 @@ module llc_slice
   );
 
   // ==========================================================================
+  // Node number
+  // ==========================================================================
+
+  // The node number is static. It is registered once beside its pins, so
+  // that the units read it from a register and not from the port.
+  logic [NODE_W-1:0] node_id_q;
+
+  always_ff @(posedge clk) begin
+    node_id_q <= ring_node_id;
+  end
+
+  // ==========================================================================
   // Ring stop
   // ==========================================================================
 
@@ -124,7 +136,7 @@ module llc_slice
   llc_ring_stop u_ring_stop (
     .clk             (clk),
     .rst             (ring_stop_rst_q),
-    .node_id         (ring_node_id),
+    .node_id         (node_id_q),
     .init_done       (init_done),
     .ring_in_valid   (ring_in_valid),
     .ring_in_flit    (ring_in_flit),
@@ -189,7 +201,7 @@ module llc_slice
   ) u_tag_pipe (
     .clk                   (clk),
     .rst                   (tag_pipe_rst_q),
-    .node_id               (ring_node_id),
+    .node_id               (node_id_q),
     .init_done             (init_done),
     .req_valid             (req_valid),
     .req_flit              (req_flit),
