@@ -46,6 +46,11 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 # DFFHQx4 has no scan twin, so no register may use it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Clock gates in place of hold multiplexers, by level. Synthesis refuses a
+# gate cell that a dont-use pattern names, so that level's synthesis drops
+# the ICG pattern and names the gate exactly.
+SYNTH_CLOCK_GATE_llc_slice = ICGx1_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
@@ -94,7 +99,8 @@ define level_rules
 $(1)_BUILD   := build/$(1)
 $(1)_RESULTS := $(call results_dir,$(1))
 $(1)_NETLIST := build/$(1)/synth/$(1).v
-$(1)_SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(SYNTH_CMD) $(SYNTH_THREADS)
+$(1)_SYNTH_DONT_USE = $(if $(SYNTH_CLOCK_GATE_$(1)),$(filter-out ICG*,$(DONT_USE)),$(DONT_USE))
+$(1)_SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_LEFS) $$($(1)_SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE_$(1)) $(SYNTH_CMD) $(SYNTH_THREADS)
 
 # Synthesis
 build/$(1)/keys/synth.key: FORCE
@@ -104,8 +110,8 @@ $$($(1)_NETLIST): build/$(1)/keys/synth.key
 	@mkdir -p $$(@D)
 	DESIGN_NAME=$(1) SYNTH_OUT_DIR=$$(@D) SYNTH_THREADS=$$(SYNTH_THREADS) \
 	SYNTH_LIBS='$$(SYNTH_LIBS)' SYNTH_LEFS='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
-	SYNTH_MACRO_LIBS='$$(SRAMS_$(1):%=$$(ASAP7_LIB)/%.lib) $$(EXTRA_LIBS_$(1))' SYNTH_DONT_USE='$$(DONT_USE)' \
-	SYNTH_RTL='$$(RTL_$(1))' SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
+	SYNTH_MACRO_LIBS='$$(SRAMS_$(1):%=$$(ASAP7_LIB)/%.lib) $$(EXTRA_LIBS_$(1))' SYNTH_DONT_USE='$$($(1)_SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE='$$(SYNTH_CLOCK_GATE_$(1))' SYNTH_RTL='$$(RTL_$(1))' SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_SDC_DIR=$$(SYNTH_SDC_DIR) \
 	$$(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/vt.txt
 
@@ -200,9 +206,16 @@ build/llc_slice/keys/synth.key: $(BANK_VIEWS)
 slice-synth: $(llc_slice_NETLIST)
 slice-floorplan: $(llc_slice_RESULTS)/2_floorplan.odb
 slice-place: $(llc_slice_RESULTS)/3_place.odb
-slice-picture: build/llc_slice/llc_slice_placed.png
+slice-picture: build/llc_slice/llc_slice_placed.png build/llc_slice/llc_slice_units.png
 
 build/llc_slice/keys/floorplan.key: $(BANK_VIEWS)
+
+# The units in colour need the viewer's window mode, which the script ends
+build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scripts/llc_slice_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(llc_slice_RESULTS)/3_place.def IMAGE_FILE=$@ \
+	LEF_FILES='$(SYNTH_LEFS) $(SRAMS_llc_slice:%=$(ASAP7_LEF)/%.lef) $(EXTRA_LEFS_llc_slice)' \
+	timeout 600 openroad -no_init -no_splash -gui flow/scripts/llc_slice_picture.tcl \
+	  > build/llc_slice/picture_units.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Continuous integration

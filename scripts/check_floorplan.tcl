@@ -242,6 +242,79 @@ if {!$orient_faults} {
 }
 
 # ----------------------------------------------------------------------------
+# Outline, bank row and ring registers of the top
+# ----------------------------------------------------------------------------
+
+set aspect_target    1.8
+set aspect_tolerance 0.05
+set channel_limit    12.0
+set ring_reach       20.0
+
+if {$level eq "llc_slice"} {
+  set outline_faults 0
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {abs($aspect - $aspect_target) > $aspect_tolerance} {
+    fail [format "outline %.1f x %.1f um is %.2f:1, target %.1f:1" \
+      [microns [$die dx]] [microns [$die dy]] $aspect $aspect_target]
+    incr outline_faults
+  }
+
+  # Banks stand in one row, with channels no wider than the limit
+  set row {}
+  foreach macro $macros {
+    if {[regexp {^u_bank[0-3]$} [$macro getName]]} {
+      lappend row [list [[$macro getBBox] xMin] $macro]
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  if {[llength $row] != 4} {
+    fail "[llength $row] banks placed, the row holds 4"
+    incr outline_faults
+  }
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [[lindex $row [expr {$index - 1}] 1] getBBox]
+    set east [[lindex $row $index 1] getBBox]
+    set channel [microns [expr {[$east xMin] - [$west xMax]}]]
+    if {[$east yMin] != [$west yMin]} {
+      fail "[[lindex $row $index 1] getName] stands off the row of the banks"
+      incr outline_faults
+    }
+    if {$channel > $channel_limit || $channel < 0} {
+      fail [format "channel of %.2f um between banks, limit %.0f um" $channel $channel_limit]
+      incr outline_faults
+    }
+  }
+
+  # Ring registers within reach of their edge
+  set ring_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_ring_stop.in_*_q*} $name] && ![string match {u_ring_stop.out_*_q*} $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    incr ring_count
+    set box [$inst getBBox]
+    if {[string match {u_ring_stop.in_*} $name]} {
+      set reach [microns [expr {[$box xMin] - [$die xMin]}]]
+    } else {
+      set reach [microns [expr {[$die xMax] - [$box xMax]}]]
+    }
+    if {$reach > $ring_reach} {
+      fail [format "ring register %s is %.1f um from its edge, limit %.0f um" $name $reach $ring_reach]
+      incr outline_faults
+      if {$outline_faults > 20} break
+    }
+  }
+  if {!$ring_count} {
+    fail "no ring register found"
+    incr outline_faults
+  }
+  if {!$outline_faults} {
+    pass [format "outline %.2f:1, [llength $row] banks in a row, channels at most %.0f um, %d ring registers within %.0f um of their edge" \
+      $aspect $channel_limit $ring_count $ring_reach]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

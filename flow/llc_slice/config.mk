@@ -33,12 +33,15 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four banks of 118.8 um with three 8.1 um channels, and 15.1 um columns of
-# top rows at each end, make the die 529.2 um wide. At 1.8:1 it is 294.3 um
-# high, which leaves the spine a 47.9 um band above the banks and an 8 um
-# channel.
-export DIE_AREA  = 0 0 529.2 294.3
-export CORE_AREA = 1.08 1.08 528.12 293.22
+# The outline keeps the plan's 1.8:1 rectangle of about 582 x 323 um. The
+# four banks of 118.8 x 236.25 um stand in one row on the south core edge
+# with 10.8 um channels between them (at most 12 um), which leaves two end
+# columns of 36.18 um for the express and ring buffers. Above the banks the
+# spine is 85.05 um high, with the tag row under a 6.48 um strip for the
+# north-pin registers. Die 582.12 x 323.46 um, 10,780 sites by 1,198 rows,
+# with a 1.08 um margin to the core.
+export DIE_AREA  = 0 0 582.12 323.46
+export CORE_AREA = 1.08 1.08 581.04 322.38
 
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
@@ -52,6 +55,9 @@ export MACRO_PLACE_HALO   = 2.16 2.16
 export MACRO_ROWS_HALO_X  = 2.16
 export MACRO_ROWS_HALO_Y  = 2.16
 
+# Ring and AXI4-Lite registers held at their pins
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_regions.tcl
+
 # Scan swap after the floorplan, stitch after the first global placement
 export POST_FLOORPLAN_TCL            =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
@@ -61,5 +67,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY   = 0.60
+
+# Setup repair on the detailed placement
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7

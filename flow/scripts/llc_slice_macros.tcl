@@ -51,9 +51,9 @@ foreach inst [$block getInsts] {
 # Banks
 # ----------------------------------------------------------------------------
 
-# One orientation, west to east, standing on the south core edge, with 8.1 um
-# channels and equal columns of top rows at both ends.
-set bank_channel 8.1
+# One orientation, west to east, standing on the south core edge, with
+# 10.8 um channels and equal columns of top rows at both ends.
+set bank_channel 10.8
 lassign [size_of [dict get $banks 0]] bank_width bank_height
 set end_column [expr {($core_width - 4 * $bank_width - 3 * $bank_channel) / 2}]
 

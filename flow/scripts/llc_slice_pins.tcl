@@ -48,9 +48,10 @@ set bank_height [ord::dbu_to_microns [$bank getHeight]]
 # Ring, west and east at spine height, M4
 # ----------------------------------------------------------------------------
 
-# The spine band lies above the banks; flit bits rise from bit 0 with the
-# valid and credit wires on top, in the same order on both edges.
-set spine_bottom [expr {$core_bottom + $bank_height + 8.1 + 2.0}]
+# The spine band lies above the banks and their 2.16 um halo. Flit bits rise
+# from bit 0 with the valid and credit wires on top, in the same order on
+# both edges.
+set spine_bottom [expr {$core_bottom + $bank_height + 2.16 + 2.0}]
 set spine_top    [expr {$die_height - 4.0}]
 
 set ring_in  [concat [bus ring_in_flit 0 287] ring_in_valid [bus ring_in_credit 0 1]]
@@ -89,8 +90,9 @@ foreach {top_pin bank_pin edge} {
 # North edge, M3
 # ----------------------------------------------------------------------------
 
-# The node strap sits over the ring stop at the west, AXI4-Lite, clock and
-# resets over the registers at the centre, and scan to the east.
+# AXI4-Lite, clock and resets sit over the registers at the centre, with the
+# node strap just west of them, since its register stands in the same strip.
+# Scan goes to the east.
 set axi_inputs  [concat s_axi_awvalid [bus s_axi_awaddr 0 11] s_axi_wvalid \
   [bus s_axi_wdata 0 31] [bus s_axi_wstrb 0 3] s_axi_bready s_axi_arvalid \
   [bus s_axi_araddr 0 11] s_axi_rready]
@@ -102,6 +104,6 @@ set middle [expr {$die_width / 2}]
 set half   [expr {[llength $centre] * 0.5 / 2}]
 place_row $centre M3 north [expr {$middle - $half}] [expr {$middle + $half}]
 
-place_row [bus ring_node_id 0 8] M3 north 20.0 24.0
+place_row [bus ring_node_id 0 8] M3 north [expr {$middle - $half - 8.0}] [expr {$middle - $half - 4.0}]
 place_row [concat scan_en [bus scan_in 0 7] [bus scan_out 0 7]] M3 north \
   [expr {$die_width - 30.0}] [expr {$die_width - 22.0}]
