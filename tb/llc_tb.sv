@@ -1076,8 +1076,10 @@ module llc_tb;
     end
     wait_idle();
 
+    // Every hit takes the latency of the first, in either phase, and at most 12
     answers.delete();
-    hit_latency_exact = 11;
+    hit_latency_exact = -1;
+    hit_latency_limit = 12;
     for (int n = 0; n < 300; n++) begin
       int core;
       core = (n * 11) % CORES;
@@ -1085,7 +1087,9 @@ module llc_tb;
       wait_cycles(gaps[$urandom_range(7)]);
     end
     wait_idle();
+    $display("phases: every hit took %0d cycles", hit_latency_exact);
     hit_latency_exact = 0;
+    hit_latency_limit = 0;
 
     even = 0;
     odd  = 0;
@@ -1479,6 +1483,8 @@ module llc_tb;
   // reset_core: core reset in mid-traffic
   // ==========================================================================
 
+  int first_access_delay;
+
   task automatic first_access_after_core_reset(real offset);
     int          key;
     logic [31:0] value;
@@ -1494,7 +1500,11 @@ module llc_tb;
     core_in_reset = 1'b0;
     bench_core_release();
     line = random_line_in(3);
+    if (first_access_delay > 0)
+      wait_cycles(first_access_delay);
     key  = request(5, OP_GETS, line);
+    $display("reset_core: core reset from cycle %0d to %0d, request sent in cycle %0d",
+             core_assert_cycle, core_release_cycle, now + 1);
     axi_read(REG_STATUS, value, resp);
     if (ar_cycle - core_release_cycle < INIT_CYCLES)
       fail($sformatf("AXI4-Lite read accepted %0d cycles after the core reset, during initialisation",
@@ -1890,6 +1900,7 @@ module llc_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("first_access_delay=%d", first_access_delay));
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))

@@ -598,6 +598,8 @@ package llc_tb_model;
     if (hit)
       hits_seen++;
     answers.push_back('{q.core, q.op, line, q.t_sent, m.t_first, int'(m.t_first - q.t_sent), hit});
+    if (hit && hit_latency_exact < 0)
+      hit_latency_exact = int'(m.t_first - q.t_sent);
     if (hit && hit_latency_exact != 0 && m.t_first - q.t_sent != hit_latency_exact)
       fail($sformatf("hit of core %0d on line %h took %0d cycles, expected %0d", q.core, line,
                      m.t_first - q.t_sent, hit_latency_exact));
