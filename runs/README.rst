@@ -18,17 +18,17 @@ macros. DRC is not counted before routing.
 
 The following table lists the runs.
 
-========= ========= ============== ========= ============ ========= ========= ===== ========= =======
+========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 Run       Level     Stage reached  WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Area (um2) Cells
-========= ========= ============== ========= ============ ========= ========= ===== ========= =======
-bank_r1   llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306     9,248
-bank_r2   llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693     11,814
-bank_r3   llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a       n/a
-slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425     65,666
-slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932    93,552
-slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744     59,666
-slice_r4  llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263    60,706
-========= ========= ============== ========= ============ ========= ========= ===== ========= =======
+========= ========= ============== ========= ============ ========= ========= ===== ========== =======
+bank_r1   llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306      9,248
+bank_r2   llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693      11,814
+bank_r3   llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a        n/a
+slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425      65,666
+slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
+slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666
+slice_r4  llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263     60,706
+========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
 spare. The placed pictures are ``bank_r2_placed.png`` and
