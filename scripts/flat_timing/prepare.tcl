@@ -1,0 +1,50 @@
+# ============================================================================
+# prepare.tcl
+# Netlist and parasitics of one level for flat timing
+# ============================================================================
+
+source scripts/targets/database.tcl
+
+set level    $::env(LEVEL)
+set work     $::env(FLAT_WORK)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set database [newest_database $level]
+if {![llength $database]} {
+  puts "flat_timing: $level has no placed database yet"
+  exit 1
+}
+lassign $database stage kind odb
+
+# The libraries give the units of the parasitics
+set corner SS
+source scripts/flat_timing/libraries.tcl
+read_db $odb
+
+# Netlist without fill, decap and tap cells, which have no timing view
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $work/$level.v
+
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners
+source $platform/setRC.tcl
+if {[is_routed $stage]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/$level.spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement -spef_file $work/$level.spef
+  set parasitics "estimated from placement"
+}
+
+set tree [expr {$stage ne "3_place"}]
+set channel [open $work/$level.source w]
+puts $channel [list $level $stage $kind $parasitics $tree]
+close $channel
+puts "flat_timing: $level $stage.odb ($kind), parasitics $parasitics"
