@@ -176,7 +176,10 @@ module llc_tb;
   int     tx_index;
 
   // Downstream stop: slots of the bench's buffer as the slice may count them
+  localparam int SLOT_FREE_CYCLES = 4;
   int     out_free [2];
+  int     pass_latency_min = 1000;
+  int     pass_latency_max;
   longint credit_due [2][$];
   bit     withhold [2];
   bit     credit_pulse [2];
@@ -284,6 +287,10 @@ module llc_tb;
       end
       expected = pass_expected[m.hdr.cls].pop_front();
       pass_seen++;
+      if (m.t_first - expected.t_first < pass_latency_min)
+        pass_latency_min = int'(m.t_first - expected.t_first);
+      if (m.t_first - expected.t_first > pass_latency_max)
+        pass_latency_max = int'(m.t_first - expected.t_first);
       if (expected.flits != m.flits || expected.hdr != m.hdr)
         fail($sformatf("pass-through %s message out of order or altered: header %h flits %0d, expected %h flits %0d",
                        m.hdr.cls ? "response" : "request", m.hdr, m.flits, expected.hdr, expected.flits));
@@ -321,7 +328,7 @@ module llc_tb;
           fail($sformatf("%s message sent with %0d free downstream slots (needs %0d)",
                          cls ? "response" : "request", out_free[cls], need));
         out_free[cls]--;
-        credit_due[cls].push_back(now + 4);
+        credit_due[cls].push_back(now + SLOT_FREE_CYCLES + 1);
       end else begin
         header_t first;
         first      = rx_msg.hdr;
@@ -377,6 +384,7 @@ module llc_tb;
         tx_index  = 0;
         tx_active = 1'b1;
         arrived(tx_msg, now);
+        tx_msg.t_first = now;
         if (tx_msg.pass)
           pass_expected[chosen].push_back(tx_msg);
         note($sformatf("in  %s", msg_text(tx_msg)));
@@ -1414,7 +1422,10 @@ module llc_tb;
     random_traffic(3500, pool, cores, 70, 70, 12);
     wait_idle(8000);
     long_pass = pass_seen;
-    $display("ring: %0d pass-through messages in order", long_pass);
+    $display("ring: %0d pass-through messages in order, %0d to %0d cycles from ring_in to ring_out",
+             long_pass, pass_latency_min, pass_latency_max);
+    if (pass_latency_min != 3)
+      fail($sformatf("pass-through took at least %0d cycles with the output free, not 3", pass_latency_min));
     if (long_pass < 800)
       fail($sformatf("only %0d pass-through messages went through", long_pass));
     pass_one_slot = 1'b0;

@@ -59,6 +59,7 @@ package llc_tb_model;
     bit         memrd;
     bit         memdata;
     longint     memdata_time;
+    longint     opened;
     line_t      memdata_val;
   } txn_t;
 
@@ -224,8 +225,10 @@ package llc_tb_model;
     end
     if (!t.open) begin
       t = '{default: '0};
-      t.open = 1'b1;
-      t.tag  = tag;
+      t.open   = 1'b1;
+      t.tag    = tag;
+      t.opened = now;
+      note($sformatf("transaction on line %h opened by %s, tag %0d", line, what, tag));
       tag_lines[tag].push_back(line);
     end
     txn[line] = t;
@@ -236,6 +239,7 @@ package llc_tb_model;
     t = txn_get(line);
     if (!t.open)
       return;
+    note($sformatf("transaction on line %h closed", line));
     txn_detach(line);
     txn.delete(line);
   endfunction
@@ -275,11 +279,10 @@ package llc_tb_model;
     end
     txn_join(m.line, m.hdr.tag, "Inv", OP_INV);
     h = home_get(m.line);
-    if (h.st == ST_I || h.st == ST_O || h.groups == 0)
-      fail($sformatf("Inv for line %h, which has no sharers (state %0d)", m.line, h.st));
-    else if (!h.groups[k / 8])
-      fail($sformatf("Inv to core %0d, whose group is not marked for line %h (groups %h)",
-                     k, m.line, h.groups));
+    // The group of a hit answered after this Inv may not be marked yet, so
+    // the set of Inv is compared when the transaction ends
+    if (h.st == ST_O)
+      fail($sformatf("Inv for line %h, which core %0d owns", m.line, h.owner));
     t = txn[m.line];
     if (t.inv_set[k])
       fail($sformatf("second Inv to core %0d for line %h", k, m.line));
@@ -294,6 +297,8 @@ package llc_tb_model;
     k = int'(m.hdr.dest);
     txn_join(m.line, m.hdr.tag, "forward", m.hdr.opcode);
     h = home_get(m.line);
+    if ((h.st != ST_O || h.owner != k) && settle_hit(m.line, OP_GETM, k, m.t_first))
+      h = home_get(m.line);
     if (h.st != ST_O || h.owner != k)
       fail($sformatf("%s to core %0d, which does not own line %h (state %0d owner %0d)",
                      op_name(CLS_REQ, m.hdr.opcode), k, m.line, h.st, h.owner));
@@ -314,6 +319,9 @@ package llc_tb_model;
                      mc_index_of(m.line), mc_for(m.line)));
     txn_join(m.line, m.hdr.tag, "MemWr", OP_MEMWR);
     h = home_get(m.line);
+    t = txn[m.line];
+    if (h.st == ST_O && !t.fwd && settle_hit(m.line, OP_PUTM, h.owner, m.t_first))
+      h = home_get(m.line);
     t = txn[m.line];
     if (t.memwr)
       fail($sformatf("second MemWr of line %h", m.line));
@@ -340,8 +348,9 @@ package llc_tb_model;
   function automatic void retire_victim(line_addr_t victim, longint t_memrd);
     home_t h;
     txn_t  t;
-    h = home_get(victim);
     t = txn_get(victim);
+    explain_sharers(victim, t, -1);
+    h = home_get(victim);
     case (h.st)
       ST_O: begin
         if (!(t.fwd && t.fwd_op == OP_FWDGETM && t.fwd_done))
@@ -442,6 +451,75 @@ package llc_tb_model;
     return 1'b1;
   endfunction
 
+  // A hit is answered on the response class and may leave after the requests
+  // of a transaction that the pipeline started later. A request that arrived
+  // before t_limit and waits for its answer is applied as a hit when a
+  // message of the slice needs it.
+  function automatic bit settle_hit(line_addr_t line, int op, int core, longint t_limit);
+    int     best;
+    longint best_sent;
+    req_t   q;
+    txn_t   none;
+    home_t  h;
+    best      = -1;
+    best_sent = 0;
+    foreach (reqs[key])
+      if (reqs[key].line == line && reqs[key].t_sent >= 0 && reqs[key].t_sent < t_limit &&
+          !reqs[key].answered && !reqs[key].settled && reqs[key].op == op &&
+          (core < 0 || reqs[key].core == core))
+        if (best < 0 || reqs[key].t_sent < best_sent) begin
+          best      = key;
+          best_sent = reqs[key].t_sent;
+        end
+    if (best < 0)
+      return 1'b0;
+    q = reqs[best];
+    note($sformatf("%s of core %0d on line %h taken as served before", op_name(CLS_REQ, op), q.core, line));
+    if (op == OP_PUTM) begin
+      h = home_get(line);
+      if (h.st == ST_O && h.owner == q.core) begin
+        h.st     = ST_D;
+        h.groups = '0;
+        h.owner  = -1;
+        h.sval   = q.data;
+        home[line] = h;
+      end
+    end else begin
+      none.open = 1'b0;
+      apply_outcome(q, line, none, t_limit, "hit");
+    end
+    q.settled       = 1'b1;
+    q.settled_value = expected_value(line);
+    reqs[best]      = q;
+    return 1'b1;
+  endfunction
+
+  // Inv to groups that the model has not marked: reads that arrived before
+  // the transaction began and whose answers have not left yet
+  function automatic void explain_sharers(line_addr_t line, txn_t t, int requester);
+    bit [127:0] extra;
+    home_t      h;
+    h     = home_get(line);
+    extra = t.inv_set & ~cores_of(h.groups);
+    if (requester >= 0)
+      extra[requester] = 1'b0;
+    while (extra != 0) begin
+      int found;
+      found = -1;
+      foreach (reqs[key])
+        if (found < 0 && reqs[key].line == line && reqs[key].op == OP_GETS && reqs[key].t_sent >= 0 &&
+            reqs[key].t_sent < t.opened && !reqs[key].answered && !reqs[key].settled &&
+            extra[reqs[key].core])
+          found = reqs[key].core;
+      if (found < 0 || !settle_hit(line, OP_GETS, found, t.opened))
+        break;
+      h     = home_get(line);
+      extra = t.inv_set & ~cores_of(h.groups);
+      if (requester >= 0)
+        extra[requester] = 1'b0;
+    end
+  endfunction
+
   // The request that a finished transaction serves: the earliest one in flight
   function automatic int find_requester(line_addr_t line, txn_t t);
     int     best;
@@ -512,6 +590,10 @@ package llc_tb_model;
           fail($sformatf("%s for owned line %h without a completed FwdGetM", what, line));
         h.sval = t.fwd_val;
       end else begin
+        if (t.open) begin
+          explain_sharers(line, t, r);
+          h = home_get(line);
+        end
         needed    = cores_of(h.groups);
         needed[r] = 1'b0;
         if (t.open && t.fwd)
@@ -547,6 +629,7 @@ package llc_tb_model;
       return;
     end
     q = reqs[key];
+    note($sformatf("transaction on line %h settled for core %0d", line, q.core));
     apply_outcome(q, line, t, t_ref, "transaction end");
     q.settled       = 1'b1;
     q.settled_value = expected_value(line);
@@ -575,6 +658,10 @@ package llc_tb_model;
                      what, q.core, line));
     t   = txn_get(line);
     hit = !t.open && !q.settled;
+    if (!q.settled && t.open && q.op == OP_GETS && t.inv_set != 0 && !t.memrd && q.t_sent < t.opened) begin
+      void'(settle_hit(line, OP_GETS, q.core, t.opened));
+      q = reqs[key];
+    end
     if (q.settled) begin
       expected = q.settled_value;
     end else begin
@@ -649,7 +736,7 @@ package llc_tb_model;
       fail($sformatf("WbAck to core %0d for line %h, which this case expects to be retried",
                      q.core, q.line));
     h = home_get(q.line);
-    if (h.st == ST_O && h.owner == q.core && !txn_get(q.line).open) begin
+    if (!q.settled && h.st == ST_O && h.owner == q.core && !txn_get(q.line).open) begin
       h.st     = ST_D;
       h.groups = '0;
       h.owner  = -1;
