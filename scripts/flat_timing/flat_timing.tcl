@@ -50,23 +50,22 @@ set_timing_derate -late  -cell_delay 1.10 $bank_srams
 # Slack by bank context
 # ----------------------------------------------------------------------------
 
+# Worst slack and its endpoint, or none where no path is timed
 proc worst {side args} {
-  set slack none
+  set found {none -}
   foreach path [find_timing_paths -path_delay $side {*}$args] {
-    set value [get_property $path slack]
-    if {$slack eq "none" || $value < $slack} {
-      set slack $value
+    set slack [get_property $path slack]
+    if {[lindex $found 0] eq "none" || $slack < [lindex $found 0]} {
+      set found [list [format %.1f $slack] [get_full_name [get_property $path endpoint]]]
     }
   }
-  return $slack
+  return $found
 }
 
 proc slack_line {channel context part args} {
-  set setup [worst max {*}$args]
-  set hold  [worst min {*}$args]
-  puts $channel [format "%-8s %-7s %10s %10s" $context $part \
-    [expr {$setup eq "none" ? $setup : [format %.1f $setup]}] \
-    [expr {$hold eq "none" ? $hold : [format %.1f $hold]}]]
+  lassign [worst max {*}$args] setup endpoint
+  lassign [worst min {*}$args] hold
+  puts $channel [format "%-8s %-7s %10s %10s %s" $context $part $setup $hold $endpoint]
 }
 
 set channel [open $work/slack_${mode}_$corner.txt w]
@@ -187,5 +186,19 @@ foreach bank $banks {
       puts $channel [format "%-8s %-12s %-4s %5d %8.1f %s" $bank $group $direction $budget $measured $worst_pin]
     }
   }
+
+  # Clock latency from the root to the bank's clock pin, and on to the mean
+  # of its registers, taken at the bank's first clock cell
+  if {!$tree} {
+    puts $channel [format "%-8s %-12s %-4s %5d %8s" $bank clock_top clk 250 none]
+    puts $channel [format "%-8s %-12s %-4s %5d %8s" $bank clock_bank clk 250 none]
+    continue
+  }
+  set arrival 0.0
+  foreach leaf [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input"] {
+    set arrival [expr {max($arrival, [get_property $leaf arrival_max_rise])}]
+  }
+  puts $channel [format "%-8s %-12s %-4s %5d %8.1f clk" $bank clock_top clk 250 $arrival]
+  puts $channel [format "%-8s %-12s %-4s %5d %8.1f clk" $bank clock_bank clk 250 [expr {$mean - $arrival}]]
 }
 close $channel

@@ -51,11 +51,11 @@ say ""
 # ----------------------------------------------------------------------------
 
 say "Worst slack in ps, setup and hold, by bank context (into, out of and within each bank)"
-say [format "  %-6s %-6s %-8s %-7s %10s %10s" mode corner context part setup hold]
+say [format "  %-6s %-6s %-8s %-7s %10s %10s  %s" mode corner context part setup hold "worst setup endpoint"]
 foreach {mode corner} $runs {
   foreach line [lines $work/slack_${mode}_$corner.txt] {
-    lassign $line context part setup hold
-    say [format "  %-6s %-6s %-8s %-7s %10s %10s" $mode $corner $context $part $setup $hold]
+    lassign $line context part setup hold endpoint
+    say [format "  %-6s %-6s %-8s %-7s %10s %10s  %s" $mode $corner $context $part $setup $hold $endpoint]
     foreach side {setup hold} {
       set value [set $side]
       if {$value eq "none"} continue

@@ -12,8 +12,9 @@ proc results_dir {level} {
   return $build_dir/$level/results/asap7/$level/base
 }
 
-# Stages in flow order. A stage counts only while each database is no older
-# than the one before it, so a database left by an earlier run is skipped.
+# Stages in flow order, from the placed database, which must exist. A stage
+# counts only while each database is no older than the one before it, so a
+# database left by an earlier run is skipped.
 set layout_stages {
   3_place placed
   4_cts   {placed, clock tree built}
@@ -28,9 +29,11 @@ proc newest_database {level} {
   set previous 0
   foreach {stage kind} $layout_stages {
     set odb [results_dir $level]/$stage.odb
-    if {![file exists $odb] || [file mtime $odb] < $previous} {
-      break
+    if {![file exists $odb]} {
+      if {$stage eq "3_place"} break
+      continue
     }
+    if {[file mtime $odb] < $previous} break
     set found    [list $stage $kind $odb]
     set previous [file mtime $odb]
   }
