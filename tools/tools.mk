@@ -21,4 +21,12 @@ SYNTH_CMD      = $(SYNTH_EXE) --run-record $$SYNTH_OUT_DIR/run.json $(SYNTH_SCRI
 # Place and route, as the layout flow's tool
 PNR_ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE)
 
+# Simulation of a netlist with the kit's cell models, timing paths off
+SIM_CMD = $(SIM_EXE) sim -nospecify
+
+# Equivalence of a level's netlist with its RTL: level, netlist, working
+# folder, job and RTL, with the libraries in EQUIV_LIBS
+EQUIV_CMD          := tools/equiv.sh
+EQUIV_JOB_llc_bank := tools/equiv_llc_bank.yaml
+
 endif
