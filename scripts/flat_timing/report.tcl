@@ -50,20 +50,29 @@ say ""
 # Slack
 # ----------------------------------------------------------------------------
 
-say "Worst slack in ps, setup and hold, by bank context (into, out of and within each bank)"
-say [format "  %-6s %-6s %-8s %-7s %10s %10s  %s" mode corner context part setup hold "worst setup endpoint"]
+say "Worst slack in ps as setup/hold, on paths into, out of and within each bank"
+say [format "  %-5s %-6s %-8s %14s %14s %14s  %s" mode corner context into out within "worst setup endpoint"]
 foreach {mode corner} $runs {
   foreach line [lines $work/slack_${mode}_$corner.txt] {
     lassign $line context part setup hold endpoint
-    say [format "  %-6s %-6s %-8s %-7s %10s %10s  %s" $mode $corner $context $part $setup $hold $endpoint]
+    set cell($context,$part) $setup/$hold
     foreach side {setup hold} {
       set value [set $side]
       if {$value eq "none"} continue
       if {![info exists worst($context,$side)] || $value < [lindex $worst($context,$side) 0]} {
         set worst($context,$side) [list $value "$mode $corner"]
       }
+      if {$side eq "setup" && (![info exists run_worst($context)] || $value < [lindex $run_worst($context) 0])} {
+        set run_worst($context) [list $value $endpoint]
+      }
     }
   }
+  foreach context $banks {
+    say [format "  %-5s %-6s %-8s %14s %14s %14s  %s" $mode $corner $context \
+      $cell($context,into) $cell($context,out) $cell($context,within) [lindex $run_worst($context) 1]]
+  }
+  say [format "  %-5s %-6s %-8s %44s  %s" $mode $corner all $cell(all,all) [lindex $run_worst(all) 1]]
+  array unset run_worst
 }
 say ""
 

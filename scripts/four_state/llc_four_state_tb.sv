@@ -3,12 +3,6 @@
 // Slice outputs known after reset from an unknown state
 // ============================================================================
 
-// The ring and AXI4-Lite data outputs are unchecked while their valid is
-// low, because the interface specification gives them no value then. The
-// express and scan outputs are checked: the express stages hold known values
-// four cycles after their inputs do, and scan_out stays low until the chains
-// are stitched.
-
 `timescale 1ns / 1ps
 
 module llc_four_state_tb;
@@ -90,6 +84,10 @@ module llc_four_state_tb;
     end
   endfunction
 
+  // The ring and AXI4-Lite data outputs go unchecked while their valid is
+  // low, because the interface specification gives them no value then. The
+  // express stages hold known values four cycles after their inputs do, and
+  // scan_out stays low until the chains are stitched, so both are checked.
   task automatic check_outputs();
     expect_known("axi_phase", axi_phase);
     expect_known("ring_in_credit", ring_in_credit);
