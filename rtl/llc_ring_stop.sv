@@ -54,6 +54,7 @@ module llc_ring_stop
   logic [FLIT_W-1:0] in_flit_q;
   logic              spine_valid_q;
   logic [FLIT_W-1:0] spine_flit_q;
+  logic              spine_local_q;
   logic              in_local;
   logic              in_class;
 
@@ -123,11 +124,14 @@ module llc_ring_stop
     end
   end
 
+  // The destination is compared on the way, so that the output arbiter
+  // reads a register and not a compare.
   always_ff @(posedge clk) begin
-    spine_flit_q <= in_flit_q;
+    spine_flit_q  <= in_flit_q;
+    spine_local_q <= (in_flit_q[HDR_DEST_LSB +: NODE_W] == node_id);
   end
 
-  assign in_local = (spine_flit_q[HDR_DEST_LSB +: NODE_W] == node_id);
+  assign in_local = spine_local_q;
   assign in_class = spine_flit_q[HDR_CLASS_BIT];
 
   // Input buffers

@@ -93,6 +93,11 @@ module llc_spine
   logic [2:0]            rsp_tail_q;
   logic [2:0]            rsp_used_q;
   logic                  rsp_beat_q;
+  logic [2:0]            rsp_head_next;
+  logic                  rsp_beat_next;
+  logic [2*RSP_LINES-1:0] flit_select_q;
+  logic                  flit_present;
+  logic [PAYLOAD_W-1:0]  flit_data;
   logic                  rsp_bypass;
   logic                  rsp_release;
   logic                  rsp_vacate;
@@ -233,24 +238,53 @@ module llc_spine
       end
       if (rsp_release) begin
         rsp_present_q[rsp_head_q] <= 2'b00;
-        rsp_head_q <= (rsp_head_q == 3'(RSP_LINES - 1)) ? 3'd0 : rsp_head_q + 3'd1;
       end
       if (rsp_allocate) begin
         rsp_tail_q <= (rsp_tail_q == 3'(RSP_LINES - 1)) ? 3'd0 : rsp_tail_q + 3'd1;
       end
-      if (line_ready) begin
-        rsp_beat_q <= ~rsp_beat_q;
-      end
+      rsp_head_q <= rsp_head_next;
+      rsp_beat_q <= rsp_beat_next;
       rsp_used_q <= rsp_used_q + 3'(rsp_allocate) - 3'(rsp_vacate);
+    end
+  end
+
+  assign rsp_head_next = !rsp_release ? rsp_head_q
+                       : ((rsp_head_q == 3'(RSP_LINES - 1)) ? 3'd0 : rsp_head_q + 3'd1);
+  assign rsp_beat_next = rsp_beat_q ^ line_ready;
+
+  // Flit select
+  // The line and beat that leave next are kept one-hot in registers, because
+  // the stored flit runs to the output register at the east edge in the
+  // same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_select_q <= (2*RSP_LINES)'(1);
+    end else begin
+      for (int l = 0; l < RSP_LINES; l++) begin
+        for (int b = 0; b < 2; b++) begin
+          flit_select_q[2 * l + b] <= (rsp_head_next == 3'(l)) && (rsp_beat_next == 1'(b));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    flit_present = 1'b0;
+    flit_data    = '0;
+    rsp_header   = '0;
+    for (int l = 0; l < RSP_LINES; l++) begin
+      rsp_header = rsp_header | ({31{flit_select_q[2 * l] | flit_select_q[2 * l + 1]}} & rsp_header_q[l]);
+      for (int b = 0; b < 2; b++) begin
+        flit_present = flit_present | (flit_select_q[2 * l + b] & rsp_present_q[l][b]);
+        flit_data    = flit_data | ({PAYLOAD_W{flit_select_q[2 * l + b]}} & rsp_data_q[l][b]);
+      end
     end
   end
 
   assign rsp_free = 3'(RSP_LINES) - rsp_used_q - 3'(rsp_allocate);
 
-  assign rsp_header = rsp_header_q[rsp_head_q];
-  assign line_valid = rsp_present_q[rsp_head_q][rsp_beat_q] | rsp_bypass;
-  assign line_flit  = {rsp_beat_q, rsp_header[30:0],
-                       rsp_bypass ? return_data_q : rsp_data_q[rsp_head_q][rsp_beat_q]};
+  assign line_valid = flit_present | rsp_bypass;
+  assign line_flit  = {rsp_beat_q, rsp_header[30:0], rsp_bypass ? return_data_q : flit_data};
 
   // Writeback buffer
   // A MemWr leaves only when both beats are in: address flit, then the line.
