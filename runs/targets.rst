@@ -62,8 +62,9 @@ from the current one.
 =============
 
 Each level's newest database gives its netlist, without fill, decap and tap
-cells, and its parasitics, extracted for a routed database and estimated
-from placement otherwise. ASAP7 has one set of extraction rules, so one
+cells, and its parasitics. A routed database is extracted afresh with the
+kit's extraction rules, as sign-off extracts it, and a placed one is
+estimated from placement. ASAP7 has one set of extraction rules, so one
 SPEF serves both corners. The top's netlist is linked with the bank's
 netlist under ``u_bank0`` to ``u_bank3``, and the bank's SPEF is read once
 for each instance. The slice's constraints of each mode are read in one
