@@ -464,33 +464,35 @@ levels, with the outputs tied low until the chains are stitched.
 8.1 Outline
 -----------
 
-The figures of this section are a first cut, derived from the macro sizes and
-the cell estimates. The final outline follows from the first synthesis, and
-a later revision of this section records it.
-
-The outline is a rectangle of about 582 by 323 um (1.8:1, 0.188 mm2), with
-its long north side facing the core. The width follows from the row of banks,
-and the height from the ratio. The following table derives both.
+The outline is a rectangle of 582.12 by 323.46 um (1.8:1, 0.188 mm2), with
+its long north side facing the core. The plan's width is kept although the
+bank came out 118.8 um wide instead of 132 um, so the end columns and the
+spine take the difference. The height follows from the ratio, rounded to
+whole rows. The following table derives both.
 
 .. table:: Outline of the slice
 
    ======================================================= ==========
    Part                                                    Size (um)
    ======================================================= ==========
-   west column of top rows                                 15
-   four banks, 132 um each                                 528
-   three channels between banks, 8 um each                 24
-   east column of top rows                                 15
-   width                                                   582
-   banks                                                   236
-   channel between the banks and the spine                 8
-   spine                                                   74
-   strip of top rows along the north edge                  5
-   height (582 / 1.8)                                      323
+   west column of top rows, with the 1.08 um core margin   37.26
+   four banks, 118.8 um each                               475.20
+   three channels between banks, 10.8 um each              32.40
+   east column of top rows, with the core margin           37.26
+   width                                                   582.12
+   core margin at the south edge                           1.08
+   banks                                                   236.25
+   spine, with the tag row and the north strip             85.05
+   core margin at the north edge                           1.08
+   height (1,198 rows, 582.12 / 1.8 = 323.4)               323.46
    ======================================================= ==========
 
-No channel between banks, or between a bank and the spine, is wider than the
-12 um that the requirements allow.
+The spine's rows begin at the banks' 2.16 um halo, so no channel between
+banks, or between a bank and the spine, is wider than the 12 um that the
+requirements allow. Placement regions hold the ring input and output
+registers in 16.2 um columns at the west and east edges at spine height, and
+the AXI4-Lite registers and the node number register in a 10.8 um strip
+under the north pins.
 
 8.2 Bank
 --------
@@ -520,7 +522,10 @@ the estimate, a plan figure that the first synthesis replaces.
 8.3 Spine and top
 -----------------
 
-The spine carries the ring from the west to the east edge. The twelve
+The spine carries the ring from the west to the east edge. The input
+buffers and the output arbiter sit at the spine centre beside the tag
+pipeline, and the spine register carries every arriving flit there from the
+input register at the west edge (section 4.2). The twelve
 ``fakeram7_128x64`` and the ``fakeregfile_64x64`` form one row along the north
 side of the spine centre, between banks 1 and 2. The macros alone make the
 row 209 um long and 28 um high. They are not rotated, because their pins
@@ -577,9 +582,9 @@ pins at bank height, so each group is given against its own span.
    ====== ================================================================== ===== ============= ========
    Edge   Ports                                                              Pins  Span          Pitch
    ====== ================================================================== ===== ============= ========
-   west   ``ring_in_valid``, ``ring_in_flit``, ``ring_in_credit``            291   spine, 74 um  0.254 um
+   west   ``ring_in_valid``, ``ring_in_flit``, ``ring_in_credit``            291   spine, 78 um  0.269 um
    west   ``exp_e_in``, ``exp_w_out``                                        288   banks, 236 um 0.819 um
-   east   ``ring_out_valid``, ``ring_out_flit``, ``ring_out_credit``         291   spine, 74 um  0.254 um
+   east   ``ring_out_valid``, ``ring_out_flit``, ``ring_out_credit``         291   spine, 78 um  0.269 um
    east   ``exp_e_out``, ``exp_w_in``                                        288   banks, 236 um 0.819 um
    north  AXI4-Lite 106 (addresses 24, data 64, strobes 4, responses 4,      136   582 um        4.28 um
           handshakes 10), ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``,
@@ -615,7 +620,9 @@ bank's own insertion. The following table gives the first clock budget.
    skew across both levels                          100 ps
    ================================================ =========
 
-SRAM clock pins join the register tree. Port budgets count from the mean
+SRAM clock pins join the register tree. Synthesis puts about 1,900 clock
+gates ahead of the top's buffer and pipeline registers, so the tree also
+balances the gated branches against the free ones. Port budgets count from the mean
 clock arrival at the registers, and sign-off holds registers on port paths
 within 30 ps of that mean, so port registers take no useful skew. Registers
 inside a level, such as the spine's bus registers, may be clocked early
