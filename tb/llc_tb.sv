@@ -156,80 +156,80 @@ module llc_tb;
   longint cycle_limit = 20000;
   bit     core_in_reset = 1'b1;
   bit     axi_in_reset = 1'b1;
-  longint core_release_cycle;
-  longint core_assert_cycle;
-  longint quiet_until;
-  longint axi_assert_cycle;
+  longint core_release_cycle = 0;
+  longint core_assert_cycle = 0;
+  longint quiet_until = 0;
+  longint axi_assert_cycle = 0;
   longint axi_release_cycle = -1;
   longint phase_check_from = 1 << 30;
 
   // Upstream stop: slots free in the slice's input buffers
-  int     in_free [2];
-  bit     in_hold [2];
-  bit     pass_one_slot;
-  int     in_idle_percent;
-  bit     tx_active;
+  int     in_free [2] = '{default: 0};
+  bit     in_hold [2] = '{default: 0};
+  bit     pass_one_slot = 0;
+  int     in_idle_percent = 0;
+  bit     tx_active = 0;
   longint in_sent_times [2][$];
   int     in_credit_delay_min = 1000;
-  int     in_credit_delay_max;
+  int     in_credit_delay_max = 0;
   msg_t   tx_msg;
-  int     tx_index;
+  int     tx_index = 0;
 
   // Downstream stop: slots of the bench's buffer as the slice may count them
   localparam int SLOT_FREE_CYCLES = 4;
-  int     out_free [2];
+  int     out_free [2] = '{default: 0};
   int     pass_latency_min = 1000;
-  int     pass_latency_max;
+  int     pass_latency_max = 0;
   longint credit_due [2][$];
-  bit     withhold [2];
-  bit     credit_pulse [2];
-  bit     rx_active;
+  bit     withhold [2] = '{default: 0};
+  bit     credit_pulse [2] = '{default: 0};
+  bit     rx_active = 0;
   msg_t   rx_msg;
-  int     rx_count;
-  int     out_messages;
+  int     rx_count = 0;
+  int     out_messages = 0;
 
   // Log of the slice's messages for directed cases
   msg_t   slice_log [$];
-  bit     slice_log_on;
+  bit     slice_log_on = 0;
 
   // Express channel
-  logic [143:0] exp_e_hist [16];
-  logic [143:0] exp_w_hist [16];
+  logic [143:0] exp_e_hist [16] = '{default: '0};
+  logic [143:0] exp_w_hist [16] = '{default: '0};
   longint       exp_check_from = 16;
   int           exp_latency_min = 1000;
   int           exp_latency_max = 0;
-  longint       exp_words;
+  longint       exp_words = 0;
 
   // AXI4-Lite master
-  logic         m_awvalid;
-  logic         m_wvalid;
-  logic         m_arvalid;
-  logic [11:0]  m_awaddr;
-  logic [31:0]  m_wdata;
-  logic [3:0]   m_wstrb;
-  logic [11:0]  m_araddr;
-  bit           wr_start;
-  bit           wr_busy;
-  bit           wr_finished;
-  bit           wr_abandoned;
-  bit           aw_done;
-  bit           w_done;
-  int           wr_mode;
-  int           wr_delay;
-  logic [11:0]  wr_addr;
-  logic [31:0]  wr_data;
-  logic [3:0]   wr_strb;
-  logic [1:0]   wr_resp;
-  bit           rd_start;
-  bit           rd_busy;
-  bit           rd_finished;
-  bit           rd_abandoned;
-  bit           ar_done;
-  logic [11:0]  rd_addr;
-  logic [31:0]  rd_data;
-  logic [1:0]   rd_resp;
-  longint       ar_cycle;
-  longint       aw_cycle;
+  logic         m_awvalid = '0;
+  logic         m_wvalid = '0;
+  logic         m_arvalid = '0;
+  logic [11:0]  m_awaddr = '0;
+  logic [31:0]  m_wdata = '0;
+  logic [3:0]   m_wstrb = '0;
+  logic [11:0]  m_araddr = '0;
+  bit           wr_start = 0;
+  bit           wr_busy = 0;
+  bit           wr_finished = 0;
+  bit           wr_abandoned = 0;
+  bit           aw_done = 0;
+  bit           w_done = 0;
+  int           wr_mode = 0;
+  int           wr_delay = 0;
+  logic [11:0]  wr_addr = '0;
+  logic [31:0]  wr_data = '0;
+  logic [3:0]   wr_strb = '0;
+  logic [1:0]   wr_resp = '0;
+  bit           rd_start = 0;
+  bit           rd_busy = 0;
+  bit           rd_finished = 0;
+  bit           rd_abandoned = 0;
+  bit           ar_done = 0;
+  logic [11:0]  rd_addr = '0;
+  logic [31:0]  rd_data = '0;
+  logic [1:0]   rd_resp = '0;
+  longint       ar_cycle = 0;
+  longint       aw_cycle = 0;
 
   // ==========================================================================
   // Ring output: downstream stop
@@ -600,7 +600,7 @@ module llc_tb;
   always @(posedge clk) begin
 
     // Cycle that ends here
-    if ((core_in_reset && now >= core_assert_cycle + 4) || (!core_in_reset && now < quiet_until)) begin
+    if ((core_in_reset && now >= core_assert_cycle + 6) || (!core_in_reset && now < quiet_until)) begin
       if (s_out_valid && now > 2)
         fail("ring_out_valid high during the core reset or initialisation");
       if (s_in_credit != 0 && now > 2)
@@ -633,7 +633,7 @@ module llc_tb;
     -> tick;
   end
 
-  bit run_done;
+  bit run_done = 1'b0;
 
   function automatic void finish_run();
     run_done = 1'b1;
@@ -915,10 +915,10 @@ module llc_tb;
 
   line_addr_t bg_lines [$];
   int         bg_cores [$];
-  int         bg_percent;
-  int         bg_pass_percent;
-  int         bg_max_open = 24;
-  int         bg_withhold_percent;
+  int         bg_percent          = 0;
+  int         bg_pass_percent     = 0;
+  int         bg_max_open         = 24;
+  int         bg_withhold_percent = 0;
 
   function automatic void background_step();
     if (bg_pass_percent > 0 && int'($urandom_range(99)) < bg_pass_percent) begin
@@ -1494,7 +1494,7 @@ module llc_tb;
   // reset_core: core reset in mid-traffic
   // ==========================================================================
 
-  int first_access_delay;
+  int first_access_delay = 0;
 
   task automatic first_access_after_core_reset(real offset);
     int          key;

@@ -66,11 +66,11 @@ package llc_tb_agents;
   } core_line_t;
 
   core_line_t core_lines [longint];
-  int         next_tag [CORES];
-  int         pass_sent;
-  int         pass_seen;
-  int         inv_during_gets;
-  int         forwards_held;
+  int         next_tag [CORES] = '{default: 0};
+  int         pass_sent        = 0;
+  int         pass_seen        = 0;
+  int         inv_during_gets  = 0;
+  int         forwards_held    = 0;
 
   function automatic void agents_reset();
     for (int c = 0; c < 2; c++) begin

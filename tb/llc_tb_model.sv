@@ -20,7 +20,7 @@ package llc_tb_model;
   logic [8:0]  mc_node [8];
   logic [31:0] tag_inject;
   logic [1:0]  data_inject;
-  int          proto_expected;
+  int          proto_expected = 0;
 
   function automatic void regs_reset();
     way_mask    = 16'hFFFF;
@@ -103,11 +103,11 @@ package llc_tb_model;
   // Directed cases may flip bits of a line in the slice's copy
   line_t      slice_flip [line_addr_t];
 
-  int hit_latency_exact;
-  int hit_latency_limit;
-  int retries_seen;
-  int data_answers;
-  int hits_seen;
+  int hit_latency_exact = 0;
+  int hit_latency_limit = 0;
+  int retries_seen      = 0;
+  int data_answers      = 0;
+  int hits_seen         = 0;
 
   function automatic void model_reset();
     home.delete();

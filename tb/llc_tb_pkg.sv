@@ -93,10 +93,10 @@ package llc_tb_pkg;
   // Run state shared by every part of the bench
   // ==========================================================================
 
-  longint now;
-  int     fail_count;
+  longint now        = 0;
+  int     fail_count = 0;
   int     fail_limit = 10;
-  bit     verbose;
+  bit     verbose    = 1'b0;
   string  test_name;
 
   function automatic void fail(string text);
