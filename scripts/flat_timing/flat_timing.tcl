@@ -143,10 +143,12 @@ set uncertainty 30.0
 
 # An input's time outside is its latest arrival at the bank's first cell,
 # and an output's is what its required time leaves after the bank's last
-# cell, both counted from the bank's mean clock arrival.
+# cell, both counted from the bank's mean clock arrival. The worst slack
+# through the pin comes with it, for the rebudget.
 proc outside {pin direction mean} {
   global period uncertainty
-  set time ""
+  set longest ""
+  set least   ""
   foreach leaf [get_pins -of_objects [get_nets [get_full_name $pin]]] {
     if {[get_property $leaf direction] ne [expr {$direction eq "in" ? "input" : "output"}]} continue
     foreach edge {rise fall} {
@@ -154,16 +156,19 @@ proc outside {pin direction mean} {
       set slack   [get_property $leaf slack_max_$edge]
       if {$arrival eq "-INF" || $slack eq "INF"} continue
       if {$direction eq "in"} {
-        set value [expr {$arrival - $mean}]
+        set time [expr {$arrival - $mean}]
       } else {
-        set value [expr {$period + $mean - $uncertainty - ($arrival + $slack)}]
+        set time [expr {$period + $mean - $uncertainty - ($arrival + $slack)}]
       }
-      if {$time eq "" || $value > $time} {
-        set time $value
+      if {$longest eq "" || $time > $longest} {
+        set longest $time
+      }
+      if {$least eq "" || $slack < $least} {
+        set least $slack
       }
     }
   }
-  return $time
+  expr {$longest eq "" ? {} : [list $longest $least]}
 }
 
 set channel [open $work/budgets.txt w]
@@ -171,34 +176,40 @@ foreach bank $banks {
   set mean [expr {$mean_count($bank) ? $mean_sum($bank) / $mean_count($bank) : 0.0}]
   foreach {group direction budget pattern} $groups {
     set measured ""
+    set worst_slack ""
     set worst_pin ""
     foreach pin [get_pins $bank/* -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]"] {
       if {![regexp $pattern [get_name $pin]]} continue
-      set time [outside $pin $direction $mean]
-      if {$time ne "" && ($measured eq "" || $time > $measured)} {
+      set found [outside $pin $direction $mean]
+      if {![llength $found]} continue
+      lassign $found time slack
+      if {$measured eq "" || $time > $measured} {
         set measured  $time
         set worst_pin [get_name $pin]
       }
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+      }
     }
     if {$measured eq ""} {
-      puts $channel [format "%-8s %-12s %-4s %5d %8s" $bank $group $direction $budget none]
+      puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank $group $direction $budget none none]
     } else {
-      puts $channel [format "%-8s %-12s %-4s %5d %8.1f %s" $bank $group $direction $budget $measured $worst_pin]
+      puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8.1f %s" $bank $group $direction $budget $measured $worst_slack $worst_pin]
     }
   }
 
   # Clock latency from the root to the bank's clock pin, and on to the mean
   # of its registers, taken at the bank's first clock cell
   if {!$tree} {
-    puts $channel [format "%-8s %-12s %-4s %5d %8s" $bank clock_top clk 250 none]
-    puts $channel [format "%-8s %-12s %-4s %5d %8s" $bank clock_bank clk 250 none]
+    puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank clock_top clk 250 none -]
+    puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank clock_bank clk 250 none -]
     continue
   }
   set arrival 0.0
   foreach leaf [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input"] {
     set arrival [expr {max($arrival, [get_property $leaf arrival_max_rise])}]
   }
-  puts $channel [format "%-8s %-12s %-4s %5d %8.1f clk" $bank clock_top clk 250 $arrival]
-  puts $channel [format "%-8s %-12s %-4s %5d %8.1f clk" $bank clock_bank clk 250 [expr {$mean - $arrival}]]
+  puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8s clk" $bank clock_top clk 250 $arrival -]
+  puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8s clk" $bank clock_bank clk 250 [expr {$mean - $arrival}] -]
 }
 close $channel

@@ -80,11 +80,12 @@ say ""
 # Bank port budgets
 # ----------------------------------------------------------------------------
 
-say "Time outside each bank in ps against the bank constraint set, func SS"
-say [format "  %-8s %-12s %-4s %7s %9s  %s" context group dir budget measured port]
+say "Time outside each bank in ps against the bank constraint set, func SS, with"
+say "the worst setup slack through the group and the port of the longest time"
+say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" context group dir budget measured slack port]
 foreach line [lines $work/budgets.txt] {
-  lassign $line context group direction budget measured port
-  say [format "  %-8s %-12s %-4s %7s %9s  %s" $context $group $direction $budget $measured $port]
+  lassign $line context group direction budget measured slack port
+  say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" $context $group $direction $budget $measured $slack $port]
   if {$measured ne "none" && $measured > $budget} {
     lappend over($context) "$group [format %.0f $measured] > $budget"
   }
