@@ -45,6 +45,6 @@ if {[is_routed $stage]} {
 
 set tree [expr {$stage ne "3_place"}]
 set channel [open $work/$level.source w]
-puts $channel [list $level $stage $kind $parasitics $tree]
+puts $channel [list $level $stage $kind $parasitics $tree [file mtime $odb]]
 close $channel
 puts "flat_timing: $level $stage.odb ($kind), parasitics $parasitics"

@@ -18,10 +18,12 @@ if {![file exists $work/clocks.txt]} {
 }
 foreach level {llc_bank llc_slice} {
   set channel [open $work/$level.source]
-  set stage [lindex [gets $channel] 1]
+  set source [gets $channel]
   close $channel
+  set stage [lindex $source 1]
   puts "clock_tree: $level $stage.odb, as flat timing read it"
-  if {$stage ne [lindex [newest_database $level] 0]} {
+  set odb [lindex [newest_database $level] 2]
+  if {$odb eq "" || [file tail $odb] ne "$stage.odb" || [file mtime $odb] != [lindex $source 5]} {
     verdict clock_tree 0 "flat timing read $level $stage, which is no longer the newest database"
   }
 }

@@ -9,7 +9,7 @@ set limit 32.0
 
 # Fill, decap and tap cells are left out: they carry no logic, and the flow
 # places them in one flavour, so counting them would only dilute the share.
-# Macros and the banks are no standard cells.
+# Macros, the banks among them, are not standard cells.
 proc physical_only {master} {
   foreach pattern {TAPCELL_* FILLER* DECAP*} {
     if {[string match $pattern $master]} {
