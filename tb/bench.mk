@@ -23,7 +23,7 @@ $(BENCH_BIN): $(BENCH_FILES)
 	  --top-module llc_tb -Mdir $(BENCH_BUILD)/obj_dir -o llc_tb $(BENCH_FILES) \
 	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
 
-bench-%: $(BENCH_BIN)
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	@$(BENCH_BIN) $(call plusargs_for,$*) +period_ns=0.937 +verilator+quiet > $(BENCH_BUILD)/$*.log 2>&1; \
 	  tail -1 $(BENCH_BUILD)/$*.log | grep -qx 'BENCH PASS' \
 	  && echo "$*: pass" || (grep -m5 'FAIL\|Error' $(BENCH_BUILD)/$*.log; echo "$*: FAIL"; exit 1)
