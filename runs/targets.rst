@@ -43,8 +43,7 @@ Utilization counts as sign-off's ``utilisation_pct`` does: fill and decap
 cells are left out. The band of 3 points is the one that the floorplan
 check applies to the placed bank, so the placed and the routed bank are held
 to the same band. The core is fixed by the outline, so the clock tree and
-the hold buffers of the routed bank (1.2 points, from 52.5% placed to 53.7%
-routed) must fit in it.
+the hold buffers that routing adds must fit in the band too.
 
 The spine begins at the lowest row or macro of the top that stands above a
 bank and overlaps its width, and the channel to the spine is the gap from
@@ -107,21 +106,21 @@ result.
 ============ ======================================================== ======
 Check        Figure                                                   Result
 ============ ======================================================== ======
-utilization  53.7% on the routed bank                                 PASS
+utilization  53.9% on the routed bank                                 PASS
 channels     10.80 um between banks, 2.41 um from each bank to the    PASS
              spine, on the placed top
-slvt         17.0% bank, 10.4% top, 13.4% over the slice              PASS
+slvt         14.0% bank, 10.4% top, 12.1% over the slice              PASS
 ir_drop      no report of either level gives the figure               FAIL
-flat_timing  estimate only; setup -926.8 ps at SS                     FAIL
+flat_timing  estimate only; setup -951.4 ps at SS                     FAIL
 clock_tree   not measured, the top has no clock tree                  FAIL
 four_state   no control output unknown in 300 cycles                  PASS
 ============ ======================================================== ======
 
 .. code-block:: text
 
-   PASS  utilization  53.7% on llc_bank 6_final, limit 52% +/- 3 points
+   PASS  utilization  53.9% on llc_bank 6_final, limit 52% +/- 3 points
    PASS  channels     widest 10.80 um on llc_slice 3_place, limit 12 um
-   PASS  slvt         13.4% over the slice, 17.0% bank, 10.4% top, limit 32% per level and in total
+   PASS  slvt         12.1% over the slice, 14.0% bank, 10.4% top, limit 32% per level and in total
    FAIL  ir_drop      no sign-off report of llc_bank gives ir_drop_pct yet
    FAIL  flat_timing  estimate only, the inputs are not both routed with trees; report build/flat_timing/report.txt
    FAIL  clock_tree   the top has no clock tree yet, so flat timing ran with ideal clocks
@@ -134,43 +133,45 @@ ideal clocks.
 ======== ============== ============== ============== ==============
 Context  Setup SS (ps)  Setup FF (ps)  Hold SS (ps)   Hold FF (ps)
 ======== ============== ============== ============== ==============
-u_bank0  -926.8         -313.4         42.1           16.6
-u_bank1  -670.6         -187.5         42.1           16.6
-u_bank2  -510.8         -95.6          42.1           16.6
-u_bank3  -202.7         54.4           42.1           16.6
-all      -926.8         -313.4         11.5           -2.3
+u_bank0  -951.4         -318.6         55.8           15.4
+u_bank1  -695.2         -192.6         55.8           15.4
+u_bank2  -535.4         -100.7         55.8           15.4
+u_bank3  -227.3         49.2           55.8           15.4
+all      -951.4         -318.6         11.5           -2.3
 ======== ============== ============== ============== ==============
 
 Every failing setup path starts at the ``scan_en`` port and ends at the
 scan enable pin of a bank register. The top carries ``scan_en`` from its
 north pin to the banks without a buffer tree yet, so it reaches ``u_bank0``
 1,479 ps after the clock against a budget of 450 ps. Apart from these paths
-the worst setup slack at SS is 13.2 ps (``u_spine.return_data_q[249]``), and
-the paths into the banks meet it by at least 28.5 ps
-(``u_bank3/wdata_q[227]``). The hold miss of -2.3 ps at FF is the top's own
-(``node_id_q[8]``), before any hold repair of the top.
+the worst setup slack at SS is 26.4 ps, inside ``u_bank0``
+(``rdata_q[231]``), and the paths into the banks meet it by at least
+34.4 ps (``u_bank3/wdata_q[227]``). The hold miss of -2.3 ps at FF is the
+top's own (``node_id_q[8]``), before any hold repair of the top.
 
-The following table gives the time outside each bank in ps, where the
-groups over their budget are marked.
+The following table gives the time outside each bank in ps, with the worst
+setup slack of the group's paths after the slash. Groups over their budget
+are marked.
 
-============ ====== ========= ========= ========= =========
-Group        Budget u_bank0   u_bank1   u_bank2   u_bank3
-============ ====== ========= ========= ========= =========
-command      450    605 over  363       296       556 over
-write data   450    653 over  453 over  474 over  663 over
-read data    450    625 over  594 over  627 over  577 over
-express in   500    470       241       241       498
-express out  500    444       342       342       437
-scan in      450    1479 over 1228 over 1066 over 757 over
-scan out     450    no path   no path   no path   no path
-============ ====== ========= ========= ========= =========
+============ ====== ============== ============== ============== ==============
+Group        Budget u_bank0        u_bank1        u_bank2        u_bank3
+============ ====== ============== ============== ============== ==============
+command      450    605/107 over   363/350        296/430        556/163 over
+write data   450    653/56 over    453/249 over   474/220 over   663/34 over
+read data    450    625/72 over    594/104 over   627/68 over    577/112 over
+express in   500    470/137        230/377        230/377        498/182
+express out  500    444/282        350/377        350/377        437/286
+scan in      450    1479/-951 over 1228/-695 over 1066/-535 over 757/-227 over
+scan out     450    no path        no path        no path        no path
+============ ====== ============== ============== ============== ==============
 
 The command and write-data buses take 600 to 660 ps to the end banks over
-chains of small buffers, and the bank's hold buffers on the same inputs
-(five of 29 ps on ``wdata[202]``) leave the slack positive. The read data
-exceeds its budget in every bank at ``rdata_valid``, which fans out across
-the spine. These figures rest on a placed top with estimated wires and
-ideal clocks, and on the SRAMs' typical-only views, so they are estimates.
+chains of small buffers. The bank's hold buffers on the same inputs (five of
+about 29 ps on ``wdata[202]``) come after its port buffer, so the slack
+stays positive although the top exceeds its share. The read data exceeds
+its budget in every bank, the worst port being ``rdata_valid`` each time.
+These figures rest on a placed top with estimated wires and ideal clocks,
+and on the SRAMs' typical-only views, so they are estimates.
 
 4 Four-state simulation
 =======================
@@ -212,6 +213,7 @@ slvt         the bank's DEF with every cell renamed to its SLVT twin        100.
 ir_drop      reports of 1.4% and 2.0%                                      3.40%: FAIL (0.8% and 2.0% gave 2.80%: PASS)
 ir_drop      the bank's DEF changed after its report                       older layout: FAIL
 clock_tree   a trial tree on the placed top, unbalanced against the banks  insertion 1,092 ps, skew 677 ps: FAIL
+clock_tree   the bank's database rewritten after the flat timing run       no longer the newest database: FAIL
 flat_timing  the same trial tree                                           setup -1,564.5 ps, clock to u_bank1 332 ps: FAIL
 four_state   RTL whose ``init_done_q`` in the tag pipeline has no reset     AXI4-Lite ready outputs unknown from cycle 7: FAIL
 ============ ============================================================= ===================================================
