@@ -165,7 +165,7 @@ scan in      450    1479/-951 over 1228/-695 over 1066/-535 over 757/-227 over
 scan out     450    no path        no path        no path        no path
 ============ ====== ============== ============== ============== ==============
 
-The command and write-data buses take 600 to 660 ps to the end banks over
+The command and write-data buses take 556 to 663 ps to the end banks over
 chains of small buffers. The bank's hold buffers on the same inputs (five of
 about 29 ps on ``wdata[202]``) come after its port buffer, so the slack
 stays positive although the top exceeds its share. The read data exceeds
