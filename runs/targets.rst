@@ -31,7 +31,7 @@ slvt         cells whose master ends in ``_SL``         32% per level and over  
                                                         the slice                  database
 ir_drop      sum of the levels' ``ir_drop_pct``         3.0%                       newest sign-off report of each
                                                                                    level that gives the figure
-flat_timing  setup and hold slack, time outside each    slack 0, budget record     both levels' netlists, flat
+flat_timing  setup and hold slack, time outside each    slack >= 0, budget record    both levels' netlists, flat
              bank against its budget                                               
 clock_tree   latest clock arrival, spread of arrivals   595 ps (714 on             flat timing at SS, func
                                                         ``axi_clk``), skew 100 ps
@@ -79,8 +79,9 @@ bank is measured at SS in func for every group of the budget record. For an
 input it is the latest arrival at the bank's first cell, and for an output
 the cycle less the setup uncertainty less the required time at the bank's
 last cell, both counted from the mean clock arrival at the bank's
-registers. The wire from the pin to that cell sits inside the bank, so it is
-counted as outside, a few ps against the bank. The clock latency rows are
+registers. The short wire from the pin to that cell lies inside the bank
+but is counted as outside, which errs by a few ps against the top. The
+clock latency rows are
 the arrival at the bank's first clock cell and the mean register arrival
 beyond it.
 
@@ -166,9 +167,9 @@ scan out     450    no path        no path        no path        no path
 ============ ====== ============== ============== ============== ==============
 
 The command and write-data buses take 556 to 663 ps to the end banks over
-chains of small buffers. The bank's hold buffers on the same inputs (five of
-about 29 ps on ``wdata[202]``) come after its port buffer, so the slack
-stays positive although the top exceeds its share. The read data exceeds
+chains of small buffers. These paths still meet setup, because the bank's
+side of them is short, even with its five hold buffers of about 29 ps on
+``wdata[202]``. The read data exceeds
 its budget in every bank, the worst port being ``rdata_valid`` each time.
 These figures rest on a placed top with estimated wires and ideal clocks,
 and on the SRAMs' typical-only views, so they are estimates.
@@ -214,7 +215,7 @@ ir_drop      reports of 1.4% and 2.0%                                      3.40%
 ir_drop      the bank's DEF changed after its report                       older layout: FAIL
 clock_tree   a trial tree on the placed top, unbalanced against the banks  insertion 1,092 ps, skew 677 ps: FAIL
 clock_tree   the bank's database rewritten after the flat timing run       no longer the newest database: FAIL
-flat_timing  the same trial tree                                           setup -1,564.5 ps, clock to u_bank1 332 ps: FAIL
+flat_timing  the trial tree of the clock check                             setup -1,564.5 ps, clock to u_bank1 332 ps: FAIL
 four_state   RTL whose ``init_done_q`` in the tag pipeline has no reset     AXI4-Lite ready outputs unknown from cycle 7: FAIL
 ============ ============================================================= ===================================================
 
