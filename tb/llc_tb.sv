@@ -1704,6 +1704,9 @@ module llc_tb;
       if (bits < 3) begin
         check_reg(REG_DATA_ERR_CNT, 32'h0000_0002, $sformatf("after two reads of a %0d-bit error", bits));
         check_reg(REG_DATA_ERR_LOG, log_value, $sformatf("after a %0d-bit error", bits));
+        write_reg(REG_ERR_CLEAR, 32'h1);
+        check_reg(REG_DATA_ERR_CNT, 32'h0000_0002, "after a clear of the tag counts only");
+        check_reg(REG_DATA_ERR_LOG, log_value, "after a clear of the tag log only");
       end else begin
         check_reg(REG_DATA_ERR_CNT, 32'h0002_0000, "after two reads of a 3-bit error");
         check_reg(REG_DATA_ERR_LOG, log_value | (1 << 13), "after a 3-bit error");
@@ -1721,6 +1724,8 @@ module llc_tb;
     queue_unexpected(CLS_RSP, OP_INVACK, 250, 1);
     queue_unexpected(CLS_RSP, OP_MEMDATA, 251, 2);
     queue_unexpected(CLS_RSP, OP_FWDDATA, 252, 2);
+    queue_unexpected(CLS_RSP, OP_RETRY, 0, 1);
+    queue_unexpected(CLS_REQ, OP_INV, 0, 1);
     wait_idle();
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after unexpected messages");
     serve(9, OP_GETS, x);
