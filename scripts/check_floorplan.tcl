@@ -346,7 +346,34 @@ if {!$layer_faults} {
 # ----------------------------------------------------------------------------
 
 # A chain runs from scan_in[k] through the SI and QN pins of scan flops to
-# scan_out[k]; every scan flop must sit on one.
+# scan_out[k]; every scan flop must sit on one. Port, repair and hold buffers
+# and inverter pairs may stand between the links.
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend further [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return "NULL"
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -362,16 +389,10 @@ if {![llength $scan_flops]} {
     set net [$bterm getNet]
     set steps 0
     while {$net ne "NULL" && $steps < 100000} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          set flop [$iterm getInst]
-          dict set on_chain [$flop getName] 1
-          set next [[$flop findITerm QN] getNet]
-          break
-        }
-      }
-      set net $next
+      set flop [next_scan_flop $net]
+      if {$flop eq "NULL" || [dict exists $on_chain [$flop getName]]} break
+      dict set on_chain [$flop getName] 1
+      set net [[$flop findITerm QN] getNet]
       incr steps
     }
   }
