@@ -28,6 +28,9 @@ export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The typical corner serves the timing view alone
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -53,8 +56,8 @@ export MACRO_ROWS_HALO_X  = 2.16
 export MACRO_ROWS_HALO_Y  = 2.16
 
 # Scan swap after the floorplan, stitch after the first global placement
-export POST_FLOORPLAN_TCL            =
-export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/llc_bank_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -63,3 +66,37 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export PLACE_DENSITY   = 0.55
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
+
+# Port buffers go back beside their pins after global placement, so a pin
+# loads one buffer input.
+export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
+export PORT_BUFFER_INPUT_CELL  = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_OUTPUT_CELL = BUFx6f_ASAP7_75t_L
+export LANE_HALO               = 2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins join the register tree after it is built, and timing
+# is repaired once the constraints have measured the tree. Skew is bounded
+# by the 30 ps that port registers may lie from the mean arrival.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export CLOCKED_SDC_FILE       = $(PROJECT_DIR)/constraints/llc_bank_func.sdc
+export CLOCK_WIRE_LAYER       = M5
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at both corners. Sign-off read 10 ps less hold slack than
+# the flow's margin, and flat timing at the top reads some 5 ps less again.
+export HOLD_SLACK_MARGIN  = 25
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/scripts/llc_bank_fastroute.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,19 +1,32 @@
 # ============================================================================
 # write_views.tcl
-# LEF and timing view of a placed partition
+# LEF and timing view of a placed or routed partition
 # ============================================================================
 
 # Run through the layout flow's "run" target with one corner in CORNERS, so
 # the view holds that corner's delays alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VIEW_ODB) $::env(VIEW_SDC)
-estimate_parasitics -placement
 
-# The view counts the bank's own planned insertion of 250 ps, and no source
-# latency, which the top's tree supplies.
+set out_dir $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_DIR)]} {
+  set out_dir $::env(VIEW_DIR)
+}
+
+# The top's tree supplies the source latency, so the view counts none.
 set_clock_latency -source 0 [all_clocks]
-set_clock_latency 250 [all_clocks]
+
+if {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)} {
+  # A routed partition brings its own tree and extracted wires
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  # A placed partition counts its planned insertion of 250 ps
+  estimate_parasitics -placement
+  set_clock_latency 250 [all_clocks]
+}
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_timing_model -scene $corner $out_dir/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out_dir/$::env(DESIGN_NAME).lef
