@@ -28,6 +28,7 @@ slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/
 slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
 slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666
 slice_r4  llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263     60,706
+slice_r5  llc_slice placement      +60.1     0            -2.3      0.0928    n/a   10,337     61,270
 ========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
