@@ -938,9 +938,23 @@ module llc_tb;
       int         core;
       line_addr_t line;
       int         choice;
+      longint     owned [$];
       core   = bg_cores[$urandom_range(bg_cores.size() - 1)];
       line   = bg_lines[$urandom_range(bg_lines.size() - 1)];
       choice = int'($urandom_range(99));
+
+      // Owners are few among the pairs, so a third of the steps act on one
+      if (int'($urandom_range(99)) < 33) begin
+        foreach (core_lines[key])
+          if (core_lines[key].st == C_M && !core_lines[key].pend)
+            owned.push_back(key);
+        if (owned.size() > 0) begin
+          longint key;
+          key  = owned[$urandom_range(owned.size() - 1)];
+          core = int'(key >> 32);
+          line = line_addr_t'(key);
+        end
+      end
       if (!core_busy(core, line))
         case (core_state(core, line))
           C_I:

@@ -224,6 +224,14 @@ package llc_tb_model;
       end
     end
     if (!t.open) begin
+      // An entry's use starts with its victim's messages and ends with the
+      // MemRd, so lines that an earlier use left are let go here
+      if (opcode != OP_MEMRD && tag_lines.exists(tag)) begin
+        line_addr_t earlier [$];
+        earlier = tag_lines[tag];
+        foreach (earlier[i])
+          txn_detach(earlier[i]);
+      end
       t = '{default: '0};
       t.open   = 1'b1;
       t.tag    = tag;
@@ -421,7 +429,7 @@ package llc_tb_model;
       else
         retire_victim(others[i], m.t_first);
     end
-    txn_join(m.line, m.hdr.tag, "MemRd");
+    txn_join(m.line, m.hdr.tag, "MemRd", OP_MEMRD);
     t = txn[m.line];
     t.memrd = 1'b1;
     txn[m.line] = t;
