@@ -562,6 +562,10 @@ package llc_tb_model;
     r = q.core;
     h = home_get(line);
 
+    // The owner's PutM that arrived first and whose WbAck has not left yet
+    if (h.st == ST_O && !(t.open && t.fwd) && settle_hit(line, OP_PUTM, h.owner, q.t_sent))
+      h = home_get(line);
+
     // Fill
     if (t.open && t.memrd) begin
       if (!t.memdata || t.memdata_time >= t_ref)
