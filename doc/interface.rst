@@ -151,7 +151,15 @@ message of the same class, and the response class priority over the request
 class. Within the slice's own responses, line data and one-flit responses
 take turns, and within its own requests, ``MemWr`` and one-flit requests take
 turns. Messages of one class that pass through leave in the order in which
-they arrived. No other order holds between messages.
+they arrived. The ring therefore delivers the messages of one class from one
+node to another in the order in which they were sent. No other order holds
+between messages, and the two classes are not ordered with respect to each
+other.
+
+A memory controller must perform MemRd and MemWr to one line in the order in
+which it receives them. The slice relies on it: a MemRd for a line that it
+has just written back is sent after that MemWr, and would otherwise return
+the old data.
 
 A slot is normally freed four cycles after the message's first flit
 arrived, and its credit is on ``ring_in_credit`` one cycle later. A flit
