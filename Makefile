@@ -12,7 +12,7 @@ all: signoff
 include flow/flow.mk
 include tb/bench.mk
 include scripts/targets.mk
--include model/model.mk
+include model/model.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
