@@ -222,6 +222,12 @@ $$($(1)_FINAL) &: build/$(1)/keys/final.key
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$$(call orfs,$(1)) do-gds
 
+# Picture of the routed level
+build/$(1)/$(1)_routed.png: $$($(1)_RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_RESULTS)/6_final.def IMAGE_FILE=$$@ \
+	LEF_FILES='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$(1)/picture_routed.log 2>&1
+
 # Views for the level above
 $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb flow/scripts/write_views.tcl
 	@mkdir -p build/$(1)/views
@@ -241,7 +247,7 @@ $(eval $(call late_rules,llc_slice))
 # ----------------------------------------------------------------------------
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-picture
-.PHONY: bank-cts bank-route bank-final bank-views
+.PHONY: bank-cts bank-route bank-final bank-views bank-picture-routed
 
 bank-synth: $(llc_bank_NETLIST)
 bank-floorplan: $(llc_bank_RESULTS)/2_floorplan.odb
@@ -251,6 +257,7 @@ bank-cts: $(llc_bank_RESULTS)/4_cts.odb
 bank-route: $(llc_bank_RESULTS)/5_route.odb
 bank-final: $(llc_bank_FINAL)
 bank-views: $(llc_bank_VIEWS)
+bank-picture-routed: build/llc_bank/llc_bank_routed.png
 
 # Views of the placed bank for the top, one corner a session, because a
 # session with both corners gives the fast view the slow clock-to-output.
@@ -267,16 +274,20 @@ $(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb flow/scripts/write_views.tcl
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_ODB=3_place.odb VIEW_SDC=3_place_views.sdc CORNERS=fast
 
-# Worst slack of each port group, placed with ideal clocks and routed
+# Worst slack of each port group and the clock arrival at the SRAMs, from the
+# layout and parasitics of the last whole sign-off run, one corner a session
 BANK_PORT_GROUPS = command=cmd_*,rst_n write=wdata* read=rdata* express_in=exp_e_in*,exp_w_in* \
                    express_out=exp_e_out*,exp_w_out* scan_in=scan_en,scan_in* scan_out=scan_out*
+BANK_SIGNOFF_OUT ?= build/so_bank_full
 
 .PHONY: bank-port-slack
-bank-port-slack: $(llc_bank_RESULTS)/3_place.odb $(llc_bank_RESULTS)/6_final.odb flow/scripts/report_port_slack.tcl
-	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_port_slack.tcl RUN_LOG_NAME_STEM=port_slack_placed \
-	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc PORT_GROUPS='$(BANK_PORT_GROUPS)' | grep '^group'
-	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_port_slack.tcl RUN_LOG_NAME_STEM=port_slack_routed \
-	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_ROUTED=1 PORT_GROUPS='$(BANK_PORT_GROUPS)' | grep '^group'
+bank-port-slack: scripts/port_slack.tcl
+	for corner in SS FF; do \
+	  SIGNOFF_OUT=$(BANK_SIGNOFF_OUT) CORNER=$$corner SDC=constraints/llc_bank_func.sdc \
+	  LIBS="$$(echo '$(SYNTH_LIBS)' | sed "s/_SS_/_$${corner}_/g") $(SRAMS_llc_bank:%=$(ASAP7_LIB)/%.lib)" \
+	  PORT_GROUPS='$(BANK_PORT_GROUPS)' openroad -no_init -no_splash -exit scripts/port_slack.tcl \
+	  | grep -E '^(group|macro|registers)' || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Bank equivalence and scan shift

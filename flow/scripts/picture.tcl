@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of a placed level from its DEF
+# Layout picture of a placed or routed level from its DEF
 # ============================================================================
 
 foreach lef $::env(LEF_FILES) {
