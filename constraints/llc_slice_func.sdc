@@ -15,6 +15,15 @@ create_clock -name clk -period 937 [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_clock_divider.u_clock_gate.u_icg/GCLK]
 
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional operation holds the scan enable low. Its fanout spans all four
+# banks and every clock gate, and it changes only between shift and capture,
+# so it is timed in neither mode.
+set_case_analysis 0 [get_ports scan_en]
+
 set core_clock clk
 set axi_clock  axi_clk
 

@@ -4,7 +4,9 @@
 # ============================================================================
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
-BANK_DIR    := $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base
+ROUTED_BANK := $(PROJECT_DIR)/build/llc_bank/views
+PLACED_BANK := $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base
+BANK_DIR    := $(if $(wildcard $(ROUTED_BANK)/llc_bank_slow.lib),$(ROUTED_BANK),$(PLACED_BANK))
 
 export DESIGN_NAME     = llc_slice
 export DESIGN_NICKNAME = llc_slice
@@ -23,7 +25,8 @@ export CORNERS      = slow fast
 
 SRAM_NAMES = fakeram7_128x64 fakeregfile_64x64
 
-# The placed bank's abstract stands in for the bank until it is routed
+# The routed bank's views stand in for the bank, or its placed abstract
+# until it is routed
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(BANK_DIR)/llc_bank.lef
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc_bank_slow.lib
