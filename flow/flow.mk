@@ -92,6 +92,18 @@ write_def = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl 
   DEF_FILE=$(CURDIR)/$(call results_dir,$(1))/$(2).def
 
 # ----------------------------------------------------------------------------
+# Hook scripts of each level
+# ----------------------------------------------------------------------------
+
+# Generic hooks that a level's configuration names, counted in the keys of
+# the stages that run them
+FLOORPLAN_HOOKS_llc_bank = flow/scripts/scan_swap.tcl
+PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
+                           $(wildcard flow/scripts/llc_bank_*.tcl)
+CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
+
+# ----------------------------------------------------------------------------
 # Rules of one level
 # ----------------------------------------------------------------------------
 
@@ -117,7 +129,7 @@ $$($(1)_NETLIST): build/$(1)/keys/synth.key
 
 # Floorplan: outline, SRAMs, pins, taps and power grid
 build/$(1)/keys/floorplan.key: FORCE $$($(1)_NETLIST)
-	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) $$(FLOORPLAN_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 	$$(call orfs,$(1)) $$(FLOORPLAN_STEPS)
@@ -125,7 +137,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 
 # Global placement
 build/$(1)/keys/place.key: FORCE $$($(1)_RESULTS)/2_floorplan.odb
-	$$(call stage_key,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(SDC_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(SDC_$(1)) $$(PLACE_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: build/$(1)/keys/place.key
 	$$(call orfs,$(1)) $$(GLOBAL_PLACE_STEPS)
@@ -166,15 +178,86 @@ $(eval $(call level_rules,llc_bank))
 $(eval $(call level_rules,llc_slice))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing, finish and views of one level
+# ----------------------------------------------------------------------------
+
+# Each stage runs the layout flow's own steps and saves its database, and is
+# keyed by the previous database, the level's settings and its hooks. The
+# views are written from the finished database, one corner a session, from a
+# copy of its constraints without set_driving_cell.
+VIEW_CORNERS = slow fast typical
+
+define late_rules
+$(1)_FINAL = $$(addprefix $$($(1)_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds)
+$(1)_VIEWS = build/$(1)/views/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/views/$(1)_%.lib)
+
+# Clock tree and its repair
+build/$(1)/keys/cts.key: FORCE $$($(1)_RESULTS)/3_place.odb
+	$$(call stage_key,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc flow/$(1)/config.mk $$(SDC_$(1)) $$(CTS_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_RESULTS)/4_cts.odb: build/$(1)/keys/cts.key
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+	$$(call write_def,$(1),4_cts)
+
+# Global route and its repair
+build/$(1)/keys/grt.key: FORCE $$($(1)_RESULTS)/4_cts.odb
+	$$(call stage_key,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(ROUTE_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_RESULTS)/5_1_grt.odb: build/$(1)/keys/grt.key
+	$$(call orfs,$(1)) do-5_1_grt
+
+# Detailed route and fill cells
+build/$(1)/keys/route.key: FORCE $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call stage_key,$$($(1)_RESULTS)/5_1_grt.odb flow/$(1)/config.mk tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_RESULTS)/5_route.odb: build/$(1)/keys/route.key
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call write_def,$(1),5_route)
+
+# Final database, netlist, DEF and GDS
+build/$(1)/keys/final.key: FORCE $$($(1)_RESULTS)/5_route.odb
+	$$(call stage_key,$$($(1)_RESULTS)/5_route.odb flow/$(1)/config.mk tools/tools.mk,$$(ORFS_SETTINGS))
+
+$$($(1)_FINAL) &: build/$(1)/keys/final.key
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call orfs,$(1)) do-gds
+
+# Picture of the routed level
+build/$(1)/$(1)_routed.png: $$($(1)_RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_RESULTS)/6_final.def IMAGE_FILE=$$@ \
+	LEF_FILES='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
+	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$(1)/picture_routed.log 2>&1
+
+# Views for the level above
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb flow/scripts/write_views.tcl
+	@mkdir -p build/$(1)/views
+	grep -v set_driving_cell $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/6_final_views.sdc
+	for corner in $$(VIEW_CORNERS); do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_final_$$$$corner \
+	    VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_ROUTED=1 \
+	    CORNERS=$$$$corner || exit 1; \
+	done
+endef
+
+$(eval $(call late_rules,llc_bank))
+$(eval $(call late_rules,llc_slice))
+
+# ----------------------------------------------------------------------------
 # Bank
 # ----------------------------------------------------------------------------
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-picture
+.PHONY: bank-cts bank-route bank-final bank-views bank-picture-routed
 
 bank-synth: $(llc_bank_NETLIST)
 bank-floorplan: $(llc_bank_RESULTS)/2_floorplan.odb
 bank-place: $(llc_bank_RESULTS)/3_place.odb
 bank-picture: build/llc_bank/llc_bank_placed.png
+bank-cts: $(llc_bank_RESULTS)/4_cts.odb
+bank-route: $(llc_bank_RESULTS)/5_route.odb
+bank-final: $(llc_bank_FINAL)
+bank-views: $(llc_bank_VIEWS)
+bank-picture-routed: build/llc_bank/llc_bank_routed.png
 
 # Views of the placed bank for the top, one corner a session, because a
 # session with both corners gives the fast view the slow clock-to-output.
@@ -191,24 +274,80 @@ $(BANK_VIEWS) &: $(llc_bank_RESULTS)/3_place.odb flow/scripts/write_views.tcl
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_ODB=3_place.odb VIEW_SDC=3_place_views.sdc CORNERS=fast
 
+# Worst slack of each port group and the clock arrival at the SRAMs, from the
+# layout and parasitics of the last whole sign-off run, one corner a session
+BANK_PORT_GROUPS = command=cmd_*,rst_n write=wdata* read=rdata* express_in=exp_e_in*,exp_w_in* \
+                   express_out=exp_e_out*,exp_w_out* scan_in=scan_en,scan_in* scan_out=scan_out*
+BANK_SIGNOFF_OUT ?= build/so_bank_full
+
+.PHONY: bank-port-slack
+bank-port-slack: scripts/port_slack.tcl
+	for corner in SS FF; do \
+	  SIGNOFF_OUT=$(BANK_SIGNOFF_OUT) CORNER=$$corner SDC=constraints/llc_bank_func.sdc \
+	  LIBS="$$(echo '$(SYNTH_LIBS)' | sed "s/_SS_/_$${corner}_/g") $(SRAMS_llc_bank:%=$(ASAP7_LIB)/%.lib)" \
+	  PORT_GROUPS='$(BANK_PORT_GROUPS)' openroad -no_init -no_splash -exit scripts/port_slack.tcl \
+	  | grep -E '^(group|macro|registers)' || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Bank equivalence and scan shift
+# ----------------------------------------------------------------------------
+
+# The placed netlist, the last that the CI flow leaves, is proved against the
+# RTL with the scan enable held low. BANK_EQUIV_NETLIST names another.
+BANK_PLACED_NETLIST = build/llc_bank/equiv/llc_bank_placed.v
+BANK_EQUIV_NETLIST ?= $(BANK_PLACED_NETLIST)
+
+$(BANK_PLACED_NETLIST): $(llc_bank_RESULTS)/3_place.odb flow/scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist_3_place \
+	  ODB_FILE=$(CURDIR)/$(llc_bank_RESULTS)/3_place.odb VERILOG_FILE=$(CURDIR)/$@
+
+.PHONY: bank-equiv bank-scan-sim
+bank-equiv: $(BANK_EQUIV_NETLIST)
+	EQUIV_LIBS='$(SYNTH_LIBS) $(SRAMS_llc_bank:%=$(ASAP7_LIB)/%.lib)' \
+	  $(EQUIV_CMD) llc_bank $(BANK_EQUIV_NETLIST) build/llc_bank/equiv/work $(EQUIV_JOB_llc_bank) $(RTL_llc_bank)
+
+# The routed netlist shifts a random stream through every chain. The kit's
+# models come in one flavour, which stands in for the others. Another netlist
+# can be given as BANK_SCAN_NETLIST.
+BANK_SCAN_NETLIST ?= $(llc_bank_RESULTS)/6_final.v
+BANK_SCAN_CHAINS   = $(llc_bank_RESULTS)/scan_chains.txt
+BANK_SCAN_DIR      = build/llc_bank/scan_shift
+KIT_CELL_MODELS    = $(filter-out %/dff.v,$(wildcard $(ASAP7_DIR)/verilog/stdcell/*.v))
+
+bank-scan-sim: $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) scripts/scan_shift/scan_shift_tb.sv
+	@mkdir -p $(BANK_SCAN_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BANK_SCAN_NETLIST) > $(BANK_SCAN_DIR)/llc_bank.v
+	$(SIM_CMD) --top scan_shift_tb scripts/scan_shift/scan_shift_tb.sv $(BANK_SCAN_DIR)/llc_bank.v \
+	  $(KIT_CELL_MODELS) $(SRAMS_llc_bank:%=models/%.sv) \
+	  $$(awk '/^chain/ {printf "+length%s=%s ", $$2, $$4}' $(BANK_SCAN_CHAINS)) \
+	  > $(BANK_SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^scan shift|passed' $(BANK_SCAN_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -qx 'scan shift: PASS' $(BANK_SCAN_DIR)/sim.log
+
 # ----------------------------------------------------------------------------
 # Slice top
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-picture
 
-# The bank views stand in for the bank in synthesis and layout of the top
-EXTRA_LEFS_llc_slice = $(CURDIR)/$(llc_bank_RESULTS)/llc_bank.lef
-EXTRA_LIBS_llc_slice = $(CURDIR)/$(llc_bank_RESULTS)/llc_bank_slow.lib
+# The bank views stand in for the bank in synthesis and layout of the top:
+# the routed bank's once they exist, else the placed abstract. The slice's
+# configuration makes the same choice.
+SLICE_BANK_DIR   = $(if $(wildcard build/llc_bank/views/llc_bank_slow.lib),build/llc_bank/views,$(llc_bank_RESULTS))
+SLICE_BANK_VIEWS = $(addprefix $(SLICE_BANK_DIR)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib)
+EXTRA_LEFS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank.lef
+EXTRA_LIBS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank_slow.lib
 
-build/llc_slice/keys/synth.key: $(BANK_VIEWS)
+build/llc_slice/keys/synth.key: $(SLICE_BANK_VIEWS)
 
 slice-synth: $(llc_slice_NETLIST)
 slice-floorplan: $(llc_slice_RESULTS)/2_floorplan.odb
 slice-place: $(llc_slice_RESULTS)/3_place.odb
 slice-picture: build/llc_slice/llc_slice_placed.png build/llc_slice/llc_slice_units.png
 
-build/llc_slice/keys/floorplan.key: $(BANK_VIEWS)
+build/llc_slice/keys/floorplan.key: $(SLICE_BANK_VIEWS)
 
 # The units in colour need the viewer's window mode, which the script ends
 build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scripts/llc_slice_picture.tcl
