@@ -11,10 +11,13 @@ Runs
 ======
 
 Each run that decided something has a record of its own beside this table.
-Slack is at the slow corner in the functional mode, hold at the fast corner,
-both with ideal clocks and wires estimated from placement, since no run has
-reached the clock tree yet. Area is that of the standard cells, without
-macros. DRC is not counted before routing.
+Slack is at the slow corner in the functional mode, hold at the fast corner.
+Placed runs are timed with ideal clocks and wires estimated from placement,
+a clock tree run with its tree and estimated wires, a routing run with wires
+estimated from global routing, and a sign-off run by sign-off itself, with
+extracted wires. Area is that of the standard cells, without macros. Overflow
+is that of global placement up to the clock tree, and the gcell edges over
+capacity in global routing after it. DRC is not counted before routing.
 
 The following table lists the runs.
 
@@ -24,15 +27,24 @@ Run       Level     Stage reached  WNS (ps)  TNS (ps)     Hold (ps) Overflow  DR
 bank_r1   llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306      9,248
 bank_r2   llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693      11,814
 bank_r3   llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a        n/a
+bank_r4   llc_bank  placement      -117.1    -12,175      -3.4      0.1000    n/a   1,870      12,044
+bank_r5   llc_bank  clock tree     +27.4     0            +25.1     n/a       n/a   2,032      13,653
+bank_r6   llc_bank  GDS, views     +24.0     0            +25.0     0         0     1,880      14,083
+bank_r7   llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
 slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425      65,666
 slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
 slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666
 slice_r4  llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263     60,706
 slice_r5  llc_slice placement      +60.1     0            -2.3      0.0928    n/a   10,337     61,270
+slice_r6  llc_slice placement      -300.5    -5,096       -2.4      0.0945    n/a   9,655      60,703
+slice_r7  llc_slice placement      +52.3     0            -1.6      0.0936    n/a   10,177     60,188
 ========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
-spare. The placed pictures are ``bank_r2_placed.png`` and
-``slice_r2_placed.png``, and those of the slice from slice_r3 on show its
-units in colour (``slice_rN_placed.png``). From slice_r4 on, the slice's
-placement ends with a setup repair.
+spare. The placed and clock tree areas of the bank count its taps, and the
+routed ones, as sign-off gives them, count neither taps nor fill. The placed
+pictures are ``bank_r2_placed.png`` and ``slice_r2_placed.png``, and those of
+the slice from slice_r3 on show its units in colour (``slice_rN_placed.png``).
+From slice_r4 on, the slice's placement ends with a setup repair, and from slice_r6 on it reads the
+routed bank's views. The routed
+bank is shown in ``bank_r6_routed.png``.
