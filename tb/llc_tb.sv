@@ -285,6 +285,17 @@ module llc_tb;
         fail($sformatf("message from node %0d on ring_out that was never passed in", m.hdr.src));
         return;
       end
+      // A message further back in the queue means the ones before it were
+      // lost or overtaken; report them once and go on from it
+      for (int i = 1; i < pass_expected[m.hdr.cls].size(); i++)
+        if (pass_expected[m.hdr.cls][0].hdr != m.hdr && pass_expected[m.hdr.cls][i].hdr == m.hdr &&
+            pass_expected[m.hdr.cls][i].flits == m.flits && pass_expected[m.hdr.cls][i].payload[0] == m.payload[0]) begin
+          fail($sformatf("%0d pass-through %s messages lost or overtaken, the first one sent in cycle %0d",
+                         i, m.hdr.cls ? "response" : "request", pass_expected[m.hdr.cls][0].t_first));
+          repeat (i)
+            void'(pass_expected[m.hdr.cls].pop_front());
+          break;
+        end
       expected = pass_expected[m.hdr.cls].pop_front();
       pass_seen++;
       if (m.t_first - expected.t_first < pass_latency_min)
