@@ -1690,6 +1690,28 @@ module llc_tb;
     check_reg(REG_TAG_ERR_CNT, 32'h0, "after ERR_CLEAR");
     check_reg(REG_TAG_ERR_LOG, 32'h0, "after ERR_CLEAR");
 
+    // Single errors in two ways of one set: one lookup counts both and logs the lower way
+    x = random_line_in(34);
+    serve(0, OP_GETM, x);
+    write_reg(REG_TAG_INJECT, 32'h0000_0004);
+    serve(0, OP_PUTM, x);
+    set_way_mask(16'h0200);
+    begin
+      line_addr_t other;
+      other = random_line_in(34);
+      serve(0, OP_GETM, other);
+      write_reg(REG_TAG_INJECT, 32'h0010_0000);
+      serve(0, OP_PUTM, other);
+      write_reg(REG_ERR_CLEAR, 32'h1);
+      serve(8, OP_GETS, x);
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_0002, "after one lookup of a set with two single errors");
+      check_reg(REG_TAG_ERR_LOG, 32'h8000_0000 | (5 << 7) | 34, "after errors in ways 5 and 9");
+      serve(16, OP_GETS, other);
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_0004, "after two lookups of a set with two single errors");
+    end
+    set_way_mask(16'h0020);
+    write_reg(REG_ERR_CLEAR, 32'h1);
+
     // Double tag error: the way reads as invalid, the line is fetched again
     x = random_line_in(31);
     serve(0, OP_GETM, x);
