@@ -333,9 +333,10 @@ package llc_tb_model;
     t = txn[m.line];
     if (t.memwr)
       fail($sformatf("second MemWr of line %h", m.line));
-    foreach (tag_lines[m.hdr.tag][i])
-      if (txn_get(tag_lines[m.hdr.tag][i]).memrd)
-        fail($sformatf("MemWr of victim %h after the entry's MemRd", m.line));
+    if (tag_lines.exists(m.hdr.tag))
+      foreach (tag_lines[m.hdr.tag][i])
+        if (txn_get(tag_lines[m.hdr.tag][i]).memrd)
+          fail($sformatf("MemWr of victim %h after the entry's MemRd", m.line));
     if (h.st == ST_D) begin
       if (h.groups != 0)
         void'(invalidation_done(m.line, cores_of(h.groups), m.t_first, "MemWr"));
@@ -831,13 +832,21 @@ package llc_tb_model;
     in_flight = 0;
     foreach (reqs[key])
       if (reqs[key].t_sent >= 0 && !reqs[key].answered) begin
+        int set;
+        set = set_of(reqs[key].line);
         in_flight++;
-        set_count[set_of(reqs[key].line)] += 1;
+        if (set_count.exists(set))
+          set_count[set] = set_count[set] + 1;
+        else
+          set_count[set] = 1;
       end
     foreach (reqs[key])
-      if (reqs[key].t_sent >= 0 && !reqs[key].answered)
-        if (set_count[set_of(reqs[key].line)] > 1 || in_flight > 8)
+      if (reqs[key].t_sent >= 0 && !reqs[key].answered) begin
+        int set;
+        set = set_of(reqs[key].line);
+        if (set_count[set] > 1 || in_flight > 8)
           reqs[key].contended = 1'b1;
+      end
   endfunction
 
   function automatic int requests_open();
