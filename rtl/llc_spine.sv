@@ -96,9 +96,21 @@ module llc_spine
   logic [2:0]            rsp_head_next;
   logic                  rsp_beat_next;
   logic [2*RSP_LINES-1:0] flit_select_q;
-  logic                  flit_present;
-  logic [PAYLOAD_W-1:0]  flit_data;
-  logic                  rsp_bypass;
+  logic [2*RSP_LINES-1:0] next_select;
+  logic [2:0]            next_line;
+  logic                  next_beat;
+  logic                  next_present;
+  logic [PAYLOAD_W-1:0]  next_data;
+  logic [30:0]           next_header;
+  logic                  arriving_beat;
+  logic                  arriving_at_head;
+  logic                  arriving_at_next;
+  logic                  returned_at_next;
+  logic                  line_load;
+  logic                  line_valid_next;
+  logic [FLIT_W-1:0]     line_flit_next;
+  logic                  line_valid_q;
+  logic [FLIT_W-1:0]     line_q;
   logic                  rsp_release;
   logic                  rsp_vacate;
   logic [30:0]           rsp_header;
@@ -204,9 +216,8 @@ module llc_spine
   assign data_err_beat          = return_beat_q;
 
   // Response buffer
-  // Lines leave in the order of their commands. Flit 0 of the oldest line
-  // passes straight from the return register when it is next to leave.
-  assign rsp_bypass  = return_valid_q & ~return_q.to_wb & (return_q.line == rsp_head_q) & (return_beat_q == rsp_beat_q);
+  // Lines leave in the order of their commands, through a line register that
+  // holds the flit which leaves next.
   assign rsp_release = line_ready & rsp_beat_q;
 
   // A line counts as free from the cycle in which its last flit is taken,
@@ -253,9 +264,8 @@ module llc_spine
   assign rsp_beat_next = rsp_beat_q ^ line_ready;
 
   // Flit select
-  // The line and beat that leave next are kept one-hot in registers, because
-  // the stored flit runs to the output register at the east edge in the
-  // same cycle.
+  // The position that leaves next is kept one-hot in registers, and the one
+  // after it is the same word turned by one.
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_select_q <= (2*RSP_LINES)'(1);
@@ -268,23 +278,70 @@ module llc_spine
     end
   end
 
+  assign next_select = {flit_select_q[2*RSP_LINES-2:0], flit_select_q[2*RSP_LINES-1]};
+  assign next_line   = !rsp_beat_q ? rsp_head_q
+                     : ((rsp_head_q == 3'(RSP_LINES - 1)) ? 3'd0 : rsp_head_q + 3'd1);
+  assign next_beat   = ~rsp_beat_q;
+
   always_comb begin
-    flit_present = 1'b0;
-    flit_data    = '0;
     rsp_header   = '0;
+    next_header  = '0;
+    next_present = 1'b0;
+    next_data    = '0;
     for (int l = 0; l < RSP_LINES; l++) begin
-      rsp_header = rsp_header | ({31{flit_select_q[2 * l] | flit_select_q[2 * l + 1]}} & rsp_header_q[l]);
+      rsp_header  = rsp_header | ({31{flit_select_q[2 * l] | flit_select_q[2 * l + 1]}} & rsp_header_q[l]);
+      next_header = next_header | ({31{next_select[2 * l] | next_select[2 * l + 1]}} & rsp_header_q[l]);
       for (int b = 0; b < 2; b++) begin
-        flit_present = flit_present | (flit_select_q[2 * l + b] & rsp_present_q[l][b]);
-        flit_data    = flit_data | ({PAYLOAD_W{flit_select_q[2 * l + b]}} & rsp_data_q[l][b]);
+        next_present = next_present | (next_select[2 * l + b] & rsp_present_q[l][b]);
+        next_data    = next_data | ({PAYLOAD_W{next_select[2 * l + b]}} & rsp_data_q[l][b]);
       end
     end
   end
 
   assign rsp_free = 3'(RSP_LINES) - rsp_used_q - 3'(rsp_allocate);
 
-  assign line_valid = flit_present | rsp_bypass;
-  assign line_flit  = {rsp_beat_q, rsp_header[30:0], rsp_bypass ? return_data_q : flit_data};
+  // Line register
+  // It loads as the flit that it holds is taken, or while it is empty. The
+  // next flit is then stored, in the return register, or arriving from the
+  // banks in this cycle, which keeps the read-hit latency of the bypass that
+  // it replaces. Only the load enable waits for the output arbiter.
+  assign arriving_beat    = read_valid_q[READ_DELAY-1];
+  assign arriving_at_head = return_valid_next & ~return_next.to_wb
+                            & (return_next.line == rsp_head_q) & (arriving_beat == rsp_beat_q);
+  assign arriving_at_next = return_valid_next & ~return_next.to_wb
+                            & (return_next.line == next_line) & (arriving_beat == next_beat);
+  assign returned_at_next = return_valid_q & ~return_q.to_wb
+                            & (return_q.line == next_line) & (return_beat_q == next_beat);
+
+  assign line_load = line_ready | ~line_valid_q;
+
+  always_comb begin
+    if (line_ready) begin
+      line_valid_next = next_present | returned_at_next | arriving_at_next;
+      line_flit_next  = {next_beat, next_header,
+                         next_present ? next_data : (returned_at_next ? return_data_q : return_data_next)};
+    end else begin
+      line_valid_next = arriving_at_head;
+      line_flit_next  = {rsp_beat_q, rsp_header, return_data_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid_q <= 1'b0;
+    end else if (line_load) begin
+      line_valid_q <= line_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_load) begin
+      line_q <= line_flit_next;
+    end
+  end
+
+  assign line_valid = line_valid_q;
+  assign line_flit  = line_q;
 
   // Writeback buffer
   // A MemWr leaves only when both beats are in: address flit, then the line.
