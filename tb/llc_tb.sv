@@ -291,7 +291,7 @@ module llc_tb;
         if (pass_expected[m.hdr.cls][0].hdr != m.hdr && pass_expected[m.hdr.cls][i].hdr == m.hdr &&
             pass_expected[m.hdr.cls][i].flits == m.flits && pass_expected[m.hdr.cls][i].payload[0] == m.payload[0]) begin
           fail($sformatf("%0d pass-through %s messages lost or overtaken, the first one sent in cycle %0d",
-                         i, m.hdr.cls ? "response" : "request", pass_expected[m.hdr.cls][0].t_first));
+                         i, class_name(m.hdr.cls), pass_expected[m.hdr.cls][0].t_first));
           repeat (i)
             void'(pass_expected[m.hdr.cls].pop_front());
           break;
@@ -304,7 +304,7 @@ module llc_tb;
         pass_latency_max = int'(m.t_first - expected.t_first);
       if (expected.flits != m.flits || expected.hdr != m.hdr)
         fail($sformatf("pass-through %s message out of order or altered: header %h flits %0d, expected %h flits %0d",
-                       m.hdr.cls ? "response" : "request", m.hdr, m.flits, expected.hdr, expected.flits));
+                       class_name(m.hdr.cls), m.hdr, m.flits, expected.hdr, expected.flits));
       else
         for (int i = 0; i < m.flits; i++)
           if (expected.payload[i] != m.payload[i])
@@ -337,7 +337,7 @@ module llc_tb;
         need = (h.src != SLICE_NODE) ? 1 : 2;
         if (out_free[cls] < need)
           fail($sformatf("%s message sent with %0d free downstream slots (needs %0d)",
-                         cls ? "response" : "request", out_free[cls], need));
+                         class_name(cls), out_free[cls], need));
         out_free[cls]--;
         credit_due[cls].push_back(now + SLOT_FREE_CYCLES + 1);
       end else begin
@@ -426,12 +426,12 @@ module llc_tb;
             in_credit_delay_min = delay;
           if (delay > in_credit_delay_max)
             in_credit_delay_max = delay;
-          note($sformatf("ring_in_credit %s after %0d cycles", c ? "response" : "request", delay));
+          note($sformatf("ring_in_credit %s after %0d cycles", class_name(c), delay));
         end
         in_free[c]++;
         if (in_free[c] > slots[c])
           fail($sformatf("ring_in_credit returned a %s slot that was never taken",
-                         c ? "response" : "request"));
+                         class_name(c)));
       end
   endfunction
 

@@ -135,7 +135,13 @@ package llc_tb_pkg;
       return req_names[opcode];
     if (cls == CLS_RSP && opcode < 7)
       return rsp_names[opcode];
-    return $sformatf("%s#%0d", cls ? "rsp" : "req", opcode);
+    return $sformatf("%s#%0d", class_name(cls), opcode);
+  endfunction
+
+  function automatic string class_name(int cls);
+    if (cls == CLS_RSP)
+      return "response";
+    return "request";
   endfunction
 
   function automatic line_addr_t line_of(logic [43:0] addr);
