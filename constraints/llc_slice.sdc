@@ -33,9 +33,7 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Port drive and load
 # ----------------------------------------------------------------------------
 
-# The clock port has no driving cell, so the timing views written from this
-# file count no driver delay into their arcs.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
