@@ -324,6 +324,14 @@ slice.
 
 The specification, section 7.3, derives both minimum lengths.
 
+The core reset ends inside the slice three cycles after it ends at the port,
+through the two synchroniser stages and the register that carries it to each
+unit. If r is the first cycle in which ``rst_n`` is high, the ring stop takes
+flits from cycle r+3 on, and its credit counters start at the slot count in
+that cycle. Every ring stop of the same kind leaves the reset in the same
+cycle, so a neighbour's first flit arrives in cycle r+4 at the earliest. A
+flit on ``ring_in`` before cycle r+3 is lost.
+
 While the core is in reset or initialising, the ring stop neither takes flits
 off its input buffers nor returns credits, ``ring_out_valid`` is low, and the
 AXI4-Lite slave accepts no transfer. Flits that arrive in that time wait in
