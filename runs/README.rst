@@ -39,6 +39,7 @@ slice_r5  llc_slice placement      +60.1     0            -2.3      0.0928    n/
 slice_r6  llc_slice placement      -300.5    -5,096       -2.4      0.0945    n/a   9,655      60,703
 slice_r7  llc_slice placement      +52.3     0            -1.6      0.0936    n/a   10,177     60,188
 slice_r8  llc_slice placement      +75.8     0            -15.0     0.0939    n/a   10,227     60,746
+slice_r9  llc_slice placement      +59.7     0            -2.0      0.0936    n/a   10,131     60,196
 ========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
