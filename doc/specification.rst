@@ -183,8 +183,9 @@ cycle in which the request is on ``ring_in``.
    7      read       bank                        beat 0 read, raw 288 bits registered
    8      syndrome   bank                        BCH syndromes registered
    9      correct    bank                        error locator and correction, bank output register
-   10     return     spine                       read return from the four banks, staged
-   11     output     spine to east edge          response buffer and output register
+   10     return     spine                       read return from the four banks into the return register
+                                                 and the line register of the response buffer
+   11     output     spine to east edge          output arbiter and output register
    12                east edge                   first beat on ``ring_out``
    ====== ========== =========================== ==========================================================
 
