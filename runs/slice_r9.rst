@@ -48,6 +48,20 @@ head register (-223.0 ps), which slice_r8 did not show. The other classes
 are those of slice_r8. A trial global route overflows on 196 edges, 140 of
 them on M4. The floorplan check passes.
 
+The express channel, judged on the routed bank's views, has slack to spare
+on every segment. The following table gives the worst path of each segment
+over both corners.
+
+==================================================== ========== =========
+Segment                                              Setup (ps) Hold (ps)
+==================================================== ========== =========
+``exp_e_in`` to ``u_bank0/exp_e_in``                 +323.4     +32.6
+``u_bank0/exp_e_out`` to ``u_bank1/exp_e_in``        +640.9     +65.2
+``u_bank3/exp_e_out`` to ``exp_e_out``               +344.5     +62.6
+``exp_w_in`` to ``u_bank3/exp_w_in``                 +351.9     +29.5
+``u_bank0/exp_w_out`` to ``exp_w_out``               +342.3     +67.1
+==================================================== ========== =========
+
 3 Constraint check
 ==================
 
