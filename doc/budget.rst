@@ -20,7 +20,8 @@ buffers and setup inside. The minimum delay of every port is 0.
 The set applies the margins of the specification to both modes: a setup
 uncertainty of 30 ps, a hold uncertainty of 10 ps, 5% early and late derates
 on cells and nets, and 10% on the SRAMs, which have a typical view only.
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF.
+Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``, and
+every output carries 4 fF.
 
 2 Budgets
 =========
@@ -61,24 +62,37 @@ Top root to bank clock pin      0.25
 Bank clock pin to its registers 0.25
 =============================== =========== ===========
 
-3 Placed bank
-=============
+3 Placed and routed bank
+========================
 
-The first placed bank (ideal clocks, slow corner for setup, fast for hold,
-estimated wires) leaves the following worst slack in each group. Hold is
-repaired after the clock tree, so the small misses here are expected.
+Every port of the bank has its own buffer within 4 um of its pin, so an
+input presents 0.53 fF (``BUFx4_ASAP7_75t_L``) and an output is driven by
+``BUFx6f_ASAP7_75t_L``. The eastbound express registers sit in channel B and
+the westbound ones in channel A, and their inputs cross the lanes on M6.
 
-=============== ========== =========
-Group           Setup (ps) Hold (ps)
-=============== ========== =========
-Command         351.4      -5.8
-Write data      327.8      -5.9
-Read data       151.1      43.1
-Express in      10.1       -6.7
-Express out     104.1      42.1
-=============== ========== =========
+The placed figures are timed with ideal clocks and wires estimated from the
+placement, the routed ones by sign-off with the built tree and extracted
+wires. Setup is taken at the slow corner and hold at the fast one. The
+following table lists the worst slack of each group.
 
-The express inputs bind. The eastbound register sits near the east edge
-that it drives, so the wire from the west pins crosses the whole bank within
-the 0.437 ns that the budget leaves. These figures rest on the SRAMs'
-typical-only views and are estimates.
+=============== ============ =========== ============ ===========
+Group           Placed setup Placed hold Routed setup Routed hold
+                (ps)         (ps)        (ps)         (ps)
+=============== ============ =========== ============ ===========
+Command         346.4        10.3        235.9        20.7
+Write data      331.8        5.0         213.5        17.1
+Read data       145.6        71.8        135.2        61.6
+Express in      -8.2         34.9        57.8         15.7
+Express out     193.4        55.1        198.0        49.1
+Scan in         -117.1       24.8        61.9         23.3
+Scan out        60.2         87.9        112.8        76.1
+=============== ============ =========== ============ ===========
+
+The placed misses lie on the scan enable's buffer tree and on the express
+inputs, and are repaired behind the clock tree. In the routed bank the
+express inputs bind hold. Their minimum delay of 0 leaves the hold buffers
+behind the input buffer to cover the hold time and uncertainty. The routed
+bank's clock reaches its registers 230 ps after the bank clock pin at the
+slow corner (the mean of early and late arrival), within the budget of
+0.25 ns, and the SRAM clock pins arrive within the registers' spread. Figures
+on paths through the SRAMs rest on their typical-only views.

@@ -47,7 +47,7 @@ reason = "scan chains are stitched after placement"
 # ----------------------------------------------------------------------------
 
 # The budgets of the bank constraint set, counted outside the bank from the
-# mean clock arrival; the express ports have 0.50 ns on each side.
+# mean clock arrival. The express ports have 0.50 ns on each side.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.45]
