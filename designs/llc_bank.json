@@ -53,7 +53,16 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=misses",
+      "+test=coherence",
+      "+test=ring",
+      "+test=writeback",
+      "+test=errors",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
