@@ -62,6 +62,15 @@ Segment                                              Setup (ps) Hold (ps)
 ``u_bank0/exp_w_out`` to ``exp_w_out``               +342.3     +67.1
 ==================================================== ========== =========
 
+The testbench as it stood at the end of this work (all twelve runs of
+``make bench``) passes ``workload`` (34.15 GB/s, read hits of at most 12
+cycles, express latency exactly 4), ``phases``, ``misses``, ``coherence``,
+``ring``, ``writeback``, ``errors``, ``regs`` and both ``random`` seeds on
+this RTL. ``reset_core`` and ``reset_axi`` fail, on a request that is not
+completed after the reset and on traffic that does not drain. The RTL from
+before slice_r3, built with the same copy of the bench, fails both runs with
+the same messages.
+
 3 Constraint check
 ==================
 
