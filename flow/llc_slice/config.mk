@@ -70,8 +70,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY   = 0.60
+export TNS_END_PERCENT = 100
+export OR_SEED         = 7
 
 # Setup repair on the detailed placement
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
-export TNS_END_PERCENT = 100
-export OR_SEED         = 7
