@@ -157,6 +157,7 @@ module llc_tb;
   bit     core_in_reset = 1'b1;
   bit     axi_in_reset = 1'b1;
   longint core_release_cycle = 0;
+  longint ring_live_from = 0;
   longint core_assert_cycle = 0;
   longint quiet_until = 0;
   longint axi_assert_cycle = 0;
@@ -230,6 +231,11 @@ module llc_tb;
   logic [1:0]   rd_resp = '0;
   longint       ar_cycle = 0;
   longint       aw_cycle = 0;
+  bit           wr_keep = 0;
+  bit           rd_keep = 0;
+  bit           ready_watch = 0;
+  longint       first_arready = -1;
+  longint       first_awready = -1;
 
   // ==========================================================================
   // Ring output: downstream stop
@@ -374,8 +380,14 @@ module llc_tb;
     return (m.pass && pass_one_slot) ? 1 : 2;
   endfunction
 
+  // The slice's ring stop leaves the core reset three cycles after rst_n
+  // rises at the port, and a flit before that is lost
+  function automatic bit ring_live(longint cycle);
+    return !core_in_reset && cycle >= ring_live_from;
+  endfunction
+
   task automatic drive_ring_in();
-    if (core_in_reset) begin
+    if (!ring_live(now)) begin
       ring_in_valid <= 1'b0;
       tx_active     = 1'b0;
       return;
@@ -418,7 +430,7 @@ module llc_tb;
     slots[CLS_REQ] = REQ_SLOTS;
     slots[CLS_RSP] = RSP_SLOTS;
     for (int c = 0; c < 2; c++)
-      if (s_in_credit[c] && !core_in_reset) begin
+      if (s_in_credit[c] && ring_live(now)) begin
         if (in_sent_times[c].size() > 0) begin
           int delay;
           delay = int'(now - in_sent_times[c].pop_front());
@@ -438,7 +450,7 @@ module llc_tb;
   task automatic drive_out_credits();
     for (int c = 0; c < 2; c++) begin
       credit_pulse[c] = 1'b0;
-      if (!core_in_reset && !withhold[c] && credit_due[c].size() > 0 && credit_due[c][0] <= now) begin
+      if (ring_live(now) && !withhold[c] && credit_due[c].size() > 0 && credit_due[c][0] <= now) begin
         void'(credit_due[c].pop_front());
         credit_pulse[c] = 1'b1;
       end
@@ -498,12 +510,12 @@ module llc_tb;
 
   task automatic axi_master_step();
     if (axi_in_reset) begin
-      if (wr_busy || wr_start) begin
+      if (wr_busy || (wr_start && !wr_keep)) begin
         wr_abandoned = 1'b1;
         wr_busy      = 1'b0;
         wr_start     = 1'b0;
       end
-      if (rd_busy || rd_start) begin
+      if (rd_busy || (rd_start && !rd_keep)) begin
         rd_abandoned = 1'b1;
         rd_busy      = 1'b0;
         rd_start     = 1'b0;
@@ -512,6 +524,14 @@ module llc_tb;
       m_wvalid  = 1'b0;
       m_arvalid = 1'b0;
     end else if (s_phase) begin
+
+      // First ready edges after a reset
+      if (ready_watch) begin
+        if (first_arready < 0 && s_arready)
+          first_arready = now;
+        if (first_awready < 0 && s_awready)
+          first_awready = now;
+      end
 
       // Handshakes at this edge
       if (m_awvalid && s_awready) begin
@@ -564,6 +584,7 @@ module llc_tb;
       end
       if (wr_start && !wr_busy) begin
         wr_start = 1'b0;
+        wr_keep  = 1'b0;
         wr_busy  = 1'b1;
         aw_done  = 1'b0;
         w_done   = 1'b0;
@@ -576,6 +597,7 @@ module llc_tb;
       end
       if (rd_start && !rd_busy) begin
         rd_start  = 1'b0;
+        rd_keep   = 1'b0;
         rd_busy   = 1'b1;
         ar_done   = 1'b0;
         m_araddr  = rd_addr;
@@ -592,6 +614,12 @@ module llc_tb;
     s_axi_bready  <= 1'b1;
     s_axi_rready  <= 1'b1;
   endtask
+
+  function automatic void watch_ready();
+    ready_watch   = 1'b1;
+    first_arready = -1;
+    first_awready = -1;
+  endfunction
 
   function automatic void check_axi_timing();
     if (now < 24)
@@ -617,7 +645,7 @@ module llc_tb;
       if (s_in_credit != 0 && now > 2)
         fail("ring_in_credit pulsed during the core reset or initialisation");
     end
-    if (!core_in_reset)
+    if (ring_live(now))
       monitor_out();
     take_in_credits();
     check_express();
@@ -625,7 +653,9 @@ module llc_tb;
 
     // Cycle that starts here
     now = now + 1;
-    if (!core_in_reset) begin
+    if (ring_live(now) && now == ring_live_from)
+      ring_wake();
+    if (ring_live(now - 1)) begin
       agents_step();
       background_step();
     end
@@ -683,29 +713,43 @@ module llc_tb;
     regs_reset();
   endfunction
 
+  // Cores and memory controllers send from the cycle after the ring wakes
   function automatic void bench_core_release();
+    core_release_cycle = now;
+    ring_live_from     = now + 3;
+    quiet_until        = now + INIT_CYCLES;
+    watch_ready();
+  endfunction
+
+  // Both neighbours' credit counters start at the slot count
+  function automatic void ring_wake();
     in_free[CLS_REQ]  = REQ_SLOTS;
     in_free[CLS_RSP]  = RSP_SLOTS;
     out_free[CLS_REQ] = REQ_SLOTS;
     out_free[CLS_RSP] = RSP_SLOTS;
-    core_release_cycle = now;
-    quiet_until        = now + INIT_CYCLES;
   endfunction
 
-  // Asserts the core reset a quarter cycle after an edge and releases it
-  // exactly length cycles later
-  task automatic core_reset(int length, bit with_axi = 1'b0);
-    #(period_ns * 0.25);
-    rst_n = 1'b0;
-    core_in_reset = 1'b1;
+  // A reset is asserted a fraction of a cycle after an edge and released
+  // exactly length cycles after it was asserted
+  realtime reset_assert_time;
+
+  task automatic core_reset_assert(real offset = 0.25, bit with_axi = 1'b0);
+    #(period_ns * offset);
+    rst_n             = 1'b0;
+    core_in_reset     = 1'b1;
     core_assert_cycle = now;
+    reset_assert_time = $realtime;
     bench_core_reset();
     if (with_axi) begin
       axi_rst_n        = 1'b0;
       axi_in_reset     = 1'b1;
       axi_assert_cycle = now;
     end
-    #(period_ns * length);
+    wait_cycles(2);
+  endtask
+
+  task automatic core_reset_release(int length, bit with_axi = 1'b0);
+    #(reset_assert_time + period_ns * length - $realtime);
     rst_n = 1'b1;
     if (with_axi) begin
       axi_rst_n         = 1'b1;
@@ -715,20 +759,24 @@ module llc_tb;
     end
     core_in_reset = 1'b0;
     bench_core_release();
-    @(tick);
   endtask
 
-  task automatic axi_reset(int length);
+  task automatic axi_reset_assert();
     #(period_ns * 0.25);
-    axi_rst_n        = 1'b0;
-    axi_in_reset     = 1'b1;
-    axi_assert_cycle = now;
-    #(period_ns * length);
+    axi_rst_n         = 1'b0;
+    axi_in_reset      = 1'b1;
+    axi_assert_cycle  = now;
+    reset_assert_time = $realtime;
+    wait_cycles(2);
+  endtask
+
+  task automatic axi_reset_release(int length);
+    #(reset_assert_time + period_ns * length - $realtime);
     axi_rst_n         = 1'b1;
     axi_in_reset      = 1'b0;
     axi_release_cycle = now;
     phase_check_from  = now + 8;
-    @(tick);
+    watch_ready();
   endtask
 
   task automatic power_up();
@@ -740,6 +788,7 @@ module llc_tb;
     core_in_reset = 1'b1;
     axi_in_reset  = 1'b1;
     wait_cycles(20);
+    axi_post_read(REG_STATUS, 1'b1);
     #(period_ns * 0.25);
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
@@ -752,7 +801,8 @@ module llc_tb;
     wait_cycles(4);
     if (s_bvalid || s_rvalid)
       fail("AXI4-Lite response valid after reset");
-    axi_read(REG_STATUS, value, resp);
+    axi_wait_read(REG_STATUS, value, resp);
+    check_first_transfer(1'b1, "power-up");
     if (value[0] !== 1'b1)
       fail($sformatf("STATUS.ready is %0d when the first transfer is accepted", value[0]));
   endtask
@@ -761,17 +811,31 @@ module llc_tb;
   // Register access
   // ==========================================================================
 
-  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
-                           output logic [1:0] resp, input int mode = 0);
-    longint start;
-    start        = now;
+  // A transfer posted with keep set survives a reset held at the time and
+  // starts at the first divided edge after it
+  function automatic void axi_post_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                                         int mode = 0, bit keep = 1'b0);
     wr_addr      = addr;
     wr_data      = data;
     wr_strb      = strb;
     wr_mode      = mode;
     wr_finished  = 1'b0;
     wr_abandoned = 1'b0;
+    wr_keep      = keep;
     wr_start     = 1'b1;
+  endfunction
+
+  function automatic void axi_post_read(logic [11:0] addr, bit keep = 1'b0);
+    rd_addr      = addr;
+    rd_finished  = 1'b0;
+    rd_abandoned = 1'b0;
+    rd_keep      = keep;
+    rd_start     = 1'b1;
+  endfunction
+
+  task automatic axi_wait_write(logic [11:0] addr, output logic [1:0] resp);
+    longint start;
+    start = now;
     while (!wr_finished && !wr_abandoned) begin
       @(tick);
       if (now - start > 2000) begin
@@ -783,13 +847,15 @@ module llc_tb;
     resp = wr_finished ? wr_resp : 2'bxx;
   endtask
 
-  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                           output logic [1:0] resp, input int mode = 0);
+    axi_post_write(addr, data, strb, mode);
+    axi_wait_write(addr, resp);
+  endtask
+
+  task automatic axi_wait_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
     longint start;
-    start        = now;
-    rd_addr      = addr;
-    rd_finished  = 1'b0;
-    rd_abandoned = 1'b0;
-    rd_start     = 1'b1;
+    start = now;
     while (!rd_finished && !rd_abandoned) begin
       @(tick);
       if (now - start > 2000) begin
@@ -802,6 +868,26 @@ module llc_tb;
     data = rd_data;
     resp = rd_finished ? rd_resp : 2'bxx;
   endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    axi_post_read(addr);
+    axi_wait_read(addr, data, resp);
+  endtask
+
+  // The first transfer after a reset must be taken at the first divided edge
+  // at which its ready is high
+  function automatic void check_first_transfer(bit is_read, string what);
+    longint taken;
+    longint first;
+    taken = is_read ? ar_cycle : aw_cycle;
+    first = is_read ? first_arready : first_awready;
+    if (first < 0)
+      fail($sformatf("%s: no %s seen after the reset", what, is_read ? "arready" : "awready"));
+    else if (taken != first)
+      fail($sformatf("%s: first %s taken in cycle %0d, first divided edge with ready in cycle %0d",
+                     what, is_read ? "read" : "write", taken, first));
+    ready_watch = 1'b0;
+  endfunction
 
   function automatic logic [31:0] reg_expected(logic [11:0] addr);
     case (addr & 12'hFFC)
@@ -1521,32 +1607,43 @@ module llc_tb;
 
   int first_access_delay = 0;
 
-  task automatic first_access_after_core_reset(real offset);
+  // The first request is on ring_in in the cycle in which the ring stop
+  // leaves the reset, and a STATUS read waits through it
+  task automatic first_access_after_core_reset(real offset, bit with_axi = 1'b0);
     int          key;
+    int          saved_percent;
+    int          saved_pass;
     logic [31:0] value;
     logic [1:0]  resp;
     line_addr_t  line;
-    #(period_ns * offset);
-    rst_n             = 1'b0;
-    core_in_reset     = 1'b1;
-    core_assert_cycle = now;
-    bench_core_reset();
-    #(period_ns * RESET_MIN);
-    rst_n         = 1'b1;
-    core_in_reset = 1'b0;
-    bench_core_release();
+    saved_percent   = bg_percent;
+    saved_pass      = bg_pass_percent;
+    bg_percent      = 0;
+    bg_pass_percent = 0;
+    core_reset_assert(offset, with_axi);
+    axi_post_read(REG_STATUS, 1'b1);
+    core_reset_release(RESET_MIN, with_axi);
     line = random_line_in(3);
     if (first_access_delay > 0)
-      wait_cycles(first_access_delay);
-    key  = request(5, OP_GETS, line);
+      wait_cycles(first_access_delay + 2);
+    key = request(5, OP_GETS, line);
+    while (reqs.exists(key) && reqs[key].t_sent < 0)
+      @(tick);
+    bg_percent      = saved_percent;
+    bg_pass_percent = saved_pass;
     $display("reset_core: core reset from cycle %0d to %0d, request sent in cycle %0d",
-             core_assert_cycle, core_release_cycle, now + 1);
-    axi_read(REG_STATUS, value, resp);
+             core_assert_cycle, core_release_cycle, reqs[key].t_sent);
+    if (reqs[key].t_sent != core_release_cycle + 3 + first_access_delay)
+      fail($sformatf("first request after the core reset sent in cycle %0d, expected %0d",
+                     reqs[key].t_sent, core_release_cycle + 3 + first_access_delay));
+
+    axi_wait_read(REG_STATUS, value, resp);
+    check_first_transfer(1'b1, "core reset");
     if (ar_cycle - core_release_cycle < INIT_CYCLES)
       fail($sformatf("AXI4-Lite read accepted %0d cycles after the core reset, during initialisation",
                      ar_cycle - core_release_cycle));
-    if (value !== 32'h1)
-      fail($sformatf("STATUS reads %h after initialisation", value));
+    if (value !== 32'h1 || resp !== RESP_OKAY)
+      fail($sformatf("STATUS reads %h (response %0d) after initialisation", value, resp));
     wait_request(key);
     check_reg(REG_WAY_MASK, 32'hFFFF, "after the core reset");
     check_reg(REG_MC_NODE0 + 12'h8, 32'h102, "after the core reset");
@@ -1610,18 +1707,15 @@ module llc_tb;
     for (int k = 0; k < 12; k++) begin
       old_node     = mc_node[5];
       new_node     = 9'(old_node ^ (9'h011 << (k % 4)));
-      wr_addr      = REG_MC_NODE0 + 12'h14;
-      wr_data      = {23'h0, new_node};
-      wr_strb      = 4'hF;
-      wr_mode      = k % 3;
-      wr_finished  = 1'b0;
-      wr_abandoned = 1'b0;
-      wr_start     = 1'b1;
+      axi_post_write(REG_MC_NODE0 + 12'h14, {23'h0, new_node}, 4'hF, k % 3);
       wait_cycles(k);
       answers_before = data_answers;
-      axi_reset(RESET_MIN);
+      axi_reset_assert();
+      axi_post_read(REG_MC_NODE0 + 12'h14, 1'b1);
+      axi_reset_release(RESET_MIN);
+      axi_wait_read(REG_MC_NODE0 + 12'h14, value, resp);
+      check_first_transfer(1'b1, "AXI4-Lite reset in a write");
       answers_in_reset += data_answers - answers_before;
-      axi_read(REG_MC_NODE0 + 12'h14, value, resp);
       if (resp !== RESP_OKAY || (value !== {23'h0, old_node} && value !== {23'h0, new_node}))
         fail($sformatf("MC_NODE5 reads %h after a write cut by the AXI4-Lite reset (old %h, new %h)",
                        value, old_node, new_node));
@@ -1632,16 +1726,24 @@ module llc_tb;
 
     // Reset in each cycle of a read
     for (int k = 0; k < 10; k++) begin
-      rd_addr      = REG_ID;
-      rd_finished  = 1'b0;
-      rd_abandoned = 1'b0;
-      rd_start     = 1'b1;
+      logic [31:0] node;
+      node = 32'h106 ^ (32'h040 << (k % 3));
+      axi_post_read(REG_ID);
       wait_cycles(k);
       answers_before = data_answers;
-      axi_reset(RESET_MIN);
-      answers_in_reset += data_answers - answers_before;
+      axi_reset_assert();
       if (rd_finished && rd_data !== 32'h4C4C4331)
         fail($sformatf("ID read %h", rd_data));
+      axi_post_write(REG_MC_NODE0 + 12'h18, node, 4'hF, k % 3, 1'b1);
+      axi_reset_release(RESET_MIN);
+      axi_wait_write(REG_MC_NODE0 + 12'h18, resp);
+      if (k % 3 != 2)
+        check_first_transfer(1'b0, "AXI4-Lite reset in a read");
+      answers_in_reset += data_answers - answers_before;
+      if (resp !== RESP_OKAY)
+        fail($sformatf("first write after the AXI4-Lite reset answered %0d", resp));
+      mc_node[6] = node[8:0];
+      check_reg(REG_MC_NODE0 + 12'h18, node, "after the first write after the AXI4-Lite reset");
       check_reg(REG_ID, 32'h4C4C4331, "after the AXI4-Lite reset");
     end
     $display("reset_axi: %0d cache answers while the AXI4-Lite reset was held", answers_in_reset);
@@ -1649,7 +1751,7 @@ module llc_tb;
       fail("cache traffic stopped during the AXI4-Lite reset");
 
     // Both resets together at the minimum length
-    core_reset(RESET_MIN, 1'b1);
+    first_access_after_core_reset(0.25, 1'b1);
     check_reg(REG_WAY_MASK, 32'hFFFF, "after both resets");
     check_reg(REG_MC_NODE0 + 12'h4, 32'h101, "after both resets");
     check_reg(REG_STATUS, 32'h1, "after both resets");
