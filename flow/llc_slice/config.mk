@@ -61,8 +61,9 @@ export MACRO_ROWS_HALO_Y  = 2.16
 # Ring and AXI4-Lite registers held at their pins
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_regions.tcl
 
-# Scan swap after the floorplan, stitch after the first global placement
-export POST_FLOORPLAN_TCL            =
+# Clock gate test enables onto scan_en after the floorplan, where the scan
+# swap will go too; the chains are stitched after the first global placement
+export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_test_enable.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 
 # ----------------------------------------------------------------------------

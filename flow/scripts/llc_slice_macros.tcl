@@ -64,6 +64,20 @@ foreach index {0 1 2 3} {
   [dict get $banks $index] setPlacementStatus FIRM
 }
 
+# The command, write-data and read-return buses run along the spine row just
+# above the banks to and from their north pins, and the trial routes
+# overflowed there once logic filled the row. A soft blockage over the banks'
+# span keeps the first 8.1 um of that row for the wires; the end columns stay
+# free for the ring registers.
+set bus_strip 8.1
+set strip_left   [expr {$core_left + $end_column}]
+set strip_right  [expr {$core_left + $core_width - $end_column}]
+set strip_bottom [expr {$core_bottom + $bank_height}]
+set strip [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $strip_left] [ord::microns_to_dbu $strip_bottom] \
+  [ord::microns_to_dbu $strip_right] [ord::microns_to_dbu [expr {$strip_bottom + 2.16 + $bus_strip}]]]
+$strip setSoft
+
 # ----------------------------------------------------------------------------
 # Tag row
 # ----------------------------------------------------------------------------
