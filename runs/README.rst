@@ -40,6 +40,8 @@ slice_r6  llc_slice placement      -300.5    -5,096       -2.4      0.0945    n/
 slice_r7  llc_slice placement      +52.3     0            -1.6      0.0936    n/a   10,177     60,188
 slice_r8  llc_slice placement      +75.8     0            -15.0     0.0939    n/a   10,227     60,746
 slice_r9  llc_slice placement      +59.7     0            -2.0      0.0936    n/a   10,131     60,196
+slice_r10 llc_slice placement      +69.4     0            -1.7      0.0946    n/a   10,289     60,673
+slice_r11 llc_slice placement      +85.9     0            -2.9      0.0929    n/a   10,354     60,893
 ========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
