@@ -492,10 +492,9 @@ The spine's rows begin at the banks' 2.16 um halo, so no channel between
 banks, or between a bank and the spine, is wider than the 12 um that the
 requirements allow. A soft placement blockage keeps the first 8.1 um of the
 spine above the banks for the buses to and from their north pins. Placement
-regions hold the ring input and output
-registers in 16.2 um columns at the west and east edges at spine height, and
-the AXI4-Lite registers and the node number register in a 10.8 um strip
-under the north pins.
+regions hold the ring input and output registers in 16.2 um columns at the
+west and east edges at spine height, and the AXI4-Lite registers and the
+node number register in a 10.8 um strip under the north pins.
 
 8.2 Bank
 --------
