@@ -59,6 +59,8 @@
       "+test=coherence",
       "+test=ring",
       "+test=writeback",
+      "+test=reset_core",
+      "+test=reset_axi",
       "+test=errors",
       "+test=regs",
       "+test=random +seed=1",
