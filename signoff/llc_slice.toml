@@ -20,6 +20,27 @@ sdc  = ["constraints/llc_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/llc_slice_shift.sdc"]
 
+# Ports that the specification's port entries leave open: the clock and
+# reset inputs, axi_phase and the scan ports take the ring budget in the
+# functional mode. In shift every port keeps the functional delays of the
+# constraint set, against the 10 ns scan clock, so the entry takes the
+# smallest of them (the express channel's).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
