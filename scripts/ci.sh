@@ -36,9 +36,9 @@ signoff_step() {
   grep -q '"verdict"' "$out/report.json"
 }
 
-# Lock, design and bench of both levels, mutants at the top
+# Lock, design, bench and mutants of both levels
 step lock           signoff lock
-step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench
+step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,mutants
 step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,mutants
 
 # Bank through global placement, its checks, and equivalence of its netlist
