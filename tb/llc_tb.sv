@@ -879,13 +879,17 @@ module llc_tb;
   function automatic void check_first_transfer(bit is_read, string what);
     longint taken;
     longint first;
+    string  kind;
     taken = is_read ? ar_cycle : aw_cycle;
     first = is_read ? first_arready : first_awready;
+    kind  = "write";
+    if (is_read)
+      kind = "read";
     if (first < 0)
-      fail($sformatf("%s: no %s seen after the reset", what, is_read ? "arready" : "awready"));
+      fail($sformatf("%s: no ready for the first %s after the reset", what, kind));
     else if (taken != first)
       fail($sformatf("%s: first %s taken in cycle %0d, first divided edge with ready in cycle %0d",
-                     what, is_read ? "read" : "write", taken, first));
+                     what, kind, taken, first));
     ready_watch = 1'b0;
   endfunction
 
@@ -1598,6 +1602,45 @@ module llc_tb;
     hit_latency_limit = 0;
     withhold[CLS_REQ] = 1'b0;
     wait_idle();
+
+    // MemWr and one-flit requests take turns. Three MemRd use up the slots
+    // that the withheld credits leave, so two MemWr and two MemRd wait
+    // together for the credits to return.
+    set_way_mask(16'h0001);
+    for (int i = 0; i < 2; i++) begin
+      line_addr_t line;
+      line = random_line_in(50 + i);
+      serve(i, OP_GETM, line);
+      serve(i, OP_PUTM, line);
+    end
+    slice_log_on      = 1'b1;
+    withhold[CLS_REQ] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(request(10 + i, OP_GETS, random_line_in(53 + i)));
+    wait_cycles(150);
+    slice_log.delete();
+    for (int i = 0; i < 4; i++)
+      void'(request(20 + i, OP_GETS, random_line_in((i < 2) ? 50 + i : 56 + i)));
+    wait_cycles(200);
+    foreach (slice_log[i])
+      if (slice_log[i].hdr.cls == CLS_REQ)
+        fail($sformatf("%s sent with one downstream slot free", op_name(CLS_REQ, slice_log[i].hdr.opcode)));
+    withhold[CLS_REQ] = 1'b0;
+    wait_idle();
+    begin
+      int kinds [$];
+      foreach (slice_log[i])
+        if (slice_log[i].hdr.cls == CLS_REQ)
+          kinds.push_back(slice_log[i].hdr.opcode == OP_MEMWR);
+      if (kinds.size() != 6)
+        fail($sformatf("%0d requests after the credits returned, expected 6", kinds.size()));
+      else
+        for (int i = 0; i < 3; i++)
+          if (kinds[i] == kinds[i + 1])
+            fail($sformatf("requests %0d and %0d after the credits returned are both %s", i, i + 1,
+                           kinds[i] ? "MemWr" : "one-flit"));
+    end
+    slice_log_on = 1'b0;
     set_way_mask(16'hFFFF);
   endtask
 
@@ -1770,7 +1813,7 @@ module llc_tb;
     logic [31:0] log_value;
     logic [1:0]  resp;
     store_percent = 0;
-    cycle_limit   = 10000;
+    cycle_limit   = 24000;
     set_way_mask(16'h0020);
 
     // Single tag error, corrected on each lookup
@@ -1866,6 +1909,57 @@ module llc_tb;
     check_reg(REG_DATA_ERR_CNT, 32'h0, "after ERR_CLEAR");
     set_way_mask(16'hFFFF);
 
+    // Single errors planted from way 15 down to way 1: each lookup counts
+    // every way with an error and logs the lowest. Then the corrected count
+    // saturates, fifteen a lookup of the clean line in way 0.
+    begin
+      line_addr_t  line;
+      int          lookups;
+      for (int way = 15; way >= 1; way--) begin
+        line = random_line_in(36);
+        set_way_mask(16'h1 << way);
+        serve(way, OP_GETM, line);
+        write_reg(REG_TAG_INJECT, 32'h1 << ((way * 5) % 32));
+        serve(way, OP_PUTM, line);
+        write_reg(REG_ERR_CLEAR, 32'h1);
+        serve(way + 16, OP_GETS, line);
+        check_reg(REG_TAG_ERR_CNT, 32'(16 - way), $sformatf("after a lookup with errors in ways %0d to 15", way));
+        check_reg(REG_TAG_ERR_LOG, 32'h8000_0000 | (way << 7) | 36,
+                  $sformatf("after a lookup with errors in ways %0d to 15", way));
+      end
+      x = random_line_in(36);
+      keep_shared = 1'b0;
+      set_way_mask(16'h0001);
+      serve(0, OP_GETS, x);
+      set_way_mask(16'hFFFF);
+      write_reg(REG_ERR_CLEAR, 32'h1);
+      serve(1, OP_GETS, x);
+      serve(2, OP_GETS, x);
+      check_reg(REG_TAG_ERR_CNT, 32'd30, "after two lookups of a set with fifteen single errors");
+      check_reg(REG_TAG_ERR_LOG, 32'h8000_0000 | (1 << 7) | 36, "after errors in ways 1 to 15");
+      lookups = 2;
+      while (lookups < 4368) begin
+        int core;
+        core = (lookups * 37) % CORES;
+        while (core_busy(core, x))
+          core = (core + 1) % CORES;
+        void'(request(core, OP_GETS, x));
+        lookups++;
+        wait_cycles(2);
+      end
+      wait_idle();
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_FFF0, "after 4368 lookups with fifteen single errors");
+      serve(3, OP_GETS, x);
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_FFFF, "at the saturation value");
+      serve(4, OP_GETS, x);
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_FFFF, "after a lookup at saturation");
+      write_reg(REG_ERR_CLEAR, 32'h3, RESP_OKAY, 4'b1110);
+      check_reg(REG_TAG_ERR_CNT, 32'h0000_FFFF, "after ERR_CLEAR without a strobe on byte 0");
+      write_reg(REG_ERR_CLEAR, 32'h1, RESP_OKAY, 4'b0001);
+      check_reg(REG_TAG_ERR_CNT, 32'h0, "after ERR_CLEAR");
+      keep_shared = 1'b1;
+    end
+
     // Unexpected messages are dropped and counted
     queue_unexpected(CLS_REQ, 9, 1, 1);
     queue_unexpected(CLS_REQ, 15, 2, 1);
@@ -1875,6 +1969,10 @@ module llc_tb;
     queue_unexpected(CLS_RSP, OP_FWDDATA, 252, 2);
     queue_unexpected(CLS_RSP, OP_RETRY, 0, 1);
     queue_unexpected(CLS_REQ, OP_INV, 0, 1);
+    queue_unexpected(CLS_REQ, OP_MEMWR, 4, 3);
+    queue_unexpected(CLS_REQ, 11, 5, 2);
+    queue_unexpected(CLS_REQ, OP_MEMRD, 6, 1);
+    queue_unexpected(CLS_REQ, 13, 7, 3);
     wait_idle();
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after unexpected messages");
     serve(9, OP_GETS, x);
@@ -1891,10 +1989,14 @@ module llc_tb;
     logic [11:0] unused [8] = '{12'h02C, 12'h030, 12'h034, 12'h03C, 12'h060, 12'h100, 12'h800, 12'hFFC};
     logic [31:0] value;
     logic [1:0]  resp;
+    line_addr_t  v;
     line_addr_t  x;
     line_addr_t  y;
+    line_addr_t  z;
     int          first;
     int          second;
+    int          third;
+    int          fourth;
     cycle_limit = 12000;
 
     // Reset values
@@ -1958,6 +2060,11 @@ module llc_tb;
     write_reg(REG_MC_NODE0, 32'h0000_0000, RESP_OKAY, 4'b0010);
     mc_node[0] = 9'h0C0;
     check_reg(REG_MC_NODE0, 32'h0C0, "after a strobe on byte 1");
+    write_reg(REG_MC_NODE0, 32'h0000_0155, RESP_OKAY, 4'b0001);
+    mc_node[0] = 9'h055;
+    check_reg(REG_MC_NODE0, 32'h055, "after a strobe on byte 0");
+    write_reg(REG_MC_NODE0, 32'h0000_01C0, RESP_OKAY, 4'b0011);
+    mc_node[0] = 9'h1C0;
 
     // Write and read in one transfer cycle
     wr_addr = REG_MC_NODE0 + 12'h4;
@@ -1991,25 +2098,42 @@ module llc_tb;
         fail($sformatf("MemRd of a line of controller %0d not sent to MC_NODE%0d", 7 - n, 7 - n));
     end
 
-    // Way mask of one way: a second miss to the set is retried
+    // Way mask of one way: a second miss to the set is retried and so is
+    // the victim, while a hit on another way of the set is served
+    v = random_line_in(80);
+    z = random_line_in(80);
     x = random_line_in(80);
     y = random_line_in(80);
+    serve(16, OP_GETS, v);
+    set_way_mask(16'h0002);
+    serve(24, OP_GETS, z);
+    set_way_mask(16'h0001);
     hold_memdata[x] = 1'b1;
     first = request(0, OP_GETS, x);
     wait_for_log(CLS_REQ, OP_MEMRD, x);
     second = request(8, OP_GETS, y);
     reqs[second].expect_retry = 1'b1;
+    third = request(32, OP_GETS, z);
+    reqs[third].forbid_retry = 1'b1;
+    fourth = request(40, OP_GETS, v);
+    reqs[fourth].expect_retry = 1'b1;
     begin
       longint start;
       start = now;
-      while (reqs.exists(second) && reqs[second].retries == 0 && now - start < 400)
+      while (((reqs.exists(second) && reqs[second].retries == 0) ||
+              (reqs.exists(fourth) && reqs[fourth].retries == 0) || reqs.exists(third)) && now - start < 400)
         @(tick);
       if (reqs.exists(second) && reqs[second].retries == 0)
         fail("second miss to a set whose only way is held got no Retry");
+      if (reqs.exists(fourth) && reqs[fourth].retries == 0)
+        fail("request for the victim of an open miss got no Retry");
+      if (reqs.exists(third))
+        fail("hit on another way of a set with an open miss not served while the miss waits");
     end
     release_memdata(x);
     wait_request(first);
     wait_request(second);
+    wait_request(fourth);
     slice_log_on = 1'b0;
 
     // Defaults back
@@ -2063,6 +2187,17 @@ module llc_tb;
   // Run selection
   // ==========================================================================
 
+  // No run but errors plants an error, so its counts and logs stay clear
+  task automatic check_error_registers();
+    if (test_name != "errors") begin
+      check_reg(REG_TAG_ERR_CNT, 32'h0, "at the end of a run without injected errors");
+      check_reg(REG_TAG_ERR_LOG, 32'h0, "at the end of a run without injected errors");
+      check_reg(REG_DATA_ERR_CNT, 32'h0, "at the end of a run without injected errors");
+      check_reg(REG_DATA_ERR_LOG, 32'h0, "at the end of a run without injected errors");
+    end
+    check_reg(REG_PROTO_ERR_CNT, 32'(proto_expected), "at the end of the run");
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("first_access_delay=%d", first_access_delay));
@@ -2104,6 +2239,7 @@ module llc_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
+    check_error_registers();
     finish_run();
   end
 
