@@ -9,7 +9,8 @@ Bemidji-LLC design review
 
 The plan was reviewed twice before design by working concrete cases through
 it, and the following table lists every fault shown (R1 to R14 from the first
-review, S1 to S6 from a second reading of the revised plan), with its fix and
+review, S1 to S6 from a second reading of the revised plan, M1 and M2 from
+the model checking of the protocol and the pipeline), with its fix and
 the test or run that covers it.
 
 .. table:: Review findings
@@ -18,7 +19,7 @@ the test or run that covers it.
    Id   Failing case                                   Severity Fix                                              Covered by
    ==== ============================================== ======== ================================================ ==============================
    R1   With lookups fixed to odd cycles and update    serious  A lookup may take the macros in any cycle. Each  ``+test=phases`` (every hit at
-        writes to even ones, a hit that arrived in the          update is written in the next cycle without a    11 cycles in both phases), the
+        writes to even ones, a hit that arrived in the          update is written in the next cycle without a    12 cycles in both phases), the
         wrong phase waited a cycle and took 12 cycles,          lookup, and a bypass of two entries covers       Murphi pipeline model (``make
         which left no margin.                                   updates not yet written.                         model``)
    R2   Cores 0 and 1 (group 0) read a line, core 0    serious  The fast path is taken only when the presence    ``+test=coherence``, the
@@ -102,4 +103,12 @@ the test or run that covers it.
         that were not yet reset at twice the rate that          held open four cycles later.                     four-state run
         their paths are timed for, in the middle of a
         transfer.
+   M1   A miss recalls dirty victim V and sends        serious  The memory controller performs ``MemRd`` and     the Murphi message model
+        ``MemWr`` V, then ``MemRd`` X. A later miss            ``MemWr`` to one line in the order in which it   (``make model``),
+        evicts X and sends ``MemRd`` V, which overtakes         receives them, and the ring keeps one class      ``tests/cases`` case
+        the queued ``MemWr`` V at the controller, so V          between two nodes in order (the interface        ``model_mem_order``
+        is refilled with old data.                              specification, section 3.2).
+   M2   A bypass looked up at the compare stage misses serious  The bypass is applied in the array stage. One    the Murphi pipeline model
+        an update that was written in that cycle, so            update register suffices, since lookups are two
+        the lookup uses the stale raw read.                     cycles apart and each update waits at most one.
    ==== ============================================== ======== ================================================ ==============================
