@@ -103,12 +103,13 @@ the test or run that covers it.
         that were not yet reset at twice the rate that          held open four cycles later.                     four-state run
         their paths are timed for, in the middle of a
         transfer.
-   M1   A miss recalls dirty victim V and sends        serious  The memory controller performs ``MemRd`` and     the Murphi message model
-        ``MemWr`` V, then ``MemRd`` X. A later miss            ``MemWr`` to one line in the order in which it   (``make model``),
-        evicts X and sends ``MemRd`` V, which overtakes         receives them, and the ring keeps one class      ``tests/cases`` case
-        the queued ``MemWr`` V at the controller, so V          between two nodes in order (the interface        ``model_mem_order``
-        is refilled with old data.                              specification, section 3.2).
+   M1   A miss recalls dirty victim V and sends MemWr  serious  The memory controller performs MemRd and MemWr   the Murphi message model, the
+        V, then MemRd X. A later miss evicts X and              to one line in the order in which it receives    case model_mem_order of
+        sends MemRd V, which overtakes the queued               them, and the ring keeps one class between two   +test=coherence
+        MemWr V at the controller, so V is refilled             nodes in order (the interface specification,
+        with old data.                                          section 3.2).
    M2   A bypass looked up at the compare stage misses serious  The bypass is applied in the array stage. One    the Murphi pipeline model
         an update that was written in that cycle, so            update register suffices, since lookups are two
-        the lookup uses the stale raw read.                     cycles apart and each update waits at most one.
+        the lookup uses the stale raw read.                     cycles apart and each update waits at most one
+                                                                cycle.
    ==== ============================================== ======== ================================================ ==============================
