@@ -146,8 +146,11 @@ A lookup may take the tag, directory and pseudo-LRU macros in any cycle, and
 lookups are at least two cycles apart. Each lookup's state, directory and
 pseudo-LRU update is written in the next cycle that has no lookup, so no hit
 waits for a write slot. A lookup that reads a set whose update is still
-unwritten takes the update from a bypass of two entries. Nothing else stalls
-a hit.
+unwritten takes the update from a bypass in the array stage. Because lookups
+are two cycles apart and an update waits at most one cycle, at most one update
+is ever unwritten, and one bypass entry suffices where the plan allowed two.
+A bypass looked up only at the compare stage would miss an update written in
+that cycle, which the pipeline model shows. Nothing else stalls a hit.
 
 Arbitration into the pipeline gives fills first, then replays from the miss
 and fill queue, then new requests. A request enters only when everything it
@@ -321,6 +324,18 @@ unordered delivery in both classes. The pipeline model runs the stages of
 section 4.1 cycle by cycle with their tables. Each counterexample that the
 models give becomes a directed testbench case. The models' own descriptions
 say what each leaves out.
+
+The message model found one rule that the protocol needs beyond the plan. A
+miss that recalls a dirty victim V sends ``MemWr`` V and then ``MemRd`` for its
+own line, and a later miss can send ``MemRd`` V while that ``MemWr`` still
+waits at the memory controller. The ring keeps one class between two nodes in
+order, so the memory controller sees ``MemWr`` V first, and it must perform
+``MemRd`` and ``MemWr`` to one line in the order in which it receives them
+(the interface specification, section 3.2). The model passes with this rule
+and fails without it. A third model checks the ring's slot rule on a ring of
+three stops with messages of one to three flits and finds no deadlock. It
+could not show within its time limit that flit counting deadlocks, because at
+three stops a pass-through message passes only one stop.
 
 7 Clocks, resets and modes
 ==========================
