@@ -69,11 +69,12 @@ testbench's build, and record, since ``runs/signoff.csv`` had no row for the
 bank yet. Whole 2 recorded that row. The hold margin of 25 ps came between
 Timing 2 and Whole 1.
 
-The last whole run ends open, with mutants the only check that fails:
+Whole 3 and a fourth whole run, with all twelve tests, end open, with
+mutants the only check that fails:
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 694 s
+   OPEN  mutants      1 of 2 items passed, 820 s
    SIGNOFF OPEN llc_bank (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Excerpts of the last whole run are in ``bank_signoff_excerpt.txt``.
