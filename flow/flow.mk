@@ -102,6 +102,7 @@ PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffer
                            $(wildcard flow/scripts/llc_bank_*.tcl)
 CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
+PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Rules of one level

@@ -346,11 +346,13 @@ if {!$layer_faults} {
 # ----------------------------------------------------------------------------
 
 # A chain runs from scan_in[k] through the SI and QN pins of scan flops to
-# scan_out[k]; every scan flop must sit on one. Port, repair and hold buffers
-# and inverter pairs may stand between the links.
+# scan_out[k]; every scan flop must sit on one. Port, repair and hold buffers,
+# inverter pairs and lockup latches may stand between the links, and a chain
+# may pass through a chain of a hardened block from its scan_in[i] to its
+# scan_out[i].
 proc next_scan_flop {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -360,11 +362,17 @@ proc next_scan_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
           return $inst
         }
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|DLL)} $master]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend further [$out getNet]
             }
+          }
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+          set out [$inst findITerm "scan_out\[$chain\]"]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend further [$out getNet]
           }
         }
       }

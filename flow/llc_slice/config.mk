@@ -61,10 +61,12 @@ export MACRO_ROWS_HALO_Y  = 2.16
 # Ring and AXI4-Lite registers held at their pins
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_regions.tcl
 
-# Clock gate test enables onto scan_en after the floorplan, where the scan
-# swap will go too; the chains are stitched after the first global placement
-export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_test_enable.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+# Clock gate test enables onto scan_en and the scan swap after the
+# floorplan, the chains through the banks after the first global placement
+export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_stitch.tcl
+export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
+export SCAN_OUT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement
