@@ -630,6 +630,8 @@ module llc_tb;
       fail($sformatf("axi_phase did not alternate (stayed %0d)", s_phase));
     if (axi_in_reset && now >= axi_assert_cycle + 8 && !s_phase)
       fail("axi_phase low while the AXI4-Lite reset is held");
+    if (axi_in_reset && now > axi_assert_cycle && now <= axi_assert_cycle + 3 && s_phase == s_phase_prev)
+      fail("axi_phase stopped alternating within four cycles of the AXI4-Lite reset");
   endfunction
 
   // ==========================================================================
@@ -1249,13 +1251,80 @@ module llc_tb;
       fail($sformatf("MemRd of %h before the MemWr of its victim %h", fill, victim));
   endtask
 
+  int next_core = 0;
+
+  // Reads of each line from cores that hold none of them, then a wait for
+  // every answer
+  task automatic read_all(line_addr_t lines [2]);
+    int keys [2];
+    for (int k = 0; k < 2; k++) begin
+      while (core_state(next_core, lines[k]) != C_I || core_busy(next_core, lines[k]))
+        next_core = (next_core + 9) % CORES;
+      keys[k] = request(next_core, OP_GETS, lines[k]);
+      next_core = (next_core + 9) % CORES;
+    end
+    for (int k = 0; k < 2; k++)
+      wait_request(keys[k]);
+  endtask
+
+  function automatic void check_victim(line_addr_t victim [2], line_addr_t kept [2], string what);
+    for (int k = 0; k < 2; k++)
+      if (count_log(CLS_REQ, OP_INV, victim[k]) == 0 || count_log(CLS_REQ, OP_INV, kept[k]) != 0)
+        fail($sformatf("%s in set %0d: %0d Inv for the line used less recently, %0d for the other",
+                       what, set_of(victim[k]), count_log(CLS_REQ, OP_INV, victim[k]),
+                       count_log(CLS_REQ, OP_INV, kept[k])));
+  endfunction
+
+  // Of two allowed ways, a miss evicts the one used less recently. Each
+  // node of the tree is tried with a pair of ways on either side of it, in
+  // an even and an odd set, with each way of the pair used last once. The
+  // victims have sharers, so their Inv name them.
+  task automatic plru_pairs();
+    for (int node = 0; node < 15; node++) begin
+      int         level;
+      int         span;
+      int         lower;
+      int         upper;
+      line_addr_t first [2];
+      line_addr_t second [2];
+      line_addr_t third [2];
+      line_addr_t fourth [2];
+      level = (node >= 7) ? 3 : (node >= 3) ? 2 : (node >= 1) ? 1 : 0;
+      span  = 16 >> level;
+      lower = (node + 1 - (1 << level)) * span;
+      upper = lower + span / 2;
+      for (int k = 0; k < 2; k++) begin
+        first[k]  = random_line_in(16 + 2 * node + k);
+        second[k] = random_line_in(16 + 2 * node + k);
+        third[k]  = random_line_in(16 + 2 * node + k);
+        fourth[k] = random_line_in(16 + 2 * node + k);
+      end
+      set_way_mask(16'(1 << lower));
+      read_all(first);
+      set_way_mask(16'(1 << upper));
+      read_all(second);
+      set_way_mask(16'((1 << lower) | (1 << upper)));
+      read_all(second);
+      read_all(first);
+      slice_log.delete();
+      read_all(third);
+      check_victim(second, first, $sformatf("ways %0d and %0d, way %0d used last", lower, upper, lower));
+      read_all(first);
+      read_all(third);
+      slice_log.delete();
+      read_all(fourth);
+      check_victim(first, third, $sformatf("ways %0d and %0d, way %0d used last", lower, upper, upper));
+    end
+    set_way_mask(16'hFFFF);
+  endtask
+
   task automatic run_misses();
     line_addr_t lines [$];
     line_addr_t victims [$];
     line_addr_t pool [$];
     int         cores [$];
     store_percent = 100;
-    cycle_limit   = 12000;
+    cycle_limit   = 24000;
     set_way_mask(16'h0010);
     slice_log_on = 1'b1;
 
@@ -1299,6 +1368,8 @@ module llc_tb;
       serve(56, OP_GETS, lines[i]);
     set_way_mask(16'hFFFF);
     wait_idle();
+
+    plru_pairs();
 
     // Whole sets with the way mask open
     for (int set = 0; set < 3; set++)
@@ -1636,9 +1707,13 @@ module llc_tb;
         fail($sformatf("%0d requests after the credits returned, expected 6", kinds.size()));
       else
         for (int i = 0; i < 3; i++)
-          if (kinds[i] == kinds[i + 1])
-            fail($sformatf("requests %0d and %0d after the credits returned are both %s", i, i + 1,
-                           kinds[i] ? "MemWr" : "one-flit"));
+          if (kinds[i] == kinds[i + 1]) begin
+            string kind;
+            kind = "one-flit";
+            if (kinds[i])
+              kind = "MemWr";
+            fail($sformatf("requests %0d and %0d after the credits returned are both %s", i, i + 1, kind));
+          end
     end
     slice_log_on = 1'b0;
     set_way_mask(16'hFFFF);
@@ -1975,6 +2050,50 @@ module llc_tb;
     queue_unexpected(CLS_REQ, 13, 7, 3);
     wait_idle();
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after unexpected messages");
+
+    // Answers with the tag of an entry that awaits another kind of answer
+    begin
+      line_addr_t line;
+      int         key;
+      int         tag;
+      slice_log_on = 1'b1;
+      slice_log.delete();
+      line = random_line_in(38);
+      hold_memdata[line] = 1'b1;
+      key = request(9, OP_GETS, line);
+      wait_for_log(CLS_REQ, OP_MEMRD, line);
+      tag = slice_log[log_index(CLS_REQ, OP_MEMRD, line)].hdr.tag;
+      queue_unexpected(CLS_RSP, OP_INVACK, tag, 1);
+      queue_unexpected(CLS_RSP, OP_FWDDATA, tag, 2);
+      wait_cycles(40);
+      release_memdata(line);
+      wait_request(key);
+
+      line = random_line_in(39);
+      serve(16, OP_GETS, line);
+      ack_delay_min = 60;
+      ack_delay_max = 60;
+      key = request(24, OP_GETM, line);
+      wait_for_log(CLS_REQ, OP_INV, line);
+      tag = slice_log[log_index(CLS_REQ, OP_INV, line)].hdr.tag;
+      queue_unexpected(CLS_RSP, OP_MEMDATA, tag, 2);
+      queue_unexpected(CLS_RSP, OP_FWDDATA, tag, 2);
+      wait_request(key);
+
+      line = random_line_in(40);
+      serve(32, OP_GETM, line);
+      key = request(40, OP_GETS, line);
+      wait_for_log(CLS_REQ, OP_FWDGETS, line);
+      tag = slice_log[log_index(CLS_REQ, OP_FWDGETS, line)].hdr.tag;
+      queue_unexpected(CLS_RSP, OP_INVACK, tag, 1);
+      queue_unexpected(CLS_RSP, OP_MEMDATA, tag, 2);
+      wait_request(key);
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      slice_log_on  = 1'b0;
+    end
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, proto_expected, "after answers that their entries do not await");
     serve(9, OP_GETS, x);
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after normal traffic");
   endtask
