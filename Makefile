@@ -25,10 +25,14 @@ ci:
 # Sign-off of each level, bank first
 # ----------------------------------------------------------------------------
 
-signoff-bank:
+signoff-bank: $(llc_bank_FINAL) $(llc_bank_VIEWS)
 	signoff run signoff/llc_bank.toml
 
-signoff-slice: signoff-bank
+signoff-slice: signoff-bank $(llc_slice_FINAL)
 	signoff run signoff/llc_slice.toml
 
+# The command's verdicts, then the project's own checks on the same layouts
 signoff: signoff-slice
+	$(MAKE) bank-scan-sim
+	$(MAKE) slice-scan-sim
+	$(MAKE) targets
