@@ -94,5 +94,6 @@ express inputs bind hold. Their minimum delay of 0 leaves the hold buffers
 behind the input buffer to cover the hold time and uncertainty. The routed
 bank's clock reaches its registers 230 ps after the bank clock pin at the
 slow corner (the mean of early and late arrival), within the budget of
-0.25 ns, and the SRAM clock pins arrive within the registers' spread. Figures
-on paths through the SRAMs rest on their typical-only views.
+0.25 ns, and the SRAM clock pins arrive within the registers' spread. Every
+figure on a path that starts or ends at an SRAM is an estimate, because the
+SRAMs have typical-only views, and the set derates their delays by 10%.

@@ -18,7 +18,8 @@ documents.
    ========================================== ======================================================
    `Bemidji-LLC specification`_               design, units, memories, pipeline, ring flow control,
                                               protocol decisions, clocks and resets, floorplan,
-                                              clock and power plan, bank constraint set, targets
+                                              clock and power plan, bank constraint set, targets,
+                                              known weaknesses
    `Bemidji-LLC interface specification`_     ports, ring, messages, coherence outcomes, resets,
                                               registers, bank ports, error codes
    `Bemidji-LLC design review`_               faults found in the plan, their fixes and the tests

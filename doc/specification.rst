@@ -74,9 +74,8 @@ the following table.
    ``llc_plru``              top    15-bit tree pseudo-LRU per set, victim choice under
                                     the way mask
    ``llc_directory``         top    presence vector and owner update
-   ``llc_mfq``               top    miss and fill queue of ``MFQ_DEPTH`` entries (8 to 24,
-                                    16 planned), invalidation sequencer,
-                                    acknowledgement counters
+   ``llc_mfq``               top    miss and fill queue of ``MFQ_DEPTH`` = 8 entries,
+                                    invalidation sequencer, acknowledgement counters
    ``llc_spine``             top    command and write-data broadcast to the banks, read
                                     return, response buffer (5 lines), writeback buffer
                                     (2 lines)
@@ -148,19 +147,31 @@ pseudo-LRU update is written in the next cycle that has no lookup, so no hit
 waits for a write slot. A lookup that reads a set whose update is still
 unwritten takes the update from a bypass in the array stage. Because lookups
 are two cycles apart and an update waits at most one cycle, at most one update
-is ever unwritten, and one bypass entry suffices where the plan allowed two.
-A bypass looked up only at the compare stage would miss an update written in
-that cycle, which the pipeline model shows. Nothing else stalls a hit.
+is ever unwritten, and the bypass has one entry. A bypass looked up only at
+the compare stage would miss an update written in that cycle, which the
+pipeline model shows. Nothing else stalls a hit.
 
 Arbitration into the pipeline gives fills first, then replays from the miss
 and fill queue, then new requests. A request enters only when everything it
 may need is reserved, so the pipeline never stalls after arbitration. The
 pipeline issues at most one bank command every two cycles, so the banks and
-the shared read return never collide. A read is issued only when the
-response buffer has a free line reserved for it. The response buffer holds
-five lines, which covers a read from issue until its second beat leaves.
-Victim data for ``MemWr`` goes to a writeback buffer of two lines of its own,
-so read data never waits behind request credits.
+the shared read return never collide. Victim data for ``MemWr`` goes to a
+writeback buffer of two lines of its own, so read data never waits behind
+request credits.
+
+A request that may read enters only when the response buffer has a free line
+for it. The buffer holds five lines and counts a line as used from the cycle
+in which its read command is on the bank ports. A line counts as free again
+in the cycle in which the output arbiter takes its second flit, which is
+always the cycle after its first, because a message holds the link to its
+end. Arbitration reads the count in that same cycle, less one line for a
+read in the compare stage that is not yet counted. A line is therefore held
+for ten cycles, from its arbitration (cycle 2 of the read-hit stages below)
+to the cycle before its second flit is taken (cycle 11). At one read every
+two cycles the four reads before a new one hold four lines, and the fifth is
+the one that the new read takes, so the margin is zero. A line freed one
+cycle later, or a count seen one cycle late, would hold the rate below one
+read every two cycles.
 
 4.2 Read hit
 ------------
@@ -193,14 +204,26 @@ cycle in which the request is on ``ring_in``.
    ====== ========== =========================== ==========================================================
 
 A read hit therefore takes 12 cycles from ``ring_in`` to the first data flit
-on ``ring_out`` when the output and a response slot are free, whatever the
-cycle in which it arrives. This is the limit. The input buffers, the output
-arbiter and the tag pipeline sit at the spine centre, half the die from the
-west pins, and the spine register of cycle 1 carries every arriving flit
-there. It takes the cycle that the first plan kept as margin, so no stage
-can be added on this path. The bank's part (command at its port in cycle t,
-beat 0 on ``rdata`` in cycle t+5) is given in the interface specification,
-section 8.2.
+on ``ring_out``, whatever the cycle in which it arrives, when it finds the
+pipeline free and the output and a response credit free. The pipeline is
+free for a request when no lookup (of a request, a fill or a replay) was
+granted in the cycle before its arbitration and no fill or replay competes
+with it in that cycle. The ring delivers at most one flit per cycle and
+lookups are at least two cycles apart, so a request that arrives one cycle
+behind another waits one cycle and takes 13.
+
+The 12 cycles are the required limit. The input buffers, the output arbiter
+and the tag pipeline sit at the spine centre, half the die from the west
+pins, and the spine register of cycle 1 carries every arriving flit there.
+It takes the cycle that the first plan kept as margin, so no stage can be
+added on this path. The bank's part (command at its port in cycle t, beat 0
+on ``rdata`` in cycle t+5) is given in the interface specification, section
+8.2.
+
+The array and read stages each give an SRAM access a whole cycle. The kit's
+SRAM models have a typical corner only, so every slack on a path that starts
+or ends at an SRAM pin, at either level, is an estimate. Sign-off derates
+the SRAMs' own delays by 10% to cover it.
 
 4.3 Throughput
 --------------
@@ -211,8 +234,11 @@ leaves on ``ring_out``. That is 64 B x 1.067 GHz / 2 = 34.1 GB/s against the
 required 34 GB/s, a margin of 0.4%. At this rate the output link carries a
 data flit in every cycle, and a passing message takes priority over the
 slice's own, so the figure holds only while no other flit needs the link.
-The throughput run therefore carries read hits alone, against a downstream
-stop that returns credits with the real credit loop of section 5.
+The throughput run therefore carries read hits alone, one request every two
+cycles, against a downstream stop that returns credits with the real credit
+loop of section 5. It measures 34.15 GB/s and read hits of 12 cycles. Both
+the response buffer (section 4.1) and the response credits (section 5) have
+no margin at this rate.
 
 4.4 Express channel
 -------------------
@@ -256,19 +282,21 @@ needs three, and the request class stops on the whole ring (the design
 review, case S1). Counting slots removes the split, because every message
 needs exactly one slot.
 
-The response slots are sized for the read-hit rate. A slot is freed by the
-downstream stop four cycles after the message's first flit arrived (one
-cycle in each of the input and spine registers), and its credit reaches the
-sender's counter two cycles later (one on the wire and one in the sender's
-input register). From the sender's count a slot is therefore held for six
-cycles. Lines sent in cycles t, t+2 and t+4 are all held in cycle t+5, and
-the first slot is free again in cycle t+6, so a line every two cycles holds
-at most three slots, and of five slots two stay free. Before each injection at most two are held, so
-the two-slot rule never delays the next line, and one passing response may
-be in flight as well without delaying it. A buffer of six flits under the
-flit rule allowed half this rate or less (the design review, case S5). The
-request class carries the slice's ``Inv``, forwards, ``MemRd`` and ``MemWr``,
-for which no rate is required.
+The response slots are sized for the read-hit rate. Let a message's first
+flit be on the link in cycle t. The output arbiter took the slot in cycle
+t-1, so the sender's counter lacks it from cycle t. The downstream stop frees
+it in cycle t+4, as the interface specification, section 3.2, states. Its
+credit is on the wire in cycle t+5 and in the sender's credit register in
+cycle t+6, and the counter has it back from cycle t+7. From the sender's
+count a slot is therefore held for seven cycles. With lines on the link in
+cycles t, t+2 and t+4, the arbiter decides the next line in cycle t+5, while
+all three of their slots are still held. Exactly two of the five slots are
+free, which is what the two-slot injection rule needs, so the margin is zero.
+One passing response in flight takes one of the two and delays the next line.
+A buffer of six flits under the flit rule allowed half this rate or less (the
+design review, case S5). The request class carries the slice's ``Inv``,
+forwards, ``MemRd`` and ``MemWr``, for which no rate is required. The zero
+margin is listed in section 12.
 
 6 Coherence protocol
 ====================
@@ -362,9 +390,12 @@ names.
 The divider's toggle register and the gate's enable are in the ``clk``
 domain. The output ``axi_phase`` is a ``clk`` register that is high in the
 core cycle that ends with an ``axi_clk`` rising edge, and logic outside times
-its AXI4-Lite transfers from it. Paths between ``clk`` and ``axi_clk`` are
-synchronous and are timed as such. A ``clk`` register that samples an
-``axi_clk`` signal takes it once per divided period.
+its AXI4-Lite transfers from it. It is a ``clk`` output and takes the ring's
+budget of 515 ps outside. ``ring_node_id`` is a static strap, but it is
+registered once under its pins and timed as a ``clk`` input with the same
+budget. Paths between ``clk`` and ``axi_clk`` are synchronous and are timed
+as such. A ``clk`` register that samples an ``axi_clk`` signal takes it once
+per divided period.
 
 7.2 Resets
 ----------
@@ -392,8 +423,8 @@ still hold (the design review, R6).
 slave's transfer state and the clock divider. Every configuration, status and
 error register is in the ``clk`` domain and is reset by ``rst_n`` only, so an
 AXI reset alone leaves the way mask, the memory-controller node table and all
-cache traffic unchanged (case S2). A transfer in progress is abandoned
-without a response.
+cache traffic unchanged (case S2). The interface specification, section
+6.2, gives the outcome of a transfer in progress at either reset.
 
 The express channel has no reset. Its stages load their input every cycle,
 so they hold known values four cycles after their input does and keep
@@ -446,7 +477,7 @@ The following table derives the AXI reset's length.
    Cycles Step
    ====== ===================================================================
    2      synchroniser, two stages
-   4      ordinary divided edges before the gate is held open
+   4      two ordinary divided edges before the gate is held open
    2      AXI4-Lite reset register, then one edge at every AXI4-Lite register,
           at full rate
    8      sum
@@ -454,10 +485,16 @@ The following table derives the AXI reset's length.
 
 The minimum is again 16 cycles, with a margin of 8 cycles. At power-up only
 the full-rate part resets the AXI4-Lite domain, and it is included in the
-sum. After either reset, an access in the first cycle waits and is not lost.
-The ring stop holds flits that arrive during the sweep in its input buffers,
-and the AXI4-Lite slave keeps its ready outputs low until ``STATUS.ready`` is
-set.
+sum.
+
+The first cycles after a reset differ between the two sides. The AXI4-Lite
+slave keeps its ready outputs low until ``STATUS.ready`` is set, so a
+transfer offered early waits and is not lost. The ring stop takes flits from
+cycle r+3 on, where r is the first cycle in which ``rst_n`` is high, and a
+flit on ``ring_in`` before then is lost. Flits that arrive from r+3 on, also
+during the sweep, wait in the input buffers. The ring neighbours must
+therefore send no flit before cycle r+3, which holds when every stop leaves
+the core reset in the same cycle (the integration notes, section 3).
 
 7.4 Modes
 ---------
@@ -514,27 +551,49 @@ node number register in a 10.8 um strip under the north pins.
 8.2 Bank
 --------
 
-A bank is about 132 um wide and 236 um high. It has four lane columns, each
-two ``fakeram_256x128`` stacked with a ``fakeram7_256x32`` above them, 16.72
-um wide and 2 x 84 + 42 = 210 um tall. The columns are ordered lane 0
-(mirrored, pins east), channel A, lane 1 (pins west), lane 2 (mirrored),
-channel B, lane 3 (pins west), so that every macro faces a channel with its
-pins. The columns take 66.9 um of the width, and the other 65.1 um form the
-two channels and the halos at the edges. The remaining 26 um of the height is
-a strip along the north edge that holds the port registers, the raw data
-registers and the two decoders and encoders.
+A bank is 118.8 um wide and 236.25 um high, with a core of 116.64 by
+234.09 um inside a 1.08 um margin. It has four lane columns, each two
+``fakeram_256x128`` stacked with a ``fakeram7_256x32`` above them, 16.72 um
+wide and 2 x 84 + 42 = 210 um tall, standing on the south core edge. The
+columns are ordered lane 0 (mirrored, pins east), channel A, lane 1 (pins
+west), lane 2 (mirrored), channel B, lane 3 (pins west), so that every macro
+faces a channel with its pins. The following table derives the width.
 
-Raw data runs up the channels to the north strip on M5, which the macros
-leave free. The macros block M1 to M4, so the express channel crosses the
-bank on M6 over them. Each express register sits near the edge that it
-drives, the eastbound one in channel B and the westbound one in channel A.
-Express pins on the west and east edges have the same height and bit order,
-so the wires between banks are straight.
+.. table:: Width of the bank
 
-The macros take 12,640 um2, 41% of the bank's 31,152 um2. Bank utilization,
-the area of cells and macros over the bank's area, is 52%, which leaves
-3,560 um2 for the cells. That is a mean of 0.17 um2 for the 21,000 cells of
-the estimate, a plan figure that the first synthesis replaces.
+   ======================================================= ==========
+   Part                                                    Size (um)
+   ======================================================= ==========
+   core margins, west and east                             2.16
+   edge strips for the express port buffers                8.64
+   four lane columns, 16.72 um each                        66.88
+   channels A and B, 18.4 um each                          36.80
+   gap between lanes 1 and 2, two halos                    4.32
+   width                                                   118.80
+   ======================================================= ==========
+
+Above the columns and their 2.16 um halo, a strip of about 21 um along the
+north edge holds the buffers of the north pins. The placer put the raw data
+registers, the decoders and encoders and nine tenths of all registers below
+it, in the channels beside the lanes that they serve.
+
+The macros block M1 to M4 and leave M5 and M6 free above them. In the routed
+bank the raw data runs from the SRAM pins through the lane selection to the
+raw data registers in the channels, mostly on M4 and M6 across the bank,
+with M3 and M5 along the channels and M6 over the columns, as the router
+chose. Detailed routing ended with no violations. The express channel
+crosses the bank on M6 over the macros. Each express register sits near the
+edge that it drives, the eastbound one in channel B and the westbound one in
+channel A. Express pins on the west and east edges have the same height and
+bit order, so the wires between banks are straight.
+
+The macros take 12,640 um2, 45% of the bank's 28,067 um2. Bank utilization,
+the area of cells, taps and macros over the core, is 53.9% in the routed
+bank, within 3 points of the 52% target. The bank came to 9,248 cells in its
+first synthesis, 44% of the estimate of 21,000, and to 14,083 cells
+(1,880 um2 without taps) when routed, with its port buffers, scan and hold
+repair. The outline was derived from the first synthesis, and the plan's
+first cut of 132 um would have held the bank at 46% utilization.
 
 8.3 Spine and top
 -----------------
@@ -559,11 +618,14 @@ centre are placed for the end banks. Ring registers sit within about 20 um of
 their pins.
 
 The top's buffers are flop-heavy. The ring input buffers hold 22 flits of
-288 bits, the response buffer five lines and the writeback buffer two, about
-9,900 flops before the miss and fill queue and the pipeline. The top is
-therefore likely to exceed its estimate of 16,000 cells. The first synthesis
-counts it, ``MFQ_DEPTH`` is then set within 8 to 24 to come nearest the
-estimate, and the planned size is corrected from that count (R12).
+288 bits, the response buffer five lines and the writeback buffer two. The
+first synthesis of the top, with 16 entries in the miss and fill queue and
+before synthesis gated any clock, counted 65,666 cells and 15,417 registers,
+four times the estimate of 16,000 cells. ``MFQ_DEPTH`` was then set to 8, the
+value within 8 to 24 that comes nearest the estimate, and the same synthesis
+gave 59,897 cells and 14,478 registers (R12). Clock gates inferred by
+synthesis then removed the hold multiplexers of the flit and line storage,
+and the top now synthesizes to 40,734 cells with 15,065 registers.
 
 8.4 Pins
 --------
@@ -576,19 +638,22 @@ pins from the interface specification, section 8.1.
 
 .. table:: Bank pins by edge
 
-   ====== ================================================================== ===== ======= ==========
-   Edge   Ports                                                              Pins  Length  Pitch
-   ====== ================================================================== ===== ======= ==========
-   north  command 13 (``cmd_valid``, ``cmd_write``, ``cmd_row``,             541   132 um  0.244 um
+   ====== ================================================================== ===== ===== ================ ========
+   Edge   Ports                                                              Pins  Layer Span             Pitch
+   ====== ================================================================== ===== ===== ================ ========
+   north  command 13 (``cmd_valid``, ``cmd_write``, ``cmd_row``,             541   M3    110.8 um         0.205 um
           ``cmd_half``, ``cmd_inject``), ``wdata`` 256, ``rdata_valid``,
           ``rdata`` and flags 261, ``clk``, ``rst_n``, scan 9
-   west   ``exp_e_in``, ``exp_w_out``                                        288   236 um  0.819 um
-   east   ``exp_e_out``, ``exp_w_in``                                        288   236 um  0.819 um
-   south  none                                                               0     132 um
-   ====== ================================================================== ===== ======= ==========
+   west   ``exp_e_in``, ``exp_w_out``                                        288   M4    2 x 34.3 um      0.24 um
+   east   ``exp_e_out``, ``exp_w_in``                                        288   M4    2 x 34.3 um      0.24 um
+   south  none                                                               0
+   ====== ================================================================== ===== ===== ================ ========
 
-The north edge is the dense one. At 0.244 um its pins need one M5 track in
-five (M5 pitch 0.048 um), so they fit in one layer. The side edges need one M6 track in twelve (M6 pitch 0.064 um).
+The north edge is the dense one. Its pins are spread evenly between points
+4 um from each corner, so they sit every fifth or sixth M3 track (M3 pitch
+0.036 um). The express pins of each side form two bands of 144 bits, 2 um
+apart around the middle of the lane columns (105 um above the south edge),
+on every fifth M4 track (M4 pitch 0.048 um).
 
 The following table counts the slice's pins from the interface
 specification, section 2. The ring pins sit at spine height and the express
@@ -596,22 +661,25 @@ pins at bank height, so each group is given against its own span.
 
 .. table:: Slice pins by edge
 
-   ====== ================================================================== ===== ============= ========
-   Edge   Ports                                                              Pins  Span          Pitch
-   ====== ================================================================== ===== ============= ========
-   west   ``ring_in_valid``, ``ring_in_flit``, ``ring_in_credit``            291   spine, 78 um  0.269 um
-   west   ``exp_e_in``, ``exp_w_out``                                        288   banks, 236 um 0.819 um
-   east   ``ring_out_valid``, ``ring_out_flit``, ``ring_out_credit``         291   spine, 78 um  0.269 um
-   east   ``exp_e_out``, ``exp_w_in``                                        288   banks, 236 um 0.819 um
-   north  AXI4-Lite 106 (addresses 24, data 64, strobes 4, responses 4,      136   582 um        4.28 um
+   ====== ================================================================== ===== ===== ============= ========
+   Edge   Ports                                                              Pins  Layer Span          Pitch
+   ====== ================================================================== ===== ===== ============= ========
+   west   ``ring_in_valid``, ``ring_in_flit``, ``ring_in_credit``            291   M4    spine, 78 um  0.269 um
+   west   ``exp_e_in``, ``exp_w_out``                                        288   M4    bank pins     0.24 um
+   east   ``ring_out_valid``, ``ring_out_flit``, ``ring_out_credit``         291   M4    spine, 78 um  0.269 um
+   east   ``exp_e_out``, ``exp_w_in``                                        288   M4    bank pins     0.24 um
+   north  AXI4-Lite 106 (addresses 24, data 64, strobes 4, responses 4,      136   M3    centre        0.5 um
           handshakes 10), ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``,
           ``ring_node_id`` 9, scan 17
-   south  none                                                               0     582 um
-   ====== ================================================================== ===== ============= ========
+   south  none                                                               0
+   ====== ================================================================== ===== ===== ============= ========
 
-The slice has 1,294 pins. The ring pins need one M4 track in five (M4 pitch
-0.048 um). The north pins sit near the centre, above the registers, where a
-span of 100 um still gives a pitch of 0.74 um.
+The slice has 1,294 pins. The ring pins sit on every fifth or sixth M4 track
+(M4 pitch 0.048 um). Each express pin stands at the height of the bank pin
+that it joins, so the wires to bank 0 and from bank 3 run straight. The
+AXI4-Lite, clock, reset and phase pins sit above the registers at the centre
+of the north edge, the node number just west of them and the scan pins near
+the east end.
 
 9 Clock and power
 =================
@@ -734,8 +802,8 @@ gives each port group's budget before and after.
 ==========
 
 The following table lists every target of the requirements, the figure that
-shows it and the check that measures it. No result is recorded in this
-revision.
+shows it and the check that measures it. The measured results are kept in
+the run records.
 
 .. table:: Targets
 
@@ -776,3 +844,29 @@ revision.
    reset lengths                16 cycles each, alone and together resets at minimum length       testbench, ``+test=reset_core``,
                                                                                                   ``+test=reset_axi``
    ============================ ================================== ============================== ======================================
+
+12 Known weaknesses
+===================
+
+The following table lists the weaknesses that are known and accepted in this
+revision, with the fix that was considered.
+
+.. table:: Known weaknesses
+
+   ============================== ================================================ =============================================
+   Weakness                       Effect                                           Possible fix, not taken
+   ============================== ================================================ =============================================
+   response credits at the read   At one line every two cycles exactly two         A sixth response slot in every ring stop,
+   hit rate                       response slots are free when the next line is    which adds 2 flits of 288 bits to each stop's
+                                  decided (section 5). One passing response        response buffer.
+                                  delays the next line, so the 34 GB/s figure
+                                  holds only with no other traffic on the link.
+   no age limit at the output     A pass-through message always wins over an       An age count on injected messages that raises
+                                  injected one of its class, so a stream of        their priority over pass-through messages
+                                  pass-through messages that fills the link in     after a limit.
+                                  every cycle can hold the slice's own messages
+                                  back without limit. The ring stays free of
+                                  deadlock, because the slot rule of section 5
+                                  keeps every class moving whatever the order
+                                  at the output.
+   ============================== ================================================ =============================================
