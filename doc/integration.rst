@@ -34,15 +34,18 @@ slice's constraints assume outside it.
    express, west   ``exp_e_in``, ``exp_w_out``                  west, bank height  ``clk``      375 ps
    express, east   ``exp_e_out``, ``exp_w_in``                  east, bank height  ``clk``      375 ps
    AXI4-Lite       ``s_axi_*``                                  north, centre      ``axi_clk``  840 ps
-   clock and phase ``clk``, ``axi_phase``                       north, centre      ``clk``
+   clock           ``clk``                                      north, centre      ``clk``
+   phase           ``axi_phase`` (output)                       north, centre      ``clk``      515 ps
    resets          ``rst_n``, ``axi_rst_n``                     north, centre      asynchronous
-   node number     ``ring_node_id``                             north              static
+   node number     ``ring_node_id``, static strap               north              ``clk``      515 ps
    scan            ``scan_en``, ``scan_in``, ``scan_out``       north              ``scan_clk``
    =============== ============================================ ================== ============ ========
 
 The ring pins sit at spine height on both side edges. The express pins have
 the same height and bit order on the west and east edges, so that slices
 placed side by side connect with straight wires. The south edge has no pins.
+``ring_node_id`` is registered once under its pins and is timed as a ``clk``
+input with the ring's budget, although it never changes.
 Inside the slice, the reset inputs reach their synchronisers within one cycle
 (0.937 ns).
 
@@ -59,8 +62,12 @@ The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
 It drives its signals from registers loaded only at ``clk`` edges that end a
 cycle with ``axi_phase`` high, and samples the slice's outputs only at those
 edges. The paths between the master and the slice then have the divided
-period of 1.874 ns, of which 840 ps is outside the slice. While the AXI reset
-holds the clock gate open, ``axi_phase`` stays high.
+period of 1.874 ns, of which 840 ps is outside the slice. ``axi_phase``
+itself is a ``clk`` output with 515 ps outside.
+
+While the AXI reset holds the clock gate open, ``axi_phase`` stays high. The
+master must therefore be held in reset by the same ``axi_rst_n``, or must
+ignore ``axi_phase`` while ``axi_rst_n`` is low.
 
 3 Resets
 ========
@@ -68,7 +75,11 @@ holds the clock gate open, ``axi_phase`` stays high.
 ``rst_n`` is the processor's core reset. It must be asserted at every ring
 stop, core and memory controller together, for at least 16 cycles, and
 released at all of them in the same cycle. A core reset of one slice while
-the ring runs is not supported. After the release the slice initialises its
+the ring runs is not supported. If r is the first cycle in which ``rst_n``
+is high, the slice takes flits from cycle r+3 on and loses any flit on
+``ring_in`` before then, so its west neighbour must send its first flit no
+earlier than cycle r+3. A neighbour that leaves the reset in the same cycle
+as the slice holds to this. After the release the slice initialises its
 tag, directory and pseudo-LRU memories for 128 cycles. During that time it
 returns no credit, sends no flit and accepts no AXI4-Lite transfer, and flits
 that arrive wait in its input buffers. ``STATUS.ready`` is set when the
@@ -78,8 +89,9 @@ initialisation ends.
 be asserted alone at any time, for at least 16 cycles. Configuration,
 counters and cache traffic are unchanged by it. A transfer in progress is
 abandoned without a response, so the master must reset its own transfer
-state at the same time. Transfers may start at the first divided edge at
-which ``s_axi_awready`` or ``s_axi_arready`` is high.
+state at the same time. The interface specification, section 6.2, gives the
+outcome of a write in progress at either reset. Transfers may start at the
+first divided edge at which ``s_axi_awready`` or ``s_axi_arready`` is high.
 
 Both resets are asserted asynchronously and released synchronously inside
 the slice. The specification, section 7.3, derives their minimum lengths.
@@ -119,6 +131,8 @@ hold to.
                                 another message on a link
    node numbers                 cores 0 to 127, core c in presence group c / 8,
                                 other nodes set by the processor
+   after the core reset         first flit to the slice no earlier than cycle r+3
+                                (section 3), every stop released in the same cycle
    ============================ ======================================================
 
 ``ring_node_id`` is a static strap with the slice's own node number. The
@@ -134,7 +148,9 @@ A core with ``GetS`` pending that receives ``Inv`` answers ``InvAck`` and uses
 the data that follows once, without caching it. A core with ``GetM`` pending
 holds a forward until its ``DataM`` has arrived. An owner answers every
 forward with ``FwdData`` until it receives ``WbAck``, and a core resends a
-request that gets ``Retry``.
+request that gets ``Retry``. A core sends no ``GetS`` or ``GetM`` for a line
+that it owns, nor for a line whose ``PutM`` still awaits ``WbAck`` or
+``Retry``.
 
 7 Scan
 ======

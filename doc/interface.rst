@@ -166,7 +166,8 @@ arrived, and its credit is on ``ring_in_credit`` one cycle later. A flit
 that passes through is on ``ring_out`` three cycles after it was on
 ``ring_in`` when the output is free and a slot downstream allows it. Five
 response slots therefore let the slice send one line every two cycles
-against a stop of its own kind.
+against a stop of its own kind, with exactly the two free slots that an
+injection needs and none to spare.
 
 3.3 Ejection
 ------------
@@ -276,8 +277,11 @@ core with a GetM pending that receives a forward for the line holds the
 forward until its DataM has arrived, and then answers it. An owner answers
 every FwdGetS or FwdGetM with FwdData, also after sending PutM, until it
 receives WbAck. After FwdGetS it keeps a shared copy; after FwdGetM it keeps
-none. A core that receives Retry sends its request again. Cores never send a
-request for a line that they own.
+none. A core that receives Retry sends its request again. A core never sends
+GetS or GetM for a line that it owns. While its PutM for a line awaits WbAck
+or Retry, a core sends no GetS or GetM for that line, because a PutM sent
+again after Retry would otherwise overwrite the line that the core has taken
+again.
 
 5.4 Errors
 ----------
@@ -338,14 +342,35 @@ AXI4-Lite slave accepts no transfer. Flits that arrive in that time wait in
 the input buffers. ``STATUS.ready`` is set when the initialisation ends. The
 express channel has no reset and keeps forwarding through a core reset. An
 AXI reset alone leaves the registers of section 7 and all cache traffic
-unchanged. A transfer in progress is abandoned without a response.
+unchanged.
+
+The outcome of an AXI4-Lite transfer in progress at a reset is given in the
+following table. Where the table allows two outcomes, either is correct.
+
+.. table:: Transfers in progress at a reset
+
+   =========================== ===================================================================
+   Reset                       Outcome
+   =========================== ===================================================================
+   ``rst_n``                   The registers of section 7 take their reset values, also when a
+                               write to them was accepted before or during the reset, and the B
+                               response of such a write may or may not be sent. A transfer that
+                               is not yet accepted waits until ``STATUS.ready`` is set.
+   ``axi_rst_n`` alone         The transfer is abandoned without a response. A write whose data
+                               has reached its register takes effect and one that has not is
+                               lost. Which of the two happens depends on where the reset falls
+                               against the transfer's last divided edges and is not defined.
+   =========================== ===================================================================
 
 When ``axi_rst_n`` is asserted, the AXI4-Lite registers first see the reset
 at ordinary divided edges. Four cycles later the clock gate is held open, so
 that ``axi_clk`` runs at the rate of ``clk`` and ``axi_phase`` stays high.
-When the reset is released, the divider restarts in a known phase, and the
-AXI4-Lite reset ends at a divided edge. Transfers may start at the first
-divided edge at which ``s_axi_awready`` or ``s_axi_arready`` is high.
+An AXI4-Lite master that uses ``axi_phase`` as its enable must therefore be
+held in reset by the same ``axi_rst_n``, or must ignore ``axi_phase`` while
+``axi_rst_n`` is low. When the reset is released, the divider restarts in a
+known phase, and the AXI4-Lite reset ends at a divided edge. Transfers may
+start at the first divided edge at which ``s_axi_awready`` or
+``s_axi_arready`` is high.
 
 7 Registers
 ===========
@@ -387,6 +412,12 @@ to the core clock and are reset by ``rst_n`` only.
 When two error events of one kind happen in one cycle, both are counted and
 the log holds the one from the lower bank or way. A clear in the same cycle
 as an event wins.
+
+An ``MC_NODE`` entry may be changed only while no memory traffic for its
+addresses is in flight, because the order of ``MemWr`` and ``MemRd`` to one
+line (section 3.2) holds only at one memory controller. A ``WAY_MASK`` write
+in the same cycle as a victim choice may or may not apply to that choice, and
+either is correct. It applies to every later one.
 
 8 Bank partition
 ================
