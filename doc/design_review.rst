@@ -7,11 +7,13 @@
 Bemidji-LLC design review
 ============================
 
-The plan was reviewed twice before design by working concrete cases through
-it, and the following table lists every fault shown (R1 to R14 from the first
-review, S1 to S6 from a second reading of the revised plan, M1 and M2 from
-the model checking of the protocol and the pipeline), with its fix and
-the test or run that covers it.
+The plan was reviewed by working concrete cases through it, and the
+following table lists every fault shown, with its fix and the test or run
+that covers it. R1 to R14 come from the first review, S1 to S6 from a second
+reading of the revised plan, M1 and M2 from the model checking of the
+protocol and the pipeline, and T1 to T16 from a review of the revised plan
+against the design as built and measured. A bench case to add is a directed
+testbench case that the finding needs and the testbench does not have yet.
 
 .. table:: Review findings
 
@@ -20,8 +22,8 @@ the test or run that covers it.
    ==== ============================================== ======== ================================================ ==============================
    R1   With lookups fixed to odd cycles and update    serious  A lookup may take the macros in any cycle. Each  ``+test=phases`` (every hit at
         writes to even ones, a hit that arrived in the          update is written in the next cycle without a    12 cycles in both phases), the
-        wrong phase waited a cycle and took 12 cycles,          lookup, and a bypass of two entries covers       Murphi pipeline model (``make
-        which left no margin.                                   updates not yet written.                         model``)
+        wrong phase waited a cycle and took 12 cycles,          lookup, and a bypass of one entry in the array   Murphi pipeline model (``make
+        which left no margin.                                   stage covers the update not yet written (M2).    model``)
    R2   Cores 0 and 1 (group 0) read a line, core 0    serious  The fast path is taken only when the presence    ``+test=coherence``, the
         sends ``GetM``, sees only its own group marked          vector is empty. Otherwise ``Inv`` goes to every Murphi message model with two
         and becomes owner without ``Inv``, and core 1           core of every marked group except the requester. cores in one group
@@ -112,4 +114,75 @@ the test or run that covers it.
         an update that was written in that cycle, so            update register suffices, since lookups are two
         the lookup uses the stale raw read.                     cycles apart and each update waits at most one
                                                                 cycle.
+   T1   Five response lines sustain one read every two serious  The specification, section 4.1, states the       ``+test=workload`` (34.15
+        cycles only if a line counts as free in the             release rule, which the design follows, and that GB/s)
+        cycle its last flit is taken and the                    the margin is zero.
+        reservation sees that in the same cycle. A
+        rule one cycle later holds the rate below 34
+        GB/s.
+   T2   A hit that arrives one cycle after another     minor    The specification, section 4.2, states that the  ``+test=phases`` (spacings of
+        request finds the pipeline busy, because                12 cycles hold for a request that finds the      2 to 16 cycles in both
+        lookups are two cycles apart, and takes 13              pipeline free and the output and a credit free,  phases); bench case to add: a
+        cycles.                                                 and that a request one cycle behind another      request one cycle behind
+                                                                waits a cycle. The throughput run sends one      another takes 13 cycles
+                                                                request every two cycles.
+   T3   A core sends GetM for a line while its PutM    serious  A rule for cores (the interface specification,   the Murphi message model,
+        for that line still awaits an answer. The PutM          section 5.3): no GetS or GetM for a line while   whose cores keep one open
+        gets Retry, the GetM makes the core owner               its PutM awaits WbAck or Retry, and no GetS or   request each, writebacks
+        again, and the PutM sent again overwrites the           GetM for a line that the core owns.              included; bench case to add
+        line that the core now holds.
+   T4   The bank section still gave the 132 um first   minor    The specification, sections 8.1, 8.2 and 8.4,    the floorplan check (53.9%),
+        cut, its macro share and a north pin pitch of           gives the built bank: 118.8 x 236.25 um, macros  the bank's LEF abstract
+        0.244 um, none of which the built bank has.             45%, utilization 53.9% routed, north pins on M3
+                                                                at 0.205 um.
+   T5   The credit loop was one slot off. Three        minor    The specification, section 5, gives the          ``+test=workload`` with the
+        response slots are held when each line is               seven-cycle loop and the zero margin. Listed as  real credit loop; the delay by
+        decided, so exactly two are free and one                a known weakness (section 12); a sixth response  passing responses is not
+        passing response delays the next line.                  slot is not taken.                               tested
+   T6   The raw data was said to run up the channels   minor    The specification, section 8.2, gives the layers the bank's detailed routing, 0
+        on M5, which the routed bank does not show.             that the router chose: M4 and M6 across the      violations
+                                                                bank, M3 and M5 in the channels, M6 over the
+                                                                columns, no violations.
+   T7   ``axi_phase`` and ``ring_node_id`` had no      minor    ``axi_phase`` is a ``clk`` output with the       the sign-off constraint and
+        budget, so their paths outside the slice were           ring's 515 ps, and ``ring_node_id`` a static     port checks
+        not bounded.                                            strap timed with the same budget, registered
+                                                                once under its pins (the specification, section
+                                                                7.1, and the integration notes).
+   T8   While the AXI reset holds the gate open,       serious  The master must be held in reset by the same     ``+test=reset_axi`` checks
+        ``axi_phase`` stays high, so a master that              ``axi_rst_n`` or must ignore ``axi_phase`` while ``axi_phase`` through the
+        uses it as an enable runs at the full ``clk``           ``axi_rst_n`` is low (the interface              reset; the rule binds the
+        rate during the reset.                                  specification, section 6.2, and the integration  master and is not tested
+                                                                notes).
+   T9   The specification said that an access in the   serious  The specification, section 7.3, follows the      ``+test=reset_core`` (a
+        first cycle after a reset waits, while the              interface. The integration notes state that a    request in cycle r+3)
+        interface drops flits before cycle r+3.                 neighbour sends its first flit no earlier than
+                                                                r+3 and that all stops leave the reset in the
+                                                                same cycle.
+   T10  The outcome of an AXI4-Lite transfer in flight minor    The interface specification, section 6.2: a core ``+test=reset_axi`` (reset in
+        at a reset was not given.                               reset resets the registers anyway and an         each cycle of a write and a
+                                                                accepted write's B may or may not be sent; under read), ``+test=reset_core`` (a
+                                                                an AXI reset alone a write whose data has        read posted during the reset)
+                                                                reached its register takes effect, and whether
+                                                                it has is not defined.
+   T11  Register writes during traffic had no rule: a  minor    ``MC_NODE`` entries change only while no memory  ``+test=regs`` (node table at
+        changed ``MC_NODE`` entry can split ``MemWr``           traffic for their addresses is in flight. A      rest); the same-cycle case is
+        and ``MemRd`` of one line over two                      ``WAY_MASK`` write in the same cycle as a victim not tested
+        controllers, and a ``WAY_MASK`` write can meet          choice may or may not apply to it (the interface
+        a victim choice.                                        specification, section 7).
+   T12  The fix of R1 in this table still gave a       minor    The documents give one entry, this table's R1    the Murphi pipeline model
+        bypass of two entries, which the design does            included.
+        not have.
+   T13  The AXI reset table labelled four cycles as    minor    The row reads 4 cycles, two ordinary divided     none needed
+        four divided edges.                                     edges (the specification, section 7.3).
+   T14  Timing figures on SRAM paths were given as     minor    The specification, section 4.2, and the budget   sign-off timing with the SRAM
+        firm, though the SRAM models have a typical             record mark them as estimates. Sign-off derates  derate
+        corner only.                                            the SRAMs by 10%.
+   T15  A pass-through stream that fills the output    minor    None. Listed as a known weakness (the            not tested
+        link in every cycle can starve the slice's              specification, section 12). Deadlock freedom
+        injected messages, because nothing limits               does not depend on it.
+        their age.
+   T16  ``MFQ_DEPTH`` was not recorded as 8, and the   minor    The specification, sections 2 and 8.3, records   the first synthesis counts
+        count that chose it was not given.                      ``MFQ_DEPTH`` = 8: the first synthesis counted
+                                                                65,666 cells with 16 entries, and 8 entries gave
+                                                                59,897.
    ==== ============================================== ======== ================================================ ==============================
