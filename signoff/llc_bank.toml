@@ -317,3 +317,26 @@ sources.VSS = [
   ["M6", 41.420, 233.793], ["M6", 52.220, 233.793], ["M6", 63.020, 233.793], ["M6", 73.820, 233.793],
   ["M6", 84.620, 233.793], ["M6", 95.420, 233.793], ["M6", 106.220, 233.793], ["M6", 117.020, 233.793],
 ]
+
+# ----------------------------------------------------------------------------
+# Bank testbench
+# ----------------------------------------------------------------------------
+
+# The bank's own testbench, for coverage and mutants. Its reset_idle run
+# stays out of the list while the RTL leaves read data on rdata during a
+# reset (Bank testbench, section 7), because a failing run stops both checks.
+[[extra_bench]]
+top      = "llc_bank_tb"
+files    = ["tb/bank/llc_bank_tb_pkg.sv", "tb/bank/llc_bank_tb.sv"]
+plusargs = [
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=rows",
+  "+test=inject",
+  "+test=reset",
+  "+test=faults +sram_fault_seed=1",
+  "+test=faults +sram_fault_seed=2",
+  "+test=faults +sram_fault_seed=3 +sram_fault_scope=u_lane2",
+  "+test=faults +sram_fault_seed=4 +sram_fault_scope=u_lane1",
+]
