@@ -103,6 +103,7 @@ PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffer
 CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
 PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_repair.tcl
+CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Rules of one level
@@ -332,6 +333,7 @@ bank-scan-sim: $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) scripts/scan_shift/scan_
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-picture
+.PHONY: slice-cts slice-route slice-final slice-picture-routed
 
 # The bank views stand in for the bank in synthesis and layout of the top:
 # the routed bank's once they exist, else the placed abstract. The slice's
@@ -347,6 +349,10 @@ slice-synth: $(llc_slice_NETLIST)
 slice-floorplan: $(llc_slice_RESULTS)/2_floorplan.odb
 slice-place: $(llc_slice_RESULTS)/3_place.odb
 slice-picture: build/llc_slice/llc_slice_placed.png build/llc_slice/llc_slice_units.png
+slice-cts: $(llc_slice_RESULTS)/4_cts.odb
+slice-route: $(llc_slice_RESULTS)/5_route.odb
+slice-final: $(llc_slice_FINAL)
+slice-picture-routed: build/llc_slice/llc_slice_routed.png
 
 build/llc_slice/keys/floorplan.key: $(SLICE_BANK_VIEWS)
 
@@ -356,6 +362,34 @@ build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scrip
 	LEF_FILES='$(SYNTH_LEFS) $(SRAMS_llc_slice:%=$(ASAP7_LEF)/%.lef) $(EXTRA_LEFS_llc_slice)' \
 	timeout 600 openroad -no_init -no_splash -gui flow/scripts/llc_slice_picture.tcl \
 	  > build/llc_slice/picture_units.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Slice scan shift
+# ----------------------------------------------------------------------------
+
+# The routed top and the routed bank's netlist shift a random stream through
+# every top chain. A chain's length is its own top flops plus those of the two
+# bank chains that it passes. Another top netlist can be given as
+# SLICE_SCAN_NETLIST.
+SLICE_SCAN_NETLIST ?= $(llc_slice_RESULTS)/6_final.v
+SLICE_SCAN_CHAINS   = $(llc_slice_RESULTS)/scan_chains.txt
+SLICE_SCAN_DIR      = build/llc_slice/scan_shift
+
+.PHONY: slice-scan-sim
+slice-scan-sim: $(SLICE_SCAN_NETLIST) $(SLICE_SCAN_CHAINS) $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) \
+                scripts/scan_shift/slice_scan_shift_tb.sv
+	@mkdir -p $(SLICE_SCAN_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SLICE_SCAN_NETLIST) > $(SLICE_SCAN_DIR)/llc_slice.v
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BANK_SCAN_NETLIST) > $(SLICE_SCAN_DIR)/llc_bank.v
+	$(SIM_CMD) --top slice_scan_shift_tb scripts/scan_shift/slice_scan_shift_tb.sv \
+	  $(SLICE_SCAN_DIR)/llc_slice.v $(SLICE_SCAN_DIR)/llc_bank.v $(KIT_CELL_MODELS) \
+	  $(SRAMS_llc_slice:%=models/%.sv) $(SRAMS_llc_bank:%=models/%.sv) \
+	  $$(awk 'FNR == NR && /^chain/ {bank[$$2] = $$4; next} \
+	          /^chain/ {printf "+length%s=%s ", $$2, $$4 + bank[$$7] + bank[$$8]}' \
+	        $(BANK_SCAN_CHAINS) $(SLICE_SCAN_CHAINS)) \
+	  > $(SLICE_SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^scan shift|passed' $(SLICE_SCAN_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -qx 'scan shift: PASS' $(SLICE_SCAN_DIR)/sim.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
