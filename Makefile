@@ -11,6 +11,7 @@ all: signoff
 
 include flow/flow.mk
 include tb/bench.mk
+include tb/bank/bench.mk
 include scripts/targets.mk
 include model/model.mk
 

@@ -463,10 +463,14 @@ on ``rdata`` with ``rdata_valid`` in cycle t+5 and beat 1 in cycle t+6. A
 write takes beat 0 of ``wdata`` in cycle t and beat 1 in t+1. A read issued
 two or more cycles after a write to the same row and half returns the written
 data. ``rdata_valid`` is low in every other cycle, and ``rdata`` and its
-flags are then zero. Bit 1 of ``rdata_corrected`` and ``rdata_uncorrectable``
-belongs to ``rdata[255:128]`` and bit 0 to ``rdata[127:0]``. The bank
-registers ``rst_n`` once more, so a command is accepted from the second cycle
-after ``rst_n`` is seen high. The top addresses line
+flags are then zero, with one exception. A beat that a core reset cancels,
+one due in cycles a+2 to a+4 when ``rst_n`` falls in cycle a, keeps
+``rdata_valid`` low but may leave its data and flags on the outputs. The top
+takes read data only with ``rdata_valid``. Bit 1 of ``rdata_corrected`` and
+``rdata_uncorrectable`` belongs to ``rdata[255:128]`` and bit 0 to
+``rdata[127:0]``. The bank registers ``rst_n`` once more, so a command in the
+first cycle in which ``rst_n`` is high is ignored, and one in the next cycle
+is taken. The top addresses line
 ``{set[6:2], way}`` of bank ``set[1:0]`` as row ``{set[6:2], way[3:1]}`` and
 half ``way[0]``.
 

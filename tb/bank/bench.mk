@@ -4,7 +4,7 @@
 # ============================================================================
 
 BANK_BENCH_BUILD ?= build/tb_bank
-BANK_BENCH_RUNS  := random1 random2 random3 rows inject reset reset_idle faults1 faults2 faults3 \
+BANK_BENCH_RUNS  := random1 random2 random3 rows inject reset faults1 faults2 faults3 \
                     faults4
 BANK_BENCH_FILES := rtl/llc_pkg.sv rtl/llc_bch_encoder.sv rtl/llc_bch_decoder.sv \
                     rtl/llc_sram_256x128.sv rtl/llc_sram_256x32.sv rtl/llc_bank.sv \

@@ -72,7 +72,6 @@ module llc_bank_tb;
   int unsigned seed      = 1;
   int unsigned fault_seed;
   bit          faults_on;
-  bit          strict_reset;
   string       fault_scope;
   int          fault_lane = -1;
   int          cycle_limit = 40000;
@@ -371,7 +370,7 @@ module llc_bank_tb;
       slot  = cycle % HISTORY;
       entry = expected[slot];
       due   = entry.at == cycle && entry.valid && !entry.cancelled;
-      if (entry.at == cycle && entry.valid && entry.cancelled && !strict_reset) begin
+      if (entry.at == cycle && entry.valid && entry.cancelled) begin
         if (rdata_valid !== 1'b0)
           fail($sformatf("beat %0d of row %0d half %0d left after the reset in cycle %0d",
                          entry.beat, entry.row, entry.half, reset_at));
@@ -676,10 +675,6 @@ module llc_bank_tb;
       "inject":     run_inject();
       "faults":     run_faults();
       "reset":      run_reset();
-      "reset_idle": begin
-        strict_reset = 1'b1;
-        run_reset();
-      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (faults_on && test_name != "faults")
