@@ -322,9 +322,7 @@ sources.VSS = [
 # Bank testbench
 # ----------------------------------------------------------------------------
 
-# The bank's own testbench, for coverage and mutants. Its reset_idle run
-# stays out of the list while the RTL leaves read data on rdata during a
-# reset (Bank testbench, section 7), because a failing run stops both checks.
+# The bank's own testbench, for coverage and mutants
 [[extra_bench]]
 top      = "llc_bank_tb"
 files    = ["tb/bank/llc_bank_tb_pkg.sv", "tb/bank/llc_bank_tb.sv"]
