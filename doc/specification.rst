@@ -870,3 +870,13 @@ revision, with the fix that was considered.
                                   keeps every class moving whatever the order
                                   at the output.
    ============================== ================================================ =============================================
+
+13 RTL freeze
+=============
+
+The RTL was frozen at commit fa745b7, once the testbench covered 100% of its
+lines and branches at both levels and caught 27 of 30 mutants at the top and
+30 of 30 at the bank. The SRAM models gained their fault injection in commit
+de314fd, which changes no read without its plusarg. A later change of the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit, and the landing checks run coverage from the freeze on.

@@ -31,6 +31,7 @@ bank_r4   llc_bank  placement      -117.1    -12,175      -3.4      0.1000    n/
 bank_r5   llc_bank  clock tree     +27.4     0            +25.1     n/a       n/a   2,032      13,653
 bank_r6   llc_bank  GDS, views     +24.0     0            +25.0     0         0     1,880      14,083
 bank_r7   llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
+bank_r8   llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
 slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425      65,666
 slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
 slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666

@@ -36,10 +36,10 @@ signoff_step() {
   grep -q '"verdict"' "$out/report.json"
 }
 
-# Lock, design, bench and mutants of both levels
+# Lock, design, bench, coverage and mutants of both levels
 step lock           signoff lock
-step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,mutants
-step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,mutants
+step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,coverage,mutants
+step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 
 # Bank through global placement, its checks, and equivalence of its netlist
 step bank_flow      make ci-flow

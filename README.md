@@ -30,8 +30,9 @@ far, the run that measured it (records in `runs/`) and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +30.0 ps (sign-off, extracted) | bank_r7 | 3f2bf7f |
-| Hold at FF, bank | slack >= 0 | +15.7 ps | bank_r7 | 3f2bf7f |
+| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +30.0 ps (sign-off, extracted) | bank_r8 | c1f8341 |
+| Hold at FF, bank | slack >= 0 | +15.7 ps | bank_r8 | c1f8341 |
+| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_r8 | c1f8341 |
 | Core clock, setup at SS, top | slack >= 0 at 0.937 ns | +85.9 ps, placed, ideal clocks | slice_r11 | 3d0c115 |
 | Read-hit throughput | >= 34 GB/s | 34.15 GB/s | bench `+test=workload` | 3f2bf7f |
 | Read-hit latency | <= 12 cycles | 12 cycles | bench `+test=workload` | 3f2bf7f |
@@ -41,7 +42,7 @@ far, the run that measured it (records in `runs/`) and the commit it ran on.
 | Clock insertion in the bank | 250 ps budget | 230 ps, skew 21.5 ps | bank_r7 | 3f2bf7f |
 | Clock insertion and skew, both levels | <= 595 ps (714 ps axi_clk), skew <= 100 ps | not measured: the top has no clock tree yet | | |
 | SLVT share | <= 32% of cells | bank 14.0%, top 10.4%, slice 12.1% | targets | e01f9fc |
-| Static IR drop, bank | <= 1% (of 3%) | 0.70% | bank_r7 | 3f2bf7f |
+| Static IR drop, bank | <= 1% (of 3%) | 0.70% | bank_r8 | c1f8341 |
 | Static IR drop, top and sum | <= 2%, sum <= 3% | not measured: the top is not routed | | |
 | Layers | bank M1 to M6, top to M7, M8 and M9 power | bank routed to M6 | bank_r7 | 3f2bf7f |
 | Cells, bank | <= 42,000 (planned 21,000) | 9,248 synthesized, 14,083 routed | bank_r7 | 3f2bf7f |
@@ -49,11 +50,15 @@ far, the run that measured it (records in `runs/`) and the commit it ran on.
 
 ## Status
 
-The design is not signed off. The bank's whole sign-off ends SIGNOFF OPEN
-with 27 checks passed and one open, mutants, listed in `signoff/pending`. The
-top is placed with setup met and has not yet been through its clock tree,
-routing or sign-off. Flat timing across both levels has run only on placement
-estimates. Open items stand in `signoff/pending`.
+The design is not signed off. The bank partition is: its whole sign-off
+(run bank_r8, commit c1f8341) ends SIGNOFF PASS with 28 checks passed. The
+top is placed with setup met and is being taken through its clock tree,
+routing and sign-off. Flat timing across both levels has run only on
+placement estimates. Open items stand in `signoff/pending`.
+
+The RTL is frozen at commit fa745b7 (the specification, section 13). The
+testbench covers 100% of the RTL's lines and branches at both levels, and
+catches 27 of 30 mutants at the top and 30 of 30 at the bank.
 
 ## Building and checking
 
