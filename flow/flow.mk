@@ -104,6 +104,7 @@ CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
 PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_repair.tcl
 CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl
+ROUTE_HOOKS_llc_slice    = flow/scripts/llc_slice_fastroute.tcl flow/scripts/llc_slice_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Rules of one level

@@ -78,3 +78,41 @@ export OR_SEED         = 7
 
 # Setup repair on the detailed placement
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired once the constraints have measured the tree, at both
+# corners. Skew is bounded by the 30 ps that port registers may lie from
+# the mean arrival.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export CLOCKED_SDC_FILE       = $(PROJECT_DIR)/constraints/llc_slice_func.sdc
+export CLOCK_WIRE_LAYER       = M5
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at both corners. Every scan flop's SI sits a short wire
+# from the flop before it, so a margin of 25 ps, the bank's, padded 13,700
+# ends with 16,000 buffers; 15 ps keeps some room for sign-off's extraction.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export FASTROUTE_TCL           = $(PROJECT_DIR)/flow/scripts/llc_slice_fastroute.tcl
+export PRE_FINAL_REPORT_TCL    = $(PROJECT_DIR)/flow/scripts/llc_slice_final_report.tcl
+export SKIP_REPORT_METRICS     = 1
+
+# The flow's own repair after global routing is left out, and hold alone is
+# repaired there.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/llc_slice_global_route.tcl
+
+# The routed bank's GDS is merged in. The fakeregfile has no layout.
+export ADDITIONAL_GDS          = $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY         = fake.*

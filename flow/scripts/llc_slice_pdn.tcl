@@ -17,7 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell grid
 # ----------------------------------------------------------------------------
 
-# The supply enters from the bumps on M9; M8 and M9 carry power only.
+# The supply enters from the bumps on M9; M8 and M9 carry power only. Straps
+# of 1.0 um and wider on M8 and M9 must keep 1.0 um apart along their length.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +26,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
 
 # Vias from M6 up are spaced so that their cuts keep the deck's distance
 add_pdn_connect -grid top -layers {M1 M2}
