@@ -29,4 +29,11 @@ SIM_CMD = $(SIM_EXE) sim -nospecify
 EQUIV_CMD          := tools/equiv.sh
 EQUIV_JOB_llc_bank := tools/equiv_llc_bank.yaml
 
+# The landing checks first see that every tool above is installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "tool $$tool is not installed"; exit 1; }; \
+	done
+
 endif
