@@ -57,7 +57,7 @@ The hold margin was raised from 15 to 25 ps after sign-off read 5 ps of hold
 slack on the express inputs at the fast corner (bank_r7), which took the hold
 buffers after the tree from 1,037 to 1,676.
 
-The constraints' helper in laypnr takes an SRAM clock pin for the reference
+The constraints' helper in the router takes an SRAM clock pin for the reference
 pin of the port budgets, since it does not skip the fakeram macros there,
 while sign-off skips them. The flow then counts the budgets from a pin
 about 10 ps early at the fast corner, which over-repairs hold on the
