@@ -1230,6 +1230,119 @@ module llc_tb;
       fail($sformatf("%0d of 300 reads were answered as hits", even + odd));
     if (even < 50 || odd < 50)
       fail("hits did not arrive in both phases");
+
+    hits_behind(lines);
+  endtask
+
+  // Latencies of a hit alone and one cycle behind another request
+  localparam int HIT_CYCLES        = 12;
+  localparam int HIT_BEHIND_CYCLES = 13;
+
+  function automatic int answer_latency(int key, longint t_sent);
+    foreach (answers[i])
+      if (answers[i].core == key / 256 && answers[i].t_sent == t_sent)
+        return answers[i].latency;
+    return -1;
+  endfunction
+
+  task automatic wait_sent(int key);
+    longint start;
+    start = now;
+    while (reqs.exists(key) && reqs[key].t_sent < 0 && now - start < 100)
+      @(tick);
+    if (!reqs.exists(key) || reqs[key].t_sent < 0)
+      fail($sformatf("bench: request of core %0d not sent in 100 cycles", key / 256));
+  endtask
+
+  function automatic void check_latency(int key, longint t_sent, int expected, string what);
+    int latency;
+    latency = answer_latency(key, t_sent);
+    if (latency != expected)
+      fail($sformatf("%s on ring_in in cycle %0d took %0d cycles, expected %0d", what, t_sent,
+                     latency, expected));
+  endfunction
+
+  // Two requests queued in one cycle go on ring_in in consecutive cycles.
+  // The first is a hit, or a read of a line whose miss waits for MemData,
+  // which takes a lookup and gets Retry.
+  task automatic hit_behind(int lead_core, line_addr_t lead_line, bit lead_hit, int core,
+                            line_addr_t line);
+    int     lead_key;
+    int     key;
+    longint lead_sent;
+    longint sent;
+    string  lead;
+    lead_key = request(lead_core, OP_GETS, lead_line);
+    key      = request(core, OP_GETS, line);
+    if (!lead_hit)
+      reqs[lead_key].expect_retry = 1'b1;
+    wait_sent(lead_key);
+    wait_sent(key);
+    lead_sent = reqs[lead_key].t_sent;
+    sent      = reqs[key].t_sent;
+    if (sent != lead_sent + 1)
+      fail($sformatf("bench: requests on ring_in in cycles %0d and %0d, not consecutive", lead_sent, sent));
+    lead = lead_hit ? "a hit" : "a request that gets Retry";
+    wait_request(key);
+    check_latency(key, sent, HIT_BEHIND_CYCLES, {"hit one cycle behind ", lead});
+    if (lead_hit) begin
+      wait_request(lead_key);
+      check_latency(lead_key, lead_sent, HIT_CYCLES, "hit one cycle ahead of another");
+    end
+  endtask
+
+  task automatic hits_behind(line_addr_t lines [$]);
+    line_addr_t busy;
+    int         miss;
+    int         key;
+    int         tried [2][3];
+    tried        = '{'{0, 0, 0}, '{0, 0, 0}};
+    slice_log_on = 1'b1;
+    answers.delete();
+    for (int round = 0; round < 8; round++) begin
+      int phase;
+      wait_idle();
+      if (round % 2 == 1)
+        wait_cycles(1);
+
+      // Alone
+      key = request(round, OP_GETS, lines[round]);
+      wait_sent(key);
+      phase = int'(reqs[key].t_sent % 2);
+      tried[phase][0]++;
+      begin
+        longint sent;
+        sent = reqs[key].t_sent;
+        wait_request(key);
+        check_latency(key, sent, HIT_CYCLES, "hit with the pipeline free");
+      end
+      wait_idle();
+
+      // Behind a hit
+      wait_cycles(round % 2);
+      hit_behind(8 + round, lines[8 + round], 1'b1, 16 + round, lines[16 + round]);
+      tried[int'(answers[answers.size() - 1].t_sent % 2)][1]++;
+      wait_idle();
+
+      // Behind a request that gets Retry
+      busy = random_line_in(2 + 4 * round);
+      hold_memdata[busy] = 1'b1;
+      miss = request(24 + round, OP_GETS, busy);
+      wait_for_log(CLS_REQ, OP_MEMRD, busy);
+      wait_cycles(8 + round % 2);
+      hit_behind(32 + round, busy, 1'b0, 40 + round, lines[24 + round % 8]);
+      tried[int'(answers[answers.size() - 1].t_sent % 2)][2]++;
+      release_memdata(busy);
+      wait_request(miss);
+    end
+    wait_idle();
+    slice_log_on = 1'b0;
+    $display("phases: hits alone at %0d cycles, one cycle behind a hit or a retried request at %0d, tried in even and odd cycles %0d/%0d, %0d/%0d, %0d/%0d",
+             HIT_CYCLES, HIT_BEHIND_CYCLES, tried[0][0], tried[1][0], tried[0][1], tried[1][1],
+             tried[0][2], tried[1][2]);
+    for (int kind = 0; kind < 3; kind++)
+      if (tried[0][kind] == 0 || tried[1][kind] == 0)
+        fail($sformatf("bench: latency case %0d not tried in both phases", kind));
   endtask
 
   // ==========================================================================
