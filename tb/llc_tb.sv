@@ -406,6 +406,7 @@ module llc_tb;
         in_sent_times[chosen].push_back(now);
         tx_index  = 0;
         tx_active = 1'b1;
+        check_core_rules(tx_msg);
         arrived(tx_msg, now);
         tx_msg.t_first = now;
         if (tx_msg.pass)
@@ -1507,6 +1508,7 @@ module llc_tb;
     line_addr_t y;
     int         first;
     int         second;
+    line_t      forwarded;
     store_percent = 100;
     cycle_limit   = 12000;
     slice_log_on  = 1'b1;
@@ -1580,6 +1582,41 @@ module llc_tb;
     wait_request(first);
     wait_request(second);
     serve(88, OP_GETM, x);
+
+    // PutM retried behind a FwdGetS. The old owner answers the forward from
+    // the data of its PutM, and the PutM sent again after Retry must get
+    // WbAck and be discarded. It is sent again with other data, so that a
+    // write of it shows in the reads that follow.
+    x = random_line_in(26);
+    serve(112, OP_GETM, x);
+    forwarded = truth_value(x);
+    slice_log.delete();
+    rsp_delay_extra[112] = 60;
+    first  = request(120, OP_GETS, x);
+    second = request(112, OP_PUTM, x);
+    reqs[second].expect_retry = 1'b1;
+    while (reqs.exists(second) && reqs[second].t_sent < 0)
+      @(tick);
+    reqs[second].data = ~forwarded;
+    wait_request(first);
+    wait_request(second);
+    rsp_delay_extra.delete();
+    if (count_log(CLS_REQ, OP_FWDGETS, x, 112) != 1)
+      fail("PutM behind a FwdGetS: no FwdGetS to the old owner");
+    if (count_log(CLS_RSP, OP_RETRY, x, 112) != 1 || count_log(CLS_RSP, OP_WBACK, x, 112) != 1)
+      fail($sformatf("PutM behind a FwdGetS: %0d Retry and %0d WbAck to the old owner, expected one each",
+                     count_log(CLS_RSP, OP_RETRY, x, 112), count_log(CLS_RSP, OP_WBACK, x, 112)));
+    serve(96, OP_GETS, x);
+    foreach (slice_log[i])
+      if (slice_log[i].hdr.cls == CLS_RSP && slice_log[i].hdr.opcode == OP_DATAS &&
+          (slice_log[i].hdr.dest == 120 || slice_log[i].hdr.dest == 96) && slice_log[i].data != forwarded)
+        fail($sformatf("PutM behind a FwdGetS: DataS to core %0d is not the forwarded line (word 0 %h, forwarded %h, PutM sent again %h)",
+                       slice_log[i].hdr.dest, slice_log[i].data[31:0], forwarded[31:0], ~forwarded[31:0]));
+    slice_log.delete();
+    serve(88, OP_GETM, x);
+    if (count_log(CLS_REQ, OP_INV, x) != 24)
+      fail($sformatf("GetM after the discarded PutM: %0d Inv, expected 24 to groups 12, 14 and 15",
+                     count_log(CLS_REQ, OP_INV, x)));
 
     // Forward overtakes DataM: the new owner holds it until its data arrives
     x = random_line_in(25);

@@ -180,6 +180,22 @@ package llc_tb_agents;
     return request_key(core, tag);
   endfunction
 
+  // A core sends no GetS or GetM for a line that it owns or whose PutM
+  // still awaits WbAck or Retry
+  function automatic void check_core_rules(msg_t m);
+    if (m.pass || m.unexpected || m.hdr.cls != CLS_REQ || m.core < 0 ||
+        (m.hdr.opcode != OP_GETS && m.hdr.opcode != OP_GETM))
+      return;
+    if (core_state(m.core, m.line) == C_M)
+      fail($sformatf("bench: core %0d sent %s for line %h, which it owns", m.core,
+                     op_name(CLS_REQ, m.hdr.opcode), m.line));
+    foreach (reqs[key])
+      if (key != m.owner_key && reqs[key].core == m.core && reqs[key].line == m.line &&
+          reqs[key].op == OP_PUTM)
+        fail($sformatf("bench: core %0d sent %s for line %h while its PutM awaits an answer",
+                       m.core, op_name(CLS_REQ, m.hdr.opcode), m.line));
+  endfunction
+
   function automatic void core_store(int core, line_addr_t line);
     core_line_t c;
     c = core_get(core, line);
