@@ -231,6 +231,8 @@ module llc_tb;
   logic [1:0]   rd_resp = '0;
   longint       ar_cycle = 0;
   longint       aw_cycle = 0;
+  longint       w_cycle = 0;
+  longint       b_cycle = 0;
   bit           wr_keep = 0;
   bit           rd_keep = 0;
   bit           ready_watch = 0;
@@ -543,6 +545,7 @@ module llc_tb;
       if (m_wvalid && s_wready) begin
         w_done   = 1'b1;
         m_wvalid = 1'b0;
+        w_cycle  = now;
       end
       if (s_bvalid) begin
         if (!wr_busy)
@@ -553,6 +556,7 @@ module llc_tb;
           wr_resp     = s_bresp;
           wr_busy     = 1'b0;
           wr_finished = 1'b1;
+          b_cycle     = now;
         end
       end
       if (m_arvalid && s_arready) begin
@@ -633,6 +637,9 @@ module llc_tb;
       fail("axi_phase low while the AXI4-Lite reset is held");
     if (axi_in_reset && now > axi_assert_cycle && now <= axi_assert_cycle + 3 && s_phase == s_phase_prev)
       fail("axi_phase stopped alternating within four cycles of the AXI4-Lite reset");
+    if (axi_in_reset && now >= axi_assert_cycle + 8 && (s_bvalid || s_rvalid))
+      fail($sformatf("AXI4-Lite %s response valid in cycle %0d of the AXI4-Lite reset",
+                     s_bvalid ? "B" : "R", now - axi_assert_cycle));
   endfunction
 
   // ==========================================================================
@@ -1917,6 +1924,66 @@ module llc_tb;
     check_reg(REG_MC_NODE0 + 12'h8, 32'h102, "after the core reset");
   endtask
 
+  // A write cut by a core reset. One taken before or during the reset leaves
+  // the register at its reset value, with or without its B. One not yet
+  // taken waits for the initialisation, is taken at the first divided edge
+  // with ready and takes effect.
+  task automatic core_reset_in_write();
+    int counts [3];
+    counts = '{default: 0};
+    for (int k = 0; k < 14; k++) begin
+      logic [15:0] mask;
+      longint      taken;
+      bit          waiting;
+      bit          aw_before;
+      string       what;
+      mask = 16'h0F0F ^ 16'(16'h0110 << (k % 8));
+      what = $sformatf("core reset %0d cycles into a write", k);
+      axi_post_write(REG_WAY_MASK, {16'h0, mask}, 4'hF, k % 3);
+      wait_cycles(k);
+      core_reset_assert(0.25);
+      core_reset_release(RESET_MIN);
+      aw_before = aw_done;
+      while (!(wr_finished && aw_done && w_done) &&
+             now < core_release_cycle + INIT_CYCLES + 60)
+        @(tick);
+      if (!(aw_done && w_done)) begin
+        fail($sformatf("%s: write not taken after the initialisation", what));
+        wr_busy      = 1'b0;
+        wr_abandoned = 1'b1;
+        continue;
+      end
+      taken = (aw_cycle > w_cycle) ? aw_cycle : w_cycle;
+      if (taken < core_release_cycle) begin
+        counts[0]++;
+        if (!wr_finished) begin
+          counts[1]++;
+          wr_busy      = 1'b0;
+          wr_abandoned = 1'b1;
+        end
+        way_mask = 16'hFFFF;
+      end else begin
+        counts[2]++;
+        if (taken - core_release_cycle < INIT_CYCLES)
+          fail($sformatf("%s: write taken %0d cycles after the reset, during the initialisation",
+                         what, taken - core_release_cycle));
+        if (!aw_before && wr_mode == 0)
+          check_first_transfer(1'b0, what);
+        if (!wr_finished || wr_resp !== RESP_OKAY)
+          fail($sformatf("%s: write taken after the initialisation answered %0s", what,
+                         wr_finished ? $sformatf("%0d", wr_resp) : "nothing"));
+        way_mask = mask;
+      end
+      ready_watch = 1'b0;
+      check_reg(REG_WAY_MASK, {16'h0, way_mask}, what);
+    end
+    $display("reset_core: writes cut by a core reset, %0d taken before it (%0d of them without B), %0d taken after the initialisation",
+             counts[0], counts[1], counts[2]);
+    if (counts[0] == 0 || counts[2] == 0)
+      fail("bench: the core reset did not fall both before and after a write was taken");
+    set_way_mask(16'hFFFF);
+  endtask
+
   task automatic run_reset_core();
     line_addr_t pool [$];
     int         cores [$];
@@ -1940,6 +2007,7 @@ module llc_tb;
     bg_percent      = 0;
     bg_pass_percent = 0;
     wait_idle();
+    core_reset_in_write();
   endtask
 
   // ==========================================================================
@@ -1955,6 +2023,7 @@ module llc_tb;
     logic [8:0]  new_node;
     int          answers_before;
     int          answers_in_reset;
+    int          outcomes [4][2];
     cycle_limit = 12000;
     for (int set = 0; set < 2; set++)
       for (int i = 0; i < 12; i++)
@@ -1971,13 +2040,19 @@ module llc_tb;
     mc_node[1] = 9'h141;
     answers_in_reset = 0;
 
-    // Reset in each cycle of a write
+    // Reset in each cycle of a write. A write answered before the reset has
+    // reached its register, and one never presented cannot have.
+    outcomes = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
     for (int k = 0; k < 12; k++) begin
+      bit answered;
+      bit presented;
       old_node     = mc_node[5];
       new_node     = 9'(old_node ^ (9'h011 << (k % 4)));
       axi_post_write(REG_MC_NODE0 + 12'h14, {23'h0, new_node}, 4'hF, k % 3);
       wait_cycles(k);
       answers_before = data_answers;
+      answered  = wr_finished;
+      presented = wr_busy || wr_finished;
       axi_reset_assert();
       axi_post_read(REG_MC_NODE0 + 12'h14, 1'b1);
       axi_reset_release(RESET_MIN);
@@ -1987,10 +2062,22 @@ module llc_tb;
       if (resp !== RESP_OKAY || (value !== {23'h0, old_node} && value !== {23'h0, new_node}))
         fail($sformatf("MC_NODE5 reads %h after a write cut by the AXI4-Lite reset (old %h, new %h)",
                        value, old_node, new_node));
+      else if (answered && value !== {23'h0, new_node})
+        fail($sformatf("MC_NODE5 lost a write answered before the AXI4-Lite reset (reads %h, written %h)",
+                       value, new_node));
+      else if (!presented && value !== {23'h0, old_node})
+        fail($sformatf("MC_NODE5 took a write that the AXI4-Lite reset stopped before it was presented (reads %h)",
+                       value));
+      outcomes[{answered, presented}][value === {23'h0, new_node}]++;
       mc_node[5] = value[8:0];
       check_reg(REG_WAY_MASK, 32'h0FF0, "after the AXI4-Lite reset");
       check_reg(REG_MC_NODE0 + 12'h4, 32'h141, "after the AXI4-Lite reset");
     end
+
+    $display("reset_axi: writes cut by the AXI4-Lite reset, taken and lost: %0d and %0d before they were presented, %0d and %0d in progress, %0d and %0d after their B",
+             outcomes[0][1], outcomes[0][0], outcomes[1][1], outcomes[1][0], outcomes[3][1], outcomes[3][0]);
+    if (outcomes[0][0] == 0 || outcomes[1][0] + outcomes[1][1] == 0 || outcomes[3][1] == 0)
+      fail("bench: the AXI4-Lite reset did not fall before, during and after a write");
 
     // Reset in each cycle of a read
     for (int k = 0; k < 10; k++) begin
