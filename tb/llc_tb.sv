@@ -2339,6 +2339,96 @@ module llc_tb;
   // regs: every register, responses, strobes and routing
   // ==========================================================================
 
+  // WAY_MASK written during misses to one set, between the one-way masks of
+  // ways 2 and 3. Each fill leaves a sharer, so the victim is named by its
+  // Inv. A victim whose Inv leaves before the write is taken follows the old
+  // mask, a miss that arrives after the B the new one, and a victim chosen
+  // in between either.
+  task automatic mask_during_misses();
+    line_addr_t held [2];
+    int         old_way;
+    int         counts [3][2];
+    int         core;
+    logic [1:0] resp;
+    counts = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    core   = 0;
+    slice_log_on = 1'b1;
+    for (int w = 0; w < 2; w++) begin
+      set_way_mask(16'h4 << w);
+      held[w] = random_line_in(84);
+      serve(8 * w, OP_GETS, held[w]);
+    end
+    old_way = 1;
+    for (int round = 0; round < 16; round++) begin
+      for (int n = 0; n < 4; n++) begin
+        line_addr_t line;
+        int         key;
+        longint     sent;
+        longint     taken;
+        longint     inv_time [2];
+        int         evicted;
+        int         rule;
+        line = random_line_in(84);
+        core = (core + 9) % CORES;
+        slice_log.delete();
+        if (n == 1 && round < 6) begin
+          axi_post_write(REG_WAY_MASK, {16'h0, 16'h4 << (1 - old_way)}, 4'hF, round % 3);
+          wait_cycles(6 - round);
+        end
+        key = request(core, OP_GETS, line);
+        if (n == 1 && round >= 6) begin
+          wait_cycles(round - 6);
+          axi_post_write(REG_WAY_MASK, {16'h0, 16'h4 << (1 - old_way)}, 4'hF, round % 3);
+        end
+        wait_sent(key);
+        sent = reqs[key].t_sent;
+        wait_request(key);
+        if (n == 1) begin
+          axi_wait_write(REG_WAY_MASK, resp);
+          if (resp !== RESP_OKAY)
+            fail($sformatf("WAY_MASK write during a miss answered %0d", resp));
+          way_mask = 16'h4 << (1 - old_way);
+        end
+        for (int w = 0; w < 2; w++) begin
+          int at;
+          at = log_index(CLS_REQ, OP_INV, held[w]);
+          inv_time[w] = (at < 0) ? -1 : slice_log[at].t_first;
+        end
+        if ((inv_time[0] < 0) == (inv_time[1] < 0)) begin
+          fail($sformatf("miss %0d of mask round %0d: %s of the lines in ways 2 and 3 evicted", n, round,
+                         (inv_time[0] < 0) ? "neither" : "both"));
+          continue;
+        end
+        evicted = (inv_time[0] < 0) ? 1 : 0;
+
+        // Old mask, new mask or either
+        taken = (aw_cycle > w_cycle) ? aw_cycle : w_cycle;
+        if (n == 0 || !(aw_done && w_done && taken < inv_time[evicted]))
+          rule = 0;
+        else if (sent > b_cycle)
+          rule = 1;
+        else
+          rule = 2;
+        if (rule == 2)
+          counts[2][evicted != old_way]++;
+        else begin
+          counts[rule][evicted != old_way]++;
+          if ((evicted != old_way) != rule)
+            fail($sformatf("miss %0d of mask round %0d on ring_in in cycle %0d evicted way %0d, the %s mask allows way %0d (write taken in cycle %0d, B in cycle %0d)",
+                           n, round, sent, 2 + evicted, rule ? "new" : "old", 2 + (rule ? 1 - old_way : old_way),
+                           taken, b_cycle));
+        end
+        held[evicted] = line;
+      end
+      old_way = 1 - old_way;
+    end
+    $display("regs: WAY_MASK written during misses, victims under the old and new masks: %0d and %0d before the write, %0d and %0d after it, %0d and %0d in between",
+             counts[0][0], counts[0][1], counts[1][0], counts[1][1], counts[2][0], counts[2][1]);
+    if (counts[0][0] + counts[0][1] == 0 || counts[1][0] + counts[1][1] == 0)
+      fail("bench: no miss before or after the WAY_MASK write");
+    slice_log_on = 1'b0;
+  endtask
+
   task automatic run_regs();
     logic [11:0] ro [7] = '{REG_ID, REG_STATUS, REG_TAG_ERR_CNT, REG_TAG_ERR_LOG, REG_DATA_ERR_CNT,
                             REG_DATA_ERR_LOG, REG_PROTO_ERR_CNT};
@@ -2353,7 +2443,7 @@ module llc_tb;
     int          second;
     int          third;
     int          fourth;
-    cycle_limit = 12000;
+    cycle_limit = 20000;
 
     // Reset values
     for (int a = 0; a < 12'h60; a += 4)
@@ -2491,6 +2581,8 @@ module llc_tb;
     wait_request(second);
     wait_request(fourth);
     slice_log_on = 1'b0;
+
+    mask_during_misses();
 
     // Defaults back
     set_way_mask(16'hFFFF);
