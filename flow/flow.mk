@@ -102,7 +102,8 @@ PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffer
                            $(wildcard flow/scripts/llc_bank_*.tcl)
 CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
-PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_repair.tcl
+PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_scan_enable.tcl \
+                           flow/scripts/llc_slice_repair.tcl
 CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_slice    = flow/scripts/llc_slice_fastroute.tcl flow/scripts/llc_slice_global_route.tcl
 

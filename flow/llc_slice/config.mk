@@ -62,11 +62,15 @@ export MACRO_ROWS_HALO_Y  = 2.16
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_regions.tcl
 
 # Clock gate test enables onto scan_en and the scan swap after the
-# floorplan, the chains through the banks after the first global placement
+# floorplan, the chains through the banks after the first global placement,
+# and the scan enable's buffer tree after the second
 export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/scripts/llc_slice_scan_enable.tcl
 export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_CELL         = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_TREE_CELL         = BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -76,6 +80,10 @@ export PLACE_DENSITY   = 0.60
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
 
+# Repair keeps a tenth of each slew limit in hand, since the scan enable's
+# upper nets read some 5% slower on the global routes than on the placement.
+export SLEW_MARGIN     = 10
+
 # Setup repair on the detailed placement
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
 
@@ -83,22 +91,24 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Timing is repaired once the constraints have measured the tree, at both
-# corners. Skew is bounded by the 30 ps that port registers may lie from
-# the mean arrival.
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_pre_cts.tcl
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export CLOCKED_SDC_FILE       = $(PROJECT_DIR)/constraints/llc_slice_func.sdc
-export CLOCK_WIRE_LAYER       = M5
+# The SRAM and bank clock pins stay on the tree, and timing is repaired once
+# the constraints have measured it, at both corners. The tree may spend skew
+# on the paths from the spine centre to the ring outputs and the end banks,
+# within the 100 ps that the specification allows across both levels. The
+# tree builder keeps the port registers at the mean arrival.
+export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/scripts/llc_slice_pre_cts.tcl
+export POST_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export CLOCKED_SDC_FILE        = $(PROJECT_DIR)/constraints/llc_slice_func.sdc
+export CLOCK_WIRE_LAYER        = M5
 export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 60
-export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -max_skew 100 -useful_skew 60 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING  = 1
 
-# Hold is repaired at both corners. Every scan flop's SI sits a short wire
-# from the flop before it, so a margin of 25 ps, the bank's, padded 13,700
-# ends with 16,000 buffers; 15 ps keeps some room for sign-off's extraction.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 10
+# Every scan flop's SI sits a short wire from the flop before it, so a hold
+# margin of 25 ps, the bank's, padded 13,700 ends with 16,000 buffers; 15 ps
+# keeps some room for sign-off's extraction.
+export HOLD_SLACK_MARGIN       = 15
+export SETUP_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Routing and finish

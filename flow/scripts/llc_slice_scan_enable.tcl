@@ -1,0 +1,129 @@
+# ============================================================================
+# llc_slice_scan_enable.tcl
+# Buffer tree of the scan enable by location
+# ============================================================================
+
+# scan_en reaches every scan flop, every clock gate and the four banks. Both
+# modes hold it by case analysis, so repair leaves the port's net alone, and
+# the buffers that it did add formed a chain 22 levels deep whose longest
+# nets ran 400 um. After global placement, when the loads stand near their
+# final places, those buffers go, the loads are grouped by place into
+# clusters, and each level of buffers into clusters of the level below,
+# until the port drives a handful of buffers.
+
+set block  [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+
+# The port's own buffer stays, and the tree hangs from it
+set port_loads [$enable getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+  foreach term [$port_buffer getITerms] {
+    if {[$term isOutputSignal]} {
+      set enable [$term getNet]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffers placed so far
+# ----------------------------------------------------------------------------
+
+set buffers {}
+set nets [list $enable]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend buffers [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+proc centre {term} {
+  set box [$term getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# Buffers of one level, each driving at most fanout loads within a square bin
+proc buffer_level {loads bin fanout cell level} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set size   [ord::microns_to_dbu $bin]
+  set groups [dict create]
+  foreach load $loads {
+    lassign [centre $load] x y
+    dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" $load
+  }
+  set inputs {}
+  set index 0
+  dict for {key members} $groups {
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set cluster [lrange $members $first [expr {$first + $fanout - 1}]]
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+      set net    [odb::dbNet_create $block "scan_enable_${level}_$index"]
+      set sum_x 0
+      set sum_y 0
+      foreach load $cluster {
+        lassign [centre $load] x y
+        incr sum_x $x
+        incr sum_y $y
+        $load disconnect
+        $load connect $net
+      }
+      foreach term [$buffer getITerms] {
+        if {[$term isOutputSignal]} {
+          $term connect $net
+        } elseif {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+      $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $inputs
+}
+
+set loads {}
+foreach term [$enable getITerms] {
+  if {[$term isInputSignal]} {
+    lappend loads $term
+  }
+}
+set count [llength $loads]
+
+# Levels
+set loads [buffer_level $loads 20.0  16 $::env(SCAN_ENABLE_LEAF_CELL) 1]
+set leaves [llength $loads]
+set loads [buffer_level $loads 80.0  12 $::env(SCAN_ENABLE_TREE_CELL) 2]
+set loads [buffer_level $loads 160.0 12 $::env(SCAN_ENABLE_TREE_CELL) 3]
+set loads [buffer_level $loads 640.0 12 $::env(SCAN_ENABLE_TREE_CELL) 4]
+foreach load $loads {
+  $load connect $enable
+}
+
+# Repair would otherwise string the leaves up again. The levels above stay
+# free, so that repair can buffer their long wires.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_1_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "Scan enable: [llength $buffers] buffers removed, $count loads under $leaves leaf buffers, [llength $loads] buffers on the port."
