@@ -71,9 +71,9 @@ reason = "asynchronously asserted resets, released through two-stage synchronise
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, through the banks' chains, whose scan inputs the RTL ties low"
 
 [[allow]]
 what   = "unread_input"
