@@ -43,13 +43,18 @@ slice_r8  llc_slice placement      +75.8     0            -15.0     0.0939    n/
 slice_r9  llc_slice placement      +59.7     0            -2.0      0.0936    n/a   10,131     60,196
 slice_r10 llc_slice placement      +69.4     0            -1.7      0.0946    n/a   10,289     60,673
 slice_r11 llc_slice placement      +85.9     0            -2.9      0.0929    n/a   10,354     60,893
+slice_r12 llc_slice sign-off (1)   -106.2    -9,345       +3.3      2         0     n/a        n/a
+slice_r13 llc_slice sign-off       -66.4     -1,881       +5.7      2         0     12,275     76,220
+slice_r14 llc_slice sign-off (1)   +29.4     0            +11.9     1         0     12,115     74,578
 ========= ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
-spare. The placed and clock tree areas of the bank count its taps, and the
+spare. Sign-off (1) is a run of the timing checks alone. The placed and clock tree areas of the bank count its taps, and the
 routed ones, as sign-off gives them, count neither taps nor fill. The placed
 pictures are ``bank_r2_placed.png`` and ``slice_r2_placed.png``, and those of
 the slice from slice_r3 on show its units in colour (``slice_rN_placed.png``).
 From slice_r4 on, the slice's placement ends with a setup repair, and from slice_r6 on it reads the
 routed bank's views. The routed
-bank is shown in ``bank_r6_routed.png``.
+bank is shown in ``bank_r6_routed.png`` and the routed top in
+``slice_r14_routed.png``. The slice's router violations are those of the
+router's own check, and its cell counts leave out taps, fill and decap.
