@@ -27,7 +27,6 @@ within 11 ps of the mean arrival, against the 46.9 ps that sign-off allows.
 .. code-block:: text
 
    Scan enable: 1551 buffers removed, 17006 loads under 1115 leaf buffers, 2 buffers on the port.
-   [INFO CTS-0920] The tree has skew on purpose, planned within 37 ps; -max_skew 0 asks for none. Hold is left to repair_timing.
    post_cts slow  setup_wns     13.5 setup_tns        0.0 hold_wns     36.9
    global_route slow  setup_wns     -8.2 setup_tns      -18.9 hold_wns     36.5
    global_route fast  setup_wns    246.6 setup_tns        0.0 hold_wns     15.0
