@@ -100,8 +100,8 @@ M4 above and every east-west wire of the ring and of the buses to banks 0 and
 1 must pass. The cells there were 67% of the area against 45 to 58% along
 the rest of the spine row, and repair buffers on those wires made up 878
 of the 1,734 um2 of cells. Holding back a tenth of each layer, as the bank
-does, gives the global route no overflow at its first pass and 2 edges of one
-track each after repair.
+does, leaves 2 edges over by one track each, both with free tracks, and the
+placement that this setting gives differs from the one before.
 
 Detailed routing left 42 spacing faults on the M8 and M9 straps, whose 0.4 um
 gaps break the 1.0 um that the technology LEF asks between wires of 1 um and
