@@ -97,3 +97,35 @@ slow corner (the mean of early and late arrival), within the budget of
 0.25 ns, and the SRAM clock pins arrive within the registers' spread. Every
 figure on a path that starts or ends at an SRAM is an estimate, because the
 SRAMs have typical-only views, and the set derates their delays by 10%.
+
+5 Flat timing of the first routed slice
+=======================================
+
+Flat timing across both levels (the flat timing script, on the routed top
+of slice run r14 and the routed bank of bank run r6, with extracted
+parasitics and propagated clocks, functional mode, slow corner) gives the
+time outside each bank in each of the four contexts. The following table
+lists it in ps against the budget, with the worst setup slack through the
+group.
+
+============ ====== ============= ============= ============= =============
+Group        Budget u_bank0       u_bank1       u_bank2       u_bank3
+============ ====== ============= ============= ============= =============
+Command      450    511.5 (+215)  302.4 (+415)  226.2 (+482)  452.4 (+265)
+Write data   450    527.3 (+176)  363.9 (+305)  415.9 (+280)  574.7 (+163)
+Read data    450    765.4 (-183)  697.3 (-49)   738.1 (-90)   760.0 (-172)
+Express in   500    450.9 (+164)  227.2 (+366)  250.8 (+346)  456.6 (+207)
+Express out  500    525.4 (+143)  346.4 (+346)  316.7 (+378)  515.2 (+169)
+Scan in      450    477.1 (+250)  520.0 (+206)  503.3 (+229)  482.5 (+245)
+Scan out     450    581.4 (0)     591.2 (0)     659.6 (0)     580.1 (0)
+============ ====== ============= ============= ============= =============
+
+The read data misses in every context. The banks' registers are clocked 429
+to 469 ps after the root and the top's 328 to 375 ps, so the top's capture
+of the read return comes about 100 ps early, which the read data's time
+outside shows. The command and write data exceed their budgets at the end
+banks but keep positive slack, because the same skew helps paths into the
+bank. The set is therefore not rebudgeted yet: the top's tree must first
+bring its registers to the banks' arrival (the clock skew target), and the
+rebudget then follows from the flat figures of that layout. The times
+outside count from the mean clock arrival at the bank's registers.

@@ -16,7 +16,7 @@ placed four times along the south edge, each with 12 SRAM macros and a
 double-error-correcting BCH code. An express channel of 144 bits each way
 crosses the banks with one register per bank.
 
-![Placed slice top with its four banks](runs/slice_r11_placed.png)
+![Routed slice top with its four banks](runs/slice_r14_routed.png)
 
 The specification is in `doc/` (`doc/specification.rst`, with the ports,
 messages and registers in `doc/interface.rst`), the review record in
@@ -30,31 +30,43 @@ far, the run that measured it (records in `runs/`) and the commit it ran on.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_r8 | c1f8341 |
+| Whole sign-off, top | SIGNOFF PASS | not passed: slack, slew, IR drop, equivalence open (`signoff/pending`) | slice_r13 | 27c59d3 |
 | Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +30.0 ps (sign-off, extracted) | bank_r8 | c1f8341 |
 | Hold at FF, bank | slack >= 0 | +15.7 ps | bank_r8 | c1f8341 |
-| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_r8 | c1f8341 |
-| Core clock, setup at SS, top | slack >= 0 at 0.937 ns | +85.9 ps, placed, ideal clocks | slice_r11 | 3d0c115 |
-| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | bench `+test=workload` | 3f2bf7f |
-| Read-hit latency | <= 12 cycles | 12 cycles | bench `+test=workload` | 3f2bf7f |
-| Express channel latency | exactly 4 cycles | 4 to 4 cycles | bench `+test=workload` | 3f2bf7f |
+| Core clock, setup at SS, top alone | slack >= 0 at 0.937 ns | +29.4 ps (sign-off timing checks, extracted) | slice_r14 | e339200 |
+| Hold at FF, top alone | slack >= 0 | +11.9 ps | slice_r14 | e339200 |
+| Flat timing across both levels, SS and FF | slack >= 0 in every bank context | setup -183.3 ps (read data from the end banks), hold -21.6 ps (scan lockups) | flat timing on slice_r14 | e339200 |
+| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | bench `+test=workload` | 858bfd2 |
+| Read-hit latency | <= 12 cycles | 12 cycles | bench `+test=workload` | 858bfd2 |
+| Express channel latency | exactly 4 cycles | 4 to 4 cycles | bench `+test=workload` | 858bfd2 |
 | Bank utilization | 52% | 53.9% (routed) | targets | e01f9fc |
 | Channels between banks and spine | <= 12 um | 10.8 um between banks, 2.4 um to the spine | targets | e01f9fc |
-| Clock insertion in the bank | 250 ps budget | 230 ps, skew 21.5 ps | bank_r7 | 3f2bf7f |
-| Clock insertion and skew, both levels | <= 595 ps (714 ps axi_clk), skew <= 100 ps | not measured: the top has no clock tree yet | | |
-| SLVT share | <= 32% of cells | bank 14.0%, top 10.4%, slice 12.1% | targets | e01f9fc |
+| Clock insertion | <= 595 ps (714 ps axi_clk) | 469 ps at the latest bank register, 355 ps on axi_clk | flat timing on slice_r14 | e339200 |
+| Clock skew across both levels | <= 100 ps | 141 ps (top registers early against the banks') | flat timing on slice_r14 | e339200 |
+| SLVT share | <= 32% of cells | bank 14.0%, top 20.0% | bank_r6, slice_r14 | e339200 |
 | Static IR drop, bank | <= 1% (of 3%) | 0.70% | bank_r8 | c1f8341 |
-| Static IR drop, top and sum | <= 2%, sum <= 3% | not measured: the top is not routed | | |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | bank routed to M6 | bank_r7 | 3f2bf7f |
-| Cells, bank | <= 42,000 (planned 21,000) | 9,248 synthesized, 14,083 routed | bank_r7 | 3f2bf7f |
-| Cells, top | <= 32,000 planned, 48,000 synthesized | 40,734 synthesized | slice_r11 | 3d0c115 |
+| Static IR drop, top | <= 2% (of 3%) | 4.34% on VDD, 3.65% on VSS | slice_r13 | 27c59d3 |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | as required, no router violation | bank_r8, slice_r14 | e339200 |
+| Cells, bank | <= 42,000 (planned 21,000) | 9,248 synthesized, 14,083 routed | bank_r8 | c1f8341 |
+| Cells, top | <= 32,000 planned, 48,000 synthesized | 40,734 synthesized, 74,578 routed | slice_r14 | e339200 |
+| Placed cells, slice | about 100,000 | 74,578 top + 4 x 14,083 banks = 130,910 | slice_r14 | e339200 |
+
+SRAM timing rests on the kit's typical-only SRAM models, derated by 10%, so
+every slack on an SRAM path is an estimate.
 
 ## Status
 
 The design is not signed off. The bank partition is: its whole sign-off
 (run bank_r8, commit c1f8341) ends SIGNOFF PASS with 28 checks passed. The
-top is placed with setup met and is being taken through its clock tree,
-routing and sign-off. Flat timing across both levels has run only on
-placement estimates. Open items stand in `signoff/pending`.
+top is routed to GDS with the banks merged, and its timing checks meet setup
+and hold at both corners (slice_r14), but its whole sign-off is open on the
+IR drop of its grid, the scan enable's slew, and the equivalence of the
+banks' stitched scan inputs, and flat timing across both levels misses on
+the read return and on skew, because the top's registers are clocked about
+100 ps before the banks'. Every open item stands in `signoff/pending` with its
+figure. The bank constraint set has its first budgets and the flat figures
+of each port group (`doc/budget.rst`), and is not yet rebudgeted or frozen.
 
 The RTL is frozen at commit fa745b7 (the specification, section 13). The
 testbench covers 100% of the RTL's lines and branches at both levels, and
