@@ -235,3 +235,29 @@ SS, and their minimum delays of 0 are left to the hold slack. With
 propagated clocks, the slice's port budgets count from the mean arrival over
 all registers of the flat design, banks included, where sign-off of the top
 alone takes the top's registers.
+
+7 Run on the routed slice
+=========================
+
+``make targets`` ran again on the routed top of slice run r14 and the routed
+bank of bank run r6, with extracted parasitics and the trees of both levels.
+It printed the following lines.
+
+.. code-block:: text
+
+   PASS  utilization  53.9% on llc_bank 6_final, limit 52% +/- 3 points
+   PASS  channels     widest 10.80 um on llc_slice 6_final, limit 12 um
+   PASS  slvt         17.4% over the slice, 14.0% bank, 20.0% top, limit 32% per level and in total
+   FAIL  ir_drop      no sign-off report of llc_slice gives ir_drop_pct yet
+   FAIL  flat_timing  5 of 5 contexts fail; report build/flat_timing/report.txt
+   FAIL  clock_tree   insertion 469 ps on clk and 355 ps on axi_clk, limits 595 and 714 ps; skew 141 ps, limit 100 ps
+   PASS  four_state   no control output unknown after reset, RTL in rtl
+   4 passed, 3 failed
+
+The IR check found no figure because the top's whole sign-off on this
+layout had not finished; the run on the layout before it gave 4.34% on VDD
+against the top's 2%. Flat timing misses setup by 183.3 ps on the read data
+from the end banks and hold by 21.6 ps at the scan lockup latches, and the
+skew across the levels is 141 ps, because the top's registers are clocked
+about 100 ps before the banks'. The budget record, section 5, gives the time
+outside each bank. All three misses stand in the pending list.
