@@ -67,8 +67,20 @@ The failures have these causes.
   round 0 of a way mask), with the testbench as it stood in the work tree
   during the run, so the layout is not its cause.
 
-LVS, routing, grid, placement, crossings, structure, power and the corners
-pass. The following table compares the routed runs.
+* record: ``runs/signoff.csv`` has no row for the top until a whole run is
+  recorded.
+
+DRC, LVS, routing, grid, placement, crossings, structure, power, the
+constraint checks (clocks, sdc, constrained, exceptions), levels and goals
+pass. The run took 93 minutes, 57 of them in DRC, and ends as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL llc_slice (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, equiv, rtl, ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every failing item now stands in ``signoff/pending``. Excerpts of the run
+are in ``slice_signoff_excerpt.txt``. The following table compares the
+routed runs.
 
 ==================== ============ ============
 Figure               slice_r12    slice_r13
