@@ -80,8 +80,7 @@ corners, with 29.4 ps of setup at SS and 11.9 ps of hold at FF. The scan
 enable's tree still breaks the slew limit on 10 pins, the inputs of the
 level-3 buffers, whose nets from the two level-4 buffers span the halves of
 the die without a repeater. The constraint checks (clocks, sdc, constrained,
-exceptions) passed on slice_r13 with the same constraints and were still
-running on this layout when this record was written.
+exceptions) pass too, so electrical is the one failing check of the run.
 
 .. code-block:: text
 
