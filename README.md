@@ -18,10 +18,9 @@ crosses the banks with one register per bank.
 
 ![Routed slice top with its four banks](runs/slice_r14_routed.png)
 
-The specification is in `doc/` (`doc/specification.rst`, with the ports,
-messages and registers in `doc/interface.rst`), the review record in
-`doc/design_review.rst`, and the bank constraint set's budget record in
-`doc/budget.rst`.
+The specification, the interface specification (ports, messages and
+registers), the design review record and the bank constraint set's budget
+record are in `doc/`, the run records in `runs/`.
 
 ## Targets and results
 
@@ -66,7 +65,8 @@ banks' stitched scan inputs, and flat timing across both levels misses on
 the read return and on skew, because the top's registers are clocked about
 100 ps before the banks'. Every open item stands in `signoff/pending` with its
 figure. The bank constraint set has its first budgets and the flat figures
-of each port group (`doc/budget.rst`), and is not yet rebudgeted or frozen.
+of each port group (the budget record, section 5), and is not yet
+rebudgeted or frozen.
 
 The RTL is frozen at commit fa745b7 (the specification, section 13). The
 testbench covers 100% of the RTL's lines and branches at both levels, and
@@ -92,5 +92,5 @@ bank's netlist with its RTL, and the early constraint checks of both levels.
 The project needs the installed sign-off command `signoff`, OpenROAD,
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, KLayout and Verilator,
 and the synthesis, place-and-route, simulation and equivalence tools that
-`tools/README.rst` names with their versions and steps. Builds go to `build/`,
+the tools' own description in `tools/` names with their versions and steps. Builds go to `build/`,
 which is best a link to a folder outside the checkout.
