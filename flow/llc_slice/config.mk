@@ -71,6 +71,7 @@ export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_LEAF_CELL         = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_TREE_CELL         = BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_REPEATER_DISTANCE = 100
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -119,6 +119,71 @@ foreach load $loads {
   $load connect $enable
 }
 
+# ----------------------------------------------------------------------------
+# Repeaters on the upper nets
+# ----------------------------------------------------------------------------
+
+# The upper levels span up to half the die, and their routed wires broke
+# the slew limit where repair had seen none on the placement. Every load
+# further than the repeater distance from its driver is reached through a
+# chain of repeaters spaced evenly along the way.
+proc repeat_far_loads {net limit cell prefix} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set reach  [ord::microns_to_dbu $limit]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set start [list [$box xCenter] [$box yCenter]]
+  } else {
+    set start [centre $driver]
+  }
+  lassign $start start_x start_y
+  set added 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [centre $term] x y
+    set steps [expr {int(ceil(double(abs($x - $start_x) + abs($y - $start_y)) / $reach))}]
+    if {$steps < 2} continue
+    set feed $net
+    for {set step 1} {$step < $steps} {incr step} {
+      set name "${prefix}_$::repeater_index"
+      incr ::repeater_index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      foreach buffer_term [$buffer getITerms] {
+        if {[$buffer_term isInputSignal]} {
+          $buffer_term connect $feed
+        } elseif {[$buffer_term isOutputSignal]} {
+          $buffer_term connect $output
+        }
+      }
+      $buffer setLocation [expr {$start_x + ($x - $start_x) * $step / $steps}] \
+                          [expr {$start_y + ($y - $start_y) * $step / $steps}]
+      $buffer setPlacementStatus PLACED
+      set feed $output
+      incr added
+    }
+    $term disconnect
+    $term connect $feed
+  }
+  return $added
+}
+
+set ::repeater_index 0
+set repeaters 0
+foreach net [$block getNets] {
+  if {[regexp {^scan_enable_[34]_} [$net getName]]} {
+    incr repeaters [repeat_far_loads $net $::env(SCAN_ENABLE_REPEATER_DISTANCE) $::env(SCAN_ENABLE_TREE_CELL) scan_enable_repeater]
+  }
+}
+incr repeaters [repeat_far_loads $enable $::env(SCAN_ENABLE_REPEATER_DISTANCE) $::env(SCAN_ENABLE_TREE_CELL) scan_enable_repeater]
+
 # Repair would otherwise string the leaves up again. The levels above stay
 # free, so that repair can buffer their long wires.
 foreach inst [$block getInsts] {
@@ -126,4 +191,4 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-puts "Scan enable: [llength $buffers] buffers removed, $count loads under $leaves leaf buffers, [llength $loads] buffers on the port."
+puts "Scan enable: [llength $buffers] buffers removed, $count loads under $leaves leaf buffers, [llength $loads] buffers on the port, $repeaters repeaters."
