@@ -36,7 +36,10 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. They were set
+# once from flat timing across both levels: each is the top's time outside
+# plus half the group's slack, in the bank context that needs most, and the
+# set is frozen.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 
@@ -44,16 +47,20 @@ set outside [at_mean_arrival $port_clock]
 # Command and write data, north edge
 # ----------------------------------------------------------------------------
 
-set command_ports [get_ports {rst_n cmd_valid cmd_write cmd_row[*] cmd_half cmd_inject[*] wdata[*]}]
-set_input_delay {*}$outside -max 450 $command_ports
+set command_ports [get_ports {rst_n cmd_valid cmd_write cmd_row[*] cmd_half cmd_inject[*]}]
+set_input_delay {*}$outside -max 655 $command_ports
 set_input_delay {*}$outside -min 0   $command_ports
+
+set write_ports [get_ports {wdata[*]}]
+set_input_delay {*}$outside -max 695 $write_ports
+set_input_delay {*}$outside -min 0   $write_ports
 
 # ----------------------------------------------------------------------------
 # Read data, north edge
 # ----------------------------------------------------------------------------
 
 set read_ports [get_ports {rdata_valid rdata[*] rdata_corrected[*] rdata_uncorrectable[*]}]
-set_output_delay {*}$outside -max 450 $read_ports
+set_output_delay {*}$outside -max 630 $read_ports
 set_output_delay {*}$outside -min 0   $read_ports
 
 # ----------------------------------------------------------------------------
@@ -62,17 +69,20 @@ set_output_delay {*}$outside -min 0   $read_ports
 
 set express_inputs  [get_ports {exp_e_in[*] exp_w_in[*]}]
 set express_outputs [get_ports {exp_e_out[*] exp_w_out[*]}]
-set_input_delay  {*}$outside -max 500 $express_inputs
+set_input_delay  {*}$outside -max 640 $express_inputs
 set_input_delay  {*}$outside -min 0   $express_inputs
-set_output_delay {*}$outside -max 500 $express_outputs
+set_output_delay {*}$outside -max 570 $express_outputs
 set_output_delay {*}$outside -min 0   $express_outputs
 
 # ----------------------------------------------------------------------------
 # Scan, north edge
 # ----------------------------------------------------------------------------
 
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -max 450 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+# The top holds scan_en constant in both modes, so flat timing gives it no
+# time outside, and it keeps its first budget.
+set_input_delay  {*}$outside -max 450 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 670 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 565 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

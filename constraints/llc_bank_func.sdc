@@ -9,8 +9,8 @@
 
 create_clock -name clk -period 937 [get_ports clk]
 
-# The top's tree reaches the bank clock pin 250 ps after its root.
-set_clock_latency -source 250 [get_clocks clk]
+# The top's tree reaches the bank clock pin 200 ps after its root.
+set_clock_latency -source 200 [get_clocks clk]
 
 set port_clock clk
 

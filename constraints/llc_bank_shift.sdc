@@ -9,8 +9,8 @@
 
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
-# The top's tree reaches the bank clock pin 250 ps after its root.
-set_clock_latency -source 250 [get_clocks scan_clk]
+# The top's tree reaches the bank clock pin 200 ps after its root.
+set_clock_latency -source 200 [get_clocks scan_clk]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -39,14 +39,16 @@ The following table lists the budget of each port group.
 =============== ============================================================ ===== =========== ===========
 Group           Ports                                                        Dir   Before (ns) After (ns)
 =============== ============================================================ ===== =========== ===========
-Command         ``cmd_valid``, ``cmd_write``, ``cmd_row``, ``cmd_half``,     in    0.45
+Command         ``cmd_valid``, ``cmd_write``, ``cmd_row``, ``cmd_half``,     in    0.45        0.655
                 ``cmd_inject``, ``rst_n``
-Write data      ``wdata``                                                    in    0.45
-Read data       ``rdata_valid``, ``rdata``, ``rdata_corrected``,             out   0.45
+Write data      ``wdata``                                                    in    0.45        0.695
+Read data       ``rdata_valid``, ``rdata``, ``rdata_corrected``,             out   0.45        0.630
                 ``rdata_uncorrectable``
-Express in      ``exp_e_in``, ``exp_w_in``                                   in    0.50
-Express out     ``exp_e_out``, ``exp_w_out``                                 out   0.50
-Scan            ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)            both  0.45
+Express in      ``exp_e_in``, ``exp_w_in``                                   in    0.50        0.640
+Express out     ``exp_e_out``, ``exp_w_out``                                 out   0.50        0.570
+Scan enable     ``scan_en``                                                  in    0.45        0.45
+Scan in         ``scan_in``                                                  in    0.45        0.670
+Scan out        ``scan_out``                                                 out   0.45        0.565
 =============== ============================================================ ===== =========== ===========
 
 The bank clock latency is the top's insertion to the bank clock pin. It is
@@ -58,8 +60,8 @@ The following table lists the clock latency budget.
 =============================== =========== ===========
 Latency                         Before (ns) After (ns)
 =============================== =========== ===========
-Top root to bank clock pin      0.25
-Bank clock pin to its registers 0.25
+Top root to bank clock pin      0.25        0.20
+Bank clock pin to its registers 0.25        0.25
 =============================== =========== ===========
 
 3 Placed and routed bank
@@ -98,7 +100,7 @@ slow corner (the mean of early and late arrival), within the budget of
 figure on a path that starts or ends at an SRAM is an estimate, because the
 SRAMs have typical-only views, and the set derates their delays by 10%.
 
-5 Flat timing of the first routed slice
+4 Flat timing of the first routed slice
 =======================================
 
 Flat timing across both levels (the flat timing script, on the routed top
@@ -129,3 +131,43 @@ bank. The set is therefore not rebudgeted yet: the top's tree must first
 bring its registers to the banks' arrival (the clock skew target), and the
 rebudget then follows from the flat figures of that layout. The times
 outside count from the mean clock arrival at the bank's registers.
+
+The bank's timing views of that run were also wrong. They were written from
+an extraction that never reached the timer, so their arcs held no wire: the
+clock tree path read 136 ps for the real 249 ps, and ``clk`` to ``rdata``
+read about 230 ps for the real 540 ps. The top's tree therefore clocked the
+bank pins too late, and the top's own timing saw the read return 250 ps too
+early. The views are now written with the extraction handed to the timer.
+
+5 Rebudget
+==========
+
+The set was rebudgeted once, from flat timing of slice run r15a (the top
+rebuilt against the corrected views) and bank run r8, both routed, with
+extracted parasitics and propagated clocks, functional mode, slow corner. The
+top's registers then see the clock at 407 to 456 ps and the banks' at 417 to
+452 ps, and every path across a bank boundary meets setup and hold. As the
+specification, section 10, prescribes, each new budget is the top's time
+outside plus half of the group's worst slack, taken in the bank context that
+needs most, and rounded up to 5 ps. The scan enable is held constant at the
+top in both modes, so it has no flat figure and keeps its budget. The
+following table lists the figures in ps, as time outside with the worst setup
+slack through the group.
+
+============ ============= ============= ============= ============= =======
+Group        u_bank0       u_bank1       u_bank2       u_bank3       New
+============ ============= ============= ============= ============= =======
+Command      599.2 (+112)  509.6 (+210)  285.5 (+427)  558.0 (+165)  655
+Write data   645.3 (+99)   524.8 (+223)  472.4 (+228)  634.2 (+90)   695
+Read data    593.7 (+72)   538.4 (+124)  494.4 (+152)  578.6 (+93)   630
+Express in   571.0 (+132)  239.3 (+363)  250.8 (+362)  535.1 (+175)  640
+Express out  449.6 (+217)  331.0 (+362)  312.6 (+380)  456.5 (+223)  570
+Scan in      564.3 (+162)  602.3 (+127)  580.4 (+127)  547.9 (+162)  670
+Scan out     536.9 (+45)   492.3 (+79)   529.5 (+62)   523.8 (+38)   565
+============ ============= ============= ============= ============= =======
+
+The top's tree reached the bank clock pins 185 to 198 ps after the root, so
+that latency budget becomes 0.20 ns, and the banks' own insertion of 209 to
+212 ps keeps its 0.25 ns. The bank was then built once against the new set
+(bank run r9), which is frozen from that build on.
+

@@ -130,13 +130,13 @@ close $channel
 
 # Groups of the budget record: name, direction, budget in ps, port pattern
 set groups {
-  command     in  450 {^(rst_n|cmd_valid|cmd_write|cmd_row\[|cmd_half|cmd_inject\[)}
-  write_data  in  450 {^wdata\[}
-  read_data   out 450 {^rdata(_valid$|\[|_corrected\[|_uncorrectable\[)}
-  express_in  in  500 {^exp_[ew]_in\[}
-  express_out out 500 {^exp_[ew]_out\[}
-  scan_in     in  450 {^(scan_en|scan_in\[)}
-  scan_out    out 450 {^scan_out\[}
+  command     in  655 {^(rst_n|cmd_valid|cmd_write|cmd_row\[|cmd_half|cmd_inject\[)}
+  write_data  in  695 {^wdata\[}
+  read_data   out 630 {^rdata(_valid$|\[|_corrected\[|_uncorrectable\[)}
+  express_in  in  640 {^exp_[ew]_in\[}
+  express_out out 570 {^exp_[ew]_out\[}
+  scan_in     in  670 {^scan_in\[}
+  scan_out    out 565 {^scan_out\[}
 }
 set period      937.0
 set uncertainty 30.0
@@ -201,7 +201,7 @@ foreach bank $banks {
   # Clock latency from the root to the bank's clock pin, and on to the mean
   # of its registers, taken at the bank's first clock cell
   if {!$tree} {
-    puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank clock_top clk 250 none -]
+    puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank clock_top clk 200 none -]
     puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank clock_bank clk 250 none -]
     continue
   }
@@ -209,7 +209,7 @@ foreach bank $banks {
   foreach leaf [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input"] {
     set arrival [expr {max($arrival, [get_property $leaf arrival_max_rise])}]
   }
-  puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8s clk" $bank clock_top clk 250 $arrival -]
+  puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8s clk" $bank clock_top clk 200 $arrival -]
   puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8s clk" $bank clock_bank clk 250 [expr {$mean - $arrival}] -]
 }
 close $channel
