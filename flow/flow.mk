@@ -133,7 +133,7 @@ $$($(1)_NETLIST): build/$(1)/keys/synth.key
 
 # Floorplan: outline, SRAMs, pins, taps and power grid
 build/$(1)/keys/floorplan.key: FORCE $$($(1)_NETLIST)
-	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) $$(FLOORPLAN_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) $$(FLOORPLAN_HOOKS_$(1)) $$(EXTRA_LIBS_$(1)) $$(EXTRA_LEFS_$(1)) $$(EXTRA_FAST_LIBS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 	$$(call orfs,$(1)) $$(FLOORPLAN_STEPS)
@@ -193,7 +193,8 @@ VIEW_CORNERS = slow fast typical
 
 define late_rules
 $(1)_FINAL = $$(addprefix $$($(1)_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds)
-$(1)_VIEWS = build/$(1)/views/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/views/$(1)_%.lib)
+$(1)_VIEWS = build/$(1)/views/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/views/$(1)_%.lib) \
+  build/$(1)/views/$(1)_slow_budget.lib
 
 # Clock tree and its repair
 build/$(1)/keys/cts.key: FORCE $$($(1)_RESULTS)/3_place.odb
@@ -233,14 +234,16 @@ build/$(1)/$(1)_routed.png: $$($(1)_RESULTS)/6_final.def flow/scripts/picture.tc
 	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$(1)/picture_routed.log 2>&1
 
 # Views for the level above
-$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb flow/scripts/write_views.tcl
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb flow/scripts/write_views.tcl scripts/budget_view.py
 	@mkdir -p build/$(1)/views
 	grep -v set_driving_cell $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/6_final_views.sdc
 	for corner in $$(VIEW_CORNERS); do \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_final_$$$$corner \
 	    VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_ROUTED=1 \
-	    CORNERS=$$$$corner || exit 1; \
+	    VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
 	done
+	python3 scripts/budget_view.py build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_slow_slack.txt \
+	  build/$(1)/views/$(1)_slow_budget.lib
 endef
 
 $(eval $(call late_rules,llc_bank))
@@ -343,7 +346,8 @@ bank-scan-sim: $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) scripts/scan_shift/scan_
 SLICE_BANK_DIR   = $(if $(wildcard build/llc_bank/views/llc_bank_slow.lib),build/llc_bank/views,$(llc_bank_RESULTS))
 SLICE_BANK_VIEWS = $(addprefix $(SLICE_BANK_DIR)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib)
 EXTRA_LEFS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank.lef
-EXTRA_LIBS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank_slow.lib
+EXTRA_LIBS_llc_slice = $(CURDIR)/$(or $(wildcard build/llc_bank/views/llc_bank_slow_budget.lib),$(SLICE_BANK_DIR)/llc_bank_slow.lib)
+EXTRA_FAST_LIBS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank_fast.lib
 
 build/llc_slice/keys/synth.key: $(SLICE_BANK_VIEWS)
 

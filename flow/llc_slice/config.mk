@@ -29,7 +29,10 @@ SRAM_NAMES = fakeram7_128x64 fakeregfile_64x64
 # until it is routed
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(BANK_DIR)/llc_bank.lef
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc_bank_slow.lib
+# The layout reads the bank's slow view padded to its port budgets, so that
+# the top keeps to the times outside the bank that the bank was closed to.
+BANK_SLOW_LIB := $(or $(wildcard $(ROUTED_BANK)/llc_bank_slow_budget.lib),$(BANK_DIR)/llc_bank_slow.lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_SLOW_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc_bank_fast.lib
 
 # ----------------------------------------------------------------------------
