@@ -155,7 +155,7 @@ proc repeat_far_loads {net limit cell prefix} {
       set name "${prefix}_$::repeater_index"
       incr ::repeater_index
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block "${name}_output"]
       foreach buffer_term [$buffer getITerms] {
         if {[$buffer_term isInputSignal]} {
           $buffer_term connect $feed
