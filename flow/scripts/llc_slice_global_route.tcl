@@ -7,11 +7,7 @@
 # wires on buffer chains that double back across the spine, which cost the
 # top up to 110 ps of setup. The setup repair of the clock tree stage stands,
 # and only hold is repaired here, at both corners, against the global routes.
-# Slew is repaired first, since a few nets that met the limit on the
-# placement's estimate broke it on their global routes.
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -end_incremental
