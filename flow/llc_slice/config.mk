@@ -84,11 +84,11 @@ export PLACE_DENSITY   = 0.60
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
 
-# Repair keeps a fifth of each slew limit in hand, since long nets read up
-# to 13% slower once routed than on the placement (0.36 ns against 0.32 on
-# two data nets with a margin of a tenth). A slew repair on the global
-# routes is no way out: it buffered thousands of ring and bus wires.
-export SLEW_MARGIN     = 20
+# Repair keeps 15% of each slew limit in hand, since long nets read up to
+# 13% slower once routed than on the placement (0.36 ns against 0.32 on two
+# data nets with a margin of a tenth). A slew repair on the global routes is
+# no way out: it buffered thousands of ring and bus wires.
+export SLEW_MARGIN     = 15
 
 # Setup repair on the detailed placement
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
