@@ -362,7 +362,7 @@ proc next_scan_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
           return $inst
         }
-        if {[regexp {^(BUF|HB|INV|DLL)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV|DLL)} $master]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend further [$out getNet]
