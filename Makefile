@@ -29,7 +29,7 @@ ci:
 signoff-bank: $(llc_bank_FINAL) $(llc_bank_VIEWS)
 	signoff run signoff/llc_bank.toml
 
-signoff-slice: signoff-bank $(llc_slice_FINAL)
+signoff-slice: signoff-bank $(SLICE_ECO_FINAL)
 	signoff run signoff/llc_slice.toml
 
 # The command's verdicts, then the project's own checks on the same layouts

@@ -408,3 +408,64 @@ slice-scan-sim: $(SLICE_SCAN_NETLIST) $(SLICE_SCAN_CHAINS) $(BANK_SCAN_NETLIST) 
 ci-flow: build/llc_bank/checks/3_3_place_gp.pass
 
 check-floorplan: build/llc_bank/checks/floorplan.pass $(if $(wildcard $(llc_slice_RESULTS)/3_place.odb),build/llc_slice/checks/floorplan.pass)
+
+# ----------------------------------------------------------------------------
+# Slice threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+
+# The routed top is copied to a variant of its own, where a first session
+# finds the flavour swaps that repair the last setup misses and a second
+# makes them on the routed database alone. The final report and the GDS of
+# that variant are the top's sign-off layout.
+SLICE_ECO         = build/llc_slice/results/asap7/llc_slice/eco
+SLICE_ECO_FINAL   = $(addprefix $(SLICE_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
+ECO_SETUP_MARGIN ?= 5
+
+build/llc_slice/keys/eco.key: FORCE $(llc_slice_FINAL)
+	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb flow/scripts/eco_threshold_swaps.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN))
+
+$(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
+	rm -rf $(SLICE_ECO)
+	mkdir -p $(SLICE_ECO)
+	cp $(addprefix $(llc_slice_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 5_route.sdc) $(SLICE_ECO)/
+	for step in plan apply; do \
+	  $(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold_swaps.tcl \
+	    RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) || exit 1; \
+	done
+	$(call orfs,llc_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+.PHONY: slice-eco
+slice-eco: $(SLICE_ECO_FINAL)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both
+# levels, the top's from its sign-off layout at the two corners it is
+# signed off at
+HANDOFF = build/handoff
+SLICE_VIEW_CORNERS = slow fast
+SLICE_HANDOFF_VIEWS = $(HANDOFF)/llc_slice.lef $(SLICE_VIEW_CORNERS:%=$(HANDOFF)/llc_slice_%.lib)
+
+$(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) flow/scripts/write_views.tcl
+	@mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SLICE_ECO)/6_final.sdc > $(SLICE_ECO)/6_final_views.sdc
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc \
+	    VIEW_DIR=$(CURDIR)/$(HANDOFF) VIEW_ROUTED=1 CORNERS=$$corner || exit 1; \
+	done
+
+.PHONY: views
+views: $(llc_bank_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF)
+	cp $(addprefix $(llc_bank_RESULTS)/,6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/
+	for file in $(HANDOFF)/6_final.*; do mv $$file $(HANDOFF)/llc_bank.$${file##*.}; done
+	cp build/llc_bank/views/llc_bank.lef $(VIEW_CORNERS:%=build/llc_bank/views/llc_bank_%.lib) $(HANDOFF)/
+	cp constraints/llc_bank.sdc constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc $(HANDOFF)/
+	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/llc_slice.gds
+	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/llc_slice.v
+	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/llc_slice.spef
+	cp constraints/llc_slice.sdc constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -37,6 +37,12 @@ proc newest_database {level} {
     set found    [list $stage $kind $odb]
     set previous [file mtime $odb]
   }
+
+  # The top's sign-off layout is the final database of its threshold swaps
+  set eco [file dirname [results_dir $level]]/eco/6_final.odb
+  if {[lindex $found 0] eq "6_final" && [file exists $eco] && [file mtime $eco] >= $previous} {
+    set found [list 6_final "routed, threshold swaps" $eco]
+  }
   return $found
 }
 
