@@ -163,8 +163,9 @@ and ``rst_n`` and ``axi_rst_n`` must be held high during shift.
 8 Hand-off views
 ================
 
-The Makefile builds the following views of the slice for hand-off, from the
-repository and the installed tools:
+``make views`` builds the following views of both levels for hand-off into
+``build/handoff``, from the repository and the installed tools. The slice's
+views come from its sign-off layout, after the threshold swaps.
 
 * GDS of the slice, with the four banks merged
 * LEF abstract of the slice, and of the bank
@@ -175,3 +176,15 @@ repository and the installed tools:
 
 The hand-off also holds the frozen bank constraint set with its budget
 record, and the flat timing reports of the slice in every bank context.
+
+9 Supply
+========
+
+The slice takes VDD and VSS from bumps on M9, one grid of 16 um pads at a
+43.2 um pitch for each rail. The VDD pads are centred at x = 11.68 + 43.2 i
+and y = 21.6 + 43.2 j um from the die's origin, and the VSS pads at
+x = 30.28 + 43.2 i and y = 43.2 + 43.2 j um. Each pad lies over two of its
+rail's M9 straps, which are 2.0 um wide at a 7.2 um pitch (VDD centred at
+x = 8.08 + 7.2 m, VSS at x = 5.08 + 7.2 m). The static drop was analysed
+with these feed points, and another bump plan needs a new analysis.
+

@@ -717,8 +717,8 @@ within the skew limit where flat timing needs it (R11).
 ---------
 
 Static IR drop may not exceed 3% of the supply in total, and the drops of
-the two levels add. The bank keeps 1% (6.3 mV at 0.63 V) and the top 2%
-(12.6 mV). The following table gives the macro power that the analysis
+the two levels add. The bank keeps 1% and the top 2%. The drop is analysed
+at the typical corner, so these are 7 mV and 14 mV of the 0.7 V supply. The following table gives the macro power that the analysis
 assumes.
 
 .. table:: Macro power
@@ -733,8 +733,27 @@ assumes.
    all macros                   61                  150.4
    ============================ ====== ============ ==========
 
-A bank's macros take 32.8 mW (52 mA at 0.63 V), which the bank's own grid
-must carry within its 1%. The supply is fed from bumps on M9.
+A bank's macros take 32.8 mW (47 mA at 0.7 V), which the bank's own grid
+must carry within its 1%. The supply is fed from bumps on M9, one grid of
+16 um pads at a 43.2 um pitch for each rail. Each bank draws about a fifth
+of the slice's power through its M6 pins, and the macros of the tag row take
+several milliwatts each within a few microns, so the top's grid is denser
+above both. The following table gives the top's grid.
+
+.. table:: Top power grid
+
+   ============ ============================ ==========================================
+   Layer        Straps of each rail          Where
+   ============ ============================ ==========================================
+   M1, M2       0.018 um rails               every row
+   M5           0.12 um at 5.4 um            core; 1.08 um over the SRAMs
+   M6           0.288 um at 5.4 um           core; 2.7 um over the SRAMs
+   M7           0.544 um at 10.8 um          core; 5.4 um over the banks
+   M8, M9       2.0 um at 7.2 um             whole die, power only
+   ============ ============================ ==========================================
+
+The kit allows no M8 or M9 strap wider than 2.0 um, so the upper mesh is
+made dense rather than wide.
 
 9.3 Layers and cells
 --------------------
@@ -796,7 +815,32 @@ the delay on the top's side. The new outside budget is that delay plus half
 of the slack, so the top and the bank each keep half. A path that fails flat
 is repaired on the side that exceeds its budget before the split. The bank is
 then built once against the new set, which is frozen. The budget record
-gives each port group's budget before and after.
+gives each port group's budget before and after. The following table gives
+the frozen set.
+
+.. table:: Frozen bank budgets
+
+   ============================ ============================== ======== ========
+   Group                        Ports                          Outside  Inside
+   ============================ ============================== ======== ========
+   command                      ``cmd_*``, ``rst_n``           0.655 ns 0.252 ns
+   write data                   ``wdata``                      0.695 ns 0.212 ns
+   read data                    ``rdata_valid``, ``rdata``,    0.630 ns 0.277 ns
+                                ``rdata_corrected``,
+                                ``rdata_uncorrectable``
+   express in                   ``exp_e_in``, ``exp_w_in``     0.640 ns 0.267 ns
+   express out                  ``exp_e_out``, ``exp_w_out``   0.570 ns 0.337 ns
+   scan enable                  ``scan_en``                    0.45 ns  0.457 ns
+   scan in                      ``scan_in``                    0.670 ns 0.237 ns
+   scan out                     ``scan_out``                   0.565 ns 0.342 ns
+   clock latency                ``clk``                        0.20 ns
+   ============================ ============================== ======== ========
+
+The top is laid out against a budget view of the bank, the bank's slow
+timing view with each data port's clock-to-output or setup time lengthened
+by that port's slack against the frozen set. The top thereby keeps to the
+times outside that the bank was closed to, however much faster the bank is.
+Sign-off of the top reads the bank's own views.
 
 11 Targets
 ==========
