@@ -65,6 +65,53 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_corners eco_swaps
+
+# The repair stops short of the margin where its own moves run out, and it
+# leaves slew alone. Every cell on a path under the margin, and the driver of
+# every pin over nine tenths of its slew limit, then takes the fastest
+# flavour, in a few rounds.
+proc fastest_flavour {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    return 0
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $faster
+  return 1
+}
+
+set slew_fraction 0.9
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      incr changed [fastest_flavour [get_cells -of_objects [get_property $point pin]]]
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
+    lassign $line name limit slew
+    if {$slew < $slew_fraction * $limit} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      incr changed [fastest_flavour [get_cells -of_objects $driver]]
+    }
+  }
+  incr count $changed
+  report_corners eco_round_$round
+  puts "eco: round $round, $changed more cells to the fastest flavour"
+  if {!$changed} break
+}
+
 report_corners eco_final
 puts "eco: $count cells swapped to another flavour"
 foreach corner $::env(CORNERS) {
