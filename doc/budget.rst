@@ -169,5 +169,34 @@ Scan out     536.9 (+45)   492.3 (+79)   529.5 (+62)   523.8 (+38)   565
 The top's tree reached the bank clock pins 185 to 198 ps after the root, so
 that latency budget becomes 0.20 ns, and the banks' own insertion of 209 to
 212 ps keeps its 0.25 ns. The bank was then built once against the new set
-(bank run r9), which is frozen from that build on.
+(bank run r9), which is frozen from that build on. The top is then laid out
+against a budget view of the bank, its slow view with each data port padded
+by the port's slack against the set.
 
+
+6 Flat timing with the frozen set
+=================================
+
+Flat timing of slice run r15, after its threshold swaps, with bank run r9
+meets setup by 5.4 ps and hold by 8.4 ps over the whole slice. The following
+table lists the time outside each bank in ps against the frozen budgets,
+with the worst setup slack through the group.
+
+============ ====== ============= ============= ============= =============
+Group        Budget u_bank0       u_bank1       u_bank2       u_bank3
+============ ====== ============= ============= ============= =============
+Command      655    579.8 (+127)  440.1 (+263)  300.1 (+420)  468.7 (+254)
+Write data   695    696.4 (+38)   562.5 (+168)  538.8 (+184)  663.1 (+69)
+Read data    630    607.4 (+101)  540.1 (+188)  587.6 (+157)  607.8 (+82)
+Express in   640    490.6 (+222)  259.9 (+439)  271.1 (+435)  495.5 (+190)
+Express out  570    444.0 (+202)  212.3 (+450)  217.3 (+439)  447.5 (+228)
+Scan in      670    565.7 (+149)  580.5 (+139)  582.4 (+136)  566.1 (+148)
+Scan out     565    501.6 (+139)  497.2 (+149)  519.6 (+146)  509.2 (+132)
+============ ====== ============= ============= ============= =============
+
+The top kept to every budget but one, the write data of ``u_bank0``, by
+1.4 ps, which the top's own timing against the budget view did not see. The
+top's tree reaches the bank clock pins 193 to 205 ps after the root, so the
+end banks exceed the 0.20 ns latency budget by up to 4.7 ps. The latency
+moves launch and capture inside the bank alike and changes no bank check.
+Both misses are listed as open items.

@@ -21,32 +21,34 @@ capacity in global routing after it. DRC is not counted before routing.
 
 The following table lists the runs.
 
-========= ========= ============== ========= ============ ========= ========= ===== ========== =======
-Run       Level     Stage reached  WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Area (um2) Cells
-========= ========= ============== ========= ============ ========= ========= ===== ========== =======
-bank_r1   llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306      9,248
-bank_r2   llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693      11,814
-bank_r3   llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a        n/a
-bank_r4   llc_bank  placement      -117.1    -12,175      -3.4      0.1000    n/a   1,870      12,044
-bank_r5   llc_bank  clock tree     +27.4     0            +25.1     n/a       n/a   2,032      13,653
-bank_r6   llc_bank  GDS, views     +24.0     0            +25.0     0         0     1,880      14,083
-bank_r7   llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
-bank_r8   llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
-slice_r1  llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425      65,666
-slice_r2  llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
-slice_r3  llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666
-slice_r4  llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263     60,706
-slice_r5  llc_slice placement      +60.1     0            -2.3      0.0928    n/a   10,337     61,270
-slice_r6  llc_slice placement      -300.5    -5,096       -2.4      0.0945    n/a   9,655      60,703
-slice_r7  llc_slice placement      +52.3     0            -1.6      0.0936    n/a   10,177     60,188
-slice_r8  llc_slice placement      +75.8     0            -15.0     0.0939    n/a   10,227     60,746
-slice_r9  llc_slice placement      +59.7     0            -2.0      0.0936    n/a   10,131     60,196
-slice_r10 llc_slice placement      +69.4     0            -1.7      0.0946    n/a   10,289     60,673
-slice_r11 llc_slice placement      +85.9     0            -2.9      0.0929    n/a   10,354     60,893
-slice_r12 llc_slice sign-off (1)   -106.2    -9,345       +3.3      2         0     n/a        n/a
-slice_r13 llc_slice sign-off       -66.4     -1,881       +5.7      2         0     12,275     76,220
-slice_r14 llc_slice sign-off (1)   +29.4     0            +11.9     1         0     12,115     74,578
-========= ========= ============== ========= ============ ========= ========= ===== ========== =======
+========== ========= ============== ========= ============ ========= ========= ===== ========== =======
+Run        Level     Stage reached  WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Area (um2) Cells
+========== ========= ============== ========= ============ ========= ========= ===== ========== =======
+bank_r1    llc_bank  synthesis      met (1)   n/a          n/a       n/a       n/a   1,306      9,248
+bank_r2    llc_bank  placement      +10.1     0            -6.7      0.0994    n/a   1,693      11,814
+bank_r3    llc_bank  views          n/a       n/a          n/a       n/a       n/a   n/a        n/a
+bank_r4    llc_bank  placement      -117.1    -12,175      -3.4      0.1000    n/a   1,870      12,044
+bank_r5    llc_bank  clock tree     +27.4     0            +25.1     n/a       n/a   2,032      13,653
+bank_r6    llc_bank  GDS, views     +24.0     0            +25.0     0         0     1,880      14,083
+bank_r7    llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
+bank_r8    llc_bank  sign-off       +30.0     0            +15.7     0         0     1,880      14,083
+slice_r1   llc_slice synthesis      met (0)   n/a          n/a       n/a       n/a   9,425      65,666
+slice_r2   llc_slice placement      -1,958.9  -2,539,673   -12.9     0.0997    n/a   11,932     93,552
+slice_r3   llc_slice placement      -686.8    -88,004      -1.7      0.0958    n/a   9,744      59,666
+slice_r4   llc_slice placement      +15.6     0            -1.6      0.0948    n/a   10,263     60,706
+slice_r5   llc_slice placement      +60.1     0            -2.3      0.0928    n/a   10,337     61,270
+slice_r6   llc_slice placement      -300.5    -5,096       -2.4      0.0945    n/a   9,655      60,703
+slice_r7   llc_slice placement      +52.3     0            -1.6      0.0936    n/a   10,177     60,188
+slice_r8   llc_slice placement      +75.8     0            -15.0     0.0939    n/a   10,227     60,746
+slice_r9   llc_slice placement      +59.7     0            -2.0      0.0936    n/a   10,131     60,196
+slice_r10  llc_slice placement      +69.4     0            -1.7      0.0946    n/a   10,289     60,673
+slice_r11  llc_slice placement      +85.9     0            -2.9      0.0929    n/a   10,354     60,893
+slice_r12  llc_slice sign-off (1)   -106.2    -9,345       +3.3      2         0     n/a        n/a
+slice_r13  llc_slice sign-off       -66.4     -1,881       +5.7      2         0     12,275     76,220
+slice_r14  llc_slice sign-off (1)   +29.4     0            +11.9     1         0     12,115     74,578
+bank_r9    llc_bank  sign-off       +7.7      0            +17.9     0         0     1,901      14,431
+slice_r15a llc_slice routing        -15.7     -37          +15.0     1         0     n/a        n/a
+========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
 spare. Sign-off (1) is a run of the timing checks alone. The placed and clock tree areas of the bank count its taps, and the
