@@ -3,9 +3,9 @@
 .. Bank built against the frozen constraint set
 .. ============================================================================
 
-==============================================
+==========================================
 bank_r9: bank built against the frozen set
-==============================================
+==========================================
 
 1 Change
 ========

@@ -3,9 +3,9 @@
 .. Denser grid, scan enable repeaters, budget view, threshold swaps
 .. ============================================================================
 
-==========================================================================
+===========================================================================
 slice_r15: denser grid, scan enable repeaters, budget view, threshold swaps
-==========================================================================
+===========================================================================
 
 1 Changes
 =========

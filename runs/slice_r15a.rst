@@ -3,9 +3,9 @@
 .. Top rebuilt against bank views with wires
 .. ============================================================================
 
-==============================================
+===============================================
 slice_r15a: top rebuilt against corrected views
-==============================================
+===============================================
 
 1 Cause and fix
 ===============
