@@ -48,6 +48,7 @@ slice_r13  llc_slice sign-off       -66.4     -1,881       +5.7      2         0
 slice_r14  llc_slice sign-off (1)   +29.4     0            +11.9     1         0     12,115     74,578
 bank_r9    llc_bank  sign-off       +7.7      0            +17.9     0         0     1,901      14,431
 slice_r15a llc_slice routing        -15.7     -37          +15.0     1         0     n/a        n/a
+slice_r15  llc_slice sign-off       -1.5      -1           +3.4      7         0     12,050     n/a
 ========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
@@ -58,5 +59,5 @@ the slice from slice_r3 on show its units in colour (``slice_rN_placed.png``).
 From slice_r4 on, the slice's placement ends with a setup repair, and from slice_r6 on it reads the
 routed bank's views. The routed
 bank is shown in ``bank_r6_routed.png`` and the routed top in
-``slice_r14_routed.png``. The slice's router violations are those of the
+``slice_r14_routed.png`` and ``slice_r15_routed.png``. The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

@@ -80,3 +80,33 @@ less than 2 ps on the write data of ``u_bank0`` (696.4 ps against 695), and
 by 1 to 5 ps on the latency to the clock pins of the end banks (201.4 and
 204.7 ps against 200). The top's registers see the clock at 444 to 493 ps and
 the banks' at 453 to 487 ps, a skew of 49 ps across both levels.
+
+4 Whole sign-off
+================
+
+The swapped layout was judged whole (``signoff run signoff/llc_slice.toml
+--record``, -j 10), 83 minutes, most of them in DRC. It ends SIGNOFF FAIL
+with 23 checks passed. Bench, coverage, mutants, equivalence with the
+synthesized netlist, DRC, LVS, routing, crossings, the constraint checks and
+the IR drop pass. The IR drop is 1.75% on VDD and 1.09% on VSS against the
+top's 2%, and 2.37% with the bank's against 3%.
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 783 s
+         fail setup/func/SS: -0.001451 ns (at least 0), u_spine.line_valid_q$_DFFE_PP_/QN to u_ring_stop.out_flit_q[81]$_DFF_P_/D; 1 of 35294 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 777 s
+         fail slew/func/SS: 1 pins over; worst remap42492/A2 0.4745 ns (at most 0.32)
+   FAIL  ir           2 of 3 items passed, 1943 s
+   PASS  drc          3 of 3 items passed, 4998 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL llc_slice (not signed off): 23 passed; failed: gatesim, rtl, ir, levels, record; open: slack, electrical
+
+Gatesim, rtl, ir and record fail only because their pending rows no longer
+name a failure; those rows are now removed. Levels fails because the bank's
+own whole run was made in a second work copy of the same commit. Setup
+misses by 1.45 ps on one end that the router's extraction reads at +6.3 ps,
+and one bank output net breaks the slew limit for lack of a buffer at the
+top. Hold is met by 3.4 ps. All open items stand in ``signoff/pending``.
+
+.. image:: slice_r15_routed.png
