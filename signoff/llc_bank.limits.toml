@@ -25,3 +25,8 @@ fakeram7_256x32 = 1.2
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 52% utilization of the
+min = 27800                    # routed bank's cells, taps and macros gives
+max = 29200                    # 29,100 um2, and the floor holds it under 55%

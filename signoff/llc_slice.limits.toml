@@ -74,3 +74,8 @@ min = 4
 [[goal]]
 figure = "bench_express_latency_max"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 582 x 323 um (1.8:1),
+min = 186400                   # within 1%; a wider bank takes its width from
+max = 190200                   # the end columns of top rows
