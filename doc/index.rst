@@ -24,8 +24,8 @@ documents.
                                               registers, bank ports, error codes
    `Bemidji-LLC design review`_               faults found in the plan, their fixes and the tests
                                               that cover them
-   `Bemidji-LLC integration notes`_           ports and edges, clocks, resets, express channel, ring
-                                              neighbours, scan, hand-off views
+   `Bemidji-LLC integration notes`_           outline, pins and edges, supply, clocks, port budgets,
+                                              resets, scan, hand-off views, known weaknesses
    ========================================== ======================================================
 
 .. _Bemidji-LLC specification: specification.html

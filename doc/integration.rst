@@ -10,104 +10,306 @@ Bemidji-LLC integration notes
 Bemidji-LLC is one 128 KB slice of the shared last-level cache, placed 128
 times on the processor die. Each slice is a stop on the processor's ring and
 carries the express channel between the memory controllers across its width.
-The interface specification gives every port and its behaviour, and the
-specification gives the floorplan and clocking. These notes collect what the
-chip team needs to place and connect the slice.
+The top, ``llc_slice``, holds four copies of the hardened bank partition
+``llc_bank``. The interface specification gives every port and its
+behaviour, and the specification gives the floorplan and clocking. These
+notes give what the chip team needs to place, supply, clock and connect the
+slice.
 
-1 Ports and edges
-=================
+Measured figures name the run that made them, slice_r15 for the top and
+bank_r9 for the bank. Each is given once, in a table, and the release run
+will replace them. Geometry was read from the routed DEFs of those runs with
+``scripts/doc/def_outline.py``.
 
-The outline is a rectangle of about 582 by 323 um with its long north side
-facing the core. The final outline follows from the first synthesis. The
-following table gives the port groups by edge with the budgets that the
-slice's constraints assume outside it.
+1 Outline
+=========
 
-.. table:: Port groups
+The slice is a rectangle with its long north side facing the core. The
+following table gives the outline of each level, as the routed DEFs of
+slice_r15 and bank_r9 give it. Both agree with the flow settings of their
+level.
 
-   =============== ============================================ ================== ============ ========
-   Group           Ports                                        Edge               Clock        Outside
-   =============== ============================================ ================== ============ ========
-   ring in         ``ring_in_valid``, ``ring_in_flit``,         west, spine height ``clk``      515 ps
-                   ``ring_in_credit`` (output)
-   ring out        ``ring_out_valid``, ``ring_out_flit``,       east, spine height ``clk``      515 ps
-                   ``ring_out_credit`` (input)
-   express, west   ``exp_e_in``, ``exp_w_out``                  west, bank height  ``clk``      375 ps
-   express, east   ``exp_e_out``, ``exp_w_in``                  east, bank height  ``clk``      375 ps
-   AXI4-Lite       ``s_axi_*``                                  north, centre      ``axi_clk``  840 ps
-   clock           ``clk``                                      north, centre      ``clk``
-   phase           ``axi_phase`` (output)                       north, centre      ``clk``      515 ps
-   resets          ``rst_n``, ``axi_rst_n``                     north, centre      asynchronous
-   node number     ``ring_node_id``, static strap               north              ``clk``      515 ps
-   scan            ``scan_en``, ``scan_in``, ``scan_out``       north              ``scan_clk``
-   =============== ============================================ ================== ============ ========
+.. table:: Outlines
 
-The ring pins sit at spine height on both side edges. The express pins have
-the same height and bit order on the west and east edges, so that slices
-placed side by side connect with straight wires. The south edge has no pins.
-``ring_node_id`` is registered once under its pins and is timed as a ``clk``
-input with the ring's budget, although it never changes.
-Inside the slice, the reset inputs reach their synchronisers within one cycle
-(0.937 ns).
+   =============== ================= ================= ============ ===========
+   Level           Die (um)          Core (um)         Core inset   Area (um2)
+   =============== ================= ================= ============ ===========
+   ``llc_slice``   582.12 x 323.46   579.96 x 321.30   1.08 um      188,293
+   ``llc_bank``    118.80 x 236.25   116.64 x 234.09   1.08 um      28,067
+   =============== ================= ================= ============ ===========
 
-2 Clocks
+The four banks stand in one row along the south edge in one orientation,
+with 10.8 um channels between them and a column of 37.26 um from each side
+edge of the die. The following table gives their placement in the slice
+(slice_r15), with the lower left corner in um from the die's origin.
+
+.. table:: Bank placement
+
+   ============ ================ ================= ============
+   Instance     Lower left       x span            Orientation
+   ============ ================ ================= ============
+   ``u_bank0``  37.260, 1.104    37.26 to 156.06   R0
+   ``u_bank1``  166.860, 1.104   166.86 to 285.66  R0
+   ``u_bank2``  296.460, 1.104   296.46 to 415.26  R0
+   ``u_bank3``  426.060, 1.104   426.06 to 544.86  R0
+   ============ ================ ================= ============
+
+The banks stand 0.024 um above the core's south edge, so their north edges
+lie at y = 237.354 um. The spine, with the tag row of 13 SRAM macros,
+fills the height above them. The slice routes its signals on M2 to M7 and
+carries its supply straps on M8 and M9 across the whole die, with the bumps
+on M9.
+
+2 Pins
+======
+
+Every pin of the slice lies on the west, east or north edge, and the south
+edge has none. The following table gives the pin groups of the routed DEF of
+slice_r15. A position is the pin's centre along its edge in um from the die's
+origin, y on the west and east edges and x on the north edge.
+
+.. table:: Slice pins (slice_r15)
+
+   ================= ========================================= ===== ===== ===== ========= =========
+   Group             Ports                                     Pins  Edge  Layer First     Last
+   ================= ========================================= ===== ===== ===== ========= =========
+   ring in           ``ring_in_flit``, ``ring_in_valid``,      291   west  M4    241.500   319.452
+                     ``ring_in_credit``
+   ring out          ``ring_out_flit``, ``ring_out_valid``,    291   east  M4    241.500   319.452
+                     ``ring_out_credit``
+   express, west in  ``exp_e_in``                              144   west  M4    107.100   141.420
+   express, west out ``exp_w_out``                             144   west  M4    70.764    105.084
+   express, east out ``exp_e_out``                             144   east  M4    107.100   141.420
+   express, east in  ``exp_w_in``                              144   east  M4    70.764    105.084
+   node number       ``ring_node_id``                          9     north M3    255.573   259.569
+   AXI4-Lite in      ``s_axi_*`` inputs                        65    north M3    263.565   295.857
+   clock             ``clk``                                   1     north M3    296.361   296.361
+   core reset        ``rst_n``                                 1     north M3    296.865   296.865
+   AXI reset         ``axi_rst_n``                             1     north M3    297.369   297.369
+   phase             ``axi_phase``                             1     north M3    297.873   297.873
+   AXI4-Lite out     ``s_axi_*`` outputs                       41    north M3    298.377   318.573
+   scan              ``scan_en``, ``scan_in``, ``scan_out``    17    north M3    552.105   560.133
+   ================= ========================================= ===== ===== ===== ========= =========
+
+Along the side edges a bus rises from bit 0. The ring groups hold the flit
+bits first, then the valid and the two credit bits, at a pitch of 0.269 um,
+and the express buses have a pitch of 0.24 um. The ring and express pins
+have the same heights and bit order on the west and east edges, so slices
+placed side by side connect with straight wires. Each express pin stands at
+the height of the bank pin that it joins. On the north edge the pins are
+about 0.5 um apart, in the order of the table from west to east. The AXI4-Lite
+inputs run from ``s_axi_awvalid`` through the write address, data and strobes
+to ``s_axi_rready``, and the outputs from ``s_axi_awready`` to
+``s_axi_rresp``. The scan pins hold ``scan_en``, then ``scan_in[0]`` to
+``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
+
+The bank's pins matter only inside the slice, but its abstract is part of
+the hand-off. The following table gives them from the routed DEF of bank_r9,
+in um from the bank's own origin. Adding a bank's lower left corner from the
+bank placement table gives the position in the slice.
+
+.. table:: Bank pins (bank_r9)
+
+   ================= ======================================================= ===== ===== ===== ========= =========
+   Group             Ports                                                   Pins  Edge  Layer First     Last
+   ================= ======================================================= ===== ===== ===== ========= =========
+   data, word 0      ``wdata`` and ``rdata``, bits 0 to 127, interleaved     256   north M3    4.005     56.313
+   control           ``cmd_*``, ``rst_n``, ``clk``, scan, ``rdata_valid``,   29    north M3    56.529    62.289
+                     ``rdata_corrected``, ``rdata_uncorrectable``
+   data, word 1      ``wdata`` and ``rdata``, bits 128 to 255, interleaved   256   north M3    62.469    114.813
+   express, west in  ``exp_e_in``                                            144   west  M4    105.996   140.316
+   express, west out ``exp_w_out``                                           144   west  M4    69.660    103.980
+   express, east out ``exp_e_out``                                           144   east  M4    105.996   140.316
+   express, east in  ``exp_w_in``                                            144   east  M4    69.660    103.980
+   ================= ======================================================= ===== ===== ===== ========= =========
+
+3 Supply
 ========
 
-The slice has one clock input, ``clk``, at 1.067 GHz. The AXI4-Lite clock,
-``axi_clk``, is made inside by dividing ``clk`` by two with a clock gate, so
-its rising edges coincide with every second rising edge of ``clk``. No clock
-of the slice is asynchronous to another.
+The slice has one supply pair, VDD and VSS, at 0.70 V nominal. Timing is signed
+off at SS (0.63 V, 100 C) and the static IR drop is analysed at the typical
+corner. The slice takes its supply from bumps on M9, one grid of 16 um pads
+at a 43.2 um pitch for each rail. The following table gives the pad
+centres in um from the die's origin.
+
+.. table:: Bump plan
+
+   ====== ====== ================================= =============================== ===========
+   Rail   Pads   x                                 y                               Feed points
+   ====== ====== ================================= =============================== ===========
+   VDD    98     11.68 + 43.2 i, i = 0 to 13       21.6 + 43.2 j, j = 0 to 6       588
+   VSS    91     30.28 + 43.2 i, i = 0 to 12       43.2 + 43.2 j, j = 0 to 6       546
+   ====== ====== ================================= =============================== ===========
+
+Each pad lies over two M9 straps of its rail and feeds each of them at three
+points, at the pad's centre and 6 um north and south of it. The IR analysis
+takes exactly these feed points, so another bump plan needs a new analysis.
+The following table gives the straps of the routed DEF of slice_r15, which
+run the full height of the die (y = 1.07 to 322.39 um).
+
+.. table:: Supply straps on M9
+
+   ====== ======== ======= ======== ================================
+   Rail   Straps   Width   Pitch    Centres
+   ====== ======== ======= ======== ================================
+   VDD    80       2.0 um  7.2 um   x = 8.08 + 7.2 m, m = 0 to 79
+   VSS    80       2.0 um  7.2 um   x = 5.08 + 7.2 m, m = 0 to 79
+   ====== ======== ======= ======== ================================
+
+Each bank is fed by the top through its 44 M6 straps of each rail, which
+cross the bank's core at y = 1.977 + 5.4 j (VDD) and 1.593 + 5.4 j (VSS) in
+the bank's own coordinates, from the top's M7 straps through vias at every
+crossing. The following table gives the static drop measured by sign-off
+with these feed points and the macro power of the specification, section
+9.2.
+
+.. table:: Static IR drop
+
+   =============== ====== ================== ======== ====================
+   Level           Rail   Drop               Limit    Run
+   =============== ====== ================== ======== ====================
+   top             VDD    1.75% (12.3 mV)    2%       slice_r15
+   top             VSS    1.09% (7.66 mV)    2%       slice_r15
+   bank            VDD    0.61% (4.28 mV)    1%       bank_r9
+   bank            VSS    0.60% (4.21 mV)    1%       bank_r9
+   both levels     worse  2.37%              3%       slice_r15, bank_r9
+   =============== ====== ================== ======== ====================
+
+4 Clocks
+========
+
+The slice has one clock input, ``clk``, at 1.067 GHz (0.937 ns). The
+AXI4-Lite clock, ``axi_clk``, is made inside by the clock divider, which
+divides ``clk`` by two with a clock gate, so its rising edges coincide with
+every second rising edge of ``clk``. No clock of the slice is asynchronous
+to another. In scan shift the same port carries the 100 MHz scan clock.
+
+The chip delivers ``clk`` at the north pin, and the slice's own tree carries
+it to every register of the top and to the four bank clock pins. The port
+budgets of section 5 count from the mean clock arrival at the slice's
+registers, so the chip's clock tree must take the slice's insertion into
+account when it balances the slice against its neighbours. The following
+table gives the clock figures that the slice was closed to, measured at SS
+with the 5% derates. Flat timing across both levels gives the insertion,
+skew and bank pin latency, and the timing of the sign-off layout gives the
+mean arrival.
+
+.. table:: Clock figures
+
+   ======================================== ================== ==================== ===========================
+   Figure                                   Limit or budget    Measured             Run
+   ======================================== ================== ==================== ===========================
+   setup uncertainty, every clock           30 ps              assumed              constraints
+   hold uncertainty, every clock            10 ps              assumed              constraints
+   insertion, ``clk`` to the latest sink    595 ps             493 ps               slice_r15, bank_r9
+   insertion on ``axi_clk``                 714 ps             484 ps               slice_r15, bank_r9
+   skew across both levels                  100 ps             49 ps                slice_r15, bank_r9
+   mean arrival at the top's registers                         471 ps               slice_r15
+   ``clk`` to each bank clock pin           0.20 ns, frozen    193 to 205 ps        slice_r15, bank_r9
+   bank clock pin to the bank's registers   0.25 ns            238 to 240 ps        slice_r15, bank_r9
+   ======================================== ================== ==================== ===========================
+
+The slice was closed with this uncertainty and keeps no further margin for
+the jitter of the chip's clock. The latency to the clock pins of the end banks exceeds its
+frozen budget (section 11).
 
 The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
-``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an enable.
-It drives its signals from registers loaded only at ``clk`` edges that end a
-cycle with ``axi_phase`` high, and samples the slice's outputs only at those
-edges. The paths between the master and the slice then have the divided
-period of 1.874 ns, of which 840 ps is outside the slice. ``axi_phase``
-itself is a ``clk`` output with 515 ps outside.
+``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an
+enable. It drives its signals from registers loaded only at ``clk`` edges
+that end a cycle with ``axi_phase`` high, and samples the slice's outputs
+only at those edges. The paths between the master and the slice then have
+the divided period of 1.874 ns. While the AXI reset holds the clock gate
+open, ``axi_phase`` stays high, so the master must be held in reset by the
+same ``axi_rst_n``, or must ignore ``axi_phase`` while ``axi_rst_n`` is low.
 
-While the AXI reset holds the clock gate open, ``axi_phase`` stays high. The
-master must therefore be held in reset by the same ``axi_rst_n``, or must
-ignore ``axi_phase`` while ``axi_rst_n`` is low.
+5 Port budgets
+==============
 
-3 Resets
+The slice's constraints time every port against a budget outside the slice,
+counted from the mean clock arrival at its registers, with a minimum delay of
+0. Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``, and
+every output carries 4 fF. The following table gives the budgets with the
+time that each leaves inside the slice (the period less the setup
+uncertainty and the budget) and the worst setup slack at SS in the
+functional mode, from the sign-off layout of slice_r15.
+
+.. table:: Port budgets
+
+   ================= ================================================ =========== ======== ======== ===========
+   Group             Ports                                            Clock       Outside  Inside   Slack
+   ================= ================================================ =========== ======== ======== ===========
+   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   36.1 ps
+                     ``ring_out_credit``
+   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   145.5 ps
+                     ``ring_in_credit``
+   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   40.3 ps
+   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   194.3 ps
+   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   257.6 ps
+   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 611.9 ps
+   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 767.9 ps
+   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   210.2 ps
+   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   82.5 ps
+   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   206.8 ps
+   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   888.2 ps
+   ================= ================================================ =========== ======== ======== ===========
+
+``ring_node_id`` is a static strap, but it is registered once under its pins
+and timed as a ``clk`` input with the ring's budget. ``scan_en`` is held low
+in the functional mode. In shift it is timed against the 10 ns scan clock
+with the scan ports' budget of 515 ps, through its buffer tree to every scan
+flop, clock gate and bank. In shift the other ports keep the same budgets
+against the scan clock. The
+reset inputs have no budget outside. Their paths carry a maximum delay of
+one cycle from the port to the synchronisers, without clock latency and
+without a hold check.
+
+Each slice's sign-off times its own side of a path alone. Between two slices
+placed side by side, the ring's budgets leave 123 ps of the cycle for the
+wire and the clock skew between the two slices. The express budgets allow
+each side 532 ps, which together exceed the cycle, so the express channel
+between two slices does not close on the budgets. With the slacks of the
+table, each side takes its inside time less its slack, which leaves about
+305 ps on the ring and 295 ps on the express channel (slice_r15). The paths
+between slices must be timed at chip level with the hand-off views.
+
+6 Resets
 ========
 
-``rst_n`` is the processor's core reset. It must be asserted at every ring
-stop, core and memory controller together, for at least 16 cycles, and
-released at all of them in the same cycle. A core reset of one slice while
-the ring runs is not supported. If r is the first cycle in which ``rst_n``
-is high, the slice takes flits from cycle r+3 on and loses any flit on
-``ring_in`` before then, so its west neighbour must send its first flit no
-earlier than cycle r+3. A neighbour that leaves the reset in the same cycle
-as the slice holds to this. After the release the slice initialises its
-tag, directory and pseudo-LRU memories for 128 cycles. During that time it
-returns no credit, sends no flit and accepts no AXI4-Lite transfer, and flits
-that arrive wait in its input buffers. ``STATUS.ready`` is set when the
-initialisation ends.
+``rst_n`` is the processor's core reset and ``axi_rst_n`` the AXI4-Lite
+reset. Both are active low, asserted asynchronously and released
+synchronously through a two-stage synchroniser on ``clk``. The following
+table gives the rules that the chip must keep.
 
-``axi_rst_n`` resets only the AXI4-Lite slave and the clock divider, and may
-be asserted alone at any time, for at least 16 cycles. Configuration,
-counters and cache traffic are unchanged by it. A transfer in progress is
-abandoned without a response, so the master must reset its own transfer
-state at the same time. The interface specification, section 6.2, gives the
-outcome of a write in progress at either reset. Transfers may start at the
-first divided edge at which ``s_axi_awready`` or ``s_axi_arready`` is high.
+.. table:: Resets
 
-Both resets are asserted asynchronously and released synchronously inside
-the slice. The specification, section 7.3, derives their minimum lengths.
+   ============= ======================================================== ==========
+   Reset         Asserted                                                 Minimum
+   ============= ======================================================== ==========
+   ``rst_n``     at every ring stop, core and memory controller together,  16 cycles
+                 and released at all of them in the same cycle
+   ``axi_rst_n`` alone at any time, or with ``rst_n``                      16 cycles
+   ============= ======================================================== ==========
 
-4 Express channel
-=================
+A core reset of one slice while the ring runs is not supported. If r is the
+first cycle in which ``rst_n`` is high, the slice takes flits from cycle r+3
+on and loses any flit on ``ring_in`` before then, so its west neighbour must
+send its first flit no earlier than cycle r+3. A neighbour that leaves the
+reset in the same cycle as the slice holds to this. After the release the
+slice initialises its tag, directory and pseudo-LRU memories for 128 cycles.
+During that time it returns no credit, sends no flit and accepts no
+AXI4-Lite transfer, and flits that arrive wait in its input buffers.
+``STATUS.ready`` is set when the initialisation ends.
 
-The express channel carries 144 bits in each direction from west to east
-across the slice, for the interconnect team's link between memory
-controllers. It has one register per bank in each direction and nothing
-else, so a word takes exactly 4 cycles through the slice. It has no valid,
-no handshake and no reset. The slice forwards every word unchanged in every
-cycle, also through a core reset, and its outputs are known four cycles
-after its inputs are.
+``axi_rst_n`` resets only the AXI4-Lite slave and the clock divider.
+Configuration, counters and cache traffic are unchanged by it. A transfer in
+progress is abandoned without a response, so the master must reset its own
+transfer state at the same time. The interface specification, section 6.2,
+gives the outcome of a write in progress at either reset. Transfers may
+start at the first divided edge at which ``s_axi_awready`` or
+``s_axi_arready`` is high. Both resets must be held high during scan shift.
+The specification, section 7.3, derives the minimum lengths.
 
-5 Ring neighbours
+7 Ring neighbours
 =================
 
 The slice's ring neighbours must follow the flow control of the interface
@@ -132,14 +334,14 @@ hold to.
    node numbers                 cores 0 to 127, core c in presence group c / 8,
                                 other nodes set by the processor
    after the core reset         first flit to the slice no earlier than cycle r+3
-                                (section 3), every stop released in the same cycle
+                                (section 6), every stop released in the same cycle
    ============================ ======================================================
 
 ``ring_node_id`` is a static strap with the slice's own node number. The
 memory controller of each address range is set in ``MC_NODE0`` to
 ``MC_NODE7``, whose reset values are nodes 0x100 to 0x107.
 
-6 Rules for cores
+8 Rules for cores
 =================
 
 The request and response classes are not ordered with respect to each other,
@@ -152,16 +354,66 @@ request that gets ``Retry``. A core sends no ``GetS`` or ``GetM`` for a line
 that it owns, nor for a line whose ``PutM`` still awaits ``WbAck`` or
 ``Retry``.
 
-7 Scan
-======
+9 Express channel
+=================
+
+The express channel carries 144 bits in each direction from west to east
+across the slice, for the interconnect team's link between memory
+controllers. It has one register per bank in each direction and nothing
+else, so a word takes exactly 4 cycles through the slice. It has no valid,
+no handshake and no reset. The slice forwards every word unchanged in every
+cycle, also through a core reset, and its outputs are known four cycles
+after its inputs are.
+
+10 Scan
+=======
 
 The slice has 8 scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each
-passing through two of the 16 chains of the banks. ``scan_en`` selects shift,
-in which every clock gate is open. Shift runs at 100 MHz on the ``clk`` port,
-and ``rst_n`` and ``axi_rst_n`` must be held high during shift.
+passing through two of the 16 chains of the banks, with lockup latches where
+a chain crosses between the top's clock tree and a bank's. ``scan_en`` selects
+shift, in which every clock gate is open. Shift runs at 100 MHz on the
+``clk`` port.
 
-8 Hand-off views
-================
+11 Known weaknesses
+===================
+
+The following table lists the weaknesses of the design that are known and
+accepted in this revision (the specification, section 12).
+
+.. table:: Known weaknesses
+
+   ============================== ================================================================
+   Weakness                       Effect on the chip
+   ============================== ================================================================
+   response credits               At one line every two cycles exactly two response slots are free
+                                  when the next line is decided. One passing response delays the
+                                  next line, so the slice's 34 GB/s of read hits hold only while
+                                  no other flit needs its output link.
+   no age limit at the output     A pass-through message always wins over an injected one of its
+                                  class, so a stream of pass-through messages that fills the link
+                                  in every cycle can hold the slice's own messages back without
+                                  limit. The ring stays free of deadlock.
+   ============================== ================================================================
+
+The slice is not signed off. The following table lists the items of the
+delivered layout that still miss a limit.
+
+.. table:: Open items
+
+   ======================================== ======================================================= =====================
+   Item                                     Figure                                                  Run
+   ======================================== ======================================================= =====================
+   setup at SS, top                         -1.45 ps on 1 of 35,294 ends, from                      slice_r15
+                                            ``u_spine.line_valid_q`` to
+                                            ``u_ring_stop.out_flit_q[81]``
+   slew, top                                one pin at 0.4745 ns against 0.32 ns, on the net        slice_r15
+                                            from ``u_bank0``'s ``rdata[141]``
+   write data of ``u_bank0``                696.4 ps outside the bank against its budget of 695 ps  slice_r15, bank_r9
+   latency to the end banks' clock pins     over the frozen budget (section 4)                      slice_r15, bank_r9
+   ======================================== ======================================================= =====================
+
+12 Hand-off views
+=================
 
 ``make views`` builds the following views of both levels for hand-off into
 ``build/handoff``, from the repository and the installed tools. The slice's
@@ -176,15 +428,3 @@ views come from its sign-off layout, after the threshold swaps.
 
 The hand-off also holds the frozen bank constraint set with its budget
 record, and the flat timing reports of the slice in every bank context.
-
-9 Supply
-========
-
-The slice takes VDD and VSS from bumps on M9, one grid of 16 um pads at a
-43.2 um pitch for each rail. The VDD pads are centred at x = 11.68 + 43.2 i
-and y = 21.6 + 43.2 j um from the die's origin, and the VSS pads at
-x = 30.28 + 43.2 i and y = 43.2 + 43.2 j um. Each pad lies over two of its
-rail's M9 straps, which are 2.0 um wide at a 7.2 um pitch (VDD centred at
-x = 8.08 + 7.2 m, VSS at x = 5.08 + 7.2 m). The static drop was analysed
-with these feed points, and another bump plan needs a new analysis.
-

@@ -494,16 +494,19 @@ cycle r+3 on, where r is the first cycle in which ``rst_n`` is high, and a
 flit on ``ring_in`` before then is lost. Flits that arrive from r+3 on, also
 during the sweep, wait in the input buffers. The ring neighbours must
 therefore send no flit before cycle r+3, which holds when every stop leaves
-the core reset in the same cycle (the integration notes, section 3).
+the core reset in the same cycle (the integration notes, section 6).
 
 7.4 Modes
 ---------
 
-There are two modes. In ``func`` both functional clocks run. In ``shift``,
-``scan_en`` is 1 by case analysis, every clock gate is open through its test
-enable, and ``rst_n`` and ``axi_rst_n`` are held inactive by case analysis.
-``scan_clk`` is then the only clock, and it reaches the AXI4-Lite registers
-through the open gate. Each case analysis carries its reason in the
+There are two modes. In ``func`` both functional clocks run and ``scan_en``
+is 0 by case analysis. In ``shift``, ``scan_clk`` is the only clock, and
+``rst_n`` and ``axi_rst_n`` are held inactive by case analysis. ``scan_en``
+is left free in ``shift``, so that its buffer tree to every scan flop, clock
+gate test enable and bank is timed against ``scan_clk`` with the scan ports'
+budget. The clock gates open through their test enable when it is 1, and
+``scan_clk`` reaches the AXI4-Lite registers through the divider's gate.
+The bank's own constraint set still holds its ``scan_en`` at 1 in shift. Each case analysis carries its reason in the
 constraints.
 
 Scan chains are stitched after placement. The slice has 8 chains and each
@@ -588,12 +591,12 @@ channel A. Express pins on the west and east edges have the same height and
 bit order, so the wires between banks are straight.
 
 The macros take 12,640 um2, 45% of the bank's 28,067 um2. Bank utilization,
-the area of cells, taps and macros over the core, is 53.9% in the routed
-bank, within 3 points of the 52% target. The bank came to 9,248 cells in its
-first synthesis, 44% of the estimate of 21,000, and to 14,083 cells
-(1,880 um2 without taps) when routed, with its port buffers, scan and hold
-repair. The outline was derived from the first synthesis, and the plan's
-first cut of 132 um would have held the bank at 46% utilization.
+the area of cells, taps and macros over the core, is 54.0% in the routed
+bank of bank_r9 (1,901 um2 of cells, 202 um2 of taps), against a target of
+52%. The floorplan check allows 3 points either side of the target. The
+outline was derived from the first synthesis, and the plan's first cut of
+132 um would have held the bank at 46% utilization. Section 8.5 gives the
+bank's cell count.
 
 8.3 Spine and top
 -----------------
@@ -624,8 +627,8 @@ before synthesis gated any clock, counted 65,666 cells and 15,417 registers,
 four times the estimate of 16,000 cells. ``MFQ_DEPTH`` was then set to 8, the
 value within 8 to 24 that comes nearest the estimate, and the same synthesis
 gave 59,897 cells and 14,478 registers (R12). Clock gates inferred by
-synthesis then removed the hold multiplexers of the flit and line storage,
-and the top now synthesizes to 40,734 cells with 15,065 registers.
+synthesis then removed the hold multiplexers of the flit and line storage.
+Section 8.5 gives the size that resulted.
 
 8.4 Pins
 --------
@@ -680,6 +683,66 @@ that it joins, so the wires to bank 0 and from bank 3 run straight. The
 AXI4-Lite, clock, reset and phase pins sit above the registers at the centre
 of the north edge, the node number just west of them and the scan pins near
 the east end.
+
+8.5 Size
+--------
+
+The estimates of 21,000 cells a bank and 16,000 at the top, about 100,000
+placed cells with the four banks, were given with the requirements before
+any RTL existed. The size is left as the RTL gives it at ``MFQ_DEPTH`` = 8.
+No function was cut and no cell was added to approach the estimates. The
+following table gives the planned and the measured size of each level.
+Synthesized cells are those of the synthesized netlist, and placed cells
+those of the routed layout without taps, fill, decap and macros.
+
+.. table:: Size
+
+   ============================ ============= ============= ========== ==================
+   Level                        Planned       Synthesized   Placed     Run
+   ============================ ============= ============= ========== ==================
+   bank, each                   21,000        9,315         14,431     bank_r9
+   top                          16,000        40,862        75,595     slice_r15
+   slice, top and four banks    about 100,000 78,122        133,319    slice_r15, bank_r9
+   ============================ ============= ============= ========== ==================
+
+The bank synthesizes to 44% of its estimate and the top to two and a half
+times its estimate. The top's 15,065 registers alone come near its
+estimate, and most of them hold the ring input buffers, the response and
+writeback buffers and the miss and fill queue (the run record of slice_r1
+counts them by unit). The design review found that these buffers need more
+flops than the estimate allowed (R12).
+
+Placement and routing add cells at both levels. Every register becomes a
+scan flop, which adds area but no cell, and the top adds a lockup latch
+wherever a scan chain crosses into or out of a bank. The following table
+gives the placed cells by their origin, from the instance names that each
+step of the flow gives its cells in the routed layouts.
+
+.. table:: Placed cells by origin
+
+   ===================================== ============ ============
+   Origin                                Bank         Top
+                                         (bank_r9)    (slice_r15)
+   ===================================== ============ ============
+   synthesized logic and registers       9,020        41,253
+   repair buffers, timing and slew       1,884        20,433
+   hold buffers                          2,305        8,776
+   clock tree                            106          2,620
+   port buffers                          1,116        1,237
+   scan enable tree                      0            1,260
+   scan lockup latches                   0            16
+   placed                                14,431       75,595
+   ===================================== ============ ============
+
+The synthesized row keeps the gates that repair remapped and loses the
+buffers that repair removed, so it differs a little from the synthesized
+count. Repair and hold buffers make up 29,209 of the 34,733 cells that the
+top gains. Every bank port has a buffer of its own beside its pin.
+
+Sign-off's size check, whose limits are locked and unchanged, passes at both
+levels. It counts 9,310 cells in the bank against at most 63,000 and 40,852
+at the top against at most 48,000, buffers and ties aside (bank_r9,
+slice_r15).
 
 9 Clock and power
 =================
@@ -878,8 +941,11 @@ the run records.
    clock skew                   100 ps across both levels          clock skew                     flat timing
    SLVT cells                   at most 32%                        share of cells                 count on the final netlists
    static IR drop               3% per rail, bank 1%, top 2%       drop per level                 sign-off IR analysis, both levels
-   cells                        about 100,000 (21,000 a bank,      synthesized cells              first synthesis, sign-off size
-                                16,000 top)
+   cells                        the RTL at ``MFQ_DEPTH`` = 8,      synthesized and placed cells   sign-off size, cell count of the
+                                neither padded nor cut, about                                     routed layout (section 8.5)
+                                9,300 synthesized and 14,400
+                                placed a bank, 41,000 and 75,600
+                                at the top, 133,000 placed in all
    macros                       61                                 placed macros                  floorplan check
    miss and fill queue          8 to 24 entries                    ``MFQ_DEPTH``                  first synthesis
    flat timing                  met in every bank context          setup and hold slack           flat timing
