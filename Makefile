@@ -26,11 +26,14 @@ ci:
 # Sign-off of each level, bank first
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv on a release run
+SIGNOFF_ARGS ?=
+
 signoff-bank: $(llc_bank_FINAL) $(llc_bank_VIEWS)
-	signoff run signoff/llc_bank.toml
+	signoff run signoff/llc_bank.toml $(SIGNOFF_ARGS)
 
 signoff-slice: signoff-bank $(SLICE_ECO_FINAL)
-	signoff run signoff/llc_slice.toml
+	signoff run signoff/llc_slice.toml $(SIGNOFF_ARGS)
 
 # The command's verdicts, then the project's own checks on the same layouts
 signoff: signoff-slice

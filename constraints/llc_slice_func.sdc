@@ -19,9 +19,8 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional operation holds the scan enable low. Its fanout spans all four
-# banks and every clock gate, and it changes only between shift and capture,
-# so it is timed in neither mode.
+# Functional operation holds the scan enable low. It changes only between
+# shift and capture, so its tree is timed in shift against scan_clk.
 set_case_analysis 0 [get_ports scan_en]
 
 set core_clock clk

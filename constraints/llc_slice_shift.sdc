@@ -15,8 +15,9 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds the scan enable and keeps both resets inactive.
-set_case_analysis 1 [get_ports scan_en]
+# Shift keeps both resets inactive. The scan enable stays free, so that its
+# tree to every scan flop, clock gate and bank is timed against scan_clk
+# with the scan ports' budget.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports axi_rst_n]
 

@@ -6,7 +6,8 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Every stage runs at a fixed thread count, so that a run repeats exactly
+NUM_CORES := 8
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
@@ -102,10 +103,13 @@ PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffer
                            $(wildcard flow/scripts/llc_bank_*.tcl)
 CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
-PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_scan_enable.tcl \
-                           flow/scripts/llc_slice_repair.tcl
-CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl
-ROUTE_HOOKS_llc_slice    = flow/scripts/llc_slice_fastroute.tcl flow/scripts/llc_slice_global_route.tcl
+PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_global_place.tcl \
+                           flow/scripts/llc_slice_scan_enable.tcl flow/scripts/llc_slice_bank_outputs.tcl \
+                           flow/scripts/llc_slice_repair.tcl flow/scripts/llc_slice_bank_budgets.tcl
+CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl \
+                           flow/scripts/llc_slice_bank_budgets.tcl
+ROUTE_HOOKS_llc_slice    = flow/scripts/llc_slice_fastroute.tcl flow/scripts/llc_slice_global_route.tcl \
+                           flow/scripts/llc_slice_bank_budgets.tcl
 
 # ----------------------------------------------------------------------------
 # Rules of one level
@@ -233,14 +237,22 @@ build/$(1)/$(1)_routed.png: $$($(1)_RESULTS)/6_final.def flow/scripts/picture.tc
 	LEF_FILES='$$(SYNTH_LEFS) $$(SRAMS_$(1):%=$$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))' \
 	openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/$(1)/picture_routed.log 2>&1
 
+# Routed parasitics with via resistance, by the open OpenROAD from the DEF
+$(1)_LAYOUT_LEFS = $(SYNTH_LEFS) $$(SRAMS_$(1):%=$(ASAP7_LEF)/%.lef) $$(EXTRA_LEFS_$(1))
+
+$$($(1)_RESULTS)/6_final_rc.spef: $$($(1)_RESULTS)/6_final.def flow/scripts/extract_spef.tcl
+	LEF_FILES='$$($(1)_LAYOUT_LEFS)' DEF_FILE=$$< SPEF_FILE=$$@ RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract_spef.tcl \
+	  > build/$(1)/extract_spef.log 2>&1 || { tail -5 build/$(1)/extract_spef.log; exit 1; }
+
 # Views for the level above
-$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb flow/scripts/write_views.tcl scripts/budget_view.py
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_rc.spef flow/scripts/write_views.tcl scripts/budget_view.py
 	@mkdir -p build/$(1)/views
 	grep -v set_driving_cell $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/6_final_views.sdc
 	for corner in $$(VIEW_CORNERS); do \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_final_$$$$corner \
 	    VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_ROUTED=1 \
-	    VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
+	    VIEW_SPEF=$(CURDIR)/$$($(1)_RESULTS)/6_final_rc.spef VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
 	done
 	python3 scripts/budget_view.py build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_slow_slack.txt \
 	  build/$(1)/views/$(1)_slow_budget.lib
@@ -340,13 +352,13 @@ bank-scan-sim: $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) scripts/scan_shift/scan_
 .PHONY: slice-synth slice-floorplan slice-place slice-picture
 .PHONY: slice-cts slice-route slice-final slice-picture-routed
 
-# The bank views stand in for the bank in synthesis and layout of the top:
-# the routed bank's once they exist, else the placed abstract. The slice's
-# configuration makes the same choice.
-SLICE_BANK_DIR   = $(if $(wildcard build/llc_bank/views/llc_bank_slow.lib),build/llc_bank/views,$(llc_bank_RESULTS))
-SLICE_BANK_VIEWS = $(addprefix $(SLICE_BANK_DIR)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib)
+# The routed bank's views stand in for the bank in synthesis and layout of
+# the top, and are built first on a clean build. The layout reads the slow
+# view padded to the bank's budgets.
+SLICE_BANK_DIR   = build/llc_bank/views
+SLICE_BANK_VIEWS = $(llc_bank_VIEWS)
 EXTRA_LEFS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank.lef
-EXTRA_LIBS_llc_slice = $(CURDIR)/$(or $(wildcard build/llc_bank/views/llc_bank_slow_budget.lib),$(SLICE_BANK_DIR)/llc_bank_slow.lib)
+EXTRA_LIBS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank_slow_budget.lib
 EXTRA_FAST_LIBS_llc_slice = $(CURDIR)/$(SLICE_BANK_DIR)/llc_bank_fast.lib
 
 build/llc_slice/keys/synth.key: $(SLICE_BANK_VIEWS)
@@ -419,10 +431,11 @@ check-floorplan: build/llc_bank/checks/floorplan.pass $(if $(wildcard $(llc_slic
 # that variant are the top's sign-off layout.
 SLICE_ECO         = build/llc_slice/results/asap7/llc_slice/eco
 SLICE_ECO_FINAL   = $(addprefix $(SLICE_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
-ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_MARGIN = 5
+ECO_BLOCK_CLOCK_LATENCY = 195
 
-build/llc_slice/keys/eco.key: FORCE $(llc_slice_FINAL)
-	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb flow/scripts/eco_threshold_swaps.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN))
+build/llc_slice/keys/eco.key: FORCE $(llc_slice_FINAL) $(llc_slice_RESULTS)/6_final_rc.spef
+	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb $(llc_slice_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_swaps.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_BLOCK_CLOCK_LATENCY))
 
 $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	rm -rf $(SLICE_ECO)
@@ -430,7 +443,9 @@ $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	cp $(addprefix $(llc_slice_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 5_route.sdc) $(SLICE_ECO)/
 	for step in plan apply; do \
 	  $(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold_swaps.tcl \
-	    RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) || exit 1; \
+	    RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_BLOCK_MASTERS=llc_bank ECO_BLOCK_CLOCK_LATENCY=$(ECO_BLOCK_CLOCK_LATENCY) \
+	    ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef || exit 1; \
 	done
 	$(call orfs,llc_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 

@@ -4,9 +4,7 @@
 # ============================================================================
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
-ROUTED_BANK := $(PROJECT_DIR)/build/llc_bank/views
-PLACED_BANK := $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base
-BANK_DIR    := $(if $(wildcard $(ROUTED_BANK)/llc_bank_slow.lib),$(ROUTED_BANK),$(PLACED_BANK))
+BANK_DIR    := $(PROJECT_DIR)/build/llc_bank/views
 
 export DESIGN_NAME     = llc_slice
 export DESIGN_NICKNAME = llc_slice
@@ -25,14 +23,12 @@ export CORNERS      = slow fast
 
 SRAM_NAMES = fakeram7_128x64 fakeregfile_64x64
 
-# The routed bank's views stand in for the bank, or its placed abstract
-# until it is routed
+# The routed bank's views stand in for the bank
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(BANK_DIR)/llc_bank.lef
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 # The layout reads the bank's slow view padded to its port budgets, so that
 # the top keeps to the times outside the bank that the bank was closed to.
-BANK_SLOW_LIB := $(or $(wildcard $(ROUTED_BANK)/llc_bank_slow_budget.lib),$(BANK_DIR)/llc_bank_slow.lib)
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_SLOW_LIB)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc_bank_slow_budget.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_DIR)/llc_bank_fast.lib
 
 # ----------------------------------------------------------------------------
@@ -66,15 +62,23 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_regions.tcl
 
 # Clock gate test enables onto scan_en and the scan swap after the
 # floorplan, the chains through the banks after the first global placement,
-# and the scan enable's buffer tree after the second
+# and the scan enable's buffer tree and the bank output buffers after the
+# second
 export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/llc_slice_scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/scripts/llc_slice_scan_enable.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/scripts/llc_slice_global_place.tcl
 export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER_CELL          = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_LEAF_CELL         = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_TREE_CELL         = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_REPEATER_DISTANCE = 100
+
+# Bank output nets that reach beyond 40 um get a buffer at the bank pin
+export BANK_OUTPUT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
+export BANK_OUTPUT_BUFFER_DISTANCE = 40
+
+# Each stage reports the banks' port groups against their budgets
+export BANK_BUDGETS_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_bank_budgets.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -13,9 +13,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
+# Timing reads the routed SPEF with its vias, since the router's own
+# extraction leaves them out and read the last misses up to 10 ps kinder.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
+source $::env(BANK_BUDGETS_TCL)
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
@@ -30,15 +32,66 @@ proc function_of {master} {
   return $function
 }
 
+proc fastest_flavour {cell} {
+  if {![llength $cell]} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || $inst eq ""} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    return 0
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $faster
+  return 1
+}
+
 set block [ord::get_db_block]
 set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
 report_corners eco_before
+report_bank_budgets eco_before
 
 if {$::env(ECO_STEP) eq "plan"} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+
+  # The tree reaches the bank clock pins through three or four buffers,
+  # and the end banks up to 30 ps past their 200 ps latency budget. The
+  # buffers on the way to a bank clock pin that is later than the target
+  # take the fastest flavour, from the pin up, until it is early enough.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_BLOCK_MASTERS)} continue
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[$inst findITerm clk] getNet]
+    set swapped {}
+    while {$arrival > $::env(ECO_BLOCK_CLOCK_LATENCY) && $net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {[fastest_flavour [get_cells [$buffer getName]]]} {
+        lappend swapped [$buffer getName]
+        set arrival [get_property $pin arrival_max_rise]
+      }
+      set net "NULL"
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          set net [$term getNet]
+        }
+      }
+    }
+    puts [format "eco: %s/clk at %.1f ps, %d clock buffers to the fastest flavour" \
+      [$inst getName] $arrival [llength $swapped]]
+  }
+
   repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   report_corners eco_plan
   set channel [open $swap_file w]
@@ -64,26 +117,13 @@ while {[gets $channel line] >= 0} {
   incr count
 }
 close $channel
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
 report_corners eco_swaps
 
 # The repair stops short of the margin where its own moves run out, and it
 # leaves slew alone. Every cell on a path under the margin, and the driver of
 # every pin over nine tenths of its slew limit, then takes the fastest
 # flavour, in a few rounds.
-proc fastest_flavour {cell} {
-  set inst [sta::sta_to_db_inst $cell]
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-    return 0
-  }
-  set faster [[ord::get_db] findMaster ${stem}SL]
-  if {$faster eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $faster
-  return 1
-}
 
 set slew_fraction 0.9
 for {set round 1} {$round <= 3} {incr round} {
@@ -113,6 +153,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 report_corners eco_final
+report_bank_budgets eco_final
 puts "eco: $count cells swapped to another flavour"
 foreach corner $::env(CORNERS) {
   if {[worst_slack -scene $corner -min] < 0} {

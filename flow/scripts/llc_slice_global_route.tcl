@@ -18,3 +18,6 @@ foreach corner $::env(CORNERS) {
     [worst_slack -scene $corner -max] [total_negative_slack -scene $corner -max] \
     [worst_slack -scene $corner -min]]
 }
+
+source $::env(BANK_BUDGETS_TCL)
+report_bank_budgets global_route

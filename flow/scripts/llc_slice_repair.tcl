@@ -19,3 +19,6 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+source $::env(BANK_BUDGETS_TCL)
+report_bank_budgets placement

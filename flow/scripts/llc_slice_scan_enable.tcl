@@ -3,8 +3,8 @@
 # Buffer tree of the scan enable by location
 # ============================================================================
 
-# scan_en reaches every scan flop, every clock gate and the four banks. Both
-# modes hold it by case analysis, so repair leaves the port's net alone, and
+# scan_en reaches every scan flop, every clock gate and the four banks. The
+# layout's constraints hold it low, so repair leaves the port's net alone, and
 # the buffers that it did add formed a chain 22 levels deep whose longest
 # nets ran 400 um. After global placement, when the loads stand near their
 # final places, those buffers go, the loads are grouped by place into

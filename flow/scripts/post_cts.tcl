@@ -107,3 +107,9 @@ foreach corner $::env(CORNERS) {
     [worst_slack -scene $corner -min]]
 }
 report_clock_skew
+
+# Bank port groups of the top against their budgets
+if {[info exists ::env(BANK_BUDGETS_TCL)]} {
+  source $::env(BANK_BUDGETS_TCL)
+  report_bank_budgets clock_tree
+}

@@ -17,12 +17,10 @@ if {[info exists ::env(VIEW_DIR)]} {
 set_clock_latency -source 0 [all_clocks]
 
 if {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)} {
-  # A routed partition brings its own tree and extracted wires. Without
-  # -for_timing the extracted wires reach timing only through a written SPEF,
-  # and the view would carry the tree and the output paths without any wire.
+  # A routed partition brings its own tree and the extracted wires, vias
+  # included, of its routed SPEF.
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  read_spef $::env(VIEW_SPEF)
 } else {
   # A placed partition counts its planned insertion of 250 ps
   estimate_parasitics -placement

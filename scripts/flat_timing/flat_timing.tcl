@@ -78,10 +78,6 @@ foreach bank $banks {
 slack_line $channel all all
 close $channel
 
-if {$mode ne "func" || $corner ne "SS"} {
-  exit
-}
-
 # ----------------------------------------------------------------------------
 # Clock arrival at every register and macro clock pin
 # ----------------------------------------------------------------------------
@@ -93,7 +89,7 @@ foreach bank $banks {
   set mean_sum($bank)   0.0
   set mean_count($bank) 0
 }
-set channel [open $work/clocks.txt w]
+set channel [open $work/clocks_${mode}_$corner.txt w]
 puts $channel [expr {$tree ? "propagated" : "ideal"}]
 if {$tree} {
   foreach pin [all_registers -clock_pins] {
@@ -135,11 +131,18 @@ set groups {
   read_data   out 630 {^rdata(_valid$|\[|_corrected\[|_uncorrectable\[)}
   express_in  in  640 {^exp_[ew]_in\[}
   express_out out 570 {^exp_[ew]_out\[}
+  scan_enable in  450 {^scan_en$}
   scan_in     in  670 {^scan_in\[}
   scan_out    out 565 {^scan_out\[}
 }
-set period      937.0
 set uncertainty 30.0
+
+# Each budget is the time outside at the core clock period, and the rest of
+# the period is the bank's own. In shift, where scan_clk runs at 10 ns, the
+# bank keeps that same share, and the time outside may grow by the
+# difference of the periods.
+set period [get_property [get_clocks [expr {$mode eq "func" ? "clk" : "scan_clk"}]] period]
+set stretch [expr {$period - 937.0}]
 
 # An input's time outside is its latest arrival at the bank's first cell,
 # and an output's is what its required time leaves after the bank's last
@@ -171,10 +174,11 @@ proc outside {pin direction mean} {
   expr {$longest eq "" ? {} : [list $longest $least]}
 }
 
-set channel [open $work/budgets.txt w]
+set channel [open $work/budgets_${mode}_$corner.txt w]
 foreach bank $banks {
   set mean [expr {$mean_count($bank) ? $mean_sum($bank) / $mean_count($bank) : 0.0}]
   foreach {group direction budget pattern} $groups {
+    set allowed [expr {round($budget + $stretch)}]
     set measured ""
     set worst_slack ""
     set worst_pin ""
@@ -192,9 +196,9 @@ foreach bank $banks {
       }
     }
     if {$measured eq ""} {
-      puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank $group $direction $budget none none]
+      puts $channel [format "%-8s %-12s %-4s %5d %8s %8s" $bank $group $direction $allowed none none]
     } else {
-      puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8.1f %s" $bank $group $direction $budget $measured $worst_slack $worst_pin]
+      puts $channel [format "%-8s %-12s %-4s %5d %8.1f %8.1f %s" $bank $group $direction $allowed $measured $worst_slack $worst_pin]
     }
   }
 

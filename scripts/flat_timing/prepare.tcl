@@ -32,11 +32,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $work/$level.v
 
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# A routed level brings the SPEF that the flow extracts with via resistance
+# from its routed DEF. The threshold-swap ECO moves no wire, so the routed
+# SPEF serves its layout too.
 source $platform/setRC.tcl
 if {[is_routed $stage]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $work/$level.spef
+  set routed_spef [file join [file dirname [file dirname $odb]] base 6_final_rc.spef]
+  if {![file exists $routed_spef]} {
+    puts "flat_timing: $level has no routed SPEF $routed_spef"
+    exit 1
+  }
+  file copy -force $routed_spef $work/$level.spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement -spef_file $work/$level.spef

@@ -37,7 +37,7 @@ foreach level {llc_bank llc_slice} {
     set signoff_inputs 0
   }
 }
-set clocks [lines $work/clocks.txt]
+set clocks [lines $work/clocks_func_SS.txt]
 if {[lindex $clocks 0] eq "ideal"} {
   say "  Clocks are ideal, because the top has no clock tree yet."
   set signoff_inputs 0
@@ -80,14 +80,18 @@ say ""
 # Bank port budgets
 # ----------------------------------------------------------------------------
 
-say "Time outside each bank in ps against the bank constraint set, func SS, with"
-say "the worst setup slack through the group and the port of the longest time"
-say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" context group dir budget measured slack port]
-foreach line [lines $work/budgets.txt] {
-  lassign $line context group direction budget measured slack port
-  say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" $context $group $direction $budget $measured $slack $port]
-  if {$measured ne "none" && $measured > $budget} {
-    lappend over($context) "$group [format %.0f $measured] > $budget"
+say "Time outside each bank in ps against the bank constraint set, with the"
+say "worst setup slack through the group and the port of the longest time. In"
+say "shift each budget grows by the difference of the periods (10 ns - 937 ps)."
+foreach {mode corner} $runs {
+  say "  $mode $corner"
+  say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" context group dir budget measured slack port]
+  foreach line [lines $work/budgets_${mode}_$corner.txt] {
+    lassign $line context group direction budget measured slack port
+    say [format "  %-8s %-12s %-4s %7s %9s %9s  %s" $context $group $direction $budget $measured $slack $port]
+    if {$measured ne "none" && $measured > $budget} {
+      lappend over($context) "$group [format %.1f $measured] > $budget ($mode $corner)"
+    }
   }
 }
 say ""

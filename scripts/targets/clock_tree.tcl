@@ -13,7 +13,7 @@ set skew_limit               100.0
 # The figures come from the flat timing run, at SS with propagated clocks,
 # which must have read the databases that are newest now.
 set work $build_dir/targets/flat_timing
-if {![file exists $work/clocks.txt]} {
+if {![file exists $work/clocks_func_SS.txt]} {
   verdict clock_tree 0 "no flat timing run to read"
 }
 foreach level {llc_bank llc_slice} {
@@ -28,7 +28,7 @@ foreach level {llc_bank llc_slice} {
   }
 }
 
-set channel [open $work/clocks.txt]
+set channel [open $work/clocks_func_SS.txt]
 set lines [split [string trim [read $channel]] \n]
 close $channel
 if {[lindex $lines 0] ne "propagated"} {

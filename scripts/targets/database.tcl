@@ -12,35 +12,39 @@ proc results_dir {level} {
   return $build_dir/$level/results/asap7/$level/base
 }
 
-# Stages in flow order, from the placed database, which must exist. A stage
-# counts only while each database is no older than the one before it, so a
-# database left by an earlier run is skipped.
+# Stages in flow order, from the placed database, which must exist, each
+# with the key of its make stage. A stage's key is rewritten whenever the
+# stage's inputs change, so a database older than its key is left from an
+# earlier run and is skipped. A stage can rerun with the same result, which
+# leaves the later databases current but older, so times are not compared
+# between stages.
 set layout_stages {
-  3_place placed
-  4_cts   {placed, clock tree built}
-  5_route routed
-  6_final routed
+  3_place place placed
+  4_cts   cts   {placed, clock tree built}
+  5_route route routed
+  6_final final routed
+}
+
+proc current {odb key} {
+  expr {[file exists $odb] && (![file exists $key] || [file mtime $odb] >= [file mtime $key])}
 }
 
 # Stage, kind and path of the newest database; empty before placement
 proc newest_database {level} {
-  global layout_stages
-  set found    {}
-  set previous 0
-  foreach {stage kind} $layout_stages {
+  global layout_stages build_dir
+  set found {}
+  foreach {stage key kind} $layout_stages {
     set odb [results_dir $level]/$stage.odb
-    if {![file exists $odb]} {
+    if {![current $odb $build_dir/$level/keys/$key.key]} {
       if {$stage eq "3_place"} break
       continue
     }
-    if {[file mtime $odb] < $previous} break
-    set found    [list $stage $kind $odb]
-    set previous [file mtime $odb]
+    set found [list $stage $kind $odb]
   }
 
   # The top's sign-off layout is the final database of its threshold swaps
   set eco [file dirname [results_dir $level]]/eco/6_final.odb
-  if {[lindex $found 0] eq "6_final" && [file exists $eco] && [file mtime $eco] >= $previous} {
+  if {[lindex $found 0] eq "6_final" && [current $eco $build_dir/$level/keys/eco.key]} {
     set found [list 6_final "routed, threshold swaps" $eco]
   }
   return $found
