@@ -14,6 +14,7 @@ include tb/bench.mk
 include tb/bank/bench.mk
 include scripts/targets.mk
 include model/model.mk
+include scripts/handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -32,7 +33,7 @@ SIGNOFF_ARGS ?=
 signoff-bank: $(llc_bank_FINAL) $(llc_bank_VIEWS)
 	signoff run signoff/llc_bank.toml $(SIGNOFF_ARGS)
 
-signoff-slice: signoff-bank $(SLICE_ECO_FINAL)
+signoff-slice: signoff-bank $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 	signoff run signoff/llc_slice.toml $(SIGNOFF_ARGS)
 
 # The command's verdicts, then the project's own checks on the same layouts

@@ -255,8 +255,14 @@ $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_rc.spef 
 	    VIEW_SPEF=$(CURDIR)/$$($(1)_RESULTS)/6_final_rc.spef VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
 	done
 	python3 scripts/budget_view.py build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_slow_slack.txt \
-	  build/$(1)/views/$(1)_slow_budget.lib
+	  build/$(1)/views/$(1)_slow_budget.lib $(BANK_INPUT_MARGIN)
 endef
+
+# Flat timing read the bank inputs' time outside up to 17.1 ps longer than
+# the top's timing against the budget view (slice run r16b), since the top's
+# tree adds its own delay variation ahead of the bank clock pin. The budget
+# view asks that much more of every input, rounded up.
+BANK_INPUT_MARGIN = 20
 
 $(eval $(call late_rules,llc_bank))
 $(eval $(call late_rules,llc_slice))
@@ -433,9 +439,10 @@ SLICE_ECO         = build/llc_slice/results/asap7/llc_slice/eco
 SLICE_ECO_FINAL   = $(addprefix $(SLICE_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
 ECO_SETUP_MARGIN = 5
 ECO_BLOCK_CLOCK_LATENCY = 195
+ECO_SLEW_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
 
 build/llc_slice/keys/eco.key: FORCE $(llc_slice_FINAL) $(llc_slice_RESULTS)/6_final_rc.spef
-	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb $(llc_slice_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_swaps.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_BLOCK_CLOCK_LATENCY))
+	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb $(llc_slice_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_swaps.tcl flow/scripts/eco_slew_buffers.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_BLOCK_CLOCK_LATENCY) $(ECO_SLEW_BUFFER_CELL))
 
 $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	rm -rf $(SLICE_ECO)
@@ -447,18 +454,29 @@ $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	    ECO_BLOCK_MASTERS=llc_bank ECO_BLOCK_CLOCK_LATENCY=$(ECO_BLOCK_CLOCK_LATENCY) \
 	    ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef || exit 1; \
 	done
+	$(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew_buffers.tcl \
+	  RUN_LOG_NAME_STEM=eco_buffers ECO_SLEW_BUFFER_CELL=$(ECO_SLEW_BUFFER_CELL) \
+	  ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef
 	$(call orfs,llc_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# Routed parasitics of the sign-off layout, for flat timing
+$(SLICE_ECO)/6_final_rc.spef: $(SLICE_ECO)/6_final.def flow/scripts/extract_spef.tcl
+	LEF_FILES='$(llc_slice_LAYOUT_LEFS)' DEF_FILE=$< SPEF_FILE=$@ RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract_spef.tcl \
+	  > build/llc_slice/extract_spef_eco.log 2>&1 || { tail -5 build/llc_slice/extract_spef_eco.log; exit 1; }
+
 .PHONY: slice-eco
-slice-eco: $(SLICE_ECO_FINAL)
+slice-eco: $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both
-# levels, the top's from its sign-off layout at the two corners it is
-# signed off at
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner (sign-off's
+# extraction) and the constraints of both levels, the top's from its sign-off
+# layout at the two corners it is signed off at. The constraints are written
+# for each mode and corner with their clock references resolved
+# (scripts/handoff), and each is read back in a fresh timer session.
 HANDOFF = build/handoff
 SLICE_VIEW_CORNERS = slow fast
 SLICE_HANDOFF_VIEWS = $(HANDOFF)/llc_slice.lef $(SLICE_VIEW_CORNERS:%=$(HANDOFF)/llc_slice_%.lib)
@@ -473,14 +491,16 @@ $(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) flow/scripts/write_views.tcl
 	done
 
 .PHONY: views
-views: $(llc_bank_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS)
+views: $(llc_bank_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
 	@mkdir -p $(HANDOFF)
-	cp $(addprefix $(llc_bank_RESULTS)/,6_final.gds 6_final.v 6_final.spef) $(HANDOFF)/
-	for file in $(HANDOFF)/6_final.*; do mv $$file $(HANDOFF)/llc_bank.$${file##*.}; done
+	cp $(llc_bank_RESULTS)/6_final.gds $(HANDOFF)/llc_bank.gds
+	cp $(llc_bank_RESULTS)/6_final.v $(HANDOFF)/llc_bank.v
 	cp build/llc_bank/views/llc_bank.lef $(VIEW_CORNERS:%=build/llc_bank/views/llc_bank_%.lib) $(HANDOFF)/
-	cp constraints/llc_bank.sdc constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc $(HANDOFF)/
 	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/llc_slice.gds
 	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/llc_slice.v
-	cp $(SLICE_ECO)/6_final.spef $(HANDOFF)/llc_slice.spef
-	cp constraints/llc_slice.sdc constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc $(HANDOFF)/
+	for level in llc_bank llc_slice; do \
+	  for corner in slow:SS fast:FF typical:TT; do \
+	    cp build/signoff/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$${level}_$${corner%:*}.spef || exit 1; \
+	  done; \
+	done
 	ls -l $(HANDOFF)

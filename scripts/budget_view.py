@@ -11,7 +11,12 @@ the partition's constraint set, and each input's setup checks by its slack.
 The level above, laid out against this view, then keeps to the budgets that
 the partition was closed to, however much faster the partition is.
 
-Usage: budget_view.py VIEW.lib SLACK.txt OUT.lib
+Each input's setup checks grow by INPUT_MARGIN (ps) more, if given. The level
+above reaches the partition's clock pin through its own tree, whose delay
+variation the partition's constraints, with an ideal source latency, leave
+out, and which adds up to that much to an input's time outside.
+
+Usage: budget_view.py VIEW.lib SLACK.txt OUT.lib [INPUT_MARGIN]
 """
 
 import re
@@ -26,6 +31,7 @@ def shifted(values, offset):
 
 def main():
     view, slack_file, out = sys.argv[1:4]
+    input_margin = float(sys.argv[4]) if len(sys.argv) > 4 else 0.0
     slack = {}
     for line in open(slack_file):
         name, value = line.split()
@@ -51,6 +57,8 @@ def main():
                                         "rise_transition", "fall_transition"):
             table = match.group(1)
         offset = slack.get(pin, 0.0)
+        if timing_type == "setup_rising" and pin in slack:
+            offset += input_margin
         wanted = (timing_type == "rising_edge" and table in ("cell_rise", "cell_fall")) or \
                  (timing_type == "setup_rising" and table in ("rise_constraint", "fall_constraint"))
         if offset and wanted and stripped.startswith(("values(", '"')):
@@ -65,7 +73,8 @@ def main():
 
     with open(out, "w") as handle:
         handle.write("\n".join(result))
-    print(f"budget_view: {len(slack)} ports, {padded} table rows padded, written to {out}")
+    print(f"budget_view: {len(slack)} ports, {padded} table rows padded, inputs {input_margin:+.1f} ps more, "
+          f"written to {out}")
 
 
 if __name__ == "__main__":

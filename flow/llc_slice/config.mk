@@ -77,8 +77,10 @@ export SCAN_ENABLE_REPEATER_DISTANCE = 100
 export BANK_OUTPUT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
 export BANK_OUTPUT_BUFFER_DISTANCE = 40
 
-# Each stage reports the banks' port groups against their budgets
-export BANK_BUDGETS_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_bank_budgets.tcl
+# Each stage reports the banks' port groups against their budgets, the
+# inputs' against the budget view's margin (flow.mk)
+export BANK_BUDGETS_TCL  = $(PROJECT_DIR)/flow/scripts/llc_slice_bank_budgets.tcl
+export BANK_INPUT_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Placement

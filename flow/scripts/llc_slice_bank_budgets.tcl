@@ -4,9 +4,10 @@
 # ============================================================================
 
 # The top is timed against the bank's budget view, whose arcs use each
-# port's whole budget. A group's worst slack there is the time it has left
-# within its budget, so the time outside is the budget less that slack. Any
-# group over its budget is reported at every stage.
+# port's whole budget, and every input's less the input margin. A group's
+# worst slack there is the time it has left, so the time outside is the
+# budget less that slack, and for an input less the margin too. Any group
+# over is reported at every stage.
 
 set ::bank_port_groups {
   command     655 in  {cmd_* rst_n}
@@ -38,7 +39,7 @@ proc report_bank_budgets {stage} {
         puts [format "bank_budget %-12s %-8s %-12s %4d ps  untimed" $stage $name $group $budget]
         continue
       }
-      set outside [expr {$budget - $worst}]
+      set outside [expr {$budget - $worst - ($direction eq "in" ? $::env(BANK_INPUT_MARGIN) : 0)}]
       set verdict [expr {$worst < 0 ? "OVER" : "within"}]
       if {$worst < 0} {
         incr over

@@ -34,11 +34,10 @@ write_verilog -remove_cells $physical $work/$level.v
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 # A routed level brings the SPEF that the flow extracts with via resistance
-# from its routed DEF. The threshold-swap ECO moves no wire, so the routed
-# SPEF serves its layout too.
+# from its routed DEF.
 source $platform/setRC.tcl
 if {[is_routed $stage]} {
-  set routed_spef [file join [file dirname [file dirname $odb]] base 6_final_rc.spef]
+  set routed_spef [file dirname $odb]/6_final_rc.spef
   if {![file exists $routed_spef]} {
     puts "flat_timing: $level has no routed SPEF $routed_spef"
     exit 1
