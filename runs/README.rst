@@ -49,10 +49,15 @@ slice_r14  llc_slice sign-off (1)   +29.4     0            +11.9     1         0
 bank_r9    llc_bank  sign-off       +7.7      0            +17.9     0         0     1,901      14,431
 slice_r15a llc_slice routing        -15.7     -37          +15.0     1         0     n/a        n/a
 slice_r15  llc_slice sign-off       -1.5      -1           +3.4      7         0     12,050     n/a
+slice_r16  llc_slice sign-off (1)   +9.8      0            +2.6      n/a       0     n/a        n/a
+slice_r16b llc_slice ECO            +6.3      0            +11.5     3         0     n/a        n/a
+slice_r16c llc_slice ECO            +15.3     0            +12.8     4         0     n/a        n/a
 ========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
-spare. Sign-off (1) is a run of the timing checks alone. The placed and clock tree areas of the bank count its taps, and the
+spare. Sign-off (1) is a run of the timing checks alone. An ECO row gives
+the router's timing after the threshold-swap ECO, read on the routed SPEF
+with vias, which reads as sign-off's timing does. The placed and clock tree areas of the bank count its taps, and the
 routed ones, as sign-off gives them, count neither taps nor fill. The placed
 pictures are ``bank_r2_placed.png`` and ``slice_r2_placed.png``, and those of
 the slice from slice_r3 on show its units in colour (``slice_rN_placed.png``).
