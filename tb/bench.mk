@@ -5,7 +5,7 @@
 
 BENCH_BUILD ?= build/tb
 BENCH_RUNS  := workload phases misses coherence ring writeback reset_core \
-               reset_axi errors regs random1 random2
+               reset_axi errors regs random1 random2 faults1 faults2
 BENCH_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*.sv)) \
                $(wildcard models/*.sv) tb/kit_cells.sv \
                tb/llc_tb_pkg.sv tb/llc_tb_model.sv tb/llc_tb_agents.sv tb/llc_tb.sv
@@ -13,6 +13,8 @@ BENCH_BIN   := $(BENCH_BUILD)/obj_dir/llc_tb
 
 plusargs_random1 := +test=random +seed=1
 plusargs_random2 := +test=random +seed=2
+plusargs_faults1 := +test=faults +sram_fault_seed=5
+plusargs_faults2 := +test=faults +sram_fault_seed=6 +sram_fault_bits=3
 plusargs_for = $(if $(plusargs_$(1)),$(plusargs_$(1)),+test=$(1))
 
 .PHONY: bench $(addprefix bench-,$(BENCH_RUNS))

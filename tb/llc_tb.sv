@@ -2125,7 +2125,7 @@ module llc_tb;
     logic [31:0] log_value;
     logic [1:0]  resp;
     store_percent = 0;
-    cycle_limit   = 24000;
+    cycle_limit   = 110000;
     set_way_mask(16'h0020);
 
     // Single tag error, corrected on each lookup
@@ -2333,6 +2333,278 @@ module llc_tb;
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after answers that their entries do not await");
     serve(9, OP_GETS, x);
     check_reg(REG_PROTO_ERR_CNT, proto_expected, "after normal traffic");
+
+    // PROTO_ERR_CNT up to its saturation value and past it
+    unexpected_flood(65534 - proto_expected);
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, 32'h0000_FFFE, "after 65,534 unexpected messages");
+    unexpected_flood(1);
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, 32'h0000_FFFF, "after 65,535 unexpected messages");
+    unexpected_flood(100);
+    wait_idle();
+    check_reg(REG_PROTO_ERR_CNT, 32'h0000_FFFF, "after 100 unexpected messages at saturation");
+    write_reg(REG_ERR_CLEAR, 32'h3);
+    check_reg(REG_PROTO_ERR_CNT, 32'h0000_FFFF, "after ERR_CLEAR, which leaves it");
+  endtask
+
+  // One-flit messages with opcodes that no message uses, in both classes,
+  // so that the link carries one in nearly every cycle
+  task automatic unexpected_flood(int count);
+    while (count > 0) begin
+      for (int c = 0; c < 2; c++)
+        if (count > 0 && to_slice[c].size() < 2) begin
+          queue_unexpected(c, (c == CLS_REQ) ? 9 : 12, 0, 1);
+          count--;
+        end
+      @(tick);
+    end
+  endtask
+
+  // ==========================================================================
+  // faults: SRAM read faults in every bank and word
+  // ==========================================================================
+
+  int unsigned fault_seed;
+  int unsigned fault_bits = 1;
+  bit          faults_on  = 1'b0;
+
+  // The pattern of the macro models under +sram_fault_seed. Bit i of a data
+  // macro is data bit i of its word, and bits 15:0 and 31:16 of a check
+  // macro are the check bits of words 0 and 1.
+  function automatic logic [127:0] data_fault(int row);
+    logic [7:0]   key;
+    logic [127:0] mask;
+    mask = '0;
+    key  = 8'(row) * 8'h9D + 8'(fault_seed) * 8'h3B;
+    if (!key[7])
+      for (int i = 0; i < int'(fault_bits); i++)
+        mask[7'(key[6:0] + 7'(i))] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] check_fault(int row);
+    logic [7:0]  key;
+    logic [31:0] mask;
+    mask = '0;
+    key  = 8'(row) * 8'h35 + 8'(fault_seed) * 8'h71 + 8'h5A;
+    if (key[7:6] == 2'b00)
+      for (int i = 0; i < int'(fault_bits); i++)
+        mask[5'(key[4:0] + 5'(i))] = 1'b1;
+    return mask;
+  endfunction
+
+  typedef struct {
+    int       bank;
+    int       row;
+    int       half;
+    int       corrected;
+    int       uncorrectable;
+    bit [1:0] error [2];
+    bit [1:0] bad [2];
+  } placed_t;
+
+  placed_t placed [line_addr_t];
+  int      data_corrected_expected     = 0;
+  int      data_uncorrectable_expected = 0;
+  bit      fault_data_reached  [4][2][128];
+  bit      fault_check_reached [4][2][16];
+  int      words_corrected     [4][2];
+  int      words_uncorrectable [4][2];
+
+  // A line read from the bank leaves as decoded from its faulted words, so
+  // its answer differs from the latest value where a word is uncorrectable
+  // or wrongly corrected
+  function automatic void place_line(line_addr_t line, int bank, int row, int half);
+    placed_t      p;
+    line_t        value;
+    line_t        sent;
+    logic [127:0] data_mask;
+    logic [31:0]  check_mask;
+    p.bank          = bank;
+    p.row           = row;
+    p.half          = half;
+    p.corrected     = 0;
+    p.uncorrectable = 0;
+    value      = truth_value(line);
+    data_mask  = data_fault(row);
+    check_mask = check_fault(row);
+    for (int beat = 0; beat < 2; beat++) begin
+      p.error[beat] = '0;
+      p.bad[beat]   = '0;
+      for (int word = 0; word < 2; word++) begin
+        logic [127:0] data;
+        decoded_t     out;
+        data = value[256 * beat + 128 * word +: 128];
+        out  = bch_decode(data ^ data_mask, bch_check(data) ^ check_mask[16 * word +: 16]);
+        sent[256 * beat + 128 * word +: 128] = out.data;
+        p.error[beat][word] = out.corrected || out.uncorrectable;
+        p.bad[beat][word]   = out.uncorrectable;
+        p.corrected     += int'(out.corrected);
+        p.uncorrectable += int'(out.uncorrectable);
+        words_corrected[bank][word]     += int'(out.corrected);
+        words_uncorrectable[bank][word] += int'(out.uncorrectable);
+        for (int i = 0; i < 128; i++)
+          if (data_mask[i])
+            fault_data_reached[bank][word][i] = 1'b1;
+        for (int i = 0; i < 16; i++)
+          if (check_mask[16 * word + i])
+            fault_check_reached[bank][word][i] = 1'b1;
+      end
+    end
+    if (sent != value)
+      slice_flip[line] = sent ^ value;
+    placed[line] = p;
+  endfunction
+
+  function automatic void count_read(line_addr_t line);
+    data_corrected_expected     += placed[line].corrected;
+    data_uncorrectable_expected += placed[line].uncorrectable;
+  endfunction
+
+  function automatic logic [31:0] data_log_entry(placed_t p, int beat, int word);
+    return 32'h8000_0000 | (32'(p.bad[beat][word]) << 13) | (32'(word) << 12) | (32'(beat) << 11) |
+           (32'(p.half) << 10) | (32'(p.row) << 2) | 32'(p.bank);
+  endfunction
+
+  function automatic logic [31:0] data_count_expected();
+    return {16'(data_uncorrectable_expected), 16'(data_corrected_expected)};
+  endfunction
+
+  // The log holds an error of the last beat that had one. The specification
+  // does not order the two words of one beat, so either word that has an
+  // error is accepted there.
+  task automatic check_data_log(line_addr_t line, inout logic [31:0] last_log);
+    placed_t     p;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          beat;
+    bit          found;
+    p    = placed[line];
+    beat = (p.error[1] != 0) ? 1 : 0;
+    axi_read(REG_DATA_ERR_LOG, value, resp);
+    if (p.error[beat] == 0) begin
+      if (value !== last_log)
+        fail($sformatf("DATA_ERR_LOG reads %h after a read of line %h without errors, expected %h",
+                       value, line, last_log));
+      return;
+    end
+    found = 1'b0;
+    for (int word = 0; word < 2; word++)
+      if (p.error[beat][word] && value === data_log_entry(p, beat, word))
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("DATA_ERR_LOG reads %h after a read of line %h (bank %0d row %0d half %0d), expected %h or %h",
+                     value, line, p.bank, p.row, p.half,
+                     p.error[beat][0] ? data_log_entry(p, beat, 0) : 32'h0,
+                     p.error[beat][1] ? data_log_entry(p, beat, 1) : 32'h0));
+    last_log = value;
+  endtask
+
+  task automatic run_faults();
+    line_addr_t  line;
+    line_addr_t  chosen [$];
+    logic [31:0] last_log;
+    logic [1:0]  resp;
+    int          core;
+    cycle_limit    = 30000;
+    mc_latency_min = 4;
+    mc_latency_max = 12;
+    if (!faults_on) begin
+      fail("the faults run needs +sram_fault_seed");
+      return;
+    end
+    foreach (fault_data_reached[bank, word, i])
+      fault_data_reached[bank][word][i] = 1'b0;
+    foreach (fault_check_reached[bank, word, i])
+      fault_check_reached[bank][word][i] = 1'b0;
+    foreach (words_corrected[bank, word]) begin
+      words_corrected[bank][word]     = 0;
+      words_uncorrectable[bank][word] = 0;
+    end
+
+    // Every row of every bank holds one line, read once as a miss. A
+    // one-way mask places the line at row {set[6:2], k} and half set[2].
+    core = 0;
+    for (int k = 0; k < 8; k++)
+      for (int half = 0; half < 2; half++) begin
+        set_way_mask(16'h1 << (2 * k + half));
+        for (int set = 0; set < 128; set++) begin
+          if (((set >> 2) & 1) != half)
+            continue;
+          do line = random_line_in(set); while (placed.exists(line));
+          place_line(line, set % 4, ((set >> 2) << 3) | k, half);
+          while (reqs.size() >= 6)
+            @(tick);
+          void'(request(core, OP_GETS, line));
+          count_read(line);
+          core = (core + 1) % CORES;
+        end
+        while (reqs.size() > 0)
+          @(tick);
+      end
+    wait_idle();
+    check_reg(REG_DATA_ERR_CNT, data_count_expected(), "after one read of every row");
+    check_reg(REG_TAG_ERR_CNT, 32'h0, "after reads with data faults only");
+
+    // Faults reached
+    for (int bank = 0; bank < 4; bank++)
+      for (int word = 0; word < 2; word++) begin
+        int missed;
+        missed = 0;
+        for (int i = 0; i < 128; i++)
+          missed += int'(!fault_data_reached[bank][word][i]);
+        for (int i = 0; i < 16; i++)
+          missed += int'(!fault_check_reached[bank][word][i]);
+        if (missed > 0)
+          fail($sformatf("SRAM faults never reached %0d of the 144 bits of bank %0d word %0d", missed, bank, word));
+        if (words_corrected[bank][word] == 0)
+          fail($sformatf("no corrected word in bank %0d word %0d", bank, word));
+        if (fault_bits >= 3 && words_uncorrectable[bank][word] == 0)
+          fail($sformatf("no uncorrectable word in bank %0d word %0d", bank, word));
+      end
+
+    // Single reads with each outcome in every bank: an error in word 0
+    // alone, in word 1 alone, in both, an uncorrectable word and none
+    for (int bank = 0; bank < 4; bank++) begin
+      bit taken [5];
+      taken = '{default: 1'b0};
+      foreach (placed[key]) begin
+        placed_t p;
+        int      kind;
+        p = placed[key];
+        if (p.bank != bank)
+          continue;
+        if (p.uncorrectable > 0)
+          kind = 3;
+        else if (p.error[1] == 2'b00)
+          kind = 4;
+        else
+          kind = int'(p.error[1]) - 1;
+        if (!taken[kind]) begin
+          taken[kind] = 1'b1;
+          chosen.push_back(key);
+        end
+      end
+    end
+    last_log = 32'h0;
+    axi_read(REG_DATA_ERR_LOG, last_log, resp);
+    foreach (chosen[i]) begin
+      line = chosen[i];
+      core = (i * 5 + 64) % CORES;
+      while (core_state(core, line) != C_I)
+        core = (core + 1) % CORES;
+      serve(core, OP_GETS, line);
+      count_read(line);
+      check_reg(REG_DATA_ERR_CNT, data_count_expected(),
+                $sformatf("after a read of line %h (bank %0d row %0d)", line, placed[line].bank,
+                          placed[line].row));
+      check_data_log(line, last_log);
+    end
+    $display("faults: %0d lines, %0d corrected and %0d uncorrectable words read, %0d single reads",
+             placed.size(), data_corrected_expected, data_uncorrectable_expected, chosen.size());
+
+    write_reg(REG_ERR_CLEAR, 32'h2);
   endtask
 
   // ==========================================================================
@@ -2635,7 +2907,8 @@ module llc_tb;
   // Run selection
   // ==========================================================================
 
-  // No run but errors plants an error, so its counts and logs stay clear
+  // No run but errors plants an error, so its counts and logs stay clear.
+  // The faults run clears its data counts and log at its end.
   task automatic check_error_registers();
     if (test_name != "errors") begin
       check_reg(REG_TAG_ERR_CNT, 32'h0, "at the end of a run without injected errors");
@@ -2643,7 +2916,8 @@ module llc_tb;
       check_reg(REG_DATA_ERR_CNT, 32'h0, "at the end of a run without injected errors");
       check_reg(REG_DATA_ERR_LOG, 32'h0, "at the end of a run without injected errors");
     end
-    check_reg(REG_PROTO_ERR_CNT, 32'(proto_expected), "at the end of the run");
+    check_reg(REG_PROTO_ERR_CNT, 32'((proto_expected > 32'hFFFF) ? 32'hFFFF : proto_expected),
+              "at the end of the run");
   endtask
 
   initial begin
@@ -2651,6 +2925,8 @@ module llc_tb;
     void'($value$plusargs("first_access_delay=%d", first_access_delay));
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+    faults_on = $value$plusargs("sram_fault_seed=%d", fault_seed) != 0;
+    void'($value$plusargs("sram_fault_bits=%d", fault_bits));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     regs_reset();
@@ -2672,6 +2948,8 @@ module llc_tb;
     s_axi_wdata     = '0;
     s_axi_wstrb     = '0;
     power_up();
+    if (faults_on && test_name != "faults")
+      fail($sformatf("+sram_fault_seed given to the %s run, which does not predict the faults", test_name));
     case (test_name)
       "workload":   run_workload();
       "phases":     run_phases();
@@ -2683,6 +2961,7 @@ module llc_tb;
       "reset_axi":  run_reset_axi();
       "errors":     run_errors();
       "regs":       run_regs();
+      "faults":     run_faults();
       "random":     run_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

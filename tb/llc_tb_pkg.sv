@@ -110,6 +110,105 @@ package llc_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Line data code
+  // ==========================================================================
+
+  // Each 128-bit word carries 16 check bits of a shortened (144,128) BCH
+  // code over GF(2^8). Data bit i sits at code position 16 + i and check
+  // bit k at position k.
+  localparam logic [8:0]  GF_POLY       = 9'h11D;
+  localparam logic [16:0] BCH_GENERATOR = 17'h16F63;
+  localparam int          CODE_BITS     = 144;
+
+  typedef struct {
+    logic [127:0] data;
+    bit           corrected;
+    bit           uncorrectable;
+  } decoded_t;
+
+  logic [7:0] gf_power [255];
+  int         gf_log   [256];
+  bit         gf_ready = 1'b0;
+
+  function automatic void gf_setup();
+    logic [8:0] element;
+    element = 9'd1;
+    for (int p = 0; p < 255; p++) begin
+      gf_power[p]          = element[7:0];
+      gf_log[element[7:0]] = p;
+      element = element << 1;
+      if (element[8])
+        element ^= GF_POLY;
+    end
+    gf_ready = 1'b1;
+  endfunction
+
+  // r(x) = d(x) x^16 mod g(x)
+  function automatic logic [15:0] bch_check(logic [127:0] data);
+    logic [15:0] remainder;
+    logic        feedback;
+    remainder = '0;
+    for (int i = 127; i >= 0; i--) begin
+      feedback  = data[i] ^ remainder[15];
+      remainder = remainder << 1;
+      if (feedback)
+        remainder ^= BCH_GENERATOR[15:0];
+    end
+    return remainder;
+  endfunction
+
+  // Up to two errors are corrected where the syndromes S1 and S3 name one
+  // position, or two distinct positions, within the 144; anything else is
+  // uncorrectable and the word is returned as read.
+  function automatic decoded_t bch_decode(logic [127:0] data, logic [15:0] check);
+    logic [143:0] word;
+    logic [143:0] repair;
+    logic [7:0]   s1;
+    logic [7:0]   s3;
+    decoded_t     result;
+    if (!gf_ready)
+      gf_setup();
+    word = {data, check};
+    s1   = '0;
+    s3   = '0;
+    for (int p = 0; p < CODE_BITS; p++)
+      if (word[p]) begin
+        s1 ^= gf_power[p];
+        s3 ^= gf_power[(3 * p) % 255];
+      end
+    result.data          = data;
+    result.corrected     = 1'b0;
+    result.uncorrectable = 1'b0;
+    if (s1 == 0 && s3 == 0)
+      return result;
+    repair = '0;
+    if (s1 != 0 && s3 == gf_power[(3 * gf_log[s1]) % 255]) begin
+      if (gf_log[s1] < CODE_BITS)
+        repair[gf_log[s1]] = 1'b1;
+    end else if (s1 != 0) begin
+      for (int i = 0; i < CODE_BITS; i++) begin
+        logic [7:0] rest;
+        int         j;
+        rest = s1 ^ gf_power[i];
+        if (rest == 0)
+          continue;
+        j = gf_log[rest];
+        if (j > i && j < CODE_BITS && (gf_power[(3 * i) % 255] ^ gf_power[(3 * j) % 255]) == s3) begin
+          repair[i] = 1'b1;
+          repair[j] = 1'b1;
+        end
+      end
+    end
+    if (repair == 0) begin
+      result.uncorrectable = 1'b1;
+      return result;
+    end
+    result.data      = data ^ repair[143:16];
+    result.corrected = 1'b1;
+    return result;
+  endfunction
+
+  // ==========================================================================
   // Message helpers
   // ==========================================================================
 
