@@ -490,6 +490,13 @@ $(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) flow/scripts/write_views.tcl
 	    VIEW_DIR=$(CURDIR)/$(HANDOFF) VIEW_ROUTED=1 CORNERS=$$corner || exit 1; \
 	done
 
+# Routed top with its macros and units in colour, for the README
+.PHONY: slice-picture-units
+slice-picture-units: $(SLICE_ECO)/6_final.def flow/scripts/units_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_ECO)/6_final.def IMAGE_FILE=build/llc_slice/llc_slice_units_routed.png \
+	LEF_FILES='$(llc_slice_LAYOUT_LEFS)' timeout 600 openroad -no_init -no_splash -gui flow/scripts/units_picture.tcl \
+	  > build/llc_slice/picture_units_routed.log 2>&1
+
 .PHONY: views
 views: $(llc_bank_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
 	@mkdir -p $(HANDOFF)
