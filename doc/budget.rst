@@ -200,3 +200,41 @@ top's tree reaches the bank clock pins 193 to 205 ps after the root, so the
 end banks exceed the 0.20 ns latency budget by up to 4.7 ps. The latency
 moves launch and capture inside the bank alike and changes no bank check.
 Both misses are listed as open items.
+
+
+7 Release run
+=============
+
+The frozen set is the bank's constraint files ``constraints/llc_bank.sdc``,
+``constraints/llc_bank_func.sdc`` and ``constraints/llc_bank_shift.sdc`` as
+of commit 9106728. The release run (bank run r10 and slice run r17, a clean
+build of commit cd89a1d, both levels SIGNOFF PASS) keeps every group of
+every bank within its frozen budget in both modes at both corners. Flat
+timing of that run meets setup by 20.3 ps and hold by 12.8 ps over the
+slice. The following table lists the time outside each bank in ps at SS in
+the functional mode, with the worst setup slack through the group, and the
+context that binds each group. The scan enable is timed in shift alone,
+where the budget grows by the difference of the periods to 9,513 ps.
+
+============ ====== ============= ============= ============= ============= ========
+Group        Budget u_bank0       u_bank1       u_bank2       u_bank3       Binds
+============ ====== ============= ============= ============= ============= ========
+Command      655    548.1 (+155)  403.8 (+308)  332.6 (+389)  517.4 (+202)  u_bank0
+Write data   695    631.2 (+94)   465.1 (+260)  507.3 (+217)  622.9 (+109)  u_bank0
+Read data    630    530.6 (+190)  543.2 (+207)  508.6 (+239)  556.0 (+159)  u_bank3
+Express in   640    488.3 (+235)  255.9 (+445)  255.8 (+453)  484.8 (+217)  u_bank0
+Express out  570    431.6 (+221)  213.5 (+450)  217.0 (+445)  434.4 (+248)  u_bank3
+Scan enable  9513   984.3 (+8643) 909.8 (+8718) 895.1 (+8732) 942.2 (+8685) u_bank0
+Scan in      670    543.3 (+179)  544.8 (+176)  560.4 (+167)  548.5 (+176)  u_bank2
+Scan out     565    486.7 (+158)  523.6 (+121)  533.6 (+149)  491.9 (+153)  u_bank2
+============ ====== ============= ============= ============= ============= ========
+
+The top's tree reaches the bank clock pins 186.8 to 191.8 ps after the root,
+within the 0.20 ns budget, and the banks' own insertion is 237.9 to 239.3 ps,
+within 0.25 ns. The top holds these budgets by its own timing at every
+stage: it is laid out against a budget view of the bank whose inputs ask
+20 ps more than their budget, for the delay variation of the top's tree
+ahead of the bank clock pin, and each stage reports every group of every
+bank against its budget. The threshold-swap ECO takes the clock buffers on
+the way to a bank clock pin later than 195 ps to the fastest flavour (run
+records slice_r16 and release_v1).

@@ -16,9 +16,10 @@ behaviour, and the specification gives the floorplan and clocking. These
 notes give what the chip team needs to place, supply, clock and connect the
 slice.
 
-Measured figures name the run that made them, slice_r15 for the top and
-bank_r9 for the bank. Each is given once, in a table, and the release run
-will replace them. Geometry was read from the routed DEFs of those runs with
+Measured figures name the run that made them, slice_r17 for the top and
+bank_r10 for the bank, the release run, unless a table names another. The
+layouts of slice_r17 and bank_r10 have the same outline, pins and straps as
+those of slice_r15 and bank_r9, whose routed DEFs gave the geometry through
 ``scripts/doc/def_outline.py``.
 
 1 Outline
@@ -168,11 +169,11 @@ with these feed points and the macro power of the specification, section
    =============== ====== ================== ======== ====================
    Level           Rail   Drop               Limit    Run
    =============== ====== ================== ======== ====================
-   top             VDD    1.75% (12.3 mV)    2%       slice_r15
-   top             VSS    1.09% (7.66 mV)    2%       slice_r15
-   bank            VDD    0.61% (4.28 mV)    1%       bank_r9
-   bank            VSS    0.60% (4.21 mV)    1%       bank_r9
-   both levels     worse  2.37%              3%       slice_r15, bank_r9
+   top             VDD    1.43% (10.0 mV)    2%       slice_r17
+   top             VSS    1.38% (9.64 mV)    2%       slice_r17
+   bank            VDD    0.61% (4.28 mV)    1%       bank_r10
+   bank            VSS    0.60% (4.21 mV)    1%       bank_r10
+   both levels     worse  2.04%              3%       slice_r17, bank_r10
    =============== ====== ================== ======== ====================
 
 4 Clocks
@@ -201,12 +202,12 @@ mean arrival.
    ======================================== ================== ==================== ===========================
    setup uncertainty, every clock           30 ps              assumed              constraints
    hold uncertainty, every clock            10 ps              assumed              constraints
-   insertion, ``clk`` to the latest sink    595 ps             493 ps               slice_r15, bank_r9
-   insertion on ``axi_clk``                 714 ps             484 ps               slice_r15, bank_r9
-   skew across both levels                  100 ps             49 ps                slice_r15, bank_r9
+   insertion, ``clk`` to the latest sink    595 ps             489 ps               slice_r17, bank_r10
+   insertion on ``axi_clk``                 714 ps             483 ps               slice_r17, bank_r10
+   skew across both levels                  100 ps             48 ps                slice_r17, bank_r10
    mean arrival at the top's registers                         471 ps               slice_r15
-   ``clk`` to each bank clock pin           0.20 ns, frozen    193 to 205 ps        slice_r15, bank_r9
-   bank clock pin to the bank's registers   0.25 ns            238 to 240 ps        slice_r15, bank_r9
+   ``clk`` to each bank clock pin           0.20 ns, frozen    187 to 192 ps        slice_r17, bank_r10
+   bank clock pin to the bank's registers   0.25 ns            238 to 239 ps        slice_r17, bank_r10
    ======================================== ================== ==================== ===========================
 
 The slice was closed with this uncertainty and keeps no further margin for
@@ -395,22 +396,8 @@ accepted in this revision (the specification, section 12).
                                   limit. The ring stays free of deadlock.
    ============================== ================================================================
 
-The slice is not signed off. The following table lists the items of the
-delivered layout that still miss a limit.
-
-.. table:: Open items
-
-   ======================================== ======================================================= =====================
-   Item                                     Figure                                                  Run
-   ======================================== ======================================================= =====================
-   setup at SS, top                         -1.45 ps on 1 of 35,294 ends, from                      slice_r15
-                                            ``u_spine.line_valid_q`` to
-                                            ``u_ring_stop.out_flit_q[81]``
-   slew, top                                one pin at 0.4745 ns against 0.32 ns, on the net        slice_r15
-                                            from ``u_bank0``'s ``rdata[141]``
-   write data of ``u_bank0``                696.4 ps outside the bank against its budget of 695 ps  slice_r15, bank_r9
-   latency to the end banks' clock pins     over the frozen budget (section 4)                      slice_r15, bank_r9
-   ======================================== ======================================================= =====================
+Both levels are signed off in the release run (slice_r17 and bank_r10,
+SIGNOFF PASS), and no item of the delivered layout misses a limit.
 
 12 Hand-off views
 =================
@@ -423,8 +410,10 @@ views come from its sign-off layout, after the threshold swaps.
 * LEF abstract of the slice, and of the bank
 * Liberty timing views at the slow and fast corners
 * netlist of the slice and of the bank, after routing
-* SPEF of each level at each corner
-* SDC for each mode (``func`` and ``shift``)
+* SPEF of each level at each corner, as sign-off extracts it
+* SDC for each level, mode (``func`` and ``shift``) and corner, with the clock
+  references written out, each read back in a fresh timer session with these
+  views alone (run record handoff_sdc)
 
 The hand-off also holds the frozen bank constraint set with its budget
 record, and the flat timing reports of the slice in every bank context.

@@ -592,7 +592,7 @@ bit order, so the wires between banks are straight.
 
 The macros take 12,640 um2, 45% of the bank's 28,067 um2. Bank utilization,
 the area of cells, taps and macros over the core, is 54.0% in the routed
-bank of bank_r9 (1,901 um2 of cells, 202 um2 of taps), against a target of
+bank of bank_r10 (1,901 um2 of cells, 202 um2 of taps), against a target of
 52%. The floorplan check allows 3 points either side of the target. The
 outline was derived from the first synthesis, and the plan's first cut of
 132 um would have held the bank at 46% utilization. Section 8.5 gives the
@@ -700,9 +700,9 @@ those of the routed layout without taps, fill, decap and macros.
    ============================ ============= ============= ========== ==================
    Level                        Planned       Synthesized   Placed     Run
    ============================ ============= ============= ========== ==================
-   bank, each                   21,000        9,315         14,431     bank_r9
-   top                          16,000        40,862        75,595     slice_r15
-   slice, top and four banks    about 100,000 78,122        133,319    slice_r15, bank_r9
+   bank, each                   21,000        9,315         14,431     bank_r10
+   top                          16,000        40,900        73,875     slice_r17
+   slice, top and four banks    about 100,000 78,160        131,599    slice_r17, bank_r10
    ============================ ============= ============= ========== ==================
 
 The bank synthesizes to 44% of its estimate and the top to two and a half
@@ -722,27 +722,29 @@ step of the flow gives its cells in the routed layouts.
 
    ===================================== ============ ============
    Origin                                Bank         Top
-                                         (bank_r9)    (slice_r15)
+                                         (bank_r10)   (slice_r17)
    ===================================== ============ ============
-   synthesized logic and registers       9,020        41,253
-   repair buffers, timing and slew       1,884        20,433
-   hold buffers                          2,305        8,776
-   clock tree                            106          2,620
-   port buffers                          1,116        1,237
-   scan enable tree                      0            1,260
+   synthesized logic and registers       9,020        42,590
+   repair buffers, timing and slew       1,884        18,292
+   hold buffers                          2,305        8,043
+   clock tree                            106          2,435
+   port buffers                          1,116        1,244
+   scan enable tree                      0            1,255
    scan lockup latches                   0            16
-   placed                                14,431       75,595
+   placed                                14,431       73,875
    ===================================== ============ ============
 
 The synthesized row keeps the gates that repair remapped and loses the
 buffers that repair removed, so it differs a little from the synthesized
-count. Repair and hold buffers make up 29,209 of the 34,733 cells that the
-top gains. Every bank port has a buffer of its own beside its pin.
+count. At the top it also holds the 700 buffers beside long bank outputs
+and the 3 slew buffers of the ECO. Repair and hold buffers make up 26,335
+of the 32,975 cells that the top gains. Every bank port has a buffer of its
+own beside its pin.
 
 Sign-off's size check, whose limits are locked and unchanged, passes at both
-levels. It counts 9,310 cells in the bank against at most 63,000 and 40,852
-at the top against at most 48,000, buffers and ties aside (bank_r9,
-slice_r15).
+levels. It counts 9,310 cells in the bank against at most 63,000 and 40,890
+at the top against at most 48,000, buffers and ties aside (bank_r10,
+slice_r17).
 
 9 Clock and power
 =================

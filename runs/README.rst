@@ -52,6 +52,8 @@ slice_r15  llc_slice sign-off       -1.5      -1           +3.4      7         0
 slice_r16  llc_slice sign-off (1)   +9.8      0            +2.6      n/a       0     n/a        n/a
 slice_r16b llc_slice ECO            +6.3      0            +11.5     3         0     n/a        n/a
 slice_r16c llc_slice ECO            +15.3     0            +12.8     4         0     n/a        n/a
+bank_r10   llc_bank  sign-off       +7.7      0            +17.9     0         0     1,901      14,431
+slice_r17  llc_slice sign-off       +20.6     0            +9.2      4         0     12,260     73,875
 ========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
@@ -64,5 +66,7 @@ the slice from slice_r3 on show its units in colour (``slice_rN_placed.png``).
 From slice_r4 on, the slice's placement ends with a setup repair, and from slice_r6 on it reads the
 routed bank's views. The routed
 bank is shown in ``bank_r6_routed.png`` and the routed top in
-``slice_r14_routed.png`` and ``slice_r15_routed.png``. The slice's router violations are those of the
+``slice_r14_routed.png`` and ``slice_r15_routed.png``, and the release top
+(slice_r17) with its macros and units in colour in ``slice_r17_units.png``.
+bank_r10 and slice_r17 are the release run (``release_v1.rst``). The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

@@ -21,16 +21,16 @@ llc_slice,bench_express_latency_max,4
 llc_slice,bench_express_latency_min,4
 llc_slice,bench_read_hit_gbps,34.15
 llc_slice,bench_read_hit_latency_max,12
-llc_slice,cell_area_um2,12049.7
+llc_slice,cell_area_um2,12260.4
 llc_slice,core_area_um2,186341
 llc_slice,die_area_um2,188293
 llc_slice,excepted_endpoints,8
-llc_slice,exceptions,6
-llc_slice,hold_slack_ns,0.00338
+llc_slice,exceptions,5
+llc_slice,hold_slack_ns,0.009198
 llc_slice,max_delays_ns,0.937
 llc_slice,period_ns,0.937
-llc_slice,power_mw,87.924
-llc_slice,setup_slack_ns,-0.001451
-llc_slice,synth_cells,40862
-llc_slice,timed_endpoints,71850
-llc_slice,wire_length_um,1.04462e+06
+llc_slice,power_mw,386.762
+llc_slice,setup_slack_ns,0.020636
+llc_slice,synth_cells,40900
+llc_slice,timed_endpoints,88856
+llc_slice,wire_length_um,1.0173e+06

@@ -16,60 +16,84 @@ placed four times along the south edge, each with 12 SRAM macros and a
 double-error-correcting BCH code. An express channel of 144 bits each way
 crosses the banks with one register per bank.
 
-![Routed slice top with its four banks](runs/slice_r15_routed.png)
+![Routed slice top: four banks along the south edge (blue), the tag, directory and pseudo-LRU SRAMs (pink) along the north edge, the ring stop (green), spine (yellow), tag pipeline (magenta), miss and fill queue (cyan) and registers (red)](runs/slice_r17_units.png)
+
+The routed top of the release run, with supply and signal wiring left out
+(`make slice-picture-units`). The ring pins sit on the west and east edges
+above the banks, the express channel pins on the same edges beside the
+banks, and the AXI4-Lite, clock, reset and scan pins on the north edge. The
+integration notes give every pin group's edge and span.
 
 The specification, the interface specification (ports, messages and
-registers), the design review record and the bank constraint set's budget
-record are in `doc/`, the run records in `runs/`.
+registers), the design review record, the integration notes and the bank
+constraint set's budget record are in `doc/`, the run records in `runs/`.
+
+## Release
+
+Release 1.0 is the tag `v1.0`. Its figures come from the release run
+(`runs/release_v1.rst`): one `make signoff SIGNOFF_ARGS=--record` and
+`make views` on a clean clone of commit cd89a1d with a fresh build folder,
+in which both levels end SIGNOFF PASS, the scan shift simulations pass and
+all seven project target checks pass. The tag carries that commit's flow
+unchanged. The commits after it add the testbench's SRAM fault and counter
+saturation runs (judged by sign-off's bench, coverage, mutants and gatesim
+checks on the same sources, all passing), the run records and the documents.
 
 ## Targets and results
 
-The table gives each target of the requirements with the figure measured so
-far, the run that measured it (records in `runs/`) and the commit it ran on.
+The table gives each target of the requirements with the figure measured in
+the release run (bank run bank_r10 and top run slice_r17, commit cd89a1d),
+unless the row names another.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock compared by CI) | bank_r9 | 9e44787 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: setup by 1.45 ps on one end, slew on one pin, levels (`signoff/pending`) | slice_r15 | 7c19ca3 |
-| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +7.7 ps (sign-off, extracted, frozen budgets) | bank_r9 | 9e44787 |
-| Hold at FF, bank | slack >= 0 | +17.9 ps | bank_r9 | 9e44787 |
-| Core clock, setup at SS, top | slack >= 0 at 0.937 ns | -1.45 ps on 1 of 35,294 ends | slice_r15 | 7c19ca3 |
-| Hold at FF, top | slack >= 0 | +3.4 ps | slice_r15 | 7c19ca3 |
-| Flat timing across both levels | slack >= 0 in every bank context | setup +5.4 ps, hold +8.4 ps; two budgets exceeded by 1.4 to 4.7 ps | flat timing on slice_r15, bank_r9 | 7c19ca3 |
-| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | slice_r15 bench `+test=workload` | 7c19ca3 |
-| Read-hit latency | <= 12 cycles | 12 cycles | slice_r15 bench | 7c19ca3 |
-| Express channel latency | exactly 4 cycles | 4 to 4 cycles | slice_r15 bench | 7c19ca3 |
-| Bank utilization | 52% | 54.0% (routed) | targets on bank_r9 | 7c19ca3 |
-| Channels between banks and spine | <= 12 um | 10.8 um | targets on slice_r15 | 7c19ca3 |
-| Clock insertion | <= 595 ps (714 ps axi_clk) | 493 ps, 484 ps on axi_clk | targets on slice_r15 | 7c19ca3 |
-| Clock skew across both levels | <= 100 ps | 49 ps | targets on slice_r15 | 7c19ca3 |
-| SLVT share | <= 32% of cells | 23.1% over the slice, bank 28.4%, top 19.0% | targets on slice_r15 | 7c19ca3 |
-| Static IR drop, bank | <= 1% (of 3%) | 0.61% | bank_r9 | 9e44787 |
-| Static IR drop, top | <= 2% (of 3%) | 1.75% on VDD, 1.09% on VSS | slice_r15 | 7c19ca3 |
-| Static IR drop, both levels | <= 3% | 2.37% | targets on slice_r15, bank_r9 | 7c19ca3 |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | as required, no router violation, DRC and LVS pass | bank_r9, slice_r15 | 7c19ca3 |
-| Cells, bank | <= 42,000 (planned 21,000) | 9,315 synthesized, 14,431 placed | bank_r9 | 9e44787 |
-| Cells, top | 48,000 synthesized | 40,862 synthesized | slice_r15 | 7c19ca3 |
+| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_r10 | cd89a1d |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice_r17 | cd89a1d |
+| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +7.7 ps | bank_r10 | cd89a1d |
+| Hold at FF, bank | slack >= 0 | +17.9 ps | bank_r10 | cd89a1d |
+| Core clock, setup at SS, top | slack >= 0 at 0.937 ns | +20.6 ps | slice_r17 | cd89a1d |
+| Hold at FF, top | slack >= 0 | +9.2 ps (shift), +12.8 ps (func) | slice_r17 | cd89a1d |
+| Flat timing across both levels | slack >= 0 and the frozen budgets in every bank context | setup +20.3 ps, hold +12.8 ps, every group within budget | flat timing, release run | cd89a1d |
+| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | slice_r17 bench `+test=workload` | cd89a1d |
+| Read-hit latency | <= 12 cycles | 12 cycles | slice_r17 bench | cd89a1d |
+| Express channel latency | exactly 4 cycles | 4 to 4 cycles | slice_r17 bench | cd89a1d |
+| Bank utilization | 52% | 54.0% (routed), inside the 3-point band | targets, release run | cd89a1d |
+| Channels between banks and spine | <= 12 um | 10.8 um | targets, release run | cd89a1d |
+| Clock insertion | <= 595 ps (714 ps axi_clk) | 489 ps, 483 ps on axi_clk | targets, release run | cd89a1d |
+| Clock skew across both levels | <= 100 ps | 48 ps | targets, release run | cd89a1d |
+| Bank clock pin latency | <= 0.20 ns (frozen budget) | 187 to 192 ps | flat timing, release run | cd89a1d |
+| SLVT share | <= 32% of cells | 20.8% over the slice, bank 28.4%, top 14.8% | targets, release run | cd89a1d |
+| Static IR drop, bank | <= 1% (of 3%) | 0.61% VDD, 0.60% VSS | bank_r10 | cd89a1d |
+| Static IR drop, top | <= 2% (of 3%) | 1.43% VDD, 1.38% VSS | slice_r17 | cd89a1d |
+| Static IR drop, both levels | <= 3% | 2.04% | targets, release run | cd89a1d |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | as required, no router violation, DRC and LVS pass | bank_r10, slice_r17 | cd89a1d |
+| Outline | 27,800 to 29,200 um2 bank, 186,400 to 190,200 um2 top | 28,066 um2, 188,293 um2 | bank_r10, slice_r17 | cd89a1d |
+| Cells, bank | <= 42,000 (planned 21,000) | 9,315 synthesized, 14,431 placed | bank_r10 | cd89a1d |
+| Cells, top | 48,000 synthesized | 40,900 synthesized, 73,875 placed | slice_r17 | cd89a1d |
+| Line and branch coverage | 90% | 100% and 100% at both levels | bank_r10, slice_r17 | cd89a1d |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (27 of 30 in the release run) | `--only` run after the release | d2c74c9 |
+| Mutants caught, bank | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bank_r10 | cd89a1d |
 
 SRAM timing rests on the kit's typical-only SRAM models, derated by 10%, so
-every slack on an SRAM path is an estimate.
+every slack on an SRAM path is an estimate, as are power and IR drop, which
+take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-The design is not signed off. The bank partition is: its whole sign-off
-against the frozen constraint set (run bank_r9) ends SIGNOFF PASS. The top's
-whole sign-off (run slice_r15, after a threshold-swap ECO on the routed
-database) ends SIGNOFF FAIL with 23 checks passed, DRC, LVS, IR drop and
-equivalence among them. It misses setup by 1.45 ps on one end, and one bank
-output net breaks the slew limit for lack of a buffer at the top; its levels
-check wants a bank run made in this checkout. Flat timing across both levels
-meets setup and hold in every bank context, and the bank constraint set is
-rebudgeted once and frozen (the budget record, sections 5 and 6). Every open
-item stands in `signoff/pending` with its figure.
+Both levels are signed off. The bank's and the top's whole sign-off in the
+release run end SIGNOFF PASS, with no item pending. Flat timing
+across both levels meets setup and hold in both modes at both corners in all
+four bank contexts, and keeps every port group of every bank within the
+bank constraint set frozen at commit 9106728 (the budget record, section 7).
+The hand-off views of both levels are built by `make views`, and each
+hand-off SDC reads back in a fresh timer session with no unmatched object
+and sign-off's slack (`runs/handoff_sdc.rst`).
 
-The RTL is frozen at commit fa745b7 (the specification, section 13). The
-testbench covers 100% of the RTL's lines and branches at both levels, and
-catches 27 of 30 mutants at the top and 30 of 30 at the bank.
+Not done: `signoff run --release` was not run at either level. The known
+weaknesses are listed in the specification, section 12, and the two
+mutants that no test reaches in the bench description.
+
+The RTL is frozen at commit fa745b7 (the specification, section 13).
 
 ## Building and checking
 
@@ -81,14 +105,14 @@ bank's netlist with its RTL, and the early constraint checks of both levels.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
-| `make bench` | the twelve testbench runs in the simulator |
+| `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi models of the protocol, pipeline and ring (needs `rumur`) |
 | `make bank-final bank-views` | the bank to GDS and its LEF and Liberty views |
 | `make slice-place` | the top through placement |
-| `make slice-eco` | the threshold-swap ECO on the routed top, its sign-off layout |
-| `make views` | the hand-off views of both levels in `build/handoff` |
+| `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, slew buffers), its sign-off layout |
+| `make views` | the hand-off views of both levels in `build/handoff`, with the SDCs resolved and read back |
 | `make targets` | the project's own target checks, flat timing and the four-state run |
-| `make signoff` | the whole sign-off of the bank, then of the top |
+| `make signoff` | the whole sign-off of the bank, then of the top, the scan shift simulations and the targets (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, KLayout and Verilator,
