@@ -481,12 +481,17 @@ HANDOFF = build/handoff
 SLICE_VIEW_CORNERS = slow fast
 SLICE_HANDOFF_VIEWS = $(HANDOFF)/llc_slice.lef $(SLICE_VIEW_CORNERS:%=$(HANDOFF)/llc_slice_%.lib)
 
-$(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) flow/scripts/write_views.tcl
+# The top's slow view is written against the bank's own slow view, not the
+# budget view that its layout reads.
+SLICE_HANDOFF_SLOW_LIBS = $(SYNTH_LIBS) $(SRAMS_llc_slice:%=$(ASAP7_LIB)/%.lib) $(CURDIR)/build/llc_bank/views/llc_bank_slow.lib
+
+$(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef flow/scripts/write_views.tcl
 	@mkdir -p $(HANDOFF)
 	grep -v set_driving_cell $(SLICE_ECO)/6_final.sdc > $(SLICE_ECO)/6_final_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  $(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc \
+	    SLOW_LIB_FILES='$(SLICE_HANDOFF_SLOW_LIBS)' VIEW_SPEF=$(CURDIR)/$(SLICE_ECO)/6_final_rc.spef \
 	    VIEW_DIR=$(CURDIR)/$(HANDOFF) VIEW_ROUTED=1 CORNERS=$$corner || exit 1; \
 	done
 
