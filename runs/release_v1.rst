@@ -12,7 +12,8 @@ release_v1: bank_r10 and slice_r17, clean build and sign-off
 
 The release run is one ``make signoff SIGNOFF_ARGS=--record`` on a clean
 clone of commit cd89a1d with ``build/`` a fresh link, then ``make views`` in
-the same clone. Every stage ran at 8 threads. The build made the bank
+the same clone, with the views rule of the next flow commit (the top's
+Liberty views failed for want of their routed SPEF). Every stage ran at 8 threads. The build made the bank
 (bank_r10) and the top (slice_r17) from the RTL, signed off both levels in
 order, ran the scan shift simulations of both levels and ``make targets``,
 and took 89 minutes. Both levels end SIGNOFF PASS. The bank's layout is the

@@ -34,8 +34,10 @@ Release 1.0 is the tag `v1.0`. Its figures come from the release run
 (`runs/release_v1.rst`): one `make signoff SIGNOFF_ARGS=--record` and
 `make views` on a clean clone of commit cd89a1d with a fresh build folder,
 in which both levels end SIGNOFF PASS, the scan shift simulations pass and
-all seven project target checks pass. The tag carries that commit's flow
-unchanged. The commits after it add the testbench's SRAM fault and counter
+all seven project target checks pass. The tag carries that commit's flow,
+with one mend to the hand-off views rule, which the release run's `make
+views` ran with (the top's Liberty views read its routed SPEF and the bank's
+own slow view). The other commits after it add the testbench's SRAM fault and counter
 saturation runs (judged by sign-off's bench, coverage, mutants and gatesim
 checks on the same sources, all passing), the run records and the documents.
 
