@@ -116,9 +116,26 @@ session with the kit's Liberty and these views alone: none had an
 unmatched object, and every worst slack equals sign-off's (``runs/
 handoff_sdc.rst``).
 
-6 Not run
-=========
+6 Release bars
+==============
 
-``signoff run --release`` was not run at either level in this session. Its
-top run takes about as long as the whole sign-off (DRC alone took 65
-minutes here), and the release run above left no time for it.
+``signoff run signoff/llc_bank.toml --release`` was run on the release
+clone's build. It passes 28 checks, the record among them (19 figures within
+2% of ``runs/signoff.csv``), and fails on mutants: 13 of 30 caught. At a
+release an extra bench does not count, and the bank's design bench is the
+top's testbench, which reaches the bank only through the slice, so the
+bank's own bench (30 of 30 with it) is left out. The bank's own bench must
+become the bank's design bench, or the top's bench must reach the bank's
+decoders and SRAM address paths, before the bank passes the release bars.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 628 s
+           fail all: 43.333 % (at least 85), 13 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL llc_bank (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made. Its whole run takes about as long as
+the plain whole sign-off (DRC alone took 65 minutes here), and the release
+run above left no time for it. By the same rule its faults runs, which stand
+in an extra bench, would not count there, which leaves 28 of 30 by the
+design's bench alone.

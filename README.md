@@ -82,7 +82,7 @@ take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-Both levels are signed off. The bank's and the top's whole sign-off in the
+Both levels pass their whole sign-off, though not the release bars (below). The bank's and the top's whole sign-off in the
 release run end SIGNOFF PASS, with no item pending. Flat timing
 across both levels meets setup and hold in both modes at both corners in all
 four bank contexts, and keeps every port group of every bank within the
@@ -91,7 +91,11 @@ The hand-off views of both levels are built by `make views`, and each
 hand-off SDC reads back in a fresh timer session with no unmatched object
 and sign-off's slack (`runs/handoff_sdc.rst`).
 
-Not done: `signoff run --release` was not run at either level. The known
+Release bars: `signoff run --release` fails at the bank on mutants (13 of
+30), because at a release the bank's own bench, an extra bench, does not
+count and the top's bench reaches the bank only through the slice. The
+top's release run was not made. Both are open (`runs/release_v1.rst`,
+section 6). The known
 weaknesses are listed in the specification, section 12, and the two
 mutants that no test reaches in the bench description.
 
