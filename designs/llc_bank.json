@@ -22,49 +22,25 @@
     "sync": true
   },
   "bench": {
-    "top": "llc_tb",
+    "top": "llc_bank_tb",
     "files": [
-      "rtl/llc_reset_sync.sv",
-      "rtl/llc_clock_gate.sv",
-      "rtl/llc_clock_divider.sv",
-      "rtl/llc_ring_buffer.sv",
-      "rtl/llc_ring_stop.sv",
-      "rtl/llc_tag_ecc_encoder.sv",
-      "rtl/llc_tag_ecc_decoder.sv",
-      "rtl/llc_plru.sv",
-      "rtl/llc_directory.sv",
-      "rtl/llc_mfq.sv",
-      "rtl/llc_sram_128x64.sv",
-      "rtl/llc_sram_64x64_2p.sv",
-      "rtl/llc_tag_pipe.sv",
-      "rtl/llc_spine.sv",
-      "rtl/llc_regs_axi.sv",
-      "rtl/llc_regs.sv",
-      "rtl/llc_slice.sv",
-      "tb/llc_tb_pkg.sv",
-      "tb/llc_tb_model.sv",
-      "tb/llc_tb_agents.sv",
-      "tb/llc_tb.sv"
+      "tb/bank/llc_bank_tb_pkg.sv",
+      "tb/bank/llc_bank_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=phases",
-      "+test=misses",
-      "+test=coherence",
-      "+test=ring",
-      "+test=writeback",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=errors",
-      "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=rows",
+      "+test=inject",
+      "+test=reset",
+      "+test=faults +sram_fault_seed=1",
+      "+test=faults +sram_fault_seed=2",
+      "+test=faults +sram_fault_seed=3 +sram_fault_scope=u_lane2",
+      "+test=faults +sram_fault_seed=4 +sram_fault_scope=u_lane1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,15 +27,6 @@ model = ["models/fakeram_256x128.sv"]
 name  = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# The top's macros, which the top's testbench around the bank needs
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -71,6 +62,9 @@ output_ns = [0.0, 0.50]
 # x = 9.020 + 10.8 m (VSS) and 9.692 + 10.8 m (VDD) of its own, on its
 # straps at y = 1.593 + 5.4 j (VSS) and 1.977 + 5.4 j (VDD).
 [power]
+# The bank's own testbench gives its activity: random traffic of reads,
+# writes and injected errors on all rows
+workload = "+test=random +seed=1"
 sources.VDD = [
   ["M6", 9.692, 1.977], ["M6", 20.492, 1.977], ["M6", 31.292, 1.977], ["M6", 42.092, 1.977],
   ["M6", 52.892, 1.977], ["M6", 63.692, 1.977], ["M6", 74.492, 1.977], ["M6", 85.292, 1.977],
@@ -316,25 +310,4 @@ sources.VSS = [
   ["M6", 117.020, 228.393], ["M6", 9.020, 233.793], ["M6", 19.820, 233.793], ["M6", 30.620, 233.793],
   ["M6", 41.420, 233.793], ["M6", 52.220, 233.793], ["M6", 63.020, 233.793], ["M6", 73.820, 233.793],
   ["M6", 84.620, 233.793], ["M6", 95.420, 233.793], ["M6", 106.220, 233.793], ["M6", 117.020, 233.793],
-]
-
-# ----------------------------------------------------------------------------
-# Bank testbench
-# ----------------------------------------------------------------------------
-
-# The bank's own testbench, for coverage and mutants
-[[extra_bench]]
-top      = "llc_bank_tb"
-files    = ["tb/bank/llc_bank_tb_pkg.sv", "tb/bank/llc_bank_tb.sv"]
-plusargs = [
-  "+test=random +seed=1",
-  "+test=random +seed=2",
-  "+test=random +seed=3",
-  "+test=rows",
-  "+test=inject",
-  "+test=reset",
-  "+test=faults +sram_fault_seed=1",
-  "+test=faults +sram_fault_seed=2",
-  "+test=faults +sram_fault_seed=3 +sram_fault_scope=u_lane2",
-  "+test=faults +sram_fault_seed=4 +sram_fault_scope=u_lane1",
 ]

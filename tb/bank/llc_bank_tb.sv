@@ -364,8 +364,9 @@ module llc_bank_tb;
     end
 
     if (cycle >= 6) begin
-      if (scan_out !== 4'b0)
-        fail($sformatf("scan_out %b before the chains are stitched", scan_out));
+      // scan_out is not compared: the RTL ties it low, while in the layout's
+      // netlist it is the end of a stitched chain, whose value in function
+      // mode is that of a register.
 
       slot  = cycle % HISTORY;
       entry = expected[slot];
