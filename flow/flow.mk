@@ -314,6 +314,25 @@ bank-port-slack: scripts/port_slack.tcl
 	  | grep -E '^(group|macro|registers)' || exit 1; \
 	done
 
+# The same for the top, with the banks' own views of the corner
+SLICE_PORT_GROUPS = ring_in=ring_in_valid,ring_in_flit*,ring_out_credit* \
+                    ring_out=ring_out_valid,ring_out_flit*,ring_in_credit* node=ring_node_id* \
+                    express_in=exp_e_in*,exp_w_in* express_out=exp_e_out*,exp_w_out* \
+                    axi_in=s_axi_awaddr*,s_axi_awvalid,s_axi_wdata*,s_axi_wstrb*,s_axi_wvalid,s_axi_bready,s_axi_araddr*,s_axi_arvalid,s_axi_rready \
+                    axi_out=s_axi_awready,s_axi_wready,s_axi_bresp*,s_axi_bvalid,s_axi_arready,s_axi_rdata*,s_axi_rresp*,s_axi_rvalid \
+                    phase=axi_phase scan_in=scan_in* scan_out=scan_out* resets=rst_n,axi_rst_n
+SLICE_SIGNOFF_OUT ?= build/signoff/llc_slice
+
+.PHONY: slice-port-slack
+slice-port-slack: scripts/port_slack.tcl
+	for corner in SS FF; do \
+	  view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	  SIGNOFF_OUT=$(SLICE_SIGNOFF_OUT) CORNER=$$corner SDC=constraints/llc_slice_func.sdc \
+	  LIBS="$$(echo '$(SYNTH_LIBS)' | sed "s/_SS_/_$${corner}_/g") $(SRAMS_llc_slice:%=$(ASAP7_LIB)/%.lib) build/llc_bank/views/llc_bank_$$view.lib" \
+	  PORT_GROUPS='$(SLICE_PORT_GROUPS)' openroad -no_init -no_splash -exit scripts/port_slack.tcl \
+	  | grep -E '^(group|macro|registers)' || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Bank equivalence and scan shift
 # ----------------------------------------------------------------------------
@@ -381,10 +400,10 @@ slice-picture-routed: build/llc_slice/llc_slice_routed.png
 build/llc_slice/keys/floorplan.key: $(SLICE_BANK_VIEWS)
 
 # The units in colour need the viewer's window mode, which the script ends
-build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scripts/llc_slice_picture.tcl
+build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scripts/units_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(llc_slice_RESULTS)/3_place.def IMAGE_FILE=$@ \
 	LEF_FILES='$(SYNTH_LEFS) $(SRAMS_llc_slice:%=$(ASAP7_LEF)/%.lef) $(EXTRA_LEFS_llc_slice)' \
-	timeout 600 openroad -no_init -no_splash -gui flow/scripts/llc_slice_picture.tcl \
+	timeout 600 openroad -no_init -no_splash -gui flow/scripts/units_picture.tcl \
 	  > build/llc_slice/picture_units.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -495,10 +514,12 @@ $(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef flow/s
 	    VIEW_DIR=$(CURDIR)/$(HANDOFF) VIEW_ROUTED=1 CORNERS=$$corner || exit 1; \
 	done
 
-# Routed top with its macros and units in colour, for the README
+# Routed top with its macros, units and port groups, signal and supply
+# wiring left out, for the README
 .PHONY: slice-picture-units
 slice-picture-units: $(SLICE_ECO)/6_final.def flow/scripts/units_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_ECO)/6_final.def IMAGE_FILE=build/llc_slice/llc_slice_units_routed.png \
+	SIGNAL_WIRES=0 PIN_GROUPS=1 IMAGE_WIDTH=1000 \
 	LEF_FILES='$(llc_slice_LAYOUT_LEFS)' timeout 600 openroad -no_init -no_splash -gui flow/scripts/units_picture.tcl \
 	  > build/llc_slice/picture_units_routed.log 2>&1
 
