@@ -208,7 +208,8 @@ Both misses are listed as open items.
 The frozen set is the bank's constraint files ``constraints/llc_bank.sdc``,
 ``constraints/llc_bank_func.sdc`` and ``constraints/llc_bank_shift.sdc`` as
 of commit 9106728. The release run (bank run r10 and slice run r17, a clean
-build of commit cd89a1d, both levels SIGNOFF PASS) keeps every group of
+build of commit 61452b8, both levels SIGNOFF PASS, with the same layouts and
+flat timing as the first clean build of commit cd89a1d) keeps every group of
 every bank within its frozen budget in both modes at both corners. Flat
 timing of that run meets setup by 20.3 ps and hold by 12.8 ps over the
 slice. The following table lists the time outside each bank in ps at SS in

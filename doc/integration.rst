@@ -18,8 +18,7 @@ slice.
 
 Measured figures name the run that made them, slice_r17 for the top and
 bank_r10 for the bank, the release run, unless a table names another. The
-layouts of slice_r17 and bank_r10 have the same outline, pins and straps as
-those of slice_r15 and bank_r9, whose routed DEFs gave the geometry through
+geometry comes from the routed DEFs of slice_r17 and bank_r10 through
 ``scripts/doc/def_outline.py``.
 
 1 Outline
@@ -27,7 +26,7 @@ those of slice_r15 and bank_r9, whose routed DEFs gave the geometry through
 
 The slice is a rectangle with its long north side facing the core. The
 following table gives the outline of each level, as the routed DEFs of
-slice_r15 and bank_r9 give it. Both agree with the flow settings of their
+slice_r17 and bank_r10 give it. Both agree with the flow settings of their
 level.
 
 .. table:: Outlines
@@ -42,7 +41,7 @@ level.
 The four banks stand in one row along the south edge in one orientation,
 with 10.8 um channels between them and a column of 37.26 um from each side
 edge of the die. The following table gives their placement in the slice
-(slice_r15), with the lower left corner in um from the die's origin.
+(slice_r17), with the lower left corner in um from the die's origin.
 
 .. table:: Bank placement
 
@@ -66,10 +65,10 @@ on M9.
 
 Every pin of the slice lies on the west, east or north edge, and the south
 edge has none. The following table gives the pin groups of the routed DEF of
-slice_r15. A position is the pin's centre along its edge in um from the die's
+slice_r17. A position is the pin's centre along its edge in um from the die's
 origin, y on the west and east edges and x on the north edge.
 
-.. table:: Slice pins (slice_r15)
+.. table:: Slice pins (slice_r17)
 
    ================= ========================================= ===== ===== ===== ========= =========
    Group             Ports                                     Pins  Edge  Layer First     Last
@@ -105,11 +104,11 @@ to ``s_axi_rready``, and the outputs from ``s_axi_awready`` to
 ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
 
 The bank's pins matter only inside the slice, but its abstract is part of
-the hand-off. The following table gives them from the routed DEF of bank_r9,
+the hand-off. The following table gives them from the routed DEF of bank_r10,
 in um from the bank's own origin. Adding a bank's lower left corner from the
 bank placement table gives the position in the slice.
 
-.. table:: Bank pins (bank_r9)
+.. table:: Bank pins (bank_r10)
 
    ================= ======================================================= ===== ===== ===== ========= =========
    Group             Ports                                                   Pins  Edge  Layer First     Last
@@ -145,7 +144,7 @@ centres in um from the die's origin.
 Each pad lies over two M9 straps of its rail and feeds each of them at three
 points, at the pad's centre and 6 um north and south of it. The IR analysis
 takes exactly these feed points, so another bump plan needs a new analysis.
-The following table gives the straps of the routed DEF of slice_r15, which
+The following table gives the straps of the routed DEF of slice_r17, which
 run the full height of the die (y = 1.07 to 322.39 um).
 
 .. table:: Supply straps on M9
@@ -170,10 +169,10 @@ with these feed points and the macro power of the specification, section
    Level           Rail   Drop               Limit    Run
    =============== ====== ================== ======== ====================
    top             VDD    1.43% (10.0 mV)    2%       slice_r17
-   top             VSS    1.38% (9.64 mV)    2%       slice_r17
-   bank            VDD    0.61% (4.28 mV)    1%       bank_r10
-   bank            VSS    0.60% (4.21 mV)    1%       bank_r10
-   both levels     worse  2.04%              3%       slice_r17, bank_r10
+   top             VSS    1.48% (10.4 mV)    2%       slice_r17
+   bank            VDD    0.70% (4.93 mV)    1%       bank_r10
+   bank            VSS    0.79% (5.52 mV)    1%       bank_r10
+   both levels     worse  2.27%              3%       slice_r17, bank_r10
    =============== ====== ================== ======== ====================
 
 4 Clocks
@@ -205,14 +204,14 @@ mean arrival.
    insertion, ``clk`` to the latest sink    595 ps             489 ps               slice_r17, bank_r10
    insertion on ``axi_clk``                 714 ps             483 ps               slice_r17, bank_r10
    skew across both levels                  100 ps             48 ps                slice_r17, bank_r10
-   mean arrival at the top's registers                         471 ps               slice_r15
+   mean arrival at the top's registers                         462 ps               slice_r17
    ``clk`` to each bank clock pin           0.20 ns, frozen    187 to 192 ps        slice_r17, bank_r10
    bank clock pin to the bank's registers   0.25 ns            238 to 239 ps        slice_r17, bank_r10
    ======================================== ================== ==================== ===========================
 
 The slice was closed with this uncertainty and keeps no further margin for
-the jitter of the chip's clock. The latency to the clock pins of the end banks exceeds its
-frozen budget (section 11).
+the jitter of the chip's clock. The latency to each bank clock pin stays
+within its frozen budget in flat timing.
 
 The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
 ``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an
@@ -232,26 +231,27 @@ counted from the mean clock arrival at its registers, with a minimum delay of
 every output carries 4 fF. The following table gives the budgets with the
 time that each leaves inside the slice (the period less the setup
 uncertainty and the budget) and the worst setup slack at SS in the
-functional mode, from the sign-off layout of slice_r15.
+functional mode, from the sign-off layout and parasitics of slice_r17
+(``make slice-port-slack``).
 
 .. table:: Port budgets
 
    ================= ================================================ =========== ======== ======== ===========
    Group             Ports                                            Clock       Outside  Inside   Slack
    ================= ================================================ =========== ======== ======== ===========
-   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   36.1 ps
+   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   90.4 ps
                      ``ring_out_credit``
-   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   145.5 ps
+   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   146.4 ps
                      ``ring_in_credit``
-   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   40.3 ps
-   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   194.3 ps
-   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   257.6 ps
-   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 611.9 ps
-   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 767.9 ps
-   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   210.2 ps
-   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   82.5 ps
-   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   206.8 ps
-   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   888.2 ps
+   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   107.9 ps
+   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   216.4 ps
+   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   271.1 ps
+   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 594.0 ps
+   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 794.8 ps
+   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   167.8 ps
+   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   109.6 ps
+   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   194.3 ps
+   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   904.2 ps
    ================= ================================================ =========== ======== ======== ===========
 
 ``ring_node_id`` is a static strap, but it is registered once under its pins
@@ -270,7 +270,7 @@ wire and the clock skew between the two slices. The express budgets allow
 each side 532 ps, which together exceed the cycle, so the express channel
 between two slices does not close on the budgets. With the slacks of the
 table, each side takes its inside time less its slack, which leaves about
-305 ps on the ring and 295 ps on the express channel (slice_r15). The paths
+360 ps on the ring and 331 ps on the express channel (slice_r17). The paths
 between slices must be timed at chip level with the hand-off views.
 
 6 Resets

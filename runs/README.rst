@@ -68,5 +68,5 @@ routed bank's views. The routed
 bank is shown in ``bank_r6_routed.png`` and the routed top in
 ``slice_r14_routed.png`` and ``slice_r15_routed.png``, and the release top
 (slice_r17) with its macros and units in colour in ``slice_r17_units.png``.
-bank_r10 and slice_r17 are the release run (``release_v1.rst``). The slice's router violations are those of the
+bank_r10 and slice_r17 are the release run (``release_v1.rst``, with the release bars in ``release_bars_excerpt.txt``). The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

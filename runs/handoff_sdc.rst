@@ -32,8 +32,9 @@ against sign-off's figure of the same mode and corner. Any message in the
 read, a line left unread or a gap over 0.1 ps fails it.
 
 The tables below come from the release run: ``make views`` on a clean clone
-of cd89a1d, with the layouts of slice_r17 after its ECO and of bank_r10 and
-their whole sign-off. The trial of one file for both corners (section 2) was
+of 61452b8, with the layouts of slice_r17 after its ECO and of bank_r10 and
+their whole sign-off. The first clean build, of cd89a1d, gave the same
+figures. The trial of one file for both corners (section 2) was
 made on slice_r15 and bank_r9.
 
 2 Reference registers

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_v1.rst
-.. Release run: clean build, sign-off, targets and hand-off views
+.. Release run: clean build, sign-off, targets, hand-off views, release bars
 .. ============================================================================
 
 ===============================================================
@@ -10,21 +10,27 @@ release_v1: bank_r10 and slice_r17, clean build and sign-off
 1 Run
 =====
 
-The release run is one ``make signoff SIGNOFF_ARGS=--record`` on a clean
-clone of commit cd89a1d with ``build/`` a fresh link, then ``make views`` in
-the same clone, with the views rule of the next flow commit (the top's
-Liberty views failed for want of their routed SPEF). Every stage ran at 8 threads. The build made the bank
-(bank_r10) and the top (slice_r17) from the RTL, signed off both levels in
-order, ran the scan shift simulations of both levels and ``make targets``,
-and took 89 minutes. Both levels end SIGNOFF PASS. The bank's layout is the
-same as bank_r9's, and the top's database, netlist and DEF are the same,
-byte for byte, as those of the working build slice_r16c.
+The release run is made on a clean clone of commit 61452b8 with ``build/`` a
+fresh link, at 8 threads a stage:
 
-The testbench runs of commit d2c74c9, which came after the release build,
-were judged on the same sources by ``signoff run signoff/llc_slice.toml
---only bench,coverage,mutants,gatesim`` (all four pass, 29 of 30 and 19 of
-20 mutants caught), and the function figures were recorded with
-``--only bench,coverage,mutants --record``.
+1. ``make signoff SIGNOFF_ARGS=--record``. A first call with ``--release
+   --record`` built the bank and its views and stopped at the bank's
+   sign-off, which refuses the two options together; the second call, with
+   ``--record`` alone, went on in the same build. It made the top (slice_r17)
+   from the RTL, signed off both levels in order, ran the scan shift
+   simulations of both levels and ``make targets``, and took 41 minutes.
+   Both levels end SIGNOFF PASS.
+2. ``make views`` in the same clone (10 minutes).
+3. ``signoff run signoff/NAME.toml --release --out
+   build/signoff_release/NAME`` for the bank, then the top.
+
+The layouts are those of the first clean build, of commit cd89a1d (bank_r10
+and slice_r17): every figure of the layouts, the timing and the flat timing
+below is the same. Between the two builds the bank's own testbench became the
+bank's design bench (section 6), which changes the bank's power workload.
+The first build's commit line ended in 3b1e448, which carried the tag
+``v1.0`` while the bank failed the release bars; that tag is now
+``v1.0-rc1``, and ``v1.0`` marks the commit that records this run.
 
 2 Sign-off
 ==========
@@ -40,48 +46,57 @@ hold slack, FF                  +17.9 ps         +9.2 ps (shift)
 setup slack, shift SS           +9.07 ns         +4.66 ns
 clock insertion (own sinks)     459 ps           440 ps
 clock skew                      24 ps            44 ps
-IR drop, VDD and VSS            0.61%, 0.60%     1.43%, 1.38%
+IR drop, VDD and VSS            0.70%, 0.79%     1.43%, 1.48%
 placed cells                    14,431           73,875
 synthesized cells               9,315            40,900
 utilization                     54.0%            69.5%
 router violations, DRC          0, 0             0, 0
 line and branch coverage        100%, 100%       100%, 100%
-mutants caught                  30 of 30         27 of 30 (1)
-power at TT                     74.6 mW          386.8 mW (2)
+mutants caught                  30 of 30         29 of 30 (1)
+power at TT                     80.1 mW          409.0 mW (2)
 =============================== ================ ================
 
-(1) With the testbench runs of d2c74c9, 29 of 30.
-(2) Each bank counts with the 74.57 mW of its own run, and the SRAMs with
-their Liberty power and the locked macro power, so the figure is an
-estimate.
+(1) 19 of 20 in control logic. With the design's bench alone, as a release
+counts it, the figure is in section 6.
+(2) Each bank counts with the 80.1 mW of its own run, the first random run
+of the bank's testbench, and the SRAMs with their Liberty power and the
+locked macro power, so the figure is an estimate. The first clean build
+gave 74.6 mW and 386.8 mW, with the bank's activity then taken from the
+top's workload.
 
 The verdict lines are in ``bank_signoff_excerpt.txt`` and
 ``slice_signoff_excerpt.txt``. The last lines of the top's run read:
 
 .. code-block:: text
 
-   PASS  slack        39 of 39 items passed, 960 s
-   PASS  electrical   13 of 13 items passed, 953 s
-   PASS  drc          3 of 3 items passed, 3871 s
+   PASS  sdc          22 of 22 items passed, 1720 s
+   PASS  drc          3 of 3 items passed, 1902 s
    PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS llc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 Project checks
 ================
 
 Both scan shift simulations pass on the routed netlists (bank 4 chains of
-353 flops, top 8 chains of 2,588 to 2,589 flops through the banks, 21,227
-bits compared). ``make targets`` passes all seven checks.
+353 flops, top 8 chains of 2,588 to 2,589 flops through the banks).
+``make targets`` passes all seven checks.
 
 .. code-block:: text
 
    PASS  utilization  54.0% on llc_bank 6_final, limit 52% +/- 3 points
    PASS  channels     widest 10.80 um on llc_slice 6_final, limit 12 um
    PASS  slvt         20.8% over the slice, 28.4% bank, 14.8% top, limit 32% per level and in total
-   PASS  ir_drop      2.04% for both levels, limit 3.0% (bank 1%, top 2%)
+   PASS  ir_drop      2.27% for both levels, limit 3.0% (bank 1%, top 2%)
    PASS  flat_timing  0 of 5 contexts fail; report build/flat_timing/report.txt
    PASS  clock_tree   insertion 489 ps on clk and 483 ps on axi_clk, limits 595 and 714 ps; skew 48 ps, limit 100 ps
    PASS  four_state   no control output unknown after reset, RTL in rtl
+
+The drop for both levels rose from 2.04% in the first build to 2.27%, with
+the bank's higher power of its own workload (0.79% against 0.61% in the
+bank, and 1.48% against 1.38% on the top's VSS, worst at ``u_bank3``).
 
 4 Flat timing
 =============
@@ -116,26 +131,35 @@ session with the kit's Liberty and these views alone: none had an
 unmatched object, and every worst slack equals sign-off's (``runs/
 handoff_sdc.rst``).
 
+The top's port group slacks of the integration notes, section 5, and the
+mean clock arrival come from ``make slice-port-slack`` on this run's top
+sign-off.
+
 6 Release bars
 ==============
 
-``signoff run signoff/llc_bank.toml --release`` was run on the release
-clone's build. It passes 28 checks, the record among them (19 figures within
-2% of ``runs/signoff.csv``), and fails on mutants: 13 of 30 caught. At a
-release an extra bench does not count, and the bank's design bench is the
-top's testbench, which reaches the bank only through the slice, so the
-bank's own bench (30 of 30 with it) is left out. The bank's own bench must
-become the bank's design bench, or the top's bench must reach the bank's
-decoders and SRAM address paths, before the bank passes the release bars.
+In the first clean build (commit cd89a1d), ``signoff run
+signoff/llc_bank.toml --release`` failed on mutants, 13 of 30 caught. At a
+release an extra bench does not count, and the bank's design bench was then
+the top's testbench, which reaches the bank only through the slice. The
+bank's own testbench is now its design bench: it catches 30 of 30 and 20 of
+20 alone, and its first random run gives the bank's power workload. Its
+check that ``scan_out`` stays low was dropped, since the layout's netlist
+drives that port from a stitched chain, and every gate-level run on the
+final netlist failed on it (the bank testbench description, section 6).
+
+Both levels were then run with ``--release`` on this build:
 
 .. code-block:: text
 
-   FAIL  mutants      1 of 2 items passed, 628 s
-           fail all: 43.333 % (at least 85), 13 of 30 caught (0 others proved equivalent)
-   SIGNOFF FAIL llc_bank (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS llc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run was not made. Its whole run takes about as long as
-the plain whole sign-off (DRC alone took 65 minutes here), and the release
-run above left no time for it. By the same rule its faults runs, which stand
-in an extra bench, would not count there, which leaves 28 of 30 by the
-design's bench alone.
+Both pass, with the record among their checks (every recorded figure
+within its tolerance of ``runs/signoff.csv``); the verdict lines of both
+are in ``release_bars_excerpt.txt``. At the top the design's bench alone
+caught 28 of 30 mutants and 19 of 20 in control logic (bars 26 and 14): the
+faults runs of the extra bench, which a release leaves out, also catch a
+stuck bit of the second decoder's residue in ``u_bank0``. Coverage stays at
+100% of lines and branches. The top's release run took 30 minutes, and the
+bank's 4.

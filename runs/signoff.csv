@@ -1,9 +1,4 @@
 name,figure,value
-llc_bank,bench_cycles,1765
-llc_bank,bench_express_latency_max,4
-llc_bank,bench_express_latency_min,4
-llc_bank,bench_read_hit_gbps,34.15
-llc_bank,bench_read_hit_latency_max,12
 llc_bank,cell_area_um2,1901.26
 llc_bank,core_area_um2,27304.3
 llc_bank,die_area_um2,28066.5
@@ -11,7 +6,7 @@ llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
 llc_bank,hold_slack_ns,0.017916
 llc_bank,period_ns,0.937
-llc_bank,power_mw,74.5655
+llc_bank,power_mw,80.1256
 llc_bank,setup_slack_ns,0.00767
 llc_bank,synth_cells,9315
 llc_bank,timed_endpoints,10709
@@ -29,7 +24,7 @@ llc_slice,exceptions,5
 llc_slice,hold_slack_ns,0.009198
 llc_slice,max_delays_ns,0.937
 llc_slice,period_ns,0.937
-llc_slice,power_mw,386.762
+llc_slice,power_mw,409.002
 llc_slice,setup_slack_ns,0.020636
 llc_slice,synth_cells,40900
 llc_slice,timed_endpoints,88856

@@ -104,7 +104,7 @@ line for each context.
 =========
 
 The results below are those of the release run (bank_r10 and slice_r17, a
-clean build of cd89a1d; ``release_v1.rst``). The databases read are the
+clean build of 61452b8; ``release_v1.rst``). The databases read are the
 bank's ``6_final`` and the top's ``6_final`` after its ECO, both routed,
 with the routed SPEF with vias. The following table gives each check's
 result.
@@ -115,7 +115,7 @@ Check        Figure                                                   Result
 utilization  54.0% on the routed bank                                 PASS
 channels     10.80 um between banks and to the spine                  PASS
 slvt         28.4% bank, 14.8% top, 20.8% over the slice              PASS
-ir_drop      2.04% for both levels (bank 0.61%, top 1.43%)            PASS
+ir_drop      2.27% for both levels (bank 0.79%, top 1.48%)            PASS
 flat_timing  setup +20.3 ps, hold +12.8 ps, every group within budget PASS
 clock_tree   insertion 489 ps on clk, 483 ps on axi_clk, skew 48 ps   PASS
 four_state   no control output unknown after reset                    PASS
@@ -126,7 +126,7 @@ four_state   no control output unknown after reset                    PASS
    PASS  utilization  54.0% on llc_bank 6_final, limit 52% +/- 3 points
    PASS  channels     widest 10.80 um on llc_slice 6_final, limit 12 um
    PASS  slvt         20.8% over the slice, 28.4% bank, 14.8% top, limit 32% per level and in total
-   PASS  ir_drop      2.04% for both levels, limit 3.0% (bank 1%, top 2%)
+   PASS  ir_drop      2.27% for both levels, limit 3.0% (bank 1%, top 2%)
    PASS  flat_timing  0 of 5 contexts fail; report build/flat_timing/report.txt
    PASS  clock_tree   insertion 489 ps on clk and 483 ps on axi_clk, limits 595 and 714 ps; skew 48 ps, limit 100 ps
    PASS  four_state   no control output unknown after reset, RTL in rtl
