@@ -28,9 +28,9 @@ The layouts are those of the first clean build, of commit cd89a1d (bank_r10
 and slice_r17): every figure of the layouts, the timing and the flat timing
 below is the same. Between the two builds the bank's own testbench became the
 bank's design bench (section 6), which changes the bank's power workload.
-The first build's commit line ended in 3b1e448, which carried the tag
-``v1.0`` while the bank failed the release bars; that tag is now
-``v1.0-rc1``, and ``v1.0`` marks the commit that records this run.
+The records of the first build end at commit 3b1e448, which carried the
+tag ``v1.0`` while the bank failed the release bars; that commit is now
+tagged ``v1.0-rc1``, and ``v1.0`` marks the commit that records this run.
 
 2 Sign-off
 ==========
