@@ -18,8 +18,10 @@ SYNTH_THREADS := 8
 SYNTH_SDC_DIR := /opt/signoff
 SYNTH_CMD      = $(SYNTH_EXE) --run-record $$SYNTH_OUT_DIR/run.json $(SYNTH_SCRIPT)
 
-# Place and route, as the layout flow's tool
-PNR_ORFS_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# Place and route, as the layout flow's tool. The layout hooks source the
+# router's own settings from PNR_SETTINGS_TCL.
+PNR_SETTINGS  := tools/pnr_settings.tcl
+PNR_ORFS_ARGS  = OPENROAD_EXE=$(PNR_EXE) PNR_SETTINGS_TCL=$(CURDIR)/$(PNR_SETTINGS)
 
 # Simulation of a netlist with the kit's cell models, timing paths off
 SIM_CMD = $(SIM_EXE) sim -nospecify
