@@ -30,7 +30,7 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv on a release run
 SIGNOFF_ARGS ?=
 
-signoff-bank: $(llc_bank_FINAL) $(llc_bank_VIEWS)
+signoff-bank: $(BANK_ECO_FINAL) $(llc_bank_VIEWS)
 	signoff run signoff/llc_bank.toml $(SIGNOFF_ARGS)
 
 signoff-slice: signoff-bank $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef

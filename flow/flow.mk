@@ -47,6 +47,13 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 # DFFHQx4 has no scan twin, so no register may use it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The layout frees the kit's delay cells (HB1xp67 to HB4xp67) for hold
+# repair. One HB4xp67 gives the 35 ps that took three BUFx2 on a port or
+# scan path, in 0.10 um2 against 0.22. The other weak cells stay barred.
+LAYOUT_DONT_USE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) \
+  A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+
 # Clock gates in place of hold multiplexers, by level. Synthesis refuses a
 # gate cell that a dont-use pattern names, so that level's synthesis drops
 # the ICG pattern and names the gate exactly.
@@ -77,9 +84,9 @@ results_dir = build/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   VERILOG_FILES='$(abspath $(RTL_$(1)))' NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE)' $(PNR_ORFS_ARGS)
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(PNR_ORFS_ARGS)
 
-ORFS_SETTINGS = $(NUM_CORES) $(DONT_USE) $(PNR_ORFS_ARGS)
+ORFS_SETTINGS = $(NUM_CORES) $(LAYOUT_DONT_USE) $(PNR_ORFS_ARGS)
 
 FLOORPLAN_STEPS = do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
   do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -101,13 +108,13 @@ write_def = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl 
 FLOORPLAN_HOOKS_llc_bank = flow/scripts/scan_swap.tcl
 PLACE_HOOKS_llc_bank     = flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl \
                            $(wildcard flow/scripts/llc_bank_*.tcl)
-CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+CTS_HOOKS_llc_bank       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl
 ROUTE_HOOKS_llc_bank     = flow/scripts/llc_bank_fastroute.tcl
 PLACE_HOOKS_llc_slice    = flow/scripts/llc_slice_stitch.tcl flow/scripts/llc_slice_global_place.tcl \
                            flow/scripts/llc_slice_scan_enable.tcl flow/scripts/llc_slice_bank_outputs.tcl \
                            flow/scripts/llc_slice_repair.tcl flow/scripts/llc_slice_bank_budgets.tcl
 CTS_HOOKS_llc_slice      = flow/scripts/llc_slice_pre_cts.tcl flow/scripts/post_cts.tcl \
-                           flow/scripts/llc_slice_bank_budgets.tcl
+                           flow/scripts/scan_restitch.tcl flow/scripts/llc_slice_bank_budgets.tcl
 ROUTE_HOOKS_llc_slice    = flow/scripts/llc_slice_fastroute.tcl flow/scripts/llc_slice_global_route.tcl \
                            flow/scripts/llc_slice_bank_budgets.tcl
 
@@ -137,7 +144,7 @@ $$($(1)_NETLIST): build/$(1)/keys/synth.key
 
 # Floorplan: outline, SRAMs, pins, taps and power grid
 build/$(1)/keys/floorplan.key: FORCE $$($(1)_NETLIST)
-	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) $$(FLOORPLAN_HOOKS_$(1)) $$(EXTRA_LIBS_$(1)) $$(EXTRA_LEFS_$(1)) $$(EXTRA_FAST_LIBS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_NETLIST) flow/$(1)/config.mk $$(SDC_$(1)) $$(wildcard flow/scripts/$(1)_*.tcl) $$(FLOORPLAN_HOOKS_$(1)) $$(EXTRA_LIBS_$(1)) $$(EXTRA_LEFS_$(1)) $$(EXTRA_FAST_LIBS_$(1)) tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 	$$(call orfs,$(1)) $$(FLOORPLAN_STEPS)
@@ -145,7 +152,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/keys/floorplan.key
 
 # Global placement
 build/$(1)/keys/place.key: FORCE $$($(1)_RESULTS)/2_floorplan.odb
-	$$(call stage_key,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(SDC_$(1)) $$(PLACE_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/2_floorplan.odb flow/$(1)/config.mk $$(SDC_$(1)) $$(PLACE_HOOKS_$(1)) tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: build/$(1)/keys/place.key
 	$$(call orfs,$(1)) $$(GLOBAL_PLACE_STEPS)
@@ -202,7 +209,7 @@ $(1)_VIEWS = build/$(1)/views/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/views/$(1)_%
 
 # Clock tree and its repair
 build/$(1)/keys/cts.key: FORCE $$($(1)_RESULTS)/3_place.odb
-	$$(call stage_key,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc flow/$(1)/config.mk $$(SDC_$(1)) $$(CTS_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc flow/$(1)/config.mk $$(SDC_$(1)) $$(CTS_HOOKS_$(1)) tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/4_cts.odb: build/$(1)/keys/cts.key
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts
@@ -210,14 +217,14 @@ $$($(1)_RESULTS)/4_cts.odb: build/$(1)/keys/cts.key
 
 # Global route and its repair
 build/$(1)/keys/grt.key: FORCE $$($(1)_RESULTS)/4_cts.odb
-	$$(call stage_key,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(ROUTE_HOOKS_$(1)) tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(ROUTE_HOOKS_$(1)) tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/5_1_grt.odb: build/$(1)/keys/grt.key
 	$$(call orfs,$(1)) do-5_1_grt
 
 # Detailed route and fill cells
 build/$(1)/keys/route.key: FORCE $$($(1)_RESULTS)/5_1_grt.odb
-	$$(call stage_key,$$($(1)_RESULTS)/5_1_grt.odb flow/$(1)/config.mk tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/5_1_grt.odb flow/$(1)/config.mk tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_RESULTS)/5_route.odb: build/$(1)/keys/route.key
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -225,7 +232,7 @@ $$($(1)_RESULTS)/5_route.odb: build/$(1)/keys/route.key
 
 # Final database, netlist, DEF and GDS
 build/$(1)/keys/final.key: FORCE $$($(1)_RESULTS)/5_route.odb
-	$$(call stage_key,$$($(1)_RESULTS)/5_route.odb flow/$(1)/config.mk tools/tools.mk,$$(ORFS_SETTINGS))
+	$$(call stage_key,$$($(1)_RESULTS)/5_route.odb flow/$(1)/config.mk tools/tools.mk $$(PNR_SETTINGS),$$(ORFS_SETTINGS))
 
 $$($(1)_FINAL) &: build/$(1)/keys/final.key
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -246,13 +253,14 @@ $$($(1)_RESULTS)/6_final_rc.spef: $$($(1)_RESULTS)/6_final.def flow/scripts/extr
 	  > build/$(1)/extract_spef.log 2>&1 || { tail -5 build/$(1)/extract_spef.log; exit 1; }
 
 # Views for the level above
-$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final_rc.spef flow/scripts/write_views.tcl scripts/budget_view.py
+$$($(1)_VIEWS) &: $$($(1)_VIEW_RESULTS)/6_final.odb $$($(1)_VIEW_RESULTS)/6_final_rc.spef flow/scripts/write_views.tcl scripts/budget_view.py
 	@mkdir -p build/$(1)/views
-	grep -v set_driving_cell $$($(1)_RESULTS)/6_final.sdc > $$($(1)_RESULTS)/6_final_views.sdc
+	grep -v set_driving_cell $$($(1)_VIEW_RESULTS)/6_final.sdc > $$($(1)_VIEW_RESULTS)/6_final_views.sdc
 	for corner in $$(VIEW_CORNERS); do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_final_$$$$corner \
-	    VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_ROUTED=1 \
-	    VIEW_SPEF=$(CURDIR)/$$($(1)_RESULTS)/6_final_rc.spef VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
+	  $$(call orfs,$(1)) FLOW_VARIANT=$$(notdir $$($(1)_VIEW_RESULTS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_final_$$$$corner VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc \
+	    VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_ROUTED=1 \
+	    VIEW_SPEF=$(CURDIR)/$$($(1)_VIEW_RESULTS)/6_final_rc.spef VIEW_SLACK=1 CORNERS=$$$$corner || exit 1; \
 	done
 	python3 scripts/budget_view.py build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_slow_slack.txt \
 	  build/$(1)/views/$(1)_slow_budget.lib $(BANK_INPUT_MARGIN)
@@ -264,8 +272,45 @@ endef
 # view asks that much more of every input, rounded up.
 BANK_INPUT_MARGIN = 20
 
+# The bank's views come from its threshold recovery, the top's from its base
+# layout
+llc_bank_VIEW_RESULTS  = build/llc_bank/results/asap7/llc_bank/eco
+llc_slice_VIEW_RESULTS = build/llc_slice/results/asap7/llc_slice/base
+
 $(eval $(call late_rules,llc_bank))
 $(eval $(call late_rules,llc_slice))
+
+# ----------------------------------------------------------------------------
+# Bank threshold recovery on the routed database
+# ----------------------------------------------------------------------------
+
+# The routed bank is copied to a variant of its own, where cells with setup
+# slack take slower flavours. That variant's final report and GDS are the
+# bank's sign-off layout, and its views serve the top.
+BANK_ECO       = $(llc_bank_VIEW_RESULTS)
+BANK_ECO_FINAL = $(addprefix $(BANK_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds)
+BANK_RECOVERY_MARGIN = 12
+
+build/llc_bank/keys/eco.key: FORCE $(llc_bank_FINAL) $(llc_bank_RESULTS)/6_final_rc.spef
+	$(call stage_key,$(llc_bank_RESULTS)/6_1_fill.odb $(llc_bank_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_recovery.tcl flow/llc_bank/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(BANK_RECOVERY_MARGIN))
+
+$(BANK_ECO_FINAL) &: build/llc_bank/keys/eco.key
+	rm -rf $(BANK_ECO)
+	mkdir -p $(BANK_ECO)
+	cp $(addprefix $(llc_bank_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 5_route.sdc) $(BANK_ECO)/
+	$(call orfs,llc_bank) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold_recovery.tcl \
+	  RUN_LOG_NAME_STEM=eco_recovery ECO_RECOVERY_MARGIN=$(BANK_RECOVERY_MARGIN) \
+	  ECO_SPEF=$(CURDIR)/$(llc_bank_RESULTS)/6_final_rc.spef
+	$(call orfs,llc_bank) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Routed parasitics of the bank's sign-off layout
+$(BANK_ECO)/6_final_rc.spef: $(BANK_ECO)/6_final.def flow/scripts/extract_spef.tcl
+	LEF_FILES='$(llc_bank_LAYOUT_LEFS)' DEF_FILE=$< SPEF_FILE=$@ RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract_spef.tcl \
+	  > build/llc_bank/extract_spef_eco.log 2>&1 || { tail -5 build/llc_bank/extract_spef_eco.log; exit 1; }
+
+.PHONY: bank-eco
+bank-eco: $(BANK_ECO_FINAL) $(BANK_ECO)/6_final_rc.spef
 
 # ----------------------------------------------------------------------------
 # Bank
@@ -355,8 +400,8 @@ bank-equiv: $(BANK_EQUIV_NETLIST)
 # The routed netlist shifts a random stream through every chain. The kit's
 # models come in one flavour, which stands in for the others. Another netlist
 # can be given as BANK_SCAN_NETLIST.
-BANK_SCAN_NETLIST ?= $(llc_bank_RESULTS)/6_final.v
-BANK_SCAN_CHAINS   = $(llc_bank_RESULTS)/scan_chains.txt
+BANK_SCAN_NETLIST ?= $(BANK_ECO)/6_final.v
+BANK_SCAN_CHAINS   = $(llc_bank_RESULTS)/scan_chains_tree.txt
 BANK_SCAN_DIR      = build/llc_bank/scan_shift
 KIT_CELL_MODELS    = $(filter-out %/dff.v,$(wildcard $(ASAP7_DIR)/verilog/stdcell/*.v))
 
@@ -415,7 +460,7 @@ build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scrip
 # bank chains that it passes. Another top netlist can be given as
 # SLICE_SCAN_NETLIST.
 SLICE_SCAN_NETLIST ?= $(llc_slice_RESULTS)/6_final.v
-SLICE_SCAN_CHAINS   = $(llc_slice_RESULTS)/scan_chains.txt
+SLICE_SCAN_CHAINS   = $(llc_slice_RESULTS)/scan_chains_tree.txt
 SLICE_SCAN_DIR      = build/llc_slice/scan_shift
 
 .PHONY: slice-scan-sim
@@ -452,16 +497,18 @@ check-floorplan: build/llc_bank/checks/floorplan.pass $(if $(wildcard $(llc_slic
 
 # The routed top is copied to a variant of its own, where a first session
 # finds the flavour swaps that repair the last setup misses and a second
-# makes them on the routed database alone. The final report and the GDS of
+# makes them on the routed database alone. A third gives cells with setup
+# slack slower flavours, as in the bank. The final report and the GDS of
 # that variant are the top's sign-off layout.
 SLICE_ECO         = build/llc_slice/results/asap7/llc_slice/eco
 SLICE_ECO_FINAL   = $(addprefix $(SLICE_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
 ECO_SETUP_MARGIN = 5
 ECO_BLOCK_CLOCK_LATENCY = 195
 ECO_SLEW_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+SLICE_RECOVERY_MARGIN = 10
 
 build/llc_slice/keys/eco.key: FORCE $(llc_slice_FINAL) $(llc_slice_RESULTS)/6_final_rc.spef
-	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb $(llc_slice_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_swaps.tcl flow/scripts/eco_slew_buffers.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk,$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_BLOCK_CLOCK_LATENCY) $(ECO_SLEW_BUFFER_CELL))
+	$(call stage_key,$(llc_slice_RESULTS)/6_1_fill.odb $(llc_slice_RESULTS)/6_final_rc.spef flow/scripts/eco_threshold_swaps.tcl flow/scripts/eco_threshold_recovery.tcl flow/scripts/eco_slew_buffers.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_BLOCK_CLOCK_LATENCY) $(ECO_SLEW_BUFFER_CELL) $(SLICE_RECOVERY_MARGIN))
 
 $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	rm -rf $(SLICE_ECO)
@@ -473,6 +520,9 @@ $(SLICE_ECO_FINAL) &: build/llc_slice/keys/eco.key
 	    ECO_BLOCK_MASTERS=llc_bank ECO_BLOCK_CLOCK_LATENCY=$(ECO_BLOCK_CLOCK_LATENCY) \
 	    ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef || exit 1; \
 	done
+	$(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_threshold_recovery.tcl \
+	  RUN_LOG_NAME_STEM=eco_recovery ECO_RECOVERY_MARGIN=$(SLICE_RECOVERY_MARGIN) \
+	  ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef
 	$(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew_buffers.tcl \
 	  RUN_LOG_NAME_STEM=eco_buffers ECO_SLEW_BUFFER_CELL=$(ECO_SLEW_BUFFER_CELL) \
 	  ECO_SPEF=$(CURDIR)/$(llc_slice_RESULTS)/6_final_rc.spef
@@ -524,10 +574,10 @@ slice-picture-units: $(SLICE_ECO)/6_final.def flow/scripts/units_picture.tcl
 	  > build/llc_slice/picture_units_routed.log 2>&1
 
 .PHONY: views
-views: $(llc_bank_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
+views: $(BANK_ECO_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
 	@mkdir -p $(HANDOFF)
-	cp $(llc_bank_RESULTS)/6_final.gds $(HANDOFF)/llc_bank.gds
-	cp $(llc_bank_RESULTS)/6_final.v $(HANDOFF)/llc_bank.v
+	cp $(BANK_ECO)/6_final.gds $(HANDOFF)/llc_bank.gds
+	cp $(BANK_ECO)/6_final.v $(HANDOFF)/llc_bank.v
 	cp build/llc_bank/views/llc_bank.lef $(VIEW_CORNERS:%=build/llc_bank/views/llc_bank_%.lib) $(HANDOFF)/
 	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/llc_slice.gds
 	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/llc_slice.v

@@ -8,8 +8,8 @@ design  = "designs/llc_bank.json"
 
 [files]
 synth = "build/llc_bank/synth/llc_bank.v"
-def   = "build/llc_bank/results/asap7/llc_bank/base/6_final.def"
-gds   = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
+def   = "build/llc_bank/results/asap7/llc_bank/eco/6_final.def"
+gds   = "build/llc_bank/results/asap7/llc_bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +26,16 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Area of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 holds the standard cells, without taps, fill and decap, to
+# 1,750 um2 at most (1,901 um2 in release 1.0)
+[[goal]]
+figure = "cell_area_um2"
+max    = 1750
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -67,11 +67,15 @@ export PLACE_DENSITY   = 0.55
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
 
+# Timed placement keeps no buffers of its own: its repair at an overflow of
+# 0.3 left 2,000 buffers that the legal placement did not need.
+export GPL_KEEP_OVERFLOW = 0
+
 # Port buffers go back beside their pins after global placement, so a pin
 # loads one buffer input.
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/port_buffers.tcl
-export PORT_BUFFER_INPUT_CELL  = BUFx4_ASAP7_75t_L
-export PORT_BUFFER_OUTPUT_CELL = BUFx6f_ASAP7_75t_L
+export PORT_BUFFER_INPUT_CELL  = BUFx2_ASAP7_75t_L
+export PORT_BUFFER_OUTPUT_CELL = BUFx4f_ASAP7_75t_L
 export LANE_HALO               = 2.16
 
 # ----------------------------------------------------------------------------
@@ -83,15 +87,18 @@ export LANE_HALO               = 2.16
 # by the 30 ps that port registers may lie from the mean arrival.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export SCAN_RESTITCH_TCL      = $(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 export CLOCKED_SDC_FILE       = $(PROJECT_DIR)/constraints/llc_bank_func.sdc
 export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired at both corners. Sign-off read 10 ps less hold slack than
-# the flow's margin, and flat timing at the top reads some 5 ps less again.
-export HOLD_SLACK_MARGIN  = 25
+# Hold is repaired at both corners. With the chains ordered by leaf and a
+# margin of 20 ps, sign-off read 15.2 ps of hold at FF against the flow's
+# 13.9, and flat timing reads each bank's hold no lower than the bank alone
+# (release 1.0), so 16 ps leaves sign-off some 13 ps.
+export HOLD_SLACK_MARGIN  = 16
 export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,14 @@ export PLACE_DENSITY   = 0.60
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
 
+# Repairs price one percent of period at six percent of area from the
+# floorplan on, timed placement's repair too, and leave crosstalk alone,
+# which no limit asks for. At the router's default price, timed placement
+# left 18,500 buffers (1,730 um2) that later steps never took out.
+export REPAIR_AREA_PRICE = 6
+export REPAIR_EFFORT     = high
+export NOISE_REPAIR      = 0
+
 # Repair keeps 15% of each slew limit in hand, since long nets read up to
 # 13% slower once routed than on the placement (0.36 ns against 0.32 on two
 # data nets with a margin of a tenth). A slew repair on the global routes is
@@ -110,6 +118,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/llc_slice_repair.tcl
 # tree builder keeps the port registers at the mean arrival.
 export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/scripts/llc_slice_pre_cts.tcl
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export SCAN_RESTITCH_TCL       = $(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 export CLOCKED_SDC_FILE        = $(PROJECT_DIR)/constraints/llc_slice_func.sdc
 export CLOCK_WIRE_LAYER        = M5
 export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_R
@@ -136,5 +145,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/scripts/llc_slice_global_route.tcl
 
 # The routed bank's GDS is merged in. The fakeregfile has no layout.
-export ADDITIONAL_GDS          = $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/6_final.gds
+export ADDITIONAL_GDS          = $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/eco/6_final.gds
 export GDS_ALLOW_EMPTY         = fake.*

@@ -41,7 +41,7 @@ proc fastest_flavour {cell} {
     return 0
   }
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
     return 0
   }
   set faster [[ord::get_db] findMaster ${stem}SL]

@@ -10,10 +10,12 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The repair otherwise picks from a pruned set of buffers and strings BUFx2
-# along the half-die wires to the east output register. The core has room,
-# so period is priced over area.
-set_opt_config -disable_buffer_pruning 1 -area_per_period 10
-set_effort high
+# along the half-die wires to the east output register. Its area price and
+# effort are the router's settings of the level (REPAIR_AREA_PRICE).
+set_opt_config -disable_buffer_pruning 1
+if {[info exists ::env(PNR_SETTINGS_TCL)]} {
+  source $::env(PNR_SETTINGS_TCL)
+}
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement

@@ -47,3 +47,13 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flip-flops now have scan twins, $kept synchroniser flops keep theirs."
+
+# ----------------------------------------------------------------------------
+# Router settings
+# ----------------------------------------------------------------------------
+
+# Prices and repairs of the router that OpenROAD's commands do not set, kept
+# in the database for every later step
+if {[info exists ::env(PNR_SETTINGS_TCL)]} {
+  source $::env(PNR_SETTINGS_TCL)
+}

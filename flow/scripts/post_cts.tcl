@@ -82,6 +82,15 @@ foreach entry $::macro_clock_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# A level that names SCAN_RESTITCH_TCL orders its chains again by leaf
+if {[info exists ::env(SCAN_RESTITCH_TCL)]} {
+  source $::env(SCAN_RESTITCH_TCL)
+}
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 

@@ -21,7 +21,7 @@ SIGNOFF_llc_bank         ?= build/signoff/llc_bank
 
 # Netlists of the hand-off, the same layouts as sign-off's
 HANDOFF_NETLIST_llc_slice ?= build/llc_slice/results/asap7/llc_slice/eco/6_final.v
-HANDOFF_NETLIST_llc_bank  ?= build/llc_bank/results/asap7/llc_bank/base/6_final.v
+HANDOFF_NETLIST_llc_bank  ?= build/llc_bank/results/asap7/llc_bank/eco/6_final.v
 
 HANDOFF_CORNER_slow    = SS
 HANDOFF_CORNER_fast    = FF
