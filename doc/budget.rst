@@ -239,3 +239,10 @@ ahead of the bank clock pin, and each stage reports every group of every
 bank against its budget. The threshold-swap ECO takes the clock buffers on
 the way to a bank clock pin later than 195 ps to the fastest flavour (run
 records slice_r16 and release_v1).
+
+The comment above the scan enable's delays in ``constraints/llc_bank.sdc``
+said that the top holds ``scan_en`` constant in both modes. That held when
+the set was rebudgeted (section 5), but since slice run r16 the top times
+``scan_en`` in shift, as the table above shows. For release 1.1 the comment
+was corrected and no value changed, so every constraint of the set is as
+frozen at commit 9106728.

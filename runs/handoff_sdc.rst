@@ -132,8 +132,10 @@ SE. When case analysis holds a gate open, the timer disables the gate's
 unconditioned rising arc, so the registers behind it get no rising edge.
 Sign-off reads the kit with that condition dropped, and both sessions here
 drop it in a copy of each SEQ library. The following table gives the slice's
-hold in shift with the kit's libraries as they are, in ps. Setup and the
-functional mode are unchanged, and the bank has no clock gate.
+hold in shift with the kit's libraries as they are, in ps. It was measured
+on slice run r15 with bank run r9 (section 5), an earlier layout than the
+release run. Setup and the functional mode are unchanged, and the bank has
+no clock gate.
 
 ====== ========== ============= ========
 Corner Kit as is  Condition off Sign-off
@@ -142,8 +144,10 @@ SS     +25.543    +24.982       +24.982
 FF     +8.953     +3.380        +3.380
 ====== ========== ============= ========
 
-The chip team must drop the condition as well, or its hold in shift is up to
-5.6 ps optimistic.
+In the release run (slice_r17 and bank_r10) sign-off's hold in shift at FF
+is +9.198 ps (section 3). The chip team must drop the condition as well:
+on slice_r15 the kit as it is read the hold in shift up to 5.6 ps
+optimistic.
 
 5 Not checked
 =============

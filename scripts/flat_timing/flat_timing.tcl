@@ -12,7 +12,10 @@ set banks    {u_bank0 u_bank1 u_bank2 u_bank3}
 # Libraries, netlists and parasitics
 # ----------------------------------------------------------------------------
 
-source scripts/flat_timing/libraries.tcl
+# The kit is read as the hand-off sessions read it, with the clock gates'
+# condition dropped as sign-off drops it, and every SRAM of both levels
+set level flat
+source scripts/handoff/libraries.tcl
 
 # No view of the bank is read, so each instance links to the bank's netlist
 read_verilog $work/llc_slice.v

@@ -1,7 +1,13 @@
 # ============================================================================
 # libraries.tcl
-# Timing libraries of one level at one corner
+# Timing libraries of one level, or of both levels flat, at one corner
 # ============================================================================
+
+# The caller sets corner (SS, FF or TT), work (a folder for the library
+# copies) and level: llc_bank or llc_slice for one level, the top with the
+# bank's view from BANK_VIEWS, or flat for the top linked with the bank's
+# netlist, as flat timing reads it. The hand-off sessions and flat timing
+# read the kit through this one file.
 
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set view_corner [dict get {SS slow FF fast TT typical} $corner]
@@ -44,8 +50,14 @@ foreach vt {RVT LVT SLVT} {
 # Macros
 # ----------------------------------------------------------------------------
 
-# The SRAMs have a typical view alone, which serves every corner
-set srams [dict get {llc_bank {fakeram_256x128 fakeram7_256x32} llc_slice {fakeram7_128x64 fakeregfile_64x64}} $level]
+# The SRAMs have a typical view alone, which serves every corner. Flat timing
+# links the bank's netlist under the top, so it reads the SRAMs of both
+# levels and no view of the bank.
+set srams [dict get {
+  llc_bank  {fakeram_256x128 fakeram7_256x32}
+  llc_slice {fakeram7_128x64 fakeregfile_64x64}
+  flat      {fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
+} $level]
 foreach sram $srams {
   read_liberty $libraries/$sram.lib
 }
