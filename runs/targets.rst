@@ -28,8 +28,10 @@ Check        Figure                                     Limit                   
 utilization  cells, taps and macros over the bank core  52% within 3 points        newest bank database
 channels     gap between neighbouring banks, and from   12 um                      newest top database
              each bank's north edge to the spine
-slvt         cells whose master ends in ``_SL``         32% per level and over     DEF of each level's newest
-                                                        the slice                  database
+slvt         cells whose master ends in ``_SL``         32% over the slice, 20.0%  DEF of each level's newest
+                                                        bank, 14.8% top            database
+buffers      hold buffers and cell area of each level   1,100 and 1,750 um2 bank,  DEF of each level's newest
+                                                        4,000 and 11,000 um2 top   database, routed
 ir_drop      sum of the levels' ``ir_drop_pct``         3.0%                       newest sign-off report of each
                                                                                    level that gives the figure
 flat_timing  setup and hold slack, time outside each    slack >= 0, budget record    both levels' netlists, flat
@@ -74,6 +76,10 @@ generated clock's latency mixes corners in a session that holds two. The
 banks' SRAMs take the bank constraint set's 10% derate, which the slice's
 constraints give only to the top's SRAMs. Clocks are propagated once the
 top has a tree, and ideal before.
+
+The kit's sequential libraries are read as the hand-off sessions read them,
+through the same library file, with the clock gates' condition on the
+falling arc dropped as sign-off drops it.
 
 Each bank context covers the paths into the bank (through its input pins),
 out of it (through its output pins) and within it. The time outside the
@@ -136,3 +142,125 @@ The bank's utilization stands 2.0 points over the 52% target, inside the
 band of 3 points. The time outside each bank for every group is in the
 budget record, section 7. Earlier results of these checks are in the run
 records of slice_r13 to slice_r16.
+
+4 Checks for release 1.1
+========================
+
+Release 1.1 takes area and power out of the same design by its layout
+alone. Two checks hold its limits on each level: ``slvt`` gains a limit for
+each level, and ``buffers`` is new. ``make targets`` runs ``buffers`` after
+``slvt``, and the power check ``power`` (the project's power script of the
+slice) after ``ir_drop``.
+
+``slvt`` keeps the requirements' 32% over the slice and adds a limit on the
+SLVT share of each level's standard cells without taps, fill and decap: at
+most 20.0% in the bank and 14.8% at the top. It prints each level's LVT,
+RVT and SLVT counts and compares each share exactly, in whole cells.
+
+``buffers`` counts each level's standard cells by the instance names that
+the layout flow gives them, with their cell area from the sizes of the
+kit's standard cell LEFs. Taps, fill and decap are left out, and so are the
+macros. The following table lists the classes, the first match counting.
+
+========= ======================================================= ==========================================
+Class     Instance names                                          Cells
+========= ======================================================= ==========================================
+hold      ``hold*``                                               hold buffers
+repair    ``rebuffer*``, ``split*``, ``wire*``, ``load_slew*``,   repair buffers
+          ``max_cap*``, ``max_length*``
+clock     ``clkbuf*``, ``clkload*``, ``cts*``, ``macro_clock*``   clock tree
+port      ``input*``, ``output*``, ``port_buffer*``               port buffers, the bank's own among them
+rest      any other                                               synthesized logic and registers, scan
+                                                                  enable tree, bank output buffers, gates
+                                                                  that repair remapped
+========= ======================================================= ==========================================
+
+It passes only with at most 1,100 hold buffers and 1,750 um2 of cell area
+in the bank, and at most 4,000 hold buffers and 11,000 um2 at the top, the
+cell area counting every standard cell without taps, fill and decap. It
+fails when a level is not routed, since its hold and repair buffers are not
+final before routing, when a master is in none of the kit's LEFs, when a component
+line is not read, and when the count read differs from the DEF's
+``COMPONENTS`` count. ``slvt`` now fails as well on a component line that
+it cannot read and on a count that differs.
+
+Both checks were run on the layouts of the release run of 1.0 (bank run
+bank_r10 and top run slice_r17, commit 61452b8), with ``TARGETS_BUILD``
+set to that run's build folder and ``TARGETS_ONLY='slvt buffers'``. Both
+fail the limits of 1.1, as expected; section 3 gives ``slvt`` as it stood
+at 1.0, with 32% for each level. The following table lists the figures of
+``buffers``.
+
+========= ====== ========== ====== ==========
+Class     Bank   Bank area  Top    Top area
+          cells  (um2)      cells  (um2)
+========= ====== ========== ====== ==========
+hold      2,305  188.7      8,043  641.2
+repair    1,884  129.9      18,292 2,247.8
+clock     106    21.9       2,435  252.0
+port      1,116  138.1      1,244  100.3
+rest      9,020  1,422.7    43,861 9,019.0
+total     14,431 1,901.3    73,875 12,260.4
+========= ====== ========== ====== ==========
+
+The SLVT share is 28.383% in the bank (4,096 of 14,431 cells, with 4,081
+LVT and 6,254 RVT), 14.802% at the top (10,935 of 73,875, with 13,946 LVT
+and 48,994 RVT), 2 cells more than the 10,933 that 14.8% allows, and
+20.76% over the slice.
+
+.. code-block:: text
+
+   FAIL  slvt         20.8% over the slice (limit 32%), bank 28.383% (limit 20.0%), top 14.802% (limit 14.8%)
+   FAIL  buffers      bank hold 2305 (limit 1100), 1901.3 um2 (limit 1750); top hold 8043 (limit 4000), 12260.4 um2 (limit 11000)
+   0 passed, 2 failed
+
+Each check was also run on small build folders written for the trial, each
+level a DEF with a ``COMPONENTS`` section alone and empty database files.
+The first holds every limit exactly: 1,100 hold buffers in the bank and
+4,000 at the top, 860 SLVT cells of 4,300 in the bank (20.000%) and 3,581
+of 24,200 at the top (14.798%). The following table lists each case.
+
+=================================================== ======= =======
+Input                                               slvt    buffers
+=================================================== ======= =======
+every limit met exactly                             PASS    PASS
+one hold buffer more at the top (4,001)             PASS    FAIL
+one hold buffer more in the bank (1,101)            PASS    FAIL
+top cell area 18,971.5 um2                          PASS    FAIL
+one SLVT cell more at the top (14.802%)             FAIL    PASS
+one SLVT cell more in the bank (20.023%)            FAIL    PASS
+a master that is in no cell LEF of the kit          PASS    FAIL
+a component's name and master on two lines          FAIL    FAIL
+a ``COMPONENTS`` count 5 above the cells listed     FAIL    FAIL
+the bank placed, not routed                         PASS    FAIL
+the top's DEF missing                               FAIL    FAIL
+=================================================== ======= =======
+
+.. code-block:: text
+
+   FAIL  buffers      bank hold 1100 (limit 1100), 972.5 um2 (limit 1750); top hold 4001 (limit 4000), 6141.2 um2 (limit 11000)
+   FAIL  slvt         17.0% over the slice (limit 32%), bank 20.000% (limit 20.0%), top 14.802% (limit 14.8%)
+   FAIL  buffers      6_final.def: NOTACELLx1_ASAP7_75t_R of u_odd is in no cell LEF of the kit
+   FAIL  buffers      bank hold 1100 (limit 1100), 972.5 um2 (limit 1750), not routed; top hold 4000 (limit 4000), 6141.1 um2 (limit 11000)
+
+``power`` could not run, since the project's power script did not exist
+yet, so ``make targets`` fails it with no verdict (exit status 127).
+``ir_drop``, ``flat_timing`` and ``clock_tree`` were rerun on the same
+layouts and pass with the figures of section 3. Utilization, channels and
+the four-state run were not rerun.
+
+Flat timing now reads the kit's sequential libraries with the clock gates'
+condition dropped (section 2). On the release layouts of 1.0 every figure
+of its report is the same as with the kit as it is, and it passes. Its hold
+in shift at FF, taken to 0.001 ps by a copy of the session script, is
++12.758 ps over the slice, +17.838 ps for ``u_bank0`` and +19.732 ps for
+``u_bank1`` to ``u_bank3``, before and after; the functional mode at FF
+and shift at SS are unchanged as well. A trial session that held
+``scan_en`` at 1 in shift also gave the same figures with either reading,
+with a rising clock arrival at every register and the same 50,059 hold
+endpoints. Sign-off's hold in shift at FF on the same top is +9.198 ps (the
+hand-off SDC record, section 3), on the path from ``s_axi_wdata[2]`` to
+``u_regs.u_axi.write_data_q[2]``. Flat timing gives that path +13.952 ps,
+because its input delay counts from another register nearest the mean
+(``u_spine.wb_data_q[0][302]``, clocked at 221.7 ps against 216.5 ps in
+sign-off); the clock gate condition plays no part in that gap.
