@@ -90,11 +90,11 @@ export PLACE_DENSITY   = 0.60
 export TNS_END_PERCENT = 100
 export OR_SEED         = 7
 
-# Repairs price one percent of period at six percent of area from the
-# floorplan on, timed placement's repair too, and leave crosstalk alone,
-# which no limit asks for. At the router's default price, timed placement
-# left 18,500 buffers (1,730 um2) that later steps never took out.
-export REPAIR_AREA_PRICE = 6
+# Repairs leave crosstalk alone, which no limit asks for, and price one
+# percent of period at ten percent of area from the floorplan on. With the
+# router's crosstalk cures, timed placement's first repair left 18,700
+# buffers (1,740 um2) that later steps never took out.
+export REPAIR_AREA_PRICE = 10
 export REPAIR_EFFORT     = high
 export NOISE_REPAIR      = 0
 
