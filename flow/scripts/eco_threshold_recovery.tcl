@@ -60,6 +60,10 @@ puts "recovery: flavours before [flavour_counts]"
 # ----------------------------------------------------------------------------
 
 # Clock tree cells keep their flavour, since the tree was balanced with them.
+# A cell that no timed path passes, such as those of the scan enable tree
+# under the functional mode's case analysis, keeps its flavour too: this
+# session gives its nets no slew, and sign-off found 43 scan enable pins over
+# the slew limit once they had been swapped.
 set swapped 0
 foreach {from to} {SL L L R} {
   set candidates {}
@@ -71,7 +75,7 @@ foreach {from to} {SL L L R} {
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} continue
     if {[string match ICG* $master] || [string match *DLL* $master]} continue
     set slack [output_slack $inst]
-    if {$slack < $margin} continue
+    if {$slack < $margin || $slack > 1e20} continue
     lappend candidates [list $slack $inst [[ord::get_db] findMaster ${stem}${to}] [$inst getMaster]]
   }
   set kept 0
