@@ -29,26 +29,56 @@ if {[llength $port_loads] == 1 && [string match BUF* [[$port_buffer getMaster] g
 # Buffers placed so far
 # ----------------------------------------------------------------------------
 
-set buffers {}
-set nets [list $enable]
+# Timed placement may buffer the net with inverter pairs as well as buffers,
+# which left a tree of INVx1 pairs behind the port once the crosstalk cures
+# were off, and 43 scan enable pins over the slew limit at sign-off. Every
+# buffer and inverter below the port's buffer goes, and each load, which
+# must see scan_en true, joins the port's net.
+set tree  {}
+set sinks {}
+set nets  [list [list $enable 0]]
 while {[llength $nets]} {
   set next {}
-  foreach net $nets {
+  foreach entry $nets {
+    lassign $entry net inverted
     foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
       set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      lappend buffers [$inst getName]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+        lappend tree $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+          }
         }
+      } elseif {$inverted} {
+        error "Scan enable: [$inst getName] takes scan_en inverted."
+      } else {
+        lappend sinks $term
       }
     }
   }
   set nets $next
 }
-if {[llength $buffers]} {
-  remove_buffers {*}$buffers
+
+set removed [llength $tree]
+foreach term $sinks {
+  $term disconnect
+  $term connect $enable
+}
+foreach inst $tree {
+  set outputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend outputs [$term getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -191,4 +221,4 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-puts "Scan enable: [llength $buffers] buffers removed, $count loads under $leaves leaf buffers, [llength $loads] buffers on the port, $repeaters repeaters."
+puts "Scan enable: $removed buffers and inverters removed, $count loads under $leaves leaf buffers, [llength $loads] buffers on the port, $repeaters repeaters."
