@@ -13,8 +13,7 @@ that covers it. R1 to R14 come from the first review, S1 to S6 from a second
 reading of the revised plan, M1 and M2 from the model checking of the
 protocol and the pipeline, T1 to T16 from a review of the revised plan
 against the design as built and measured, and P1 to P5 from a review of the
-plan of release 1.1 against the requirements. A run named "release 1.1 run"
-is yet to come. A bench case to add is a directed testbench case that the
+plan of release 1.1 against the requirements. A bench case to add is a directed testbench case that the
 finding needs and the testbench does not have yet.
 
 .. table:: Review findings
@@ -189,28 +188,30 @@ finding needs and the testbench does not have yet.
                                                                 59,897.
    P1   The 1.1 plan adds clock gates to the bank. The serious  No clock gate is added to the bank. Release 1.1  the bank's bench and the
         bank's registers have no enable by design, and          changes the bank's layout alone (hold and repair equivalence of its netlist
-        its read path loads zeros when idle, so no              buffers, threshold flavours), with the same RTL, with its RTL, release 1.1 run
+        its read path loads zeros when idle, so no              buffers, threshold flavours), with the same RTL, with its RTL, bank_r11, slice_r18
         register ever holds its value, and no gate can          function, outline and frozen constraint set.
         be added that the bank's bench would pass.
    P2   The plan counted on clock gates to add at the  minor    Release 1.1 adds and removes no clock gate at    the clock gate count against
-        top, but the top was already gated: synthesis           the top. Its savings come from the layout:       slice_r17's 1,940, release 1.1
-        infers 1,899 clock gates there (slice run r3),          buffers, cell area and threshold flavours.       run
+        top, but the top was already gated: synthesis           the top. Its savings come from the layout:       slice_r17's 1,940, slice_r18
+        infers 1,899 clock gates there (slice run r3),          buffers, cell area and threshold flavours.
         and the release layout slice_r17 holds 1,940,
         so no saving by gating is left.
    P3   A gate stage in the bank adds its delay to the serious  No gate stage in the bank (P1). The bank's tree  flat timing and the
         bank's clock insertion, 237.9 to 239.3 ps of            stays as the flow builds it, and flat timing     ``clock_tree`` target check,
-        the frozen 0.25 ns in the release run, and a            holds insertion, skew and hold across both       release 1.1 run
+        the frozen 0.25 ns in the release run, and a            holds insertion, skew and hold across both       bank_r11, slice_r18
         tree that balanced it would move the gated              levels in every bank context.
         registers against the rest and against the
         top, where flat hold keeps 12.8 ps (release
         run).
-   P4   The flow times the functional mode alone, so   serious  Hold margins are taken for each mode from flat   flat timing in both modes at
-        hold buffers taken out against its hold margin          timing across both levels, which times both      FF, the ``buffers`` target
-        can break shift, where hold binds at the top:           modes at both corners in every bank context, and check, release 1.1 run
-        sign-off reads +9.2 ps in shift and +12.8 ps            every mode keeps its hold at or above zero.
-        in the functional mode at FF (slice_r17).
+   P4   The flow times the functional mode alone, so   serious  Each margin is taken from the measured gap       sign-off and flat timing in
+        hold buffers taken out against its hold margin          between the flow's timer, sign-off in both       both modes at FF, the
+        can break shift, where hold binds at the top:           modes and flat timing at FF. The bank's falls    ``buffers`` target check,
+        sign-off reads +9.2 ps in shift and +12.8 ps            from 25 to 16 ps (bank_r11). The top keeps       bank_r11, slice_r18
+        in the functional mode at FF (slice_r17).               15 ps, since sign-off reads shift 2.5 ps under
+                                                                the functional mode there (slice_r18, trial 4).
+                                                                Every mode keeps at least 5 ps.
    P5   The power figure rested on the bank bench's    serious  A project script (``scripts/power``) measures    the ``power`` target check,
-        stimulus: each bank counted the 80.1 mW of the          the slice with its four banks under the top's    release 1.1 run
+        stimulus: each bank counted the 80.1 mW of the          the slice with its four banks under the top's    bank_r11, slice_r18
         first random run of its own bench (bank_r10),           workload, and ``make targets`` runs it as the
         so the slice's 409.0 mW (slice_r17) was not             check ``power``.
         that of the top's workload, and a saving in

@@ -54,6 +54,8 @@ slice_r16b llc_slice ECO            +6.3      0            +11.5     3         0
 slice_r16c llc_slice ECO            +15.3     0            +12.8     4         0     n/a        n/a
 bank_r10   llc_bank  sign-off       +7.7      0            +17.9     0         0     1,901      14,431
 slice_r17  llc_slice sign-off       +20.6     0            +9.2      4         0     12,260     73,875
+bank_r11   llc_bank  sign-off       +11.4     0            +13.2     1         0     1,734      12,670
+slice_r18  llc_slice sign-off       +10.0     0            +8.7      1         0     9,912      55,622
 ========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
@@ -67,6 +69,9 @@ From slice_r4 on, the slice's placement ends with a setup repair, and from slice
 routed bank's views. The routed
 bank is shown in ``bank_r6_routed.png`` and the routed top in
 ``slice_r14_routed.png`` and ``slice_r15_routed.png``, and the release top
-(slice_r17) with its macros and units in colour in ``slice_r17_units.png``.
-bank_r10 and slice_r17 are the release run (``release_v1.rst``, with the release bars in ``release_bars_excerpt.txt``). The slice's router violations are those of the
+(slice_r17) with its macros and units in colour in ``slice_r17_units.png``,
+that of release 1.1 (slice_r18) in ``slice_r18_units.png``. bank_r10 and
+slice_r17 are the release run of 1.0 (``release_v1.rst``), bank_r11 and
+slice_r18 that of 1.1 (``release_v11.rst``, with the release bars in
+``release_bars_excerpt.txt``). The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

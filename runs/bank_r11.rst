@@ -3,9 +3,9 @@
 .. Bank of release 1.1, hold, repair and flavours
 .. ============================================================================
 
-==================================================
+===================================================
 bank_r11: bank of release 1.1, area, hold, flavours
-==================================================
+===================================================
 
 1 Cause
 =======
@@ -37,8 +37,8 @@ Every trial ran the bank from synthesis to the routed database. Sign-off
 figures are from ``signoff run --only timing``.
 
 ===== ============================================================ ======== ====== ====== ======= =======
-Trial Change, on top of the trial before                            Area     Hold   SLVT   Setup   Hold
-                                                                    (um2)    cells  share  SS (ps) FF (ps)
+Trial Change, on top of the trial before                           Area     Hold   SLVT   Setup   Hold
+                                                                   (um2)    cells  share  SS (ps) FF (ps)
 ===== ============================================================ ======== ====== ====== ======= =======
 r10   release 1.0                                                   1,901    2,305  28.4%  +7.7    +17.9
 1     delay cells freed for hold, hold margin 25 to 20 ps           1,789    1,119  32.2%  +11.2   +12.1
@@ -64,7 +64,8 @@ first flop, each leaf's flops in turn. The order goes to
 cells on scan inputs fell from 384 to 260 (trial 1 to 2). The rest of the
 scan hold lies on paths within a leaf that the 20 ps margin still padded.
 
-Trial 3 takes the hold margin from the gap that trial 2 measured: sign-off
+Trial 3 is the bank of release 1.1, whose release run gave the same
+layout and figures. It takes the hold margin from the gap that trial 2 measured: sign-off
 read 15.2 ps at FF where the flow's timer read 13.9 ps, and flat timing of
 release 1.0 read each bank's hold no lower than the bank alone. The margin
 of 16 ps left sign-off 13.2 ps.

@@ -31,11 +31,12 @@ hand-off netlist and sign-off's SPEF of the corner, and sets the worst slack
 against sign-off's figure of the same mode and corner. Any message in the
 read, a line left unread or a gap over 0.1 ps fails it.
 
-The tables below come from the release run: ``make views`` on a clean clone
-of 61452b8, with the layouts of slice_r17 after its ECO and of bank_r10 and
-their whole sign-off. The first clean build, of cd89a1d, gave the same
-figures. The trial of one file for both corners (section 2) was
-made on slice_r15 and bank_r9.
+The read check of section 3 comes from the release run of 1.1: ``make
+views`` on a clean clone of 4138e5b, with the layouts of slice_r18 after its
+ECO and of bank_r11 after its threshold recovery, and their whole sign-off.
+The reference registers of section 2 were read on the release run of 1.0
+(clean clone of 61452b8, slice_r17 and bank_r10), and the trial of one file
+for both corners was made on slice_r15 and bank_r9.
 
 2 Reference registers
 =====================
@@ -78,25 +79,27 @@ File, read at FF             Check Fresh     Sign-off  Gap
 ============
 
 The following table lists the fresh read of every file of the release run
-against sign-off of the same layouts, in ps. Setup binds at SS and hold at
-FF. No object in any file matched nothing, and every line was read.
+of 1.1 (bank_r11, slice_r18) against sign-off of the same layouts, in ps.
+Setup binds at SS and hold at FF. No object in any file matched nothing,
+and every line was read. The release run of 1.0 gave the same equality,
+with the top's hold in shift at FF at +9.198 ps.
 
 ============================ ========= ========= ========= ======= ========
 File                         Unmatched Setup     Sign-off  Hold    Sign-off
 ============================ ========= ========= ========= ======= ========
-``llc_bank_func_slow.sdc``   0         +7.670    +7.670    +47.471 +47.471
-``llc_bank_func_fast.sdc``   0         +106.093  +106.093  +17.916 +17.916
-``llc_bank_shift_slow.sdc``  0         +9070.670 +9070.670 +47.471 +47.471
-``llc_bank_shift_fast.sdc``  0         +9169.093 +9169.093 +17.916 +17.916
-``llc_slice_func_slow.sdc``  0         +20.636   +20.636   +35.657 +35.657
-``llc_slice_func_fast.sdc``  0         +242.217  +242.217  +12.753 +12.753
-``llc_slice_shift_slow.sdc`` 0         +4656.517 +4656.517 +35.657 +35.657
-``llc_slice_shift_fast.sdc`` 0         +4781.127 +4781.127 +9.198  +9.198
+``llc_bank_func_slow.sdc``   0         +11.359   +11.359   +34.123 +34.123
+``llc_bank_func_fast.sdc``   0         +106.720  +106.720  +13.246 +13.246
+``llc_bank_shift_slow.sdc``  0         +9074.359 +9074.359 +34.123 +34.123
+``llc_bank_shift_fast.sdc``  0         +9169.720 +9169.720 +13.246 +13.246
+``llc_slice_func_slow.sdc``  0         +10.029   +10.029   +37.146 +37.146
+``llc_slice_func_fast.sdc``  0         +235.987  +235.987  +12.137 +12.137
+``llc_slice_shift_slow.sdc`` 0         +4604.519 +4604.519 +37.146 +37.146
+``llc_slice_shift_fast.sdc`` 0         +4767.488 +4767.488 +8.651  +8.651
 ============================ ========= ========= ========= ======= ========
 
 .. code-block:: text
 
-   read_check: llc_slice func SS: build/handoff/llc_slice_func_slow.sdc, unmatched 0, setup +20.636 ps (sign-off +20.636), hold +35.657 ps (sign-off +35.657)
+   read_check: llc_slice func SS: build/handoff/llc_slice_func_slow.sdc, unmatched 0, setup +10.029 ps (sign-off +10.029), hold +37.146 ps (sign-off +37.146)
    read_check: llc_slice func SS: PASS
    read_check: llc_slice shift FF: build/handoff/llc_slice_shift_fast.sdc, unmatched 0, setup +4781.127 ps (sign-off +4781.127), hold +9.198 ps (sign-off +9.198)
    read_check: llc_slice shift FF: PASS

@@ -1,31 +1,31 @@
 name,figure,value
-llc_bank,cell_area_um2,1901.26
+llc_bank,cell_area_um2,1734.16
 llc_bank,core_area_um2,27304.3
 llc_bank,die_area_um2,28066.5
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
-llc_bank,hold_slack_ns,0.017916
+llc_bank,hold_slack_ns,0.013246
 llc_bank,period_ns,0.937
-llc_bank,power_mw,80.1256
-llc_bank,setup_slack_ns,0.00767
+llc_bank,power_mw,78.9038
+llc_bank,setup_slack_ns,0.011359
 llc_bank,synth_cells,9315
 llc_bank,timed_endpoints,10709
-llc_bank,wire_length_um,255554
+llc_bank,wire_length_um,253742
 llc_slice,bench_cycles,1765
 llc_slice,bench_express_latency_max,4
 llc_slice,bench_express_latency_min,4
 llc_slice,bench_read_hit_gbps,34.15
 llc_slice,bench_read_hit_latency_max,12
-llc_slice,cell_area_um2,12260.4
+llc_slice,cell_area_um2,9912.33
 llc_slice,core_area_um2,186341
 llc_slice,die_area_um2,188293
 llc_slice,excepted_endpoints,8
 llc_slice,exceptions,5
-llc_slice,hold_slack_ns,0.009198
+llc_slice,hold_slack_ns,0.008651
 llc_slice,max_delays_ns,0.937
 llc_slice,period_ns,0.937
-llc_slice,power_mw,409.002
-llc_slice,setup_slack_ns,0.020636
-llc_slice,synth_cells,40900
+llc_slice,power_mw,398.797
+llc_slice,setup_slack_ns,0.010029
+llc_slice,synth_cells,41125
 llc_slice,timed_endpoints,88856
-llc_slice,wire_length_um,1.0173e+06
+llc_slice,wire_length_um,956914

@@ -3,9 +3,9 @@
 .. Top of release 1.1, repair, hold and flavours
 .. ============================================================================
 
-=================================================
+===================================================
 slice_r18: top of release 1.1, area, hold, flavours
-=================================================
+===================================================
 
 1 Cause
 =======
@@ -31,8 +31,8 @@ it, by the flow's own timing on the routed SPEF, and the cells of the
 sign-off layout.
 
 ===== ========================================================== ======== ======== ======== ====== =====
-Trial Change                                                      Routed   After    Area     Hold   SLVT
-                                                                  (ps)     ECO (ps) (um2)    cells  share
+Trial Change                                                      Routed   ECO      Area     Hold   SLVT
+                                                                  (ps)     (ps)     (um2)    cells  share
 ===== ========================================================== ======== ======== ======== ====== =====
 r17   release 1.0                                                 -0.0     +15.3    12,260   8,043  14.8%
 1     timed placement keeps no buffers, price 3, crosstalk cures  -7.3     +16.8    10,254   6,788  13.5%
@@ -46,11 +46,15 @@ r17   release 1.0                                                 -0.0     +15.3
 8     as 5, timed placement keeps both repairs                    +36.4    +39.1    9,915    2,051  13.0%
 9     as 8, crosstalk cures on                                    -241.7   -207.1   11,236   1,948  10.1%
 10    as 8, price 10, with threshold recovery                     +48.5    +28.3    9,889    2,171  1.1%
+11    as 10, scan enable tree rebuilt (release 1.1)               -4.4     +7.5     9,912    1,964  0.95%
 ===== ========================================================== ======== ======== ======== ====== =====
 
 Trial 2's ECO stopped on a port buffer that the flow marks as not to be
 touched, and the ECO scripts now pass such cells by. Trial 4 was signed off
 by timing alone at +18.9 ps of setup and +10.4 ps of hold (shift, FF).
+Trial 11 is the release layout of 1.1, signed off at +10.0 ps of setup and
++8.7 ps of hold (shift, FF) after its threshold recovery (release record of
+1.1).
 
 Trials 1 to 6 let timed placement keep no buffers. Its first repair had
 read the clock missed by 0.7 ns with the cells still heaped. Without it,
@@ -95,7 +99,39 @@ from 6,859 to 602. Its log ends as follows.
    recovery_final slow  setup_wns     10.0 setup_tns        0.0 hold_wns     32.4
    recovery: 15432 swaps, flavours after L 7973 R 46755 SL 602
 
-5 Not checked
+5 Scan enable tree
+==================
+
+The first whole sign-off of trial 10 failed its slew check on 43 pins of
+the scan enable tree, 0.387 ns at worst against the 0.32 ns limit, in both
+modes at SS:
+
+.. code-block:: text
+
+   fail slew/func/SS: 43 pins over; worst u_tag_pipe.bank_wdata[126]$_DFFE_PP_/SE 0.3868 ns (at most 0.32), rebuffer3804/A 0.348 ns (at most 0.32)
+
+With the crosstalk cures off, timed placement had buffered ``scan_en`` with
+pairs of INVx1 rather than with buffers. The scan enable hook, which
+replaces whatever placement put on the net by a tree of its own, walked
+over buffers alone, found none, and built no tree:
+
+.. code-block:: text
+
+   Scan enable: 0 buffers removed, 2 loads under 2 leaf buffers, 1 buffers on the port, 0 repeaters.
+
+The functional mode holds ``scan_en`` low, so the flow's timing gave those
+nets no slew, and no repair saw them. The hook now takes out buffers and
+inverters alike, checks that every load sees ``scan_en`` true, and builds
+its tree as before:
+
+.. code-block:: text
+
+   Scan enable: 679 buffers and inverters removed, 17006 loads under 1110 leaf buffers, 1 buffers on the port, 11 repeaters.
+
+The threshold recovery also passes by every cell that no timed path
+passes, since its session gives such nets no slew either.
+
+6 Not checked
 =============
 
 * The trials' slack is the flow's own timing on the routed SPEF, not
@@ -103,3 +139,5 @@ from 6,859 to 602. Its log ends as follows.
 * Trials 2, 5 and 6 were stopped once their routed slack was read.
 * The trials used the bank of bank_r11's trials 1 to 3 as they came. Trial
   5 and later used the bank of release 1.1.
+* Trials 1 to 10 were made before the scan enable hook was mended, and
+  their routed slack and area include the inverter tree on ``scan_en``.
