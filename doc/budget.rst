@@ -207,34 +207,65 @@ Both misses are listed as open items.
 
 The frozen set is the bank's constraint files ``constraints/llc_bank.sdc``,
 ``constraints/llc_bank_func.sdc`` and ``constraints/llc_bank_shift.sdc`` as
-of commit 9106728. The release run (bank run r10 and slice run r17, a clean
-build of commit 61452b8, both levels SIGNOFF PASS, with the same layouts and
-flat timing as the first clean build of commit cd89a1d) keeps every group of
-every bank within its frozen budget in both modes at both corners. Flat
-timing of that run meets setup by 20.3 ps and hold by 12.8 ps over the
-slice. The following table lists the time outside each bank in ps at SS in
-the functional mode, with the worst setup slack through the group, and the
-context that binds each group. The scan enable is timed in shift alone,
-where the budget grows by the difference of the periods to 9,513 ps.
+of commit 9106728. Release 1.1 changed the layouts of both levels and no
+value in these files. The release run of 1.1 (bank run r11 and slice run r18, a
+clean build of commit 4138e5b, both levels SIGNOFF PASS) keeps every group
+of every bank within its frozen budget in both modes at both corners. Flat
+timing of that run reads the bank after its threshold recovery and the top
+after its ECO, and meets setup by 9.9 ps and hold by 5.5 ps over the slice,
+where release 1.0 (bank run r10 and slice run r17, commit 61452b8) met them
+by 20.3 and 12.8 ps. The threshold recovery of both levels gives a cell a
+slower flavour only while its worst path keeps 12 ps in the bank and 10 ps
+at the top (run records bank_r11 and slice_r18), and flat timing reads
+12.0 ps within every bank.
 
-============ ====== ============= ============= ============= ============= ========
-Group        Budget u_bank0       u_bank1       u_bank2       u_bank3       Binds
-============ ====== ============= ============= ============= ============= ========
-Command      655    548.1 (+155)  403.8 (+308)  332.6 (+389)  517.4 (+202)  u_bank0
-Write data   695    631.2 (+94)   465.1 (+260)  507.3 (+217)  622.9 (+109)  u_bank0
-Read data    630    530.6 (+190)  543.2 (+207)  508.6 (+239)  556.0 (+159)  u_bank3
-Express in   640    488.3 (+235)  255.9 (+445)  255.8 (+453)  484.8 (+217)  u_bank0
-Express out  570    431.6 (+221)  213.5 (+450)  217.0 (+445)  434.4 (+248)  u_bank3
-Scan enable  9513   984.3 (+8643) 909.8 (+8718) 895.1 (+8732) 942.2 (+8685) u_bank0
-Scan in      670    543.3 (+179)  544.8 (+176)  560.4 (+167)  548.5 (+176)  u_bank2
-Scan out     565    486.7 (+158)  523.6 (+121)  533.6 (+149)  491.9 (+153)  u_bank2
-============ ====== ============= ============= ============= ============= ========
+The following table lists the time outside each bank in ps at SS in the
+functional mode, with the worst setup slack through the group, and the
+context that binds each group, the one with the longest time outside. The
+scan enable is timed in shift alone, where the budget grows by the
+difference of the periods to 9,513 ps.
 
-The top's tree reaches the bank clock pins 186.8 to 191.8 ps after the root,
-within the 0.20 ns budget, and the banks' own insertion is 237.9 to 239.3 ps,
-within 0.25 ns. The top holds these budgets by its own timing at every
-stage: it is laid out against a budget view of the bank whose inputs ask
-20 ps more than their budget, for the delay variation of the top's tree
+============ ====== ============== ============== ============== ============== ========
+Group        Budget u_bank0        u_bank1        u_bank2        u_bank3        Binds
+============ ====== ============== ============== ============== ============== ========
+Command      655    620.6 (+92)    507.0 (+220)   343.0 (+380)   537.8 (+187)   u_bank0
+Write data   695    687.4 (+40)    628.3 (+113)   588.3 (+136)   684.5 (+37)    u_bank0
+Read data    630    616.3 (+75)    607.2 (+96)    593.3 (+96)    613.5 (+44)    u_bank0
+Express in   640    512.2 (+207)   311.0 (+391)   310.3 (+399)   468.6 (+198)   u_bank0
+Express out  570    435.6 (+176)   223.4 (+409)   240.3 (+391)   459.5 (+137)   u_bank3
+Scan enable  9513   1066.4 (+8467) 1005.3 (+8528) 891.8 (+8641)  988.9 (+8543)  u_bank0
+Scan in      670    579.5 (+127)   575.0 (+129)   588.8 (+115)   559.3 (+148)   u_bank2
+Scan out     565    456.3 (+149)   485.9 (+120)   476.1 (+153)   486.8 (+117)   u_bank3
+============ ====== ============== ============== ============== ============== ========
+
+The command, write data and read data take longer outside every bank than
+in release 1.0. The write data of ``u_bank0`` comes within 7.6 ps of its
+budget, where release 1.0 kept 63.8 ps on the same group and no less than
+31.4 ps on any (the scan out of ``u_bank2``). The banks' registers are now
+clocked 313.3 to 362.4 ps after the root and the top's 340.0 to 396.0 ps,
+where in release 1.0 both lay within 440.9 to 489.3 ps.
+
+The following table lists, for each mode and corner, the worst setup and
+hold slack over the whole slice, and the least margin of any group of any
+bank to its budget with the group and context where it lies. In shift each
+budget grows by 9,063 ps.
+
+====== ====== ======== ====== ======== ====================
+Mode   Corner Setup    Hold   Margin   Group and context
+              (ps)     (ps)   (ps)
+====== ====== ======== ====== ======== ====================
+func   SS     9.9      33.2   7.6      write data, u_bank0
+func   FF     226.0    5.5    66.6     scan out, u_bank3
+shift  SS     4,602.3  29.3   4,609.7  scan out, u_bank3
+shift  FF     4,766.2  9.5    4,598.1  scan out, u_bank3
+====== ====== ======== ====== ======== ====================
+
+The top's tree reaches the bank clock pins 173.0 to 193.7 ps after the root
+at SS, within the 0.20 ns budget (186.8 to 191.8 ps in release 1.0), and
+the banks' own insertion is 123.7 to 124.7 ps, within 0.25 ns (237.9 to
+239.3 ps in release 1.0). The top holds these budgets by its own timing at
+every stage: it is laid out against a budget view of the bank whose inputs
+ask 20 ps more than their budget, for the delay variation of the top's tree
 ahead of the bank clock pin, and each stage reports every group of every
 bank against its budget. The threshold-swap ECO takes the clock buffers on
 the way to a bank clock pin later than 195 ps to the fastest flavour (run
@@ -243,6 +274,6 @@ records slice_r16 and release_v1).
 The comment above the scan enable's delays in ``constraints/llc_bank.sdc``
 said that the top holds ``scan_en`` constant in both modes. That held when
 the set was rebudgeted (section 5), but since slice run r16 the top times
-``scan_en`` in shift, as the table above shows. For release 1.1 the comment
-was corrected and no value changed, so every constraint of the set is as
-frozen at commit 9106728.
+``scan_en`` in shift, as the first table above shows. For release 1.1 the
+comment was corrected and no value changed, so every constraint of the set
+is as frozen at commit 9106728.

@@ -16,17 +16,21 @@ behaviour, and the specification gives the floorplan and clocking. These
 notes give what the chip team needs to place, supply, clock and connect the
 slice.
 
-Measured figures name the run that made them, slice_r17 for the top and
-bank_r10 for the bank, the release run, unless a table names another. The
-geometry comes from the routed DEFs of slice_r17 and bank_r10 through
-``scripts/doc/def_outline.py``.
+Measured figures name the run that made them, slice_r18 for the top and
+bank_r11 for the bank, the release run of 1.1, unless a table names
+another. The geometry comes from the routed DEFs through
+``scripts/doc/def_outline.py``, the top's from slice_r18 and the bank's pins
+from bank_r10. Each level's sign-off layout is the variant that its
+threshold swaps wrote, ``build/llc_slice/results/asap7/llc_slice/eco/6_final.*``
+at the top and ``build/llc_bank/results/asap7/llc_bank/eco/6_final.*`` in the
+bank.
 
 1 Outline
 =========
 
 The slice is a rectangle with its long north side facing the core. The
-following table gives the outline of each level, as the routed DEFs of
-slice_r17 and bank_r10 give it. Both agree with the flow settings of their
+following table gives the outline of each level, as sign-off reports it
+for slice_r18 and bank_r11. Both agree with the flow settings of their
 level.
 
 .. table:: Outlines
@@ -41,7 +45,7 @@ level.
 The four banks stand in one row along the south edge in one orientation,
 with 10.8 um channels between them and a column of 37.26 um from each side
 edge of the die. The following table gives their placement in the slice
-(slice_r17), with the lower left corner in um from the die's origin.
+(slice_r18), with the lower left corner in um from the die's origin.
 
 .. table:: Bank placement
 
@@ -65,10 +69,10 @@ on M9.
 
 Every pin of the slice lies on the west, east or north edge, and the south
 edge has none. The following table gives the pin groups of the routed DEF of
-slice_r17. A position is the pin's centre along its edge in um from the die's
+slice_r18. A position is the pin's centre along its edge in um from the die's
 origin, y on the west and east edges and x on the north edge.
 
-.. table:: Slice pins (slice_r17)
+.. table:: Slice pins (slice_r18)
 
    ================= ========================================= ===== ===== ===== ========= =========
    Group             Ports                                     Pins  Edge  Layer First     Last
@@ -104,9 +108,11 @@ to ``s_axi_rready``, and the outputs from ``s_axi_awready`` to
 ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
 
 The bank's pins matter only inside the slice, but its abstract is part of
-the hand-off. The following table gives them from the routed DEF of bank_r10,
-in um from the bank's own origin. Adding a bank's lower left corner from the
-bank placement table gives the position in the slice.
+the hand-off. Every bank port has a buffer of its own beside its pin, a
+BUFx2 on each input and a BUFx4f on each output (bank_r11). The following
+table gives the pins from the routed DEF of bank_r10, in um from the bank's
+own origin. Adding a bank's lower left corner from the bank placement table
+gives the position in the slice.
 
 .. table:: Bank pins (bank_r10)
 
@@ -144,7 +150,7 @@ centres in um from the die's origin.
 Each pad lies over two M9 straps of its rail and feeds each of them at three
 points, at the pad's centre and 6 um north and south of it. The IR analysis
 takes exactly these feed points, so another bump plan needs a new analysis.
-The following table gives the straps of the routed DEF of slice_r17, which
+The following table gives the straps of the routed DEF of slice_r18, which
 run the full height of the die (y = 1.07 to 322.39 um).
 
 .. table:: Supply straps on M9
@@ -168,11 +174,11 @@ with these feed points and the macro power of the specification, section
    =============== ====== ================== ======== ====================
    Level           Rail   Drop               Limit    Run
    =============== ====== ================== ======== ====================
-   top             VDD    1.43% (10.0 mV)    2%       slice_r17
-   top             VSS    1.48% (10.4 mV)    2%       slice_r17
-   bank            VDD    0.70% (4.93 mV)    1%       bank_r10
-   bank            VSS    0.79% (5.52 mV)    1%       bank_r10
-   both levels     worse  2.27%              3%       slice_r17, bank_r10
+   top             VDD    1.50% (10.5 mV)    2%       slice_r18
+   top             VSS    1.46% (10.2 mV)    2%       slice_r18
+   bank            VDD    0.85% (5.97 mV)    1%       bank_r11
+   bank            VSS    0.97% (6.81 mV)    1%       bank_r11
+   both levels     worse  2.48%              3%       slice_r18, bank_r11
    =============== ====== ================== ======== ====================
 
 4 Clocks
@@ -201,17 +207,20 @@ mean arrival.
    ======================================== ================== ==================== ===========================
    setup uncertainty, every clock           30 ps              assumed              constraints
    hold uncertainty, every clock            10 ps              assumed              constraints
-   insertion, ``clk`` to the latest sink    595 ps             489 ps               slice_r17, bank_r10
-   insertion on ``axi_clk``                 714 ps             483 ps               slice_r17, bank_r10
-   skew across both levels                  100 ps             48 ps                slice_r17, bank_r10
-   mean arrival at the top's registers                         462 ps               slice_r17
-   ``clk`` to each bank clock pin           0.20 ns, frozen    187 to 192 ps        slice_r17, bank_r10
-   bank clock pin to the bank's registers   0.25 ns            238 to 239 ps        slice_r17, bank_r10
+   insertion, ``clk`` to the latest sink    595 ps             396 ps               slice_r18, bank_r11
+   insertion on ``axi_clk``                 714 ps             364 ps               slice_r18, bank_r11
+   skew across both levels                  100 ps             83 ps                slice_r18, bank_r11
+   mean arrival at the top's registers                         365 ps               slice_r18
+   ``clk`` to each bank clock pin           0.20 ns, frozen    173 to 194 ps        slice_r18, bank_r11
+   bank clock pin to the bank's registers   0.25 ns            124 to 125 ps        slice_r18, bank_r11
    ======================================== ================== ==================== ===========================
 
 The slice was closed with this uncertainty and keeps no further margin for
 the jitter of the chip's clock. The latency to each bank clock pin stays
-within its frozen budget in flat timing.
+within its frozen budget in flat timing, and in the top's own timing of its
+sign-off layout, which puts the bank clock pins at 172.8 to 193.6 ps. The
+skew lies between the banks' earliest registers, clocked 313.3 ps after the
+root, and the top's latest, clocked 396.0 ps after it.
 
 The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
 ``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an
@@ -230,29 +239,29 @@ counted from the mean clock arrival at its registers, with a minimum delay of
 0. Every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R``, and
 every output carries 4 fF. The following table gives the budgets with the
 time that each leaves inside the slice (the period less the setup
-uncertainty and the budget) and the worst setup slack at SS in the
-functional mode, from the sign-off layout and parasitics of slice_r17
-(``make slice-port-slack``).
+uncertainty and the budget), the worst setup slack at SS and the worst
+hold slack at FF in the functional mode, from the sign-off layout and
+parasitics of slice_r18 (``make slice-port-slack``).
 
 .. table:: Port budgets
 
-   ================= ================================================ =========== ======== ======== ===========
-   Group             Ports                                            Clock       Outside  Inside   Slack
-   ================= ================================================ =========== ======== ======== ===========
-   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   90.4 ps
+   ================= ================================================ =========== ======== ======== ========= ========
+   Group             Ports                                            Clock       Outside  Inside   Setup SS  Hold FF
+   ================= ================================================ =========== ======== ======== ========= ========
+   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   89.7 ps   17.2 ps
                      ``ring_out_credit``
-   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   146.4 ps
+   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   73.6 ps   63.3 ps
                      ``ring_in_credit``
-   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   107.9 ps
-   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   216.4 ps
-   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   271.1 ps
-   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 594.0 ps
-   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 794.8 ps
-   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   167.8 ps
-   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   109.6 ps
-   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   194.3 ps
-   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   904.2 ps
-   ================= ================================================ =========== ======== ======== ===========
+   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   125.2 ps  28.4 ps
+   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   193.1 ps  17.5 ps
+   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   187.8 ps  86.9 ps
+   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 644.1 ps  27.0 ps
+   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 766.3 ps  60.3 ps
+   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   141.0 ps  80.2 ps
+   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   85.1 ps   25.0 ps
+   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   115.9 ps  95.6 ps
+   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   895.4 ps  none
+   ================= ================================================ =========== ======== ======== ========= ========
 
 ``ring_node_id`` is a static strap, but it is registered once under its pins
 and timed as a ``clk`` input with the ring's budget. ``scan_en`` is held low
@@ -269,9 +278,9 @@ placed side by side, the ring's budgets leave 123 ps of the cycle for the
 wire and the clock skew between the two slices. The express budgets allow
 each side 532 ps, which together exceed the cycle, so the express channel
 between two slices does not close on the budgets. With the slacks of the
-table, each side takes its inside time less its slack, which leaves about
-360 ps on the ring and 331 ps on the express channel (slice_r17). The paths
-between slices must be timed at chip level with the hand-off views.
+table, each side takes its inside time less its setup slack, which leaves
+about 286 ps on the ring and 224 ps on the express channel (slice_r18). The
+paths between slices must be timed at chip level with the hand-off views.
 
 6 Resets
 ========
@@ -396,20 +405,22 @@ accepted in this revision (the specification, section 12).
                                   limit. The ring stays free of deadlock.
    ============================== ================================================================
 
-Both levels are signed off in the release run (slice_r17 and bank_r10,
-SIGNOFF PASS), and no item of the delivered layout misses a limit.
+Both levels are signed off in the release run of 1.1 (slice_r18 and
+bank_r11, SIGNOFF PASS), and no item of the delivered layout misses a limit.
 
 12 Hand-off views
 =================
 
 ``make views`` builds the following views of both levels for hand-off into
-``build/handoff``, from the repository and the installed tools. The slice's
-views come from its sign-off layout, after the threshold swaps.
+``build/handoff``, from the repository and the installed tools. Each level's
+views come from its sign-off layout, after its threshold swaps: the top's
+ECO variant and the bank's threshold recovery variant.
 
 * GDS of the slice, with the four banks merged
 * LEF abstract of the slice, and of the bank
 * Liberty timing views at the slow and fast corners
-* netlist of the slice and of the bank, after routing
+* netlist of the slice and of the bank, after routing and the threshold
+  swaps
 * SPEF of each level at each corner, as sign-off extracts it
 * SDC for each level, mode (``func`` and ``shift``) and corner, with the clock
   references written out, each read back in a fresh timer session with these

@@ -591,8 +591,8 @@ channel A. Express pins on the west and east edges have the same height and
 bit order, so the wires between banks are straight.
 
 The macros take 12,640 um2, 45% of the bank's 28,067 um2. Bank utilization,
-the area of cells, taps and macros over the core, is 54.0% in the routed
-bank of bank_r10 (1,901 um2 of cells, 202 um2 of taps), against a target of
+the area of cells, taps and macros over the core, is 53.4% in the routed
+bank of bank_r11 (1,734 um2 of cells, 202 um2 of taps), against a target of
 52%. The floorplan check allows 3 points either side of the target. The
 outline was derived from the first synthesis, and the plan's first cut of
 132 um would have held the bank at 46% utilization. Section 8.5 gives the
@@ -700,17 +700,17 @@ those of the routed layout without taps, fill, decap and macros.
    ============================ ============= ============= ========== ==================
    Level                        Planned       Synthesized   Placed     Run
    ============================ ============= ============= ========== ==================
-   bank, each                   21,000        9,315         14,431     bank_r10
-   top                          16,000        40,900        73,875     slice_r17
-   slice, top and four banks    about 100,000 78,160        131,599    slice_r17, bank_r10
+   bank, each                   21,000        9,315         12,670     bank_r11
+   top                          16,000        41,125        55,622     slice_r18
+   slice, top and four banks    about 100,000 78,385        106,302    slice_r18, bank_r11
    ============================ ============= ============= ========== ==================
 
-The bank synthesizes to 44% of its estimate and the top to two and a half
-times its estimate. The top's 15,065 registers alone come near its
-estimate, and most of them hold the ring input buffers, the response and
-writeback buffers and the miss and fill queue (the run record of slice_r1
-counts them by unit). The design review found that these buffers need more
-flops than the estimate allowed (R12).
+The bank synthesizes to 44% of its estimate and the top to 2.6 times its
+estimate. The top's 15,065 registers alone come near its estimate, and most
+of them hold the ring input buffers, the response and writeback buffers and
+the miss and fill queue (the run record of slice_r1 counts them by unit).
+The design review found that these buffers need more flops than the
+estimate allowed (R12).
 
 Placement and routing add cells at both levels. Every register becomes a
 scan flop, which adds area but no cell, and the top adds a lockup latch
@@ -722,29 +722,30 @@ step of the flow gives its cells in the routed layouts.
 
    ===================================== ============ ============
    Origin                                Bank         Top
-                                         (bank_r10)   (slice_r17)
+                                         (bank_r11)   (slice_r18)
    ===================================== ============ ============
-   synthesized logic and registers       9,020        42,590
-   repair buffers, timing and slew       1,884        18,292
-   hold buffers                          2,305        8,043
-   clock tree                            106          2,435
-   port buffers                          1,116        1,244
-   scan enable tree                      0            1,255
+   synthesized logic and registers       9,169        41,795
+   repair buffers, timing and slew       1,270        6,974
+   hold buffers                          999          1,964
+   clock tree                            116          2,352
+   port buffers                          1,116        1,285
+   scan enable tree                      0            1,236
    scan lockup latches                   0            16
-   placed                                14,431       73,875
+   placed                                12,670       55,622
    ===================================== ============ ============
 
 The synthesized row keeps the gates that repair remapped and loses the
 buffers that repair removed, so it differs a little from the synthesized
-count. At the top it also holds the 700 buffers beside long bank outputs
-and the 3 slew buffers of the ECO. Repair and hold buffers make up 26,335
-of the 32,975 cells that the top gains. Every bank port has a buffer of its
-own beside its pin.
+count. At the top it also holds the 795 buffers beside long bank outputs
+and the 24 slew buffers of the ECO. Repair and hold buffers make up 8,938
+of the 14,497 cells that the top gains, and 2,269 of the 3,355 that the
+bank gains. Every bank port has a buffer of its own beside its pin, a BUFx2
+on an input and a BUFx4f on an output.
 
 Sign-off's size check, whose limits are locked and unchanged, passes at both
-levels. It counts 9,310 cells in the bank against at most 63,000 and 40,890
-at the top against at most 48,000, buffers and ties aside (bank_r10,
-slice_r17).
+levels. It counts 9,310 cells in the bank against at most 63,000 and 41,115
+at the top against at most 48,000, buffers and ties aside, and 78,355 over
+both levels with the four banks (bank_r11, slice_r18).
 
 9 Clock and power
 =================
@@ -835,8 +836,24 @@ The following table gives the layers of each level.
                               grid, M8 and M9 for power only, bumps on M9
    ====== =================== ================================================
 
-SLVT cells may not exceed 32% of the cells. LVT is the main flavour, and SLVT
-is used only in timing repair.
+SLVT cells may not exceed 32% of the cells over the slice. Release 1.1 adds
+a limit for each level, 20% in the bank and 14.8% at the top, counted on
+the standard cells without taps, fill and decap. SLVT is used only in
+timing repair. A threshold recovery on the routed database of both levels
+then gives each cell whose paths keep the recovery's margin a slower
+flavour, SLVT to LVT and LVT to RVT, so RVT is the main flavour of the
+sign-off layouts. The following table gives the SLVT share of the release
+run of 1.1 (bank_r11, slice_r18).
+
+.. table:: SLVT cells
+
+   ============================ ========== ========== ======== ========
+   Level                        SLVT cells Cells      Share    Limit
+   ============================ ========== ========== ======== ========
+   bank, each                   728        12,670     5.7%     20%
+   top                          526        55,622     0.95%    14.8%
+   slice, top and four banks    3,438      106,302    3.2%     32%
+   ============================ ========== ========== ======== ========
 
 10 Bank constraint set
 ======================

@@ -34,6 +34,8 @@ buffers      hold buffers and cell area of each level   1,100 and 1,750 um2 bank
                                                         4,000 and 11,000 um2 top   database, routed
 ir_drop      sum of the levels' ``ir_drop_pct``         3.0%                       newest sign-off report of each
                                                                                    level that gives the figure
+power        slice power at TT, top's workload, every   197.8 mW (3% below         sign-off layouts of both levels,
+             cell of both levels annotated              release 1.0)               routed SPEF, the testbench
 flat_timing  setup and hold slack, time outside each    slack >= 0, budget record    both levels' netlists, flat
              bank against its budget                                               
 clock_tree   latest clock arrival, spread of arrivals   595 ps (714 on             flat timing at SS, func
@@ -109,39 +111,66 @@ line for each context.
 3 Results
 =========
 
-The results below are those of the release run (bank_r10 and slice_r17, a
-clean build of 61452b8; ``release_v1.rst``). The databases read are the
-bank's ``6_final`` and the top's ``6_final`` after its ECO, both routed,
-with the routed SPEF with vias. The following table gives each check's
-result.
+The results below are those of the release run of 1.1 (bank_r11 and
+slice_r18, a clean build of commit 4138e5b, run record release_v11). The
+databases read are the bank's ``6_final`` after its threshold recovery and
+the top's ``6_final`` after its ECO, both routed, with the routed SPEF with
+vias. The following table gives each check's result.
 
-============ ======================================================== ======
-Check        Figure                                                   Result
-============ ======================================================== ======
-utilization  54.0% on the routed bank                                 PASS
-channels     10.80 um between banks and to the spine                  PASS
-slvt         28.4% bank, 14.8% top, 20.8% over the slice              PASS
-ir_drop      2.27% for both levels (bank 0.79%, top 1.48%)            PASS
-flat_timing  setup +20.3 ps, hold +12.8 ps, every group within budget PASS
-clock_tree   insertion 489 ps on clk, 483 ps on axi_clk, skew 48 ps   PASS
-four_state   no control output unknown after reset                    PASS
-============ ======================================================== ======
+============ ================================================================== ======
+Check        Figure                                                             Result
+============ ================================================================== ======
+utilization  53.4% on the routed bank                                           PASS
+channels     10.80 um between banks, 2.41 um to the spine                       PASS
+slvt         5.7% bank, 0.95% top, 3.2% over the slice                          PASS
+buffers      999 hold buffers and 1,734.2 um2 bank, 1,964 and 9,912.3 um2 top   PASS
+ir_drop      2.48% for both levels (bank 0.97%, top 1.50%)                      PASS
+power        195.2 mW at TT under the top's workload                            PASS
+flat_timing  setup +9.9 ps, hold +5.5 ps, every group within budget             PASS
+clock_tree   insertion 396 ps on clk, 364 ps on axi_clk, skew 83 ps             PASS
+four_state   no control output unknown after reset                              PASS
+============ ================================================================== ======
 
 .. code-block:: text
 
-   PASS  utilization  54.0% on llc_bank 6_final, limit 52% +/- 3 points
+   PASS  utilization  53.4% on llc_bank 6_final, limit 52% +/- 3 points
    PASS  channels     widest 10.80 um on llc_slice 6_final, limit 12 um
-   PASS  slvt         20.8% over the slice, 28.4% bank, 14.8% top, limit 32% per level and in total
-   PASS  ir_drop      2.27% for both levels, limit 3.0% (bank 1%, top 2%)
+   PASS  slvt         3.2% over the slice (limit 32%), bank 5.746% (limit 20.0%), top 0.946% (limit 14.8%)
+   PASS  buffers      bank hold 999 (limit 1100), 1734.2 um2 (limit 1750); top hold 1964 (limit 4000), 9912.3 um2 (limit 11000)
+   PASS  ir_drop      2.48% for both levels, limit 3.0% (bank 1%, top 2%)
+   PASS  power        slice 195.2 mW at TT (top's workload), limit 197.8 mW, 0.02% of pins without activity
    PASS  flat_timing  0 of 5 contexts fail; report build/flat_timing/report.txt
-   PASS  clock_tree   insertion 489 ps on clk and 483 ps on axi_clk, limits 595 and 714 ps; skew 48 ps, limit 100 ps
+   PASS  clock_tree   insertion 396 ps on clk and 364 ps on axi_clk, limits 595 and 714 ps; skew 83 ps, limit 100 ps
    PASS  four_state   no control output unknown after reset, RTL in rtl
-   7 passed, 0 failed
+   9 passed, 0 failed
 
-The bank's utilization stands 2.0 points over the 52% target, inside the
+The bank's utilization stands 1.4 points over the 52% target, inside the
 band of 3 points. The time outside each bank for every group is in the
-budget record, section 7. Earlier results of these checks are in the run
-records of slice_r13 to slice_r16.
+budget record, section 7. The following table sets the figures of the
+checks that release 1.0 already ran against those of its release run
+(bank_r10 and slice_r17, commit 61452b8, run record release_v1).
+
+============ ==================== ================ ================
+Check        Figure               Release 1.0      Release 1.1
+============ ==================== ================ ================
+utilization  bank                 54.0%            53.4%
+channels     widest               10.80 um         10.80 um
+slvt         bank                 28.4%            5.7%
+slvt         top                  14.8%            0.95%
+slvt         slice                20.8%            3.2%
+ir_drop      both levels          2.27%            2.48%
+flat_timing  setup, hold          +20.3, +12.8 ps  +9.9, +5.5 ps
+clock_tree   insertion on clk     489 ps           396 ps
+clock_tree   insertion on axi_clk 483 ps           364 ps
+clock_tree   skew                 48 ps            83 ps
+============ ==================== ================ ================
+
+The threshold recovery of both levels spends setup slack down to its
+margins of 12 ps in the bank and 10 ps at the top, so flat timing keeps
+less of it than at 1.0. The skew of 83 ps lies between
+the earliest bank register (313.3 ps after the root, in ``u_bank1``) and
+the latest register of the top (396.0 ps). Earlier results of these checks
+are in the run records of slice_r13 to slice_r16 and release_v1.
 
 4 Checks for release 1.1
 ========================
@@ -187,32 +216,44 @@ it cannot read and on a count that differs.
 Both checks were run on the layouts of the release run of 1.0 (bank run
 bank_r10 and top run slice_r17, commit 61452b8), with ``TARGETS_BUILD``
 set to that run's build folder and ``TARGETS_ONLY='slvt buffers'``. Both
-fail the limits of 1.1, as expected; section 3 gives ``slvt`` as it stood
-at 1.0, with 32% for each level. The following table lists the figures of
-``buffers``.
+fail the limits of 1.1, as expected. At 1.0 ``slvt`` held each level to
+32% and passed (run record release_v1). Both pass on the release run of
+1.1 (bank_r11 and slice_r18) with the lines of section 3. The following
+table lists the figures of ``buffers`` on both releases.
 
-========= ====== ========== ====== ==========
-Class     Bank   Bank area  Top    Top area
-          cells  (um2)      cells  (um2)
-========= ====== ========== ====== ==========
-hold      2,305  188.7      8,043  641.2
-repair    1,884  129.9      18,292 2,247.8
-clock     106    21.9       2,435  252.0
-port      1,116  138.1      1,244  100.3
-rest      9,020  1,422.7    43,861 9,019.0
-total     14,431 1,901.3    73,875 12,260.4
-========= ====== ========== ====== ==========
+========= ====== ======= ====== ======= ====== ======== ====== =======
+Class     Bank   Bank    Bank   Bank    Top    Top      Top    Top
+          1.0    1.0     1.1    1.1     1.0    1.0      1.1    1.1
+          cells  (um2)   cells  (um2)   cells  (um2)    cells  (um2)
+========= ====== ======= ====== ======= ====== ======== ====== =======
+hold      2,305  188.7   999    69.4    8,043  641.2    1,964  130.6
+repair    1,884  129.9   1,270  100.2   18,292 2,247.8  6,974  537.6
+clock     106    21.9    116    17.3    2,435  252.0    2,352  247.1
+port      1,116  138.1   1,116  105.5   1,244  100.3    1,285  75.5
+rest      9,020  1,422.7 9,169  1,441.7 43,861 9,019.0  43,047 8,921.6
+total     14,431 1,901.3 12,670 1,734.2 73,875 12,260.4 55,622 9,912.3
+========= ====== ======= ====== ======= ====== ======== ====== =======
 
-The SLVT share is 28.383% in the bank (4,096 of 14,431 cells, with 4,081
-LVT and 6,254 RVT), 14.802% at the top (10,935 of 73,875, with 13,946 LVT
-and 48,994 RVT), 2 cells more than the 10,933 that 14.8% allows, and
-20.76% over the slice.
+The bank's port buffers keep their count and take 32.6 um2 less, with
+BUFx2 on the inputs and BUFx4f on the outputs in place of BUFx4 and BUFx6f.
+Of the four limits the bank's cell area comes nearest, 15.8 um2 (0.9%)
+under 1,750 um2.
+
+At 1.0 the SLVT share was 28.383% in the bank (4,096 of 14,431 cells, with
+4,081 LVT and 6,254 RVT), 14.802% at the top (10,935 of 73,875, with 13,946
+LVT and 48,994 RVT), 2 cells more than the 10,933 that 14.8% allows, and
+20.76% over the slice. The two checks ended as follows on those layouts.
 
 .. code-block:: text
 
    FAIL  slvt         20.8% over the slice (limit 32%), bank 28.383% (limit 20.0%), top 14.802% (limit 14.8%)
    FAIL  buffers      bank hold 2305 (limit 1100), 1901.3 um2 (limit 1750); top hold 8043 (limit 4000), 12260.4 um2 (limit 11000)
    0 passed, 2 failed
+
+At 1.1 the SLVT share is 5.746% in the bank (728 of 12,670 cells, with
+4,049 LVT and 7,893 RVT) against the 2,534 cells that 20.0% allows, 0.946%
+at the top (526 of 55,622, with 9,520 LVT and 45,576 RVT) against 8,232,
+and 3.23% over the slice (3,438 of 106,302).
 
 Each check was also run on small build folders written for the trial, each
 level a DEF with a ``COMPONENTS`` section alone and empty database files.
@@ -246,8 +287,16 @@ the top's DEF missing                               FAIL    FAIL
 ``power`` could not run, since the project's power script did not exist
 yet, so ``make targets`` fails it with no verdict (exit status 127).
 ``ir_drop``, ``flat_timing`` and ``clock_tree`` were rerun on the same
-layouts and pass with the figures of section 3. Utilization, channels and
-the four-state run were not rerun.
+layouts and pass with the figures of release 1.0 in section 3.
+Utilization, channels and the four-state run were not rerun.
+
+``power`` now runs the project's power script, whose limit of 197.8 mW is
+the release 1.0 baseline times 0.97 (run record power_baseline_v1). On the
+release run of 1.1 it reads 195.2 mW for the slice at TT under the top's
+workload, 2.6 mW under the limit, with 0.02% of the pins without activity.
+The standard cells draw 44.76 mW against 53.50 mW at 1.0, and the repair
+and hold buffers 5.66 mW against 13.81 mW. The release record of 1.1,
+section 4, gives the power by class.
 
 Flat timing now reads the kit's sequential libraries with the clock gates'
 condition dropped (section 2). On the release layouts of 1.0 every figure
