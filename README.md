@@ -16,10 +16,10 @@ placed four times along the south edge, each with 12 SRAM macros and a
 double-error-correcting BCH code. An express channel of 144 bits each way
 crosses the banks with one register per bank.
 
-![Routed slice top: four banks along the south edge (blue), the tag, directory and pseudo-LRU SRAMs (pink) along the north edge, the ring stop (green), spine (yellow), tag pipeline (magenta), miss and fill queue (cyan) and registers (red); rulers outside the die mark each port group](runs/slice_r17_units.png)
+![Routed slice top: four banks along the south edge (blue), the tag, directory and pseudo-LRU SRAMs (pink) along the north edge, the ring stop (green), spine (yellow), tag pipeline (magenta), miss and fill queue (cyan) and registers (red); rulers outside the die mark each port group](runs/slice_r18_units.png)
 
-The routed top of the release run, with supply and signal wiring left out
-(`make slice-picture-units`). Each ruler outside the die spans one port
+The routed top of the release run of 1.1, with supply and signal wiring
+left out (`make slice-picture-units`). Each ruler outside the die spans one port
 group, labelled with its name and span in um: the ring pins (`ring_in`,
 `ring_out`) on the west and east edges above the banks, the express channel
 pins (`exp_*`) on the same edges beside the banks, and the AXI4-Lite, clock,
@@ -32,50 +32,77 @@ constraint set's budget record are in `doc/`, the run records in `runs/`.
 
 ## Release
 
-Release 1.0 is the tag `v1.0`. Its figures come from the release run
-(`runs/release_v1.rst`) on a clean clone of commit 61452b8 with a fresh
+Release 1.1 is the tag `v1.1`. It takes area and power out of release 1.0
+by the layouts alone, with the same RTL, outline, floorplan, clock gates
+and frozen bank constraint set (run records `runs/bank_r11.rst` and
+`runs/slice_r18.rst`). Its figures come from the release run
+(`runs/release_v11.rst`) on a clean clone of commit 4138e5b with a fresh
 build folder: `make signoff SIGNOFF_ARGS=--record`, in which both levels end
-SIGNOFF PASS, the scan shift simulations pass and all seven project target
-checks pass; `make views`, whose eight hand-off SDCs read back with sign-off's
-slack; and `signoff run signoff/NAME.toml --release` at each level, which passes
-at both.
-The commits after 61452b8 up to the tag hold only the run records, the
-recorded figures and the documents.
+SIGNOFF PASS, the scan shift simulations pass and all nine project target
+checks pass; `make views`, whose eight hand-off SDCs read back with
+sign-off's slack; and `signoff run signoff/NAME.toml --release` at each
+level, which passes at both. The commits after 4138e5b up to the tag hold
+only the run records, the recorded figures and the documents.
+
+Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
+`runs/release_v1.rst`). To build it, clone the repository, check out
+`v1.0`, link `build/` to an empty folder and run `make signoff` there, then
+`make views`. Its checks are those of its own tag: the buffer, per-level
+SLVT and power checks of 1.1 are not part of it.
 
 ## Targets and results
 
-The table gives each target of the requirements with the figure measured in
-the release run (bank run bank_r10 and top run slice_r17, commit 61452b8).
+The first table gives each target of the requirements with the figure of
+release 1.1 (bank run bank_r11 and top run slice_r18, commit 4138e5b) beside
+that of release 1.0 (bank run bank_r10 and top run slice_r17, commit
+61452b8), each from its release run. "Targets" names the project's target
+checks (`make targets`) and "flat" its flat timing.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | Release 1.1 | Run, 1.1 | Release 1.0 | Run, 1.0 |
+|---|---|---|---|---|---|
+| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass (29 checks) | bank_r11 | SIGNOFF PASS, 28 checks; release bars pass (29 checks) | bank_r10 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass (30 checks) | slice_r18 | SIGNOFF PASS, 29 checks; release bars pass (30 checks) | slice_r17 |
+| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +11.4 ps | bank_r11 | +7.7 ps | bank_r10 |
+| Hold at FF, bank | slack >= 0 | +13.2 ps | bank_r11 | +17.9 ps | bank_r10 |
+| Core clock, setup at SS, top | slack >= 0 at 0.937 ns | +10.0 ps | slice_r18 | +20.6 ps | slice_r17 |
+| Hold at FF, top | slack >= 0 | +8.7 ps (shift), +12.1 ps (func) | slice_r18 | +9.2 ps (shift), +12.8 ps (func) | slice_r17 |
+| Flat timing across both levels | slack >= 0 and the frozen budgets in every bank context | setup +9.9 ps, hold +5.5 ps, every group within budget | flat, release run | setup +20.3 ps, hold +12.8 ps, every group within budget | flat, release run |
+| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | slice_r18 bench `+test=workload` | 34.15 GB/s | slice_r17 bench |
+| Read-hit latency | <= 12 cycles | 12 cycles | slice_r18 bench | 12 cycles | slice_r17 bench |
+| Express channel latency | exactly 4 cycles | 4 to 4 cycles | slice_r18 bench | 4 to 4 cycles | slice_r17 bench |
+| Bank utilization | 52% | 53.4% (routed), inside the 3-point band | targets | 54.0% | targets |
+| Channels between banks and spine | <= 12 um | 10.8 um | targets | 10.8 um | targets |
+| Clock insertion | <= 595 ps (714 ps axi_clk) | 396 ps, 364 ps on axi_clk | targets | 489 ps, 483 ps on axi_clk | targets |
+| Clock skew across both levels | <= 100 ps | 83 ps | targets | 48 ps | targets |
+| Bank clock pin latency | <= 0.20 ns (frozen budget) | 173 to 194 ps | flat | 187 to 192 ps | flat |
+| SLVT share | <= 32% of cells | 3.2% over the slice, bank 5.7%, top 0.95% | targets | 20.8%, bank 28.4%, top 14.8% | targets |
+| Static IR drop, bank | <= 1% (of 3%) | 0.85% VDD, 0.97% VSS | bank_r11 | 0.70% VDD, 0.79% VSS | bank_r10 |
+| Static IR drop, top | <= 2% (of 3%) | 1.50% VDD, 1.46% VSS | slice_r18 | 1.43% VDD, 1.48% VSS | slice_r17 |
+| Static IR drop, both levels | <= 3% | 2.48% | targets | 2.27% | targets |
+| Layers | bank M1 to M6, top to M7, M8 and M9 power | as required, no router violation, DRC and LVS pass | bank_r11, slice_r18 | as required | bank_r10, slice_r17 |
+| Outline | 27,800 to 29,200 um2 bank, 186,400 to 190,200 um2 top | 28,066 um2, 188,293 um2 | bank_r11, slice_r18 | 28,066 um2, 188,293 um2 | bank_r10, slice_r17 |
+| Cells, bank | <= 42,000 (planned 21,000) | 9,315 synthesized, 12,670 placed | bank_r11 | 9,315, 14,431 | bank_r10 |
+| Cells, top | 48,000 synthesized | 41,125 synthesized, 55,622 placed | slice_r18 | 40,900, 73,875 | slice_r17 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | bank_r11, slice_r18 | 100% and 100% | bank_r10, slice_r17 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; 28 of 30 and 19 of 20 by the design bench alone, as a release counts | slice_r18 | 29 of 30, 19 of 20; 28 of 30 alone | slice_r17 |
+| Mutants caught, bank | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 by the bank's own bench | bank_r11 | 30 of 30, 20 of 20 | bank_r10 |
+| Power at TT, sign-off | no limit (estimate) | 78.9 mW a bank, 398.8 mW the slice with its banks | bank_r11, slice_r18 | 80.1 mW, 409.0 mW | bank_r10, slice_r17 |
+
+The second table gives the targets of release 1.1, which take area and
+power out of release 1.0, with the figures of the same release runs.
+
+| Target of release 1.1 | Limit | Release 1.1 | Release 1.0 | Check |
 |---|---|---|---|---|
-| Whole sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars pass (29 checks) | bank_r10 | 61452b8 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass (30 checks) | slice_r17 | 61452b8 |
-| Core clock, setup at SS, bank | slack >= 0 at 0.937 ns | +7.7 ps | bank_r10 | 61452b8 |
-| Hold at FF, bank | slack >= 0 | +17.9 ps | bank_r10 | 61452b8 |
-| Core clock, setup at SS, top | slack >= 0 at 0.937 ns | +20.6 ps | slice_r17 | 61452b8 |
-| Hold at FF, top | slack >= 0 | +9.2 ps (shift), +12.8 ps (func) | slice_r17 | 61452b8 |
-| Flat timing across both levels | slack >= 0 and the frozen budgets in every bank context | setup +20.3 ps, hold +12.8 ps, every group within budget | flat timing, release run | 61452b8 |
-| Read-hit throughput | >= 34 GB/s | 34.15 GB/s | slice_r17 bench `+test=workload` | 61452b8 |
-| Read-hit latency | <= 12 cycles | 12 cycles | slice_r17 bench | 61452b8 |
-| Express channel latency | exactly 4 cycles | 4 to 4 cycles | slice_r17 bench | 61452b8 |
-| Bank utilization | 52% | 54.0% (routed), inside the 3-point band | targets, release run | 61452b8 |
-| Channels between banks and spine | <= 12 um | 10.8 um | targets, release run | 61452b8 |
-| Clock insertion | <= 595 ps (714 ps axi_clk) | 489 ps, 483 ps on axi_clk | targets, release run | 61452b8 |
-| Clock skew across both levels | <= 100 ps | 48 ps | targets, release run | 61452b8 |
-| Bank clock pin latency | <= 0.20 ns (frozen budget) | 187 to 192 ps | flat timing, release run | 61452b8 |
-| SLVT share | <= 32% of cells | 20.8% over the slice, bank 28.4%, top 14.8% | targets, release run | 61452b8 |
-| Static IR drop, bank | <= 1% (of 3%) | 0.70% VDD, 0.79% VSS | bank_r10 | 61452b8 |
-| Static IR drop, top | <= 2% (of 3%) | 1.43% VDD, 1.48% VSS | slice_r17 | 61452b8 |
-| Static IR drop, both levels | <= 3% | 2.27% | targets, release run | 61452b8 |
-| Layers | bank M1 to M6, top to M7, M8 and M9 power | as required, no router violation, DRC and LVS pass | bank_r10, slice_r17 | 61452b8 |
-| Outline | 27,800 to 29,200 um2 bank, 186,400 to 190,200 um2 top | 28,066 um2, 188,293 um2 | bank_r10, slice_r17 | 61452b8 |
-| Cells, bank | <= 42,000 (planned 21,000) | 9,315 synthesized, 14,431 placed | bank_r10 | 61452b8 |
-| Cells, top | 48,000 synthesized | 40,900 synthesized, 73,875 placed | slice_r17 | 61452b8 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | bank_r10, slice_r17 | 61452b8 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; 28 of 30 by the design bench alone, as a release counts | slice_r17 | 61452b8 |
-| Mutants caught, bank | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 by the bank's own bench | bank_r10 | 61452b8 |
-| Power at TT | no limit (estimate) | 80.1 mW a bank, 409.0 mW the slice with its banks | bank_r10, slice_r17 | 61452b8 |
+| Top cell area, without taps, fill and decap | <= 11,000 um2 | 9,912 um2 | 12,260 um2 | sign-off goal, `buffers` |
+| Bank cell area | <= 1,750 um2 | 1,734 um2 | 1,901 um2 | sign-off goal, `buffers` |
+| Top hold buffers | <= 4,000 | 1,964 | 8,043 | `buffers` |
+| Bank hold buffers | <= 1,100 | 999 | 2,305 | `buffers` |
+| Bank SLVT share | <= 20% | 5.7% | 28.4% | `slvt` |
+| Top SLVT share | <= 14.8% | 0.95% | 14.8% | `slvt` |
+| Slice power at TT, top's workload, every cell annotated | <= 197.8 mW (3% below 1.0) | 195.2 mW | 203.9 mW | `power` |
+| Setup at SS, both levels | >= +5 ps | +11.4 ps bank, +10.0 ps top | +7.7 ps, +20.6 ps | sign-off |
+| Hold at FF, both levels and modes | >= +5 ps | +13.2 ps bank, +8.7 ps top | +17.9 ps, +9.2 ps | sign-off |
+| Flat timing hold, every bank context, both modes and corners | >= +5 ps | +5.5 ps | +12.8 ps | `flat_timing` |
 
 SRAM timing rests on the kit's typical-only SRAM models, derated by 10%, so
 every slack on an SRAM path is an estimate, as are power and IR drop, which
@@ -83,21 +110,24 @@ take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-Closed: both levels pass their whole sign-off with no item pending, and
-both pass the release bars (`signoff run --release`). Flat timing across
-both levels meets setup and hold in both modes at both corners in all four
-bank contexts, and keeps every port group
-of every bank within the bank constraint set frozen at commit 9106728 (the
-budget record, section 7). The hand-off views of both levels are built by
-`make views`, and each hand-off SDC reads back in a fresh timer session with
-no unmatched object and sign-off's slack (`runs/handoff_sdc.rst`). No locked
-limit was found to misstate the requirements, so none is pending.
+Closed: both levels of release 1.1 pass their whole sign-off with no item
+pending, and both pass the release bars (`signoff run --release`). Every
+target of release 1.1 is met: cell area, hold buffers and SLVT share at
+both levels, and the slice's power at TT under the top's workload 4.3%
+below release 1.0's. Flat timing across both levels meets setup and hold
+by at least 5 ps in both modes at both corners in all four bank contexts,
+and keeps every port group of every bank within the bank constraint set
+frozen at commit 9106728 (the budget record, section 7). The hand-off views
+of both levels are built by `make views`, and each hand-off SDC reads back
+in a fresh timer session with no unmatched object and sign-off's slack. No
+locked limit was found to misstate the requirements, so none is pending.
 
 Open: the known weaknesses listed in the specification, section 12 (zero
 credit margin at the read-hit rate, no age limit at the ring output), and
 the top's mutant survivors that no test reaches, explained in the testbench
 description. The slice's power and IR drop are estimates, since the SRAMs
-have no power model of their own.
+have no power model of their own. The slice's flat hold (+5.5 ps, func FF)
+and the bank's IR drop (0.97% of its 1%) keep little in hand.
 
 The RTL is frozen at commit fa745b7 (the specification, section 13).
 
@@ -113,11 +143,12 @@ bank's netlist with its RTL, and the early constraint checks of both levels.
 | `make ci` | the landing checks above |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi models of the protocol, pipeline and ring (needs `rumur`) |
-| `make bank-final bank-views` | the bank to GDS and its LEF and Liberty views |
+| `make bank-eco bank-views` | the bank to GDS, its threshold recovery (the bank's sign-off layout) and its LEF and Liberty views |
 | `make slice-place` | the top through placement |
-| `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, slew buffers), its sign-off layout |
+| `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, threshold recovery, slew buffers), its sign-off layout |
 | `make views` | the hand-off views of both levels in `build/handoff`, with the SDCs resolved and read back |
-| `make targets` | the project's own target checks, flat timing and the four-state run |
+| `make targets` | the project's own target checks, among them flat timing, the buffer counts, the slice power at TT under the top's workload and the four-state run |
+| `scripts/reports/*` | the repair and hold buffers of a build by cause and the top's routed slew against the placement's (`runs/buffers_v1_v11.rst`) |
 | `make slice-port-slack` | each top port group's worst slack and the mean clock arrival, from the last whole sign-off |
 | `make slice-picture-units` | the README's picture of the routed top |
 | `make signoff` | the whole sign-off of the bank, then of the top, the scan shift simulations and the targets (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
