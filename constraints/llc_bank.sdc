@@ -79,8 +79,9 @@ set_output_delay {*}$outside -min 0   $express_outputs
 # ----------------------------------------------------------------------------
 
 # The top holds scan_en constant in the functional mode and times it in
-# shift, where flat timing gives 895 to 984 ps outside each bank, within
-# this budget grown by the difference of the periods to 9,513 ps.
+# shift, where flat timing of the release run of 1.1 gives 892 to 1,066 ps
+# outside each bank, within this budget grown by the difference of the
+# periods to 9,513 ps.
 set_input_delay  {*}$outside -max 450 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$outside -max 670 [get_ports {scan_in[*]}]

@@ -276,4 +276,6 @@ said that the top holds ``scan_en`` constant in both modes. That held when
 the set was rebudgeted (section 5), but since slice run r16 the top times
 ``scan_en`` in shift, as the first table above shows. For release 1.1 the
 comment was corrected and no value changed, so every constraint of the set
-is as frozen at commit 9106728.
+is as frozen at commit 9106728. The comment's flat timing figures were then
+brought onto those of the release run of 1.1 (891.8 to 1,066.4 ps outside
+the banks in shift at SS, first table above), again with no value changed.
