@@ -148,10 +148,74 @@ travel in consecutive cycles, and messages never interleave on a link.
 
 The output of a stop gives a pass-through message priority over an injected
 message of the same class, and the response class priority over the request
-class. Within the slice's own responses, line data and one-flit responses
-take turns, and within its own requests, ``MemWr`` and one-flit requests take
-turns. Messages of one class that pass through leave in the order in which
-they arrived. The ring therefore delivers the messages of one class from one
+class, until a message has waited too long (below). Within the slice's own
+responses, line data and one-flit responses take turns, and within its own
+requests, ``MemWr`` and one-flit requests take turns. Messages of one class
+that pass through leave in the order in which they arrived.
+
+Release 1.2 of the ring stop limits the wait at its output. Release 1.1 had
+no age limit, so a pass-through or response stream could hold the slice's
+own messages back without limit. Five sources are counted: line data,
+one-flit responses, ``MemWr``, one-flit requests and the request
+pass-through head. The response pass-through head is not counted. The
+constants are given in the following table.
+
+.. table:: Age limit constants (``llc_pkg``)
+
+   ==================  ======  ==============================================
+   Constant            Value   Use
+   ==================  ======  ==============================================
+   ``RING_AGE_LIMIT``  16      cycles of waiting after which a source is aged
+   ``RING_AGE_HOLD``   7       cycles for which a pass-through head is held
+   ==================  ======  ==============================================
+
+A source's count is zero at reset. It rises by one in every cycle in which
+the source holds a message that is not granted, stops at ``RING_AGE_LIMIT``
+and returns to zero in every cycle in which the source is granted a flit.
+A source whose count is at the limit is aged, so a message that waits from
+cycle 0 is aged in cycle 16. Aged sources are served in the order in which
+they became aged. Sources that age in the same cycle are ranked line data,
+one-flit responses, request pass-through, ``MemWr``, one-flit requests,
+whatever the turn bits say.
+
+An aged local message is eligible when two slots of its class are free
+downstream, and an aged request pass-through head when one is free. When
+the link is free, the oldest eligible aged source is granted, whatever its
+class. An aged request therefore goes ahead of every response that is not
+aged and older. With no eligible aged source, the order of release 1.1
+applies.
+
+An aged local message that lacks its second slot holds the pass-through
+head of its class. While the hold is active the pass-through head is not
+granted, unless it is itself the oldest eligible aged source of its class,
+so the slot that returns next is kept for the local message. The hold of a
+class counts the cycles in which it is active, locked cycles included, and
+ends after ``RING_AGE_HOLD`` of them. Its count is cleared when the
+pass-through head of the class or an aged local message of the class is
+granted, or when no aged local message of the class lacks its second slot.
+A locked message continues as in release 1.1, and the counts keep running
+while it does. The stop decides which sources may be granted one cycle
+ahead, from registers, and the result is the same in every cycle as the
+rule above.
+
+A slice message, or the request pass-through head, waits at most
+
+   ``RING_AGE_LIMIT`` + 2 + *L* + ``RING_AGE_HOLD`` x *n*
+
+cycles from the first cycle in which it is valid at the output to the cycle
+in which its first flit is granted. Its first flit is on ``ring_out`` one
+cycle later. The 2 cycles cover the rest of a three-flit message in
+progress. *L* is the sum of the lengths of the messages that became aged
+before it or rank ahead of it in the same cycle, at most 2 + 1 + 3 + 3 = 9
+flits. *n* is the number of aged local messages of its class served before
+it, itself included, at most 2. With the constants above the bound is
+16 + 2 + 9 + 14 = 41 cycles. It holds only if a second slot of the class
+returns within each hold. If none returns, the local message waits and the
+pass-through head goes once the hold ends. The two-slot rule then keeps the
+ring free of deadlock, as without the age limit. Pass-through traffic loses
+at most one message for each aged local message. With no pass-through
+traffic, as under the read-hit workload, no count reaches the limit, so
+the read-hit rate and latency are those of release 1.1. The ring therefore delivers the messages of one class from one
 node to another in the order in which they were sent. No other order holds
 between messages, and the two classes are not ordered with respect to each
 other.

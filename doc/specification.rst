@@ -990,14 +990,30 @@ revision, with the fix that was considered.
                                   decided (section 5). One passing response        response buffer.
                                   delays the next line, so the 34 GB/s figure
                                   holds only with no other traffic on the link.
-   no age limit at the output     A pass-through message always wins over an       An age count on injected messages that raises
-                                  injected one of its class, so a stream of        their priority over pass-through messages
-                                  pass-through messages that fills the link in     after a limit.
-                                  every cycle can hold the slice's own messages
-                                  back without limit. The ring stays free of
-                                  deadlock, because the slot rule of section 5
-                                  keeps every class moving whatever the order
-                                  at the output.
+   wait bound of release 1.2      The wait bound of an aged local message holds    A hold without a cap, which lasts until the
+                                  only while a second slot of its class returns    second slot returns. Its freedom from
+                                  within each hold. Downstream congestion that     deadlock is not shown.
+                                  returns one slot at a time lets one
+                                  pass-through message go after every hold, and
+                                  the local message waits without limit.
+   ============================== ================================================ =============================================
+
+The following table lists the weaknesses of earlier releases that have
+been fixed.
+
+.. table:: Fixed weaknesses
+
+   ============================== ================================================ =============================================
+   Weakness                       Effect in release 1.1                            Fix
+   ============================== ================================================ =============================================
+   no age limit at the output     A pass-through message always won over an        Release 1.2 counts the wait of the slice's
+                                  injected one of its class, and the response      local sources and of the request
+                                  class over the request class, so a stream that   pass-through head. An aged source goes ahead
+                                  took every credit could hold the slice's own     of every source that is not aged, and an aged
+                                  messages back without limit. An aged local       local message that lacks its second slot
+                                  message with one slot free never went while      holds the pass-through head of its class for
+                                  a one-flit pass-through message took each        at most ``RING_AGE_HOLD`` cycles (the
+                                  returning credit.                                interface specification, section 3.2).
    ============================== ================================================ =============================================
 
 13 RTL freeze
@@ -1009,3 +1025,10 @@ lines and branches at both levels and caught 27 of 30 mutants at the top and
 de314fd, which changes no read without its plusarg. A later change of the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit, and the landing checks run coverage from the freeze on.
+
+The age limit at the ring output of release 1.2 is the one change after
+the freeze. Its reason is the weakness of section 12, a pass-through or
+response stream that could hold the slice's own messages back without
+limit. The change is kept as a patch under ``eco/``, and make applies it
+to a copy of the RTL and the testbench, so the committed ``rtl/`` and
+``tb/`` remain those of release 1.1.

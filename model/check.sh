@@ -59,9 +59,17 @@ run protocol_mem_unordered  llc_protocol.m fail 's/^  MEM_IN_ORDER    : true;/  
 run protocol_victim_free    llc_protocol.m fail 's/^  VICTIM_BUSY     : true;/  VICTIM_BUSY     : false;/'
 run protocol_getm_group     llc_protocol.m fail 's/^  GETM_FAST_GROUP : false;/  GETM_FAST_GROUP : true;/'
 
-# ring credits
-run ring                    llc_ring.m     pass ''                                                 --deadlock-detection stuck
-run ring_one_slot           llc_ring.m     fail 's/^  INJECT_SLOTS : 2;/  INJECT_SLOTS : 1;/'     --deadlock-detection stuck
+# ring credits, every stop in any order
+run ring_any_order          llc_ring.m     pass 's/^  SLICE_STOP   : true;/  SLICE_STOP   : false;/'   --deadlock-detection stuck
+run ring_one_slot           llc_ring.m     fail 's/^  SLICE_STOP   : true;/  SLICE_STOP   : false;/; s/^  INJECT_SLOTS : 2;/  INJECT_SLOTS : 1;/'   --deadlock-detection stuck
+
+# slice stop output order
+run ring                    llc_ring.m     pass ''                                                     --deadlock-detection stuck
+run ring_order_v11          llc_ring.m     fail 's/^  AGE_RULE     : true;/  AGE_RULE     : false;/'   --deadlock-detection stuck
+run ring_hold_uncapped      llc_ring.m     fail 's/^  HOLD_CAP     : true;/  HOLD_CAP     : false;/'   --deadlock-detection stuck
+run ring_hold_kept          llc_ring.m     fail 's/^  HOLD_CLEAR   : true;/  HOLD_CLEAR   : false;/'   --deadlock-detection stuck
+run ring_count_kept         llc_ring.m     fail 's/^  COUNT_CLEAR  : true;/  COUNT_CLEAR  : false;/'  --deadlock-detection stuck
+run ring_hold_long          llc_ring.m     fail 's/^  AGE_HOLD     : 1;/  AGE_HOLD     : 2;/'         --deadlock-detection stuck
 
 # tag pipeline
 run pipeline                llc_pipeline.m pass ''
