@@ -3,7 +3,7 @@
 # bump_sources.py
 # Supply feed points of the slice top's bumps
 # ============================================================================
-"""Print the [power] sources of signoff/llc_slice.toml.
+"""Print the [power] sources of signoff/llc_slice_common.toml.
 
 Each rail's bumps stand on a 43.2 um grid. A bump is a 16 um pad over the
 two M9 straps of its rail that lie under it, and meets each of them at three
