@@ -13,7 +13,8 @@ that covers it. R1 to R14 come from the first review, S1 to S6 from a second
 reading of the revised plan, M1 and M2 from the model checking of the
 protocol and the pipeline, T1 to T16 from a review of the revised plan
 against the design as built and measured, and P1 to P5 from a review of the
-plan of release 1.1 against the requirements. A bench case to add is a directed testbench case that the
+plan of release 1.1 against the requirements, and E1 to E8 from a review of
+the plan of release 1.2 (the ring age rule). A bench case to add is a directed testbench case that the
 finding needs and the testbench does not have yet.
 
 .. table:: Review findings
@@ -216,5 +217,34 @@ finding needs and the testbench does not have yet.
         so the slice's 409.0 mW (slice_r17) was not             check ``power``.
         that of the top's workload, and a saving in
         1.1 could not be set against it.
+   E1   An aged local message with one slot free never serious  While an aged local message lacks its second     ``+test=ring_age`` phases (b),
+        went: a one-flit pass-through stream sent on            slot, the pass-through head of its class is held one-flit streams on every
+        every returned credit took each slot, so the            for at most RING_AGE_HOLD (7) cycles, which      credit, and the ring model's
+        message that needs two waited without limit.            keeps a ring with one free slot moving.          bound
+   E2   The planned model bounded the wait only while  serious  The model bounds the grants that other messages  ``make model`` (the 1.1 order
+        the class had its slots, and the planned                of the class take while a message is aged, with  fails with a trace; the 1.2
+        streams always left two slots free, so neither          no condition on slots; the bench adds one-flit   run times out, a listed miss),
+        could see E1.                                           streams.                                         ``+test=ring_age``
+   E3   One count per class let a second waiting       serious  One count for each local source and one for the  ``+test=ring_age`` with
+        message wait twice the bound.                           request pass-through head, each cleared by its   several local sources waiting
+                                                                own grant, with the oldest aged source first and at once
+                                                                the bound stated per message.
+   E4   An extra select level on the grant path (the   serious  The age decision is registered a cycle ahead, so the ECO's setup at SS; open
+        top's worst, +10.0 ps) would end at -14 to -43          the RTL adds only an AND to each source valid.
+        ps.                                                     The ECO's netlist has no net for three of the
+                                                                six valids, so it cuts at the grant nets, and
+                                                                its timing is not closed (run record
+                                                                ring_age_eco).
+   E5   The pass-through loss was claimed per period,  minor    The loss is stated per aged local message.       ``+test=ring_age`` with
+        but two aged local messages take two grants.                                                             several local sources
+   E6   The reset test could not be built as written:  minor    The slice and its ring neighbours are reset      ``+test=ring_age_reset``
+        the stop sends nothing until the sweep ends,            together while a local message waits, and the
+        and a slice is never reset alone.                       first messages after the sweep are checked.
+   E7   The new registers would come with clock gates  minor    The ECO joins any new gate's test enable to      the ECO patch report
+        whose test enable the floorplan step joins to           scan_en. Synthesis gated none of the 47 new
+        scan_en, and the ECO skips that step.                   registers, so the ECO adds no clock gate.
+   E8   Limits from the patch's synthesized size do    minor    The bounds on cells added and nets rerouted come the goals of the ECO sign-off
+        not measure the ECO.                                    from the ECO script's own lists plus a stated    configuration
+                                                                allowance.
 
    ==== ============================================== ======== ================================================ ==============================
