@@ -5,11 +5,12 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci signoff signoff-bank signoff-slice views
+.PHONY: all ci signoff signoff-bank signoff-slice signoff-eco views
 
 all: signoff
 
 include flow/flow.mk
+include flow/ring_age.mk
 include tb/bench.mk
 include tb/bank/bench.mk
 include scripts/targets.mk
@@ -35,6 +36,14 @@ signoff-bank: $(BANK_ECO_FINAL) $(llc_bank_VIEWS)
 
 signoff-slice: signoff-bank $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 	signoff run signoff/llc_slice.toml $(SIGNOFF_ARGS)
+
+# Release 1.2: the ring age ECO on the signed-off top and its scan shift.
+# Not yet part of make signoff, since the ECO misses setup (run record
+# ring_age_eco).
+signoff-eco: $(BANK_ECO_FINAL) $(llc_bank_VIEWS) $(AGE_NETLIST) $(SLICE_AGE_FINAL) $(SLICE_AGE)/6_final_rc.spef
+	signoff run signoff/llc_slice_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(SLICE_AGE)/6_final.v SLICE_SCAN_CHAINS=$(SLICE_AGE)/scan_chains_tree.txt \
+	  SLICE_SCAN_DIR=build/ring_age/scan_shift
 
 # The command's verdicts, then the project's own checks on the same layouts
 signoff: signoff-slice

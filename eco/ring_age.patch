@@ -279,11 +279,13 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -188,6 +188,17 @@
+@@ -188,6 +188,19 @@
     ``+sram_fault_seed=6``      words are corrected, wrongly corrected or uncorrectable;
     ``+sram_fault_bits=3``      each bank and word must have corrected and uncorrectable
                                 words
-+   ``+test=ring_age``          the slice's messages behind pass-through traffic that fills
++   ``+test=ring_age``          the hold of each class's pass-through head behind an aged
++                               ``DataS`` and an aged ``MemRd`` with one free slot, then
++                               the slice's messages behind pass-through traffic that fills
 +                               the link (two-flit responses, three-flit requests), behind
 +                               one-flit pass-through sent on every returned slot while the
 +                               downstream stop returns slots in bursts, and requests behind
@@ -297,7 +299,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     =========================== ============================================================
  
  The outcomes that the ``reset_core``, ``reset_axi`` and ``regs`` runs accept for
-@@ -224,6 +235,54 @@
+@@ -224,6 +237,63 @@
  cycles before the second miss to nine cycles after it. Each fill leaves a
  sharer, so the victim is known from its ``Inv``.
  
@@ -349,10 +351,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +its longest wait, and the run fails once at its end if any wave exceeded the
 +bound.
 +
++Before the waves, the hold is checked for each class at exact cycles. The
++downstream stop keeps every slot of the class but one, so a read hit's
++``DataS`` (response class) or a miss's ``MemRd`` (request class) cannot be
++sent. It is valid from one cycle before its idle latency and ages
++``RING_AGE_LIMIT`` cycles later. A one-flit pass-through message of the same
++class reaches the output one cycle after it ages. It must appear on
++``ring_out`` exactly ``RING_AGE_HOLD`` + 1 cycles after the local message
++aged, and the local message must not appear before the slots are returned.
++
  The ``PutM`` that the ``coherence`` run sends again after ``Retry`` carries
  data other than the line's, so that a write of it would show. The reads that
  follow must return the forwarded line, and a ``GetM`` after them must send
-@@ -323,6 +382,11 @@
+@@ -323,6 +393,11 @@
     T10     ``reset_core``, ``reset_axi``: writes cut by either reset, with the
             outcomes of the table in section 3
     T11     ``regs``: ``WAY_MASK`` written during misses
@@ -364,7 +375,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     ======= ======================================================================
  
  6 Mutants left
-@@ -360,12 +424,14 @@
+@@ -360,12 +435,14 @@
     make -f tb/bench.mk bench-coherence    # one run, log in build/tb/coherence.log
     make -f tb/bench.mk bench-random1      # +test=random +seed=1
     make -f tb/bench.mk bench-faults2      # +test=faults +sram_fault_seed=6 +sram_fault_bits=3
@@ -396,7 +407,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 --- a/tb/llc_tb.sv
 +++ b/tb/llc_tb.sv
-@@ -2904,6 +2904,523 @@
+@@ -2904,6 +2904,613 @@
    endtask
  
    // ==========================================================================
@@ -796,6 +807,94 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 +                     ring_wait_max, RING_WAIT_BOUND, age_over, ring_wait_worst));
 +  endfunction
 +
++  // ==========================================================================
++  // ring_age: hold of a pass-through head
++  // ==========================================================================
++
++  // The downstream stop keeps all but one slot of the class, so the aged
++  // local message lacks its second slot and the pass-through head that comes
++  // in just after it ages must leave exactly when RING_AGE_HOLD runs out.
++  task automatic age_hold_case(int cls);
++    string      kind;
++    string      local_name;
++    int         slots;
++    int         idle;
++    int         key;
++    longint     start;
++    longint     ready;
++    longint     aged_at;
++    longint     pass_in;
++    longint     pass_out;
++    longint     local_out;
++    longint     expected;
++    line_addr_t line;
++
++    line = age_fresh_line();
++    if (cls == CLS_RSP) begin
++      kind       = "DataS after GetS";
++      local_name = "DataS";
++      slots      = RSP_SLOTS;
++      serve(30, OP_GETS, line);
++    end else begin
++      kind       = "MemRd after a miss";
++      local_name = "MemRd";
++      slots      = REQ_SLOTS;
++    end
++    wait_idle();
++    idle = age_idle[kind];
++
++    // Leave one downstream slot
++    withhold[cls] = 1'b1;
++    repeat (slots - 1)
++      queue_pass(cls, 1);
++    start = now;
++    while ((to_slice[cls].size() > 0 || pass_expected[cls].size() > 0) && now - start < 100)
++      @(tick);
++    wait_cycles(4);
++
++    // Local message, then a pass-through head one cycle after it ages
++    age_probe_out = '{-1, -1, -1};
++    age_line_out  = -1;
++    age_probe     = 1'b1;
++    start = now;
++    key   = request(31, OP_GETS, line);
++    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
++      @(tick);
++    ready   = age_line_request[line] + idle - 1;
++    aged_at = ready + RING_AGE_LIMIT;
++    while (now < aged_at - 2)
++      @(tick);
++    queue_pass(cls, 1);
++    start = now;
++    while (age_pass_in[cls].size() == 0 && now - start < 100)
++      @(tick);
++    pass_in = age_pass_in[cls][0];
++
++    // The head reaches the arbiter two cycles after ring_in. It must be
++    // there within the hold and early enough that a short hold shows.
++    if (pass_in + 2 < aged_at || pass_in + 2 > aged_at + 2)
++      fail($sformatf("bench: pass-through %s at the arbiter in cycle %0d, the %s ages in cycle %0d",
++                     class_name(cls), pass_in + 2, local_name, aged_at));
++    while (age_probe_out[cls] < 0 && now - start < 100)
++      @(tick);
++    pass_out = age_probe_out[cls];
++    local_out = (cls == CLS_RSP) ? age_line_out : age_probe_out[2];
++    expected = aged_at + RING_AGE_HOLD + 1;
++    $display("ring_age: hold of the %s class: %s aged in cycle %0d, pass-through on ring_out in cycle %0d, expected %0d",
++             class_name(cls), local_name, aged_at, pass_out, expected);
++    if (pass_out != expected)
++      fail($sformatf("pass-through %s on ring_out in cycle %0d, expected %0d after a hold of %0d cycles behind the %s aged in cycle %0d",
++                     class_name(cls), pass_out, expected, RING_AGE_HOLD, local_name, aged_at));
++    if (local_out >= 0)
++      fail($sformatf("%s on ring_out in cycle %0d with one downstream slot", local_name, local_out));
++
++    // Return the slots
++    withhold[cls] = 1'b0;
++    wait_request(key);
++    age_probe = 1'b0;
++    wait_idle();
++  endtask
++
 +  task automatic run_ring_age();
 +    cycle_limit    = 14000;
 +    keep_shared    = 1'b0;
@@ -806,6 +905,8 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 +    age_watch = 1'b1;
 +    set_way_mask(16'h0001);
 +    age_calibrate_waves(1'b1);
++    age_hold_case(CLS_RSP);
++    age_hold_case(CLS_REQ);
 +
 +    for (int round = 0; round < 2; round++) begin
 +      age_wave("responses behind two-flit pass-through", 1'b0, CLS_RSP, 2, 1'b0, 2 + round);
@@ -920,7 +1021,7 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -2963,6 +3480,8 @@
+@@ -2963,6 +3570,8 @@
        "regs":       run_regs();
        "faults":     run_faults();
        "random":     run_random();

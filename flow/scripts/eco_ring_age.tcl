@@ -1,0 +1,294 @@
+# ============================================================================
+# eco_ring_age.tcl
+# Ring output age rule as a functional ECO
+# ============================================================================
+
+# The patch script from the resynthesized RTL adds the age rule's cells,
+# moves the loads of the changed grant nets and removes the logic that no
+# longer drives anything. This session makes those edits on the routed top,
+# clocks and stitches the new registers, places only the new cells in free
+# sites beside their pins, and routes only the nets that changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set touched [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# ----------------------------------------------------------------------------
+# Edits of the patch
+# ----------------------------------------------------------------------------
+
+set specials {}
+set ties 0
+
+proc eco_special {inst pin what} {
+  lappend ::specials [list $inst $pin $what]
+}
+
+proc eco_tie {inst pin value} {
+  set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set tie [odb::dbInst_create $::block [$::db findMaster $master] "ring_age_eco_tie_$::ties"]
+  set net [odb::dbNet_create $::block "ring_age_eco_tie_net_$::ties"]
+  incr ::ties
+  lappend ::eco_insts $tie
+  foreach term [$tie getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  [$inst findITerm $pin] connect $net
+}
+
+proc eco_move_load {inst_name pin old_name new_name} {
+  set inst [$::block findInst $inst_name]
+  set term [$inst findITerm $pin]
+  set old [$term getNet]
+  if {$old eq "NULL" || [$old getName] ne $old_name} {
+    error "eco: $inst_name/$pin is not on $old_name"
+  }
+  $term disconnect
+  $term connect [$::block findNet $new_name]
+  touch $old
+}
+
+set removed 0
+proc eco_remove {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name to remove"
+  }
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      dict unset ::touched [$net getName]
+      odb::dbNet_destroy $net
+    } else {
+      touch $net
+    }
+  }
+  incr ::removed
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+source $::env(ECO_PATCH_TCL)
+puts "eco: [llength $eco_insts] cells added, $removed removed"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the placed cells that share its
+# nets, a few rounds over, then only the new cells are legalised.
+set places [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $eco_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $places [$neighbour getName]]} {
+          lassign [dict get $places [$neighbour getName]] x y
+        } elseif {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM}} {
+          lassign [centre $neighbour] x y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $eco_insts {
+  if {[dict exists $places [$inst getName]]} {
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock, scan enable and scan chains
+# ----------------------------------------------------------------------------
+
+# Each new register or clock gate takes the clock leaf of the nearest
+# ungated register and the scan enable of the nearest scan flop; a new
+# clock gate's test enable joins scan_en as the floorplan step does for the
+# others.
+set leaf_flops {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $eco_insts $inst] >= 0} continue
+  lappend scan_flops $inst
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL" && [string match clknet_leaf_* [$clock getName]]} {
+    lappend leaf_flops $inst
+  }
+}
+
+proc nearest {inst candidates} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 1e18
+  foreach other $candidates {
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach special $specials {
+  lassign $special inst pin what
+  switch $what {
+    CLOCK {
+      set net [[[nearest $inst $leaf_flops] findITerm CLK] getNet]
+    }
+    SCAN_ENABLE {
+      set net [[[nearest $inst $scan_flops] findITerm SE] getNet]
+    }
+    SCAN_IN {
+      continue
+    }
+  }
+  [$inst findITerm $pin] connect $net
+  touch $net
+}
+
+# Names in the chain order file escape their brackets
+proc chain_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+# The new registers go into the chain of the nearest scan flop as one run
+# ahead of it. The chain order file is renewed with them.
+set new_flops {}
+foreach inst $eco_insts {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+if {[llength $new_flops]} {
+  set anchor [nearest [lindex $new_flops 0] $scan_flops]
+  set anchor_term [$anchor findITerm SI]
+  set previous [$anchor_term getNet]
+  foreach inst $new_flops {
+    [$inst findITerm SI] connect $previous
+    touch $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $anchor_term disconnect
+  $anchor_term connect $previous
+  touch $previous
+  set names [lmap inst $new_flops {$inst getName}]
+  puts "eco: [llength $new_flops] registers stitched ahead of [$anchor getName]"
+
+  set anchor_name [chain_name [$anchor getName]]
+  set input [open $::env(ECO_CHAINS_IN)]
+  set output [open $::env(RESULTS_DIR)/scan_chains_tree.txt w]
+  set lines [split [string trimright [read $input] \n] \n]
+  close $input
+  set header_index -1
+  set found 0
+  set text {}
+  foreach line $lines {
+    if {[string match chain* $line]} {
+      lappend text $line
+      set header_index [expr {[llength $text] - 1}]
+      continue
+    }
+    if {[string trim $line] eq $anchor_name} {
+      foreach name $names {
+        lappend text "  [chain_name $name]"
+      }
+      set header [lindex $text $header_index]
+      lset text $header_index [lreplace $header 3 3 [expr {[lindex $header 3] + [llength $names]}]]
+      set found 1
+    }
+    lappend text $line
+  }
+  if {!$found} {
+    error "eco: [$anchor getName] is in no chain"
+  }
+  puts $output [join $text \n]
+  close $output
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation and routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst $eco_insts {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+      touch [$term getNet]
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set channel [open $::env(RESULTS_DIR)/ring_age_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+set channel [open $::env(RESULTS_DIR)/ring_age_cells.txt w]
+puts $channel [join [lsort [lmap inst $eco_insts {$inst getName}]] \n]
+close $channel
+puts "eco: [dict size $touched] nets to route"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/ring_age_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -50,6 +50,15 @@ Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
 `make views`. Its checks are those of its own tag: the buffer, per-level
 SLVT and power checks of 1.1 are not part of it.
 
+Release 1.2 (a bounded wait at the ring output, as a functional ECO on the
+1.1 top) is in progress and not signed off. Its patch (`eco/ring_age.patch`,
+applied to a copy by `make ring-age-src`), the tests, the model and the
+sign-off configuration `signoff/llc_slice_eco.toml` are in place, and its
+lock, design, bench, coverage and mutants checks pass on the patched copy.
+The ECO layout (`make ring-age`) misses setup by some 300 ps and does not
+route clean yet, so `make signoff` and `make views` still build and hand
+off release 1.1 (run record `runs/ring_age_eco.rst`).
+
 ## Targets and results
 
 The first table gives each target of the requirements with the figure of
