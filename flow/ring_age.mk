@@ -76,11 +76,41 @@ $(AGE_WORK)/source.json: $(AGE_WORK)/rtl_new.json scripts/eco/rtl_mapped.sh
 	ABC_DELAY_PS=$(AGE_MAPPED_DELAY) scripts/eco/rtl_mapped.sh $(AGE_RTL) $@ $(AGE_WORK)/rtl_new_stubs.sv \
 	  '$(AGE_MAPPED_LIBS)' > $(AGE_WORK)/source.log 2>&1 || { tail -5 $(AGE_WORK)/source.log; exit 1; }
 
+# The age rule reaches the existing logic only through allow_q: each source
+# valid of the arbiter is ANDed with its allow bit. The patch keeps the
+# routed arbiter gate for gate and masks the nets that carry the sources'
+# valids (for the response pass-through head, its open grant and lock
+# source; for the request pass-through head, its valid, its pass credit and
+# one gate input whose net also serves local delivery). Pins whose net also
+# feeds logic that keeps the old function are found by simulation; the two
+# that it finds (the line buffer's own load enable) are given, so that the
+# search only confirms them. Every sink on the masked logic takes it, so
+# the routed arbiter is rewired in place with no clone.
+AGE_R = u_ring_stop
+AGE_MASKS = \
+  --mask '$(AGE_R).allow_q[0]:$(AGE_R).open_grant[0],$(AGE_R).lock_source_q[0]' \
+  --mask '$(AGE_R).allow_q[1]:$(AGE_R).source_valid[1],$(AGE_R).line_valid' \
+  --mask '$(AGE_R).allow_q[2]:$(AGE_R).source_valid[2],$(AGE_R).msg_rsp_valid' \
+  --mask '$(AGE_R).allow_q[3]:$(AGE_R).source_valid[3],$(AGE_R).req_pass_ok' \
+  --mask '$(AGE_R).allow_q[4]:$(AGE_R).source_valid[4],$(AGE_R).writeback_valid' \
+  --mask '$(AGE_R).allow_q[5]:$(AGE_R).source_valid[5],$(AGE_R).msg_req_valid' \
+  --mask-pin '$(AGE_R).allow_q[3]:remap21284/A2:and' \
+  --all-sinks --unmask remap19387/B --unmask remap20638/B --unmask _53797_/A2 \
+  --fast-copy --scan-flop SDFHx2_ASAP7_75t_SL --tap-buffer BUFx2_ASAP7_75t_SL \
+  --tap $(AGE_R).grant[0] --tap $(AGE_R).open_grant[0] \
+  --tap $(AGE_R).grant[1] --tap $(AGE_R).open_grant[1] \
+  --tap $(AGE_R).grant[2] --tap $(AGE_R).open_grant[2] \
+  --tap $(AGE_R).grant[3] --tap $(AGE_R).open_grant[3] \
+  --tap $(AGE_R).grant[4] --tap $(AGE_R).open_grant[4] \
+  --tap $(AGE_R).grant[5] --tap $(AGE_R).open_grant[5] \
+  --tap $(AGE_R).rsp_taken --tap $(AGE_R).req_taken
+
 $(AGE_WORK)/patch.tcl: $(SLICE_ECO)/6_final.v $(AGE_NETLIST) $(AGE_WORK)/rtl_old.json $(AGE_WORK)/rtl_new.json \
-                       scripts/eco/eco_patch.py scripts/eco/netsig.py
-	python3 scripts/eco/eco_patch.py --liberty '$(AGE_LIBERTY)' --routed $(SLICE_ECO)/6_final.v \
+                       scripts/eco/eco_mask.py scripts/eco/eco_patch.py scripts/eco/netsig.py
+	python3 scripts/eco/eco_mask.py --liberty '$(AGE_LIBERTY)' --routed $(SLICE_ECO)/6_final.v \
 	  --synth $(AGE_NETLIST) --rtl-old $(AGE_WORK)/rtl_old.json --rtl-new $(AGE_WORK)/rtl_new.json \
-	  --tcl $@.new --report $(AGE_WORK)/patch.txt
+	  $(AGE_MASKS) --tcl $@.new --report $(AGE_WORK)/patch.txt > $(AGE_WORK)/patch.log 2>&1 \
+	  || { tail -20 $(AGE_WORK)/patch.log; exit 1; }
 	mv $@.new $@
 
 .PHONY: ring-age-patch
@@ -91,25 +121,61 @@ ring-age-patch: $(AGE_WORK)/patch.tcl
 # ----------------------------------------------------------------------------
 
 # The signed-off 1.1 top (its threshold recovery variant) is copied to a
-# variant of its own, where the patch is made and routed. Setup repair on
-# the project's extraction is not part of the stage yet: the copied grant
-# logic misses setup by far more than flavour swaps can give back (run
-# record ring_age_eco).
+# variant of its own, ring_age_patch, where the patch is made and routed.
+# The variant ring_age then takes the timing repair on the project's
+# extraction of the patched layout: flavour swaps for setup, new delay
+# cells for hold.
+SLICE_AGE_PATCH = build/llc_slice/results/asap7/llc_slice/ring_age_patch
 SLICE_AGE       = build/llc_slice/results/asap7/llc_slice/ring_age
+SLICE_AGE_PATCH_FINAL = $(addprefix $(SLICE_AGE_PATCH)/,6_final.odb 6_final.def 6_final.v 6_final.sdc)
 SLICE_AGE_FINAL = $(addprefix $(SLICE_AGE)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
+# Free sites kept on either side of each new cell while it is legalised
+AGE_PADDING     = 2
+# Calls of the router, each going on from the wires of the last
+AGE_ROUTE_CALLS = 8
+# New registers on each new leaf buffer of the clock tree
+AGE_CLOCK_GROUP = 16
+# Setup slack that the swaps aim for on the project's extraction (the 1.1
+# layout reads up to 16 ps less on the bank input budgets than sign-off
+# does, and those ends are left to the budgets), and hold slack for the
+# new delay cells
+AGE_SETUP_MARGIN = 3
+AGE_HOLD_MARGIN  = 4
 
-build/llc_slice/keys/ring_age.key: FORCE $(SLICE_ECO_FINAL) $(AGE_WORK)/patch.tcl
-	$(call stage_key,$(SLICE_ECO)/6_final.odb $(AGE_WORK)/patch.tcl $(llc_slice_RESULTS)/scan_chains_tree.txt flow/scripts/eco_ring_age.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS))
+build/llc_slice/keys/ring_age_patch.key: FORCE $(SLICE_ECO_FINAL) $(AGE_WORK)/patch.tcl
+	$(call stage_key,$(SLICE_ECO)/6_final.odb $(AGE_WORK)/patch.tcl $(llc_slice_RESULTS)/scan_chains_tree.txt flow/scripts/eco_ring_age.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_CLOCK_GROUP))
+
+$(SLICE_AGE_PATCH_FINAL) &: build/llc_slice/keys/ring_age_patch.key
+	rm -rf $(SLICE_AGE_PATCH)
+	mkdir -p $(SLICE_AGE_PATCH)
+	cp $(SLICE_ECO)/6_final.odb $(SLICE_AGE_PATCH)/6_1_fill.odb
+	cp $(SLICE_ECO)/6_final.sdc $(SLICE_AGE_PATCH)/6_1_fill.sdc
+	cp $(SLICE_ECO)/5_route.sdc $(SLICE_AGE_PATCH)/
+	$(call orfs,llc_slice) FLOW_VARIANT=ring_age_patch run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ring_age.tcl \
+	  RUN_LOG_NAME_STEM=ring_age_patch ECO_PATCH_TCL=$(CURDIR)/$(AGE_WORK)/patch.tcl ECO_PADDING=$(AGE_PADDING) \
+	  ECO_ROUTE_CALLS=$(AGE_ROUTE_CALLS) ECO_CLOCK_GROUP=$(AGE_CLOCK_GROUP) \
+	  ECO_CHAINS_IN=$(CURDIR)/$(llc_slice_RESULTS)/scan_chains_tree.txt
+	$(call orfs,llc_slice) FLOW_VARIANT=ring_age_patch do-6_final.sdc do-6_report
+
+$(SLICE_AGE_PATCH)/6_final_rc.spef: $(SLICE_AGE_PATCH)/6_final.def flow/scripts/extract_spef.tcl
+	LEF_FILES='$(llc_slice_LAYOUT_LEFS)' DEF_FILE=$< SPEF_FILE=$@ RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract_spef.tcl \
+	  > build/llc_slice/extract_spef_ring_age_patch.log 2>&1 || { tail -5 build/llc_slice/extract_spef_ring_age_patch.log; exit 1; }
+
+build/llc_slice/keys/ring_age.key: FORCE $(SLICE_AGE_PATCH_FINAL) $(SLICE_AGE_PATCH)/6_final_rc.spef
+	$(call stage_key,$(SLICE_AGE_PATCH)/6_final.odb $(SLICE_AGE_PATCH)/6_final_rc.spef flow/scripts/eco_ring_age_timing.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_SETUP_MARGIN) $(AGE_HOLD_MARGIN))
 
 $(SLICE_AGE_FINAL) &: build/llc_slice/keys/ring_age.key
 	rm -rf $(SLICE_AGE)
 	mkdir -p $(SLICE_AGE)
-	cp $(SLICE_ECO)/6_final.odb $(SLICE_AGE)/6_1_fill.odb
-	cp $(SLICE_ECO)/6_final.sdc $(SLICE_AGE)/6_1_fill.sdc
-	cp $(SLICE_ECO)/5_route.sdc $(SLICE_AGE)/
-	$(call orfs,llc_slice) FLOW_VARIANT=ring_age run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ring_age.tcl \
-	  RUN_LOG_NAME_STEM=ring_age_patch ECO_PATCH_TCL=$(CURDIR)/$(AGE_WORK)/patch.tcl \
-	  ECO_CHAINS_IN=$(CURDIR)/$(llc_slice_RESULTS)/scan_chains_tree.txt
+	cp $(SLICE_AGE_PATCH)/6_final.odb $(SLICE_AGE)/6_1_fill.odb
+	cp $(SLICE_AGE_PATCH)/6_final.sdc $(SLICE_AGE)/6_1_fill.sdc
+	cp $(SLICE_AGE_PATCH)/5_route.sdc $(SLICE_AGE_PATCH)/scan_chains_tree.txt $(SLICE_AGE)/
+	cp $(SLICE_AGE_PATCH)/ring_age_cells.txt $(SLICE_AGE_PATCH)/ring_age_nets.txt $(SLICE_AGE)/
+	$(call orfs,llc_slice) FLOW_VARIANT=ring_age run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ring_age_timing.tcl \
+	  RUN_LOG_NAME_STEM=ring_age_timing ECO_SPEF=$(CURDIR)/$(SLICE_AGE_PATCH)/6_final_rc.spef \
+	  ECO_SETUP_MARGIN=$(AGE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(AGE_HOLD_MARGIN) ECO_PADDING=$(AGE_PADDING) \
+	  ECO_ROUTE_CALLS=$(AGE_ROUTE_CALLS)
 	$(call orfs,llc_slice) FLOW_VARIANT=ring_age do-6_final.sdc do-6_report do-gds
 
 $(SLICE_AGE)/6_final_rc.spef: $(SLICE_AGE)/6_final.def flow/scripts/extract_spef.tcl

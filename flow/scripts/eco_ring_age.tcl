@@ -59,8 +59,13 @@ proc eco_move_load {inst_name pin old_name new_name} {
     error "eco: $inst_name/$pin is not on $old_name"
   }
   $term disconnect
-  $term connect [$::block findNet $new_name]
+  set new [$::block findNet $new_name]
+  if {$new eq "NULL"} {
+    error "eco: no net $new_name"
+  }
+  $term connect $new
   touch $old
+  touch $new
 }
 
 set removed 0
@@ -172,11 +177,65 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# New registers are clocked by new leaf buffers, siblings of the leaf
+# buffer of the nearest register: the existing leaves keep their load and
+# the new registers arrive with their neighbours. A group holds registers
+# in order of x, as many as ECO_CLOCK_GROUP.
+set clocked {}
+foreach special $specials {
+  lassign $special inst pin what
+  if {$what eq "CLOCK"} {
+    lappend clocked [list [lindex [centre $inst] 0] $inst]
+  }
+}
+set clocked [lmap item [lsort -real -index 0 $clocked] {lindex $item 1}]
+set clock_net [dict create]
+set group_index 0
+for {set first 0} {$first < [llength $clocked]} {incr first $::env(ECO_CLOCK_GROUP)} {
+  set group [lrange $clocked $first [expr {$first + $::env(ECO_CLOCK_GROUP) - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $group {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {int($sum_x / [llength $group])}]
+  set y [expr {int($sum_y / [llength $group])}]
+  set leaf_net [[[nearest [lindex $group 0] $leaf_flops] findITerm CLK] getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set parent ""
+  foreach term [$leaf_buffer getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set parent [$term getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "ring_age_eco_clkbuf_$group_index"]
+  set net [odb::dbNet_create $block "ring_age_eco_clknet_$group_index"]
+  $net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $parent
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend eco_insts $buffer
+  touch $parent
+  foreach inst $group {
+    dict set clock_net [$inst getName] $net
+  }
+  puts "eco: [llength $group] registers on ring_age_eco_clkbuf_$group_index ([[$leaf_buffer getMaster] getName]), a sibling of [$leaf_buffer getName]"
+  incr group_index
+}
+
 foreach special $specials {
   lassign $special inst pin what
   switch $what {
     CLOCK {
-      set net [[[nearest $inst $leaf_flops] findITerm CLK] getNet]
+      set net [dict get $clock_net [$inst getName]]
     }
     SCAN_ENABLE {
       set net [[[nearest $inst $scan_flops] findITerm SE] getNet]
@@ -189,8 +248,12 @@ foreach special $specials {
   touch $net
 }
 
-# Names in the chain order file escape their brackets
+# Names in the chain order file escape their brackets, as the database's
+# names of bus bits already do
 proc chain_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
   return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
@@ -259,7 +322,15 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# The arbiter's neighbourhood is crowded, so each new cell keeps a free
+# site on either side and the patch spreads over more rows
+# sites on either side and the patch spreads over more rows; the mask
+# gates stay tight beside the arbiter gates that they feed
+set padded [lsearch -all -inline -not -glob [lmap inst $eco_insts {$inst getName}] ring_age_eco_mask_*]
+set padded [lmap name $padded {$block findInst $name}]
+set_placement_padding -instances $padded -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -286,8 +357,20 @@ close $channel
 puts "eco: [dict size $touched] nets to route"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/ring_age_route_drc.rpt -verbose 1
+# A further call of the router goes on from the wires of the last one
+set report $::env(REPORTS_DIR)/ring_age_route_drc.rpt
+for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $report -verbose 1
+  set channel [open $report]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  puts "eco: route call $call leaves $violations violations"
+  if {!$violations} break
+}
+if {$violations} {
+  error "eco: the route of the changed nets leaves $violations violations"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
