@@ -37,16 +37,16 @@ signoff-bank: $(BANK_ECO_FINAL) $(llc_bank_VIEWS)
 signoff-slice: signoff-bank $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 	signoff run signoff/llc_slice.toml $(SIGNOFF_ARGS)
 
-# Release 1.2: the ring age ECO on the signed-off top and its scan shift.
-# Not yet part of make signoff, since the ECO misses setup (run record
-# ring_age_eco).
-signoff-eco: $(BANK_ECO_FINAL) $(llc_bank_VIEWS) $(AGE_NETLIST) $(SLICE_AGE_FINAL) $(SLICE_AGE)/6_final_rc.spef
+# Release 1.2: the ring age ECO on the signed-off 1.1 top, under its own
+# configuration, and its scan shift
+signoff-eco: signoff-slice $(AGE_NETLIST) $(SLICE_AGE_FINAL) $(SLICE_AGE)/6_final_rc.spef
 	signoff run signoff/llc_slice_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) slice-scan-sim SLICE_SCAN_NETLIST=$(SLICE_AGE)/6_final.v SLICE_SCAN_CHAINS=$(SLICE_AGE)/scan_chains_tree.txt \
 	  SLICE_SCAN_DIR=build/ring_age/scan_shift
 
-# The command's verdicts, then the project's own checks on the same layouts
-signoff: signoff-slice
+# The command's verdicts on the bank, the 1.1 top and the ECO, then the
+# project's own checks; the targets read the layouts of release 1.2
+signoff: signoff-eco
 	$(MAKE) bank-scan-sim
 	$(MAKE) slice-scan-sim
 	$(MAKE) targets

@@ -139,8 +139,8 @@ AGE_CLOCK_GROUP = 16
 # layout reads up to 16 ps less on the bank input budgets than sign-off
 # does, and those ends are left to the budgets), and hold slack for the
 # new delay cells
-AGE_SETUP_MARGIN = 3
-AGE_HOLD_MARGIN  = 4
+AGE_SETUP_MARGIN = 10
+AGE_HOLD_MARGIN  = 6
 
 build/llc_slice/keys/ring_age_patch.key: FORCE $(SLICE_ECO_FINAL) $(AGE_WORK)/patch.tcl
 	$(call stage_key,$(SLICE_ECO)/6_final.odb $(AGE_WORK)/patch.tcl $(llc_slice_RESULTS)/scan_chains_tree.txt flow/scripts/eco_ring_age.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_CLOCK_GROUP))

@@ -57,8 +57,14 @@ proc fastest_flavour {cell} {
   if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
     return 0
   }
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+  # The clock tree is frozen: its buffers and clock gates keep their flavour
+  if {[string match ICG* $master] || [string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
     return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
   }
   set faster [[ord::get_db] findMaster ${stem}SL]
   if {$faster eq "NULL"} {

@@ -16,11 +16,12 @@ HANDOFF_OPENROAD         ?= openroad
 HANDOFF_STA              ?= sta
 
 # Sign-off output folders, whose layout, parasitics and figures are read
-SIGNOFF_llc_slice        ?= build/signoff/llc_slice
+SIGNOFF_llc_slice        ?= build/signoff/llc_slice_eco
 SIGNOFF_llc_bank         ?= build/signoff/llc_bank
 
-# Netlists of the hand-off, the same layouts as sign-off's
-HANDOFF_NETLIST_llc_slice ?= build/llc_slice/results/asap7/llc_slice/eco/6_final.v
+# Netlists of the hand-off, the same layouts as sign-off's: the top of
+# release 1.2 is the ring age ECO
+HANDOFF_NETLIST_llc_slice ?= build/llc_slice/results/asap7/llc_slice/ring_age/6_final.v
 HANDOFF_NETLIST_llc_bank  ?= build/llc_bank/results/asap7/llc_bank/eco/6_final.v
 
 HANDOFF_CORNER_slow    = SS

@@ -34,7 +34,12 @@ proc sha256 {path} {
 
 set total 0.0
 foreach level {llc_bank llc_slice} {
-  set found [latest_report $level]
+  # The ring age ECO is signed off under a configuration of its own
+  set config $level
+  if {[string match "*ring age*" [lindex [newest_database $level] 1]]} {
+    set config llc_slice_eco
+  }
+  set found [latest_report $config]
   if {![llength $found]} {
     verdict ir_drop 0 "no sign-off report of $level gives ir_drop_pct yet"
   }
