@@ -229,12 +229,12 @@ finding needs and the testbench does not have yet.
         message wait twice the bound.                           request pass-through head, each cleared by its   several local sources waiting
                                                                 own grant, with the oldest aged source first and at once
                                                                 the bound stated per message.
-   E4   An extra select level on the grant path (the   serious  The age decision is registered a cycle ahead, so the ECO's setup at SS; open
-        top's worst, +10.0 ps) would end at -14 to -43          the RTL adds only an AND to each source valid.
-        ps.                                                     The ECO's netlist has no net for three of the
-                                                                six valids, so it cuts at the grant nets, and
-                                                                its timing is not closed (run record
-                                                                ring_age_eco).
+   E4   An extra select level on the grant path (the   serious  The age decision is registered a cycle ahead, so the ECO's setup at SS: +9.0
+        top's worst, +10.0 ps) would end at -14 to -43          the RTL adds only an AND to each source valid.   ps in run eco_r2 (run
+        ps.                                                     The ECO keeps the routed arbiter and masks each  record ring_age_eco)
+                                                                routed valid net through one new gate; flavour
+                                                                swaps of cells on the late paths win the gate's
+                                                                delay back, with no cell moved.
    E5   The pass-through loss was claimed per period,  minor    The loss is stated per aged local message.       ``+test=ring_age`` with
         but two aged local messages take two grants.                                                             several local sources
    E6   The reset test could not be built as written:  minor    The slice and its ring neighbours are reset      ``+test=ring_age_reset``

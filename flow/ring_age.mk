@@ -185,3 +185,13 @@ $(SLICE_AGE)/6_final_rc.spef: $(SLICE_AGE)/6_final.def flow/scripts/extract_spef
 
 .PHONY: ring-age
 ring-age: $(SLICE_AGE_FINAL) $(SLICE_AGE)/6_final_rc.spef
+
+# Routed top of release 1.2 with the ECO's added cells marked, whole and
+# around the ring stop, for the README
+.PHONY: ring-age-picture
+ring-age-picture: $(SLICE_AGE)/6_final.def flow/scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE_AGE)/6_final.def \
+	CELL_LISTS='$(SLICE_AGE)/ring_age_cells.txt $(SLICE_AGE)/ring_age_hold_cells.txt' \
+	IMAGE_FILE=build/llc_slice/llc_slice_ring_age.png ZOOM_FILE=build/llc_slice/llc_slice_ring_age_zoom.png \
+	ZOOM_AREA='300 220 420 300' LEF_FILES='$(llc_slice_LAYOUT_LEFS)' \
+	timeout 600 openroad -no_init -no_splash -gui flow/scripts/eco_picture.tcl > build/llc_slice/picture_ring_age.log 2>&1

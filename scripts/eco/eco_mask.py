@@ -28,7 +28,7 @@ import re
 import sys
 
 import netsig
-from eco_patch import compare, popcount, write_tcl
+from eco_patch import compare, dead_cells, popcount, write_tcl
 
 FAST = "_ASAP7_75t_SL"
 
@@ -583,22 +583,7 @@ def main():
 
     removed = set()
     while True:
-        patched = assemble(removed)
-        used = set()
-        for inst, (master, pins) in patched.insts.items():
-            cell = cells.get(master)
-            for pin, pin_net in pins.items():
-                if cell is None or pin in cell["inputs"]:
-                    used.add(patched.net(pin_net))
-        used.update(patched.net(port) for port in patched.outputs)
-        dead = []
-        for inst, (master, pins) in patched.insts.items():
-            cell = cells.get(master)
-            if cell is None or cell["seq"] or not cell["outputs"] or not cell["inputs"]:
-                continue
-            outputs = [patched.net(pins[p]) for p in cell["outputs"] if p in pins]
-            if outputs and not any(n in used for n in outputs):
-                dead.append(inst)
+        dead = dead_cells(assemble(removed), cells)
         if not dead:
             break
         for inst in dead:

@@ -441,21 +441,7 @@ def main():
         # Dead logic
         removed = []
         while True:
-            used = set()
-            for inst, (master, pins) in patched.insts.items():
-                cell = cells.get(master)
-                for pin, net in pins.items():
-                    if cell is None or pin in cell["inputs"]:
-                        used.add(patched.net(net))
-            used.update(patched.net(port) for port in patched.outputs)
-            dead = []
-            for inst, (master, pins) in patched.insts.items():
-                cell = cells.get(master)
-                if cell is None or cell["seq"] or not cell["outputs"] or not cell["inputs"]:
-                    continue
-                outputs = [patched.net(pins[p]) for p in cell["outputs"] if p in pins]
-                if outputs and not any(n in used for n in outputs):
-                    dead.append(inst)
+            dead = dead_cells(patched, cells)
             if not dead:
                 break
             for inst in dead:
@@ -553,6 +539,26 @@ def main():
     log.close()
     if mismatches[1]:
         sys.exit(1)
+
+
+def dead_cells(netlist, cells):
+    """Combinational cells none of whose outputs has a load or a port."""
+    used = set()
+    for inst, (master, pins) in netlist.insts.items():
+        cell = cells.get(master)
+        for pin, net in pins.items():
+            if cell is None or pin in cell["inputs"]:
+                used.add(netlist.net(net))
+    used.update(netlist.net(port) for port in netlist.outputs)
+    dead = []
+    for inst, (master, pins) in netlist.insts.items():
+        cell = cells.get(master)
+        if cell is None or cell["seq"] or not cell["outputs"] or not cell["inputs"]:
+            continue
+        outputs = [netlist.net(pins[p]) for p in cell["outputs"] if p in pins]
+        if outputs and not any(n in used for n in outputs):
+            dead.append(inst)
+    return dead
 
 
 def effective(sim, netlist, cells):
