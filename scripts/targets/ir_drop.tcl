@@ -51,11 +51,19 @@ foreach level {llc_bank llc_slice} {
   if {![llength $database] || ![is_routed [lindex $database 0]]} {
     verdict ir_drop 0 "$level has no routed database, so its drop of $drop% is of an older layout"
   }
+  # The layout's DEF must be among the report's inputs, with its hash; a
+  # frozen start, also a DEF, is another input
   set def [file rootname [lindex $database 2]].def
+  set judged 0
   dict for {input hash} $inputs {
-    if {[file extension $input] eq ".def" && [file exists $def] && $hash ne [sha256 $def]} {
-      verdict ir_drop 0 "the report of $level was made on an older layout than [file tail $def]"
+    if {[file normalize $input] ne [file normalize $def]} continue
+    set judged 1
+    if {![file exists $def] || $hash ne [sha256 $def]} {
+      verdict ir_drop 0 "the report of $config was made on an older layout than $def"
     }
+  }
+  if {!$judged} {
+    verdict ir_drop 0 "the report of $config was not made on $def"
   }
   set total [expr {$total + $drop}]
 }
