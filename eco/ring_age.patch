@@ -279,7 +279,7 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -188,6 +188,19 @@
+@@ -188,6 +188,20 @@
     ``+sram_fault_seed=6``      words are corrected, wrongly corrected or uncorrectable;
     ``+sram_fault_bits=3``      each bank and word must have corrected and uncorrectable
                                 words
@@ -289,8 +289,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                               the link (two-flit responses, three-flit requests), behind
 +                               one-flit pass-through sent on every returned slot while the
 +                               downstream stop returns slots in bursts, and requests behind
-+                               a response stream, twice each; prints ``ring_wait_max`` and
-+                               fails above the bound of section 3.1
++                               a response stream, twice each, then a ``WbAck`` alone behind
++                               two-flit and one-flit pass-through responses; prints
++                               ``ring_wait_max`` and fails above the bound of section 3.1
 +   ``+test=ring_age_reset``    core reset of the slice and its neighbours while a ``DataS``
 +                               waits behind pass-through responses, at ten waits around
 +                               ``RING_AGE_LIMIT`` - 1; after each, the first messages at the
@@ -299,7 +300,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     =========================== ============================================================
  
  The outcomes that the ``reset_core``, ``reset_axi`` and ``regs`` runs accept for
-@@ -224,6 +237,63 @@
+@@ -224,6 +238,75 @@
  cycles before the second miss to nine cycles after it. Each fill leaves a
  sharer, so the victim is known from its ``Inv``.
  
@@ -360,10 +361,22 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``ring_out`` exactly ``RING_AGE_HOLD`` + 1 cycles after the local message
 +aged, and the local message must not appear before the slots are returned.
 +
++After the waves, a ``WbAck`` is the only message of the slice behind a
++stream of two-flit pass-through responses, then behind one of one-flit
++responses, so that only the wait count of one-flit responses can end its
++wait. Twenty cycles into the stream the downstream stop withholds its
++response slots until the upstream stop has none left, and then returns
++them. The upstream stop sends the owner's ``PutM`` ahead of the next
++pass-through message. The backlog in the slice's response buffer keeps the
++pass-through head valid until the stream ends, so the ``WbAck`` is granted
++only once it has aged. It must wait at least ``RING_AGE_LIMIT`` cycles and
++no more than the bound. A shorter wait fails the run, because the stream
++then left the link free.
++
  The ``PutM`` that the ``coherence`` run sends again after ``Retry`` carries
  data other than the line's, so that a write of it would show. The reads that
  follow must return the forwarded line, and a ``GetM`` after them must send
-@@ -323,6 +393,11 @@
+@@ -323,6 +406,11 @@
     T10     ``reset_core``, ``reset_axi``: writes cut by either reset, with the
             outcomes of the table in section 3
     T11     ``regs``: ``WAY_MASK`` written during misses
@@ -375,7 +388,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     ======= ======================================================================
  
  6 Mutants left
-@@ -360,12 +435,14 @@
+@@ -360,12 +448,14 @@
     make -f tb/bench.mk bench-coherence    # one run, log in build/tb/coherence.log
     make -f tb/bench.mk bench-random1      # +test=random +seed=1
     make -f tb/bench.mk bench-faults2      # +test=faults +sram_fault_seed=6 +sram_fault_bits=3
@@ -407,7 +420,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 --- a/tb/llc_tb.sv
 +++ b/tb/llc_tb.sv
-@@ -2904,6 +2904,613 @@
+@@ -2904,6 +2904,679 @@
    endtask
  
    // ==========================================================================
@@ -895,6 +908,70 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 +    wait_idle();
 +  endtask
 +
++  // ==========================================================================
++  // ring_age: one-flit response alone behind pass-through responses
++  // ==========================================================================
++
++  // Only the MSG_RSP wait count can end the wait of a WbAck that is the only
++  // slice message. The downstream stop withholds its slots until the
++  // upstream stop has none left, and the backlog in the slice's response
++  // buffer then keeps the pass-through head valid while the PutM takes
++  // ring_in.
++  task automatic age_lone_response_case(int stream_flits);
++    string      phase;
++    int         key;
++    int         waited;
++    longint     start;
++    longint     ready;
++    longint     response_out;
++    line_addr_t line;
++
++    phase = $sformatf("WbAck alone behind %s pass-through", (stream_flits == 1) ? "one-flit" : "two-flit");
++    line  = age_fresh_line();
++    serve(40, OP_GETM, line);
++    wait_idle();
++
++    age_phase_begin();
++    age_measure = 1'b1;
++    fork
++      age_stream(CLS_RSP, stream_flits, 1'b0);
++      begin
++        // Backlog in the response buffer
++        wait_cycles(20);
++        withhold[CLS_RSP] = 1'b1;
++        start = now;
++        while (in_free[CLS_RSP] > 0 && now - start < 100)
++          @(tick);
++        if (in_free[CLS_RSP] > 0)
++          fail($sformatf("bench: %s: response slots still free at the upstream stop after 100 cycles", phase));
++        withhold[CLS_RSP] = 1'b0;
++
++        // PutM between pass-through messages
++        in_hold[CLS_RSP] = 1'b1;
++        key = request(40, OP_PUTM, line);
++        wait_sent(key);
++        in_hold[CLS_RSP] = 1'b0;
++      end
++    join
++    wait_idle();
++    age_measure = 1'b0;
++    age_phase_end(phase);
++
++    // A WbAck granted before it aged found the link free
++    if (!age_requests.exists(key)) begin
++      fail($sformatf("bench: %s: PutM never seen on ring_in", phase));
++      return;
++    end
++    ready        = age_requests[key].t_in + age_idle["WbAck after PutM"];
++    response_out = age_last_out[SOURCE_MSG_RSP];
++    waited       = int'(response_out - ready);
++    $display("ring_age:   WbAck valid from cycle %0d, on ring_out in cycle %0d, waited %0d cycles",
++             ready - 1, response_out, waited);
++    if (waited < RING_AGE_LIMIT)
++      fail($sformatf("bench: %s: WbAck waited %0d cycles, less than RING_AGE_LIMIT, so the stream left the link free",
++                     phase, waited));
++  endtask
++
 +  task automatic run_ring_age();
 +    cycle_limit    = 14000;
 +    keep_shared    = 1'b0;
@@ -915,6 +992,8 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
 +      age_wave("requests behind one-flit pass-through, credit bursts", 1'b1, CLS_REQ, 1, 1'b1, 2 + round);
 +      age_wave("requests behind two-flit pass-through responses", 1'b1, CLS_RSP, 2, 1'b0, 2 + round);
 +    end
++    age_lone_response_case(2);
++    age_lone_response_case(1);
 +    if (pass_seen != pass_sent)
 +      fail($sformatf("%0d pass-through messages sent, %0d came out", pass_sent, pass_seen));
 +    age_watch     = 1'b0;
@@ -1021,7 +1100,7 @@ diff -ruN a/tb/llc_tb.sv b/tb/llc_tb.sv
    // Run selection
    // ==========================================================================
  
-@@ -2963,6 +3570,8 @@
+@@ -2963,6 +3636,8 @@
        "regs":       run_regs();
        "faults":     run_faults();
        "random":     run_random();

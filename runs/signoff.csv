@@ -29,3 +29,22 @@ llc_slice,setup_slack_ns,0.010029
 llc_slice,synth_cells,41125
 llc_slice,timed_endpoints,88856
 llc_slice,wire_length_um,956914
+llc_slice_eco,bench_cycles,1765
+llc_slice_eco,bench_express_latency_max,4
+llc_slice_eco,bench_express_latency_min,4
+llc_slice_eco,bench_read_hit_gbps,34.15
+llc_slice_eco,bench_read_hit_latency_max,12
+llc_slice_eco,bench_ring_wait_max,22
+llc_slice_eco,cell_area_um2,9965.42
+llc_slice_eco,core_area_um2,186341
+llc_slice_eco,die_area_um2,188293
+llc_slice_eco,excepted_endpoints,8
+llc_slice_eco,exceptions,5
+llc_slice_eco,hold_slack_ns,0.008008
+llc_slice_eco,max_delays_ns,0.937
+llc_slice_eco,period_ns,0.937
+llc_slice_eco,power_mw,399.234
+llc_slice_eco,setup_slack_ns,0.008956
+llc_slice_eco,synth_cells,41430
+llc_slice_eco,timed_endpoints,89091
+llc_slice_eco,wire_length_um,961056

@@ -50,14 +50,51 @@ Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
 `make views`. Its checks are those of its own tag: the buffer, per-level
 SLVT and power checks of 1.1 are not part of it.
 
-Release 1.2 (a bounded wait at the ring output, as a functional ECO on the
-1.1 top) is in progress and not signed off. Its patch (`eco/ring_age.patch`,
-applied to a copy by `make ring-age-src`), the tests, the model and the
-sign-off configuration `signoff/llc_slice_eco.toml` are in place, and its
-lock, design, bench, coverage and mutants checks pass on the patched copy.
-The ECO layout (`make ring-age`) misses setup by some 300 ps and does not
-route clean yet, so `make signoff` and `make views` still build and hand
-off release 1.1 (run record `runs/ring_age_eco.rst`).
+Release 1.2 bounds every wait at the slice's ring output (the interface
+specification, section 3.2). It is made as a change after the RTL freeze:
+one patch (`eco/ring_age.patch`) that `make ring-age-src` applies to a copy
+of the RTL and testbench, and a scripted functional ECO on the signed-off
+1.1 top (`make ring-age`), signed off under its own configuration
+`signoff/llc_slice_eco.toml` with the same locked limits, a `[frozen]` table
+on the 1.1 layout and goals of its own. The ECO keeps the routed arbiter
+gate for gate and masks each source's valid nets with its allow bit through
+one new gate, adds the 47 registers of the age rule with their logic on
+three new leaf buffers of the clock tree, and wins the setup back by
+flavour swaps of existing cells, moving none (run record
+`runs/ring_age_eco.rst`). `make signoff` now signs off the bank, the 1.1
+top and the ECO configuration, and `make targets` and `make views` take the
+ECO top. The release run from a clean clone and the tag `v1.2` are still to
+be made, so the figures below come from the working build (runs eco_r2 and
+bank_r12 of the bank), not from a release run.
+
+![Slice top after the ring age ECO, around the ring stop: the ring stop's cells in green, the 495 cells that the ECO added in red](runs/ring_age_eco_r2_zoom.png)
+
+The routed top of run eco_r2 around the ring stop, wiring left out (`make
+ring-age-picture`, which also draws the whole die,
+`runs/ring_age_eco_r2.png`). The cluster in the middle holds the age rule's
+registers, their logic and the mask gates; the scattered cells are the hold
+cells of the ECO's timing stage.
+
+| Figure | 1.1 (slice_r18) | 1.2 (eco_r2) |
+|---|---|---|
+| Whole sign-off, bank and 1.1 top | SIGNOFF PASS | SIGNOFF PASS (bank, bank_r12); 1.1 top unchanged |
+| Whole sign-off, ECO configuration | none | 29 of 30 checks pass; `levels` failed since this build had written the bank's GDS again after the bank's own run (the bank's rerun, bank_r12, passes); the second whole run was cut off before its verdict |
+| Longest wait of a slice message at the ring output (bound 41 cycles) | unbounded (169 cycles in `+test=ring_age` on the 1.1 RTL) | 22 cycles |
+| Setup at SS / hold at FF, top | +10.0 / +8.7 ps | +9.0 / +8.0 ps |
+| Flat timing, every bank context, both modes and corners | setup +9.9 ps, hold +5.5 ps | setup +8.5 ps, hold +8.0 ps, every group within budget |
+| Existing cells moved, removed | none | 0, 0 (3,736 take a faster flavour of the same footprint) |
+| Cells added | none | 495 (287 of the patch, 208 hold cells) |
+| Read hit, express channel | 34.15 GB/s, 12 cycles, 4 cycles | 34.15 GB/s, 12 cycles, 4 cycles |
+| Top cell area (limit 11,000 um2) | 9,912 um2 | 9,965 um2 |
+| Top hold buffers (limit 4,000) | 1,964 | 2,172 |
+| Top SLVT share (limit 14.8%) | 0.95% | 8.1% |
+| Slice power at TT, top's workload (limit 197.8 mW) | 195.2 mW | 195.6 mW |
+| Clock skew across both levels (limit 100 ps) | 83 ps | 85 ps |
+| Static IR drop, top (limit 2%) | 1.50% | 1.51% |
+
+To build release 1.1 or 1.0, clone the repository, check out the tag
+(`v1.1` or `v1.0`), link `build/` to an empty folder and run `make signoff`
+there, then `make views`. Each tag's checks are its own.
 
 ## Targets and results
 
@@ -145,7 +182,8 @@ The RTL is frozen at commit fa745b7 (the specification, section 13).
 The test command is `make ci`, which `.ci/run` calls. It runs the lock,
 design, bench and mutant checks of both levels, the bank's flow through
 global placement with its checks, the floorplan check, the equivalence of the
-bank's netlist with its RTL, and the early constraint checks of both levels.
+bank's netlist with its RTL, the early constraint checks of both levels, and
+the lock, design and bench checks of release 1.2's patched copy.
 
 | Command | What it does |
 |---|---|
@@ -154,13 +192,15 @@ bank's netlist with its RTL, and the early constraint checks of both levels.
 | `make model` | the Murphi models of the protocol, pipeline and ring (needs `rumur`) |
 | `make bank-eco bank-views` | the bank to GDS, its threshold recovery (the bank's sign-off layout) and its LEF and Liberty views |
 | `make slice-place` | the top through placement |
-| `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, threshold recovery, slew buffers), its sign-off layout |
+| `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, threshold recovery, slew buffers), the sign-off layout of 1.1 |
+| `make ring-age` | release 1.2's functional ECO on that layout (patch, placement, route, timing stage), the sign-off layout of 1.2 |
+| `make ring-age-picture` | the README's pictures of the ECO top with the added cells marked |
 | `make views` | the hand-off views of both levels in `build/handoff`, with the SDCs resolved and read back |
-| `make targets` | the project's own target checks, among them flat timing, the buffer counts, the slice power at TT under the top's workload and the four-state run |
+| `make targets` | the project's own target checks, among them flat timing, the buffer counts, the slice power at TT under the top's workload and the four-state run, on the layouts and RTL of release 1.2 (`TARGETS_RELEASE=1.1` takes those of 1.1) |
 | `scripts/reports/*` | the repair and hold buffers of a build by cause and the top's routed slew against the placement's (`runs/buffers_v1_v11.rst`) |
 | `make slice-port-slack` | each top port group's worst slack and the mean clock arrival, from the last whole sign-off |
 | `make slice-picture-units` | the README's picture of the routed top |
-| `make signoff` | the whole sign-off of the bank, then of the top, the scan shift simulations and the targets (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole sign-off of the bank, the 1.1 top and the ECO configuration, the scan shift simulations and the targets (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `signoff run signoff/NAME.toml --release --out build/signoff_release/NAME` | the release bars of one level, after `make signoff` (the command refuses `--release` with `--record`) |
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
