@@ -235,16 +235,17 @@ The patch's testbench therefore gains the phase ``age_lone_response_case``
 of ``+test=ring_age``: a write-back acknowledgement, a one-flit response,
 waits alone behind a pass-through stream. In a simulation of the patched
 RTL it waits 16 and 18 cycles and the run passes; with mutant 25 applied
-it waits 145 cycles and the bench fails. The sign-off's mutation check
-has not yet been run with this phase.
+it waits 145 cycles and the bench fails. The sign-off's design, bench,
+coverage and mutation checks of the ECO configuration, run alone on commit
+913c2e9 (``--only design,bench,coverage,mutants``), pass with this phase:
+the design's bench catches 29 of 30 mutants and 19 of 20 in control logic,
+and only survivor 95 is left.
 
 
 5 Open
 ======
 
 - The release run of 1.2 from a clean clone, and the tag ``v1.2``.
-- The sign-off's mutation check with the phase ``age_lone_response_case``
-  (above).
 - The ring model's proofs of the 1.2 rule, of the uncapped hold and of
   three mutants time out at 300 s and stand as misses (run record of the
   ring model).
