@@ -279,3 +279,55 @@ comment was corrected and no value changed, so every constraint of the set
 is as frozen at commit 9106728. The comment's flat timing figures were then
 brought onto those of the release run of 1.1 (891.8 to 1,066.4 ps outside
 the banks in shift at SS, first table above), again with no value changed.
+
+8 Release 1.2
+=============
+
+Release 1.2 changes the top alone, by the ring age ECO on its routed 1.1
+layout (run record ``ring_age_eco.rst``), and no value of the frozen set.
+The release run of 1.2 (run record ``release_v12.rst``, a clean build of
+commit 913c2e9; bank run r11, top run r18 and ECO run r2, each SIGNOFF
+PASS) keeps every group of every bank within its frozen budget in both
+modes at both corners. Its flat timing reads the bank after its threshold
+recovery and the top after the ring age ECO, and meets setup by 8.5 ps and
+hold by 8.0 ps over the slice (9.9 and 5.5 ps in 1.1); within every bank
+setup is met by 12.0 ps and hold by 14.7 ps, as in 1.1.
+
+The following table lists the time outside each bank in ps at SS in the
+functional mode, with the worst setup slack through the group, as in
+section 7; the scan enable again in shift.
+
+============ ====== ============== ============== ============== ============== ========
+Group        Budget u_bank0        u_bank1        u_bank2        u_bank3        Binds
+============ ====== ============== ============== ============== ============== ========
+Command      655    624.2 (+88)    507.3 (+216)   344.4 (+379)   537.7 (+183)   u_bank0
+Write data   695    687.5 (+40)    628.4 (+113)   588.2 (+136)   684.4 (+37)    u_bank0
+Read data    630    611.7 (+76)    607.1 (+96)    591.8 (+96)    603.4 (+64)    u_bank0
+Express in   640    510.0 (+209)   311.0 (+391)   310.3 (+399)   466.3 (+200)   u_bank0
+Express out  570    433.0 (+179)   223.4 (+409)   240.4 (+391)   457.0 (+139)   u_bank3
+Scan enable  9513   1066.0 (+8467) 1005.0 (+8528) 891.2 (+8641)  988.3 (+8543)  u_bank0
+Scan in      670    579.5 (+127)   575.0 (+129)   588.9 (+115)   559.3 (+148)   u_bank2
+Scan out     565    456.3 (+149)   485.9 (+120)   476.0 (+153)   486.8 (+117)   u_bank3
+============ ====== ============== ============== ============== ============== ========
+
+The groups move by at most 3.6 ps against 1.1 (the command of
+``u_bank0``, from 620.6 to 624.2 ps); the cause of each small shift was
+not traced. The write
+data of ``u_bank0`` keeps the least margin, 7.5 ps.
+
+====== ====== ======== ====== ======== ====================
+Mode   Corner Setup    Hold   Margin   Group and context
+              (ps)     (ps)   (ps)
+====== ====== ======== ====== ======== ====================
+func   SS     8.5      25.1   7.5      write data, u_bank0
+func   FF     220.5    8.0    66.6     scan out, u_bank3
+shift  SS     4,602.1  25.1   4,609.7  scan out, u_bank3
+shift  FF     4,766.1  8.0    4,598.1  scan out, u_bank3
+====== ====== ======== ====== ======== ====================
+
+The top's tree reaches the bank clock pins 173.0 to 193.8 ps after the root
+at SS, within the 0.20 ns budget, and the banks' own insertion is 123.7 to
+124.7 ps, within 0.25 ns. The scan enable's times outside lie at 891.2 to
+1,066.0 ps in shift at SS, so the comment in ``constraints/llc_bank.sdc``
+(891.8 to 1,066.4 ps, release run of 1.1) stands within a picosecond and
+is left as it is, with no value of the set changed.

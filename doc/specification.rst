@@ -703,6 +703,8 @@ those of the routed layout without taps, fill, decap and macros.
    bank, each                   21,000        9,315         12,670     bank_r11
    top                          16,000        41,125        55,622     slice_r18
    slice, top and four banks    about 100,000 78,385        106,302    slice_r18, bank_r11
+   top, release 1.2             16,000        41,430        56,117     eco_r2
+   slice, release 1.2           about 100,000 78,690        106,797    eco_r2, bank_r11
    ============================ ============= ============= ========== ==================
 
 The bank synthesizes to 44% of its estimate and the top to 2.6 times its
@@ -739,13 +741,18 @@ buffers that repair removed, so it differs a little from the synthesized
 count. At the top it also holds the 795 buffers beside long bank outputs
 and the 24 slew buffers of the ECO. Repair and hold buffers make up 8,938
 of the 14,497 cells that the top gains, and 2,269 of the 3,355 that the
-bank gains. Every bank port has a buffer of its own beside its pin, a BUFx2
+bank gains. The top of release 1.2 (eco_r2) places the 55,622 cells of
+slice_r18 and the 495 that the ring age ECO adds: 287 of the patch (the
+age rule's 47 registers and their logic, 18 mask gates, 21 tap buffers and
+3 leaf clock buffers) and 208 hold cells. Every bank port has a buffer of its own beside its pin, a BUFx2
 on an input and a BUFx4f on an output.
 
 Sign-off's size check, whose limits are locked and unchanged, passes at both
 levels. It counts 9,310 cells in the bank against at most 63,000 and 41,115
 at the top against at most 48,000, buffers and ties aside, and 78,355 over
-both levels with the four banks (bank_r11, slice_r18).
+both levels with the four banks (bank_r11, slice_r18). On the ECO top of
+release 1.2 it counts 41,420 cells at the top and 78,660 over both levels
+(eco_r2).
 
 9 Clock and power
 =================
@@ -853,7 +860,13 @@ run of 1.1 (bank_r11, slice_r18).
    bank, each                   728        12,670     5.7%     20%
    top                          526        55,622     0.95%    14.8%
    slice, top and four banks    3,438      106,302    3.2%     32%
+   top, release 1.2             4,546      56,117     8.1%     14.8%
+   slice, release 1.2           7,458      106,797    7.0%     32%
    ============================ ========== ========== ======== ========
+
+The ring age ECO of release 1.2 gives 3,736 cells of the top on paths
+under its setup margin the fastest flavour of their footprint, which raises the
+top's share to 8.1% (``make targets``, release run of 1.2).
 
 10 Bank constraint set
 ======================

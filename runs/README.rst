@@ -73,5 +73,9 @@ bank is shown in ``bank_r6_routed.png`` and the routed top in
 that of release 1.1 (slice_r18) in ``slice_r18_units.png``. bank_r10 and
 slice_r17 are the release run of 1.0 (``release_v1.rst``), bank_r11 and
 slice_r18 that of 1.1 (``release_v11.rst``, with the release bars in
-``release_bars_excerpt.txt``). The slice's router violations are those of the
+``release_bars_excerpt.txt``). The release run of 1.2 (``release_v12.rst``,
+with its verdict lines in ``release_v12_excerpt.txt``) rebuilds bank_r11
+and slice_r18 and makes the ring age ECO eco_r2 on the routed top (run
+record ``ring_age_eco.rst``, pictures ``ring_age_eco_r2.png`` and
+``ring_age_eco_r2_zoom.png``). The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

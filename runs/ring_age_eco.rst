@@ -242,10 +242,39 @@ the design's bench catches 29 of 30 mutants and 19 of 20 in control logic,
 and only survivor 95 is left.
 
 
-5 Open
+5 Release run
+=============
+
+The release run of 1.2 (run record ``release_v12.rst``, a clean clone of
+commit 913c2e9) rebuilt the 1.1 top and repeated this ECO cell for cell:
+287 cells of the patch, 208 hold cells on 403 nets and 3,736 flavour
+swaps, with the timing stage's figures of the table above. Its whole
+sign-off of the ECO configuration ends:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 487 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS llc_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +9.0 ps at SS and hold +8.0 ps at FF in both modes, and the
+goals' figures: 0 cells moved, 0 removed, 495 added (bound 520), 3,736
+resized (bound 3,800) and 1,445 nets rerouted (bound 1,641). The longest
+wait at the ring output is 22 cycles, within the bound of 41.
+
+The clock skew across both levels reads 85 ps in the release run's flat
+timing, against 83 ps in 1.1: the top's registers are clocked 340.0 to
+398.7 ps after the root, where the latest was 396.0 ps. A reading of the
+clock arrivals on the release run's flat timing netlists and parasitics
+(func, SS, a one-off timer session, not a project check) puts the 47 new
+registers at 388.4 to 399.0 ps, on the three new leaf buffers, and the
+35 latest registers of the top are all new ones. The ECO therefore adds
+about 3 ps of skew through its own leaves, which hang one level below the
+tree's existing leaf buffers' parents; the frozen tree was not rebuilt.
+
+6 Open
 ======
 
-- The release run of 1.2 from a clean clone, and the tag ``v1.2``.
 - The ring model's proofs of the 1.2 rule, of the uncapped hold and of
   three mutants time out at 300 s and stand as misses (run record of the
   ring model).
