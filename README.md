@@ -32,6 +32,58 @@ constraint set's budget record are in `doc/`, the run records in `runs/`.
 
 ## Release
 
+Release 1.2 is the tag `v1.2`. It bounds every wait at the slice's ring
+output (the interface specification, section 3.2). It is made as a change
+after the RTL freeze: one patch (`eco/ring_age.patch`) that `make
+ring-age-src` applies to a copy of the RTL and testbench, and a scripted
+functional ECO on the signed-off 1.1 top (`make ring-age`), signed off under
+its own configuration `signoff/llc_slice_eco.toml` with the same locked
+limits, a `[frozen]` table on the 1.1 layout and goals of its own. The ECO
+keeps the routed arbiter gate for gate and masks each source's valid nets
+with its allow bit through one new gate, adds the 47 registers of the age
+rule with their logic on three new leaf buffers of the clock tree, and wins
+the setup back by flavour swaps of existing cells, moving none (run record
+`runs/ring_age_eco.rst`). The bank and the 1.1 top are unchanged.
+
+Its figures come from the release run (`runs/release_v12.rst`) on a clean
+clone of commit 913c2e9 with a fresh build folder: `make signoff
+SIGNOFF_ARGS=--record`, which rebuilt the bank and the 1.1 top exactly,
+made the ECO and signed off all three configurations (SIGNOFF PASS each),
+passed the scan shift simulations and all nine project target checks on
+the 1.2 layouts; `make views`, which hands off the ECO top; and `signoff
+run signoff/NAME.toml --release` for the bank, the 1.1 top and the ECO
+configuration, which all three pass (verdict lines in
+`runs/release_v12_excerpt.txt`). The commits after 913c2e9 up to the tag hold
+only the run records and the documents.
+
+![Slice top after the ring age ECO, around the ring stop: the ring stop's cells in green, the 495 cells that the ECO added in red](runs/ring_age_eco_r2_zoom.png)
+
+The routed top of run eco_r2 around the ring stop, wiring left out (`make
+ring-age-picture`, which also draws the whole die,
+`runs/ring_age_eco_r2.png`). The cluster in the middle holds the age rule's
+registers, their logic and the mask gates; the scattered cells are the hold
+cells of the ECO's timing stage.
+
+| Figure | 1.1 (release run of 1.1) | 1.2 (release run of 1.2, eco_r2) |
+|---|---|---|
+| Whole sign-off, bank and 1.1 top | SIGNOFF PASS | SIGNOFF PASS, every figure as in 1.1 |
+| Whole sign-off, ECO configuration | none | SIGNOFF PASS, 30 checks, `[frozen]` and goals passing |
+| Longest wait of a slice message at the ring output (bound 41 cycles) | unbounded (169 cycles in `+test=ring_age` on the 1.1 RTL) | 22 cycles |
+| Setup at SS / hold at FF, top, both modes | +10.0 / +8.7 ps | +9.0 / +8.0 ps |
+| Flat timing, every bank context, both modes and corners | setup +9.9 ps, hold +5.5 ps | setup +8.5 ps, hold +8.0 ps, every group within budget |
+| Existing cells moved, removed | none | 0, 0 (3,736 take a faster flavour of the same footprint) |
+| Cells added, nets rerouted | none | 495 (287 of the patch, 208 hold cells), 1,445 |
+| Read hit, express channel | 34.15 GB/s, 12 cycles, 4 cycles | 34.15 GB/s, 12 cycles, 4 cycles |
+| Top cell area (limit 11,000 um2) | 9,912 um2 | 9,965 um2 |
+| Top hold buffers (limit 4,000) | 1,964 | 2,172 |
+| Top SLVT share (limit 14.8%) | 0.95% | 8.1% |
+| Slice power at TT, top's workload (limit 197.8 mW) | 195.2 mW | 195.6 mW |
+| Clock skew across both levels (limit 100 ps) | 83 ps | 85 ps |
+| Static IR drop, top (limit 2%) | 1.50% | 1.51% |
+
+The 1.1 column comes from the release run of 1.1 (commit 4138e5b), the 1.2
+column from that of 1.2 (commit 913c2e9).
+
 Release 1.1 is the tag `v1.1`. It takes area and power out of release 1.0
 by the layouts alone, with the same RTL, outline, floorplan, clock gates
 and frozen bank constraint set (run records `runs/bank_r11.rst` and
@@ -50,51 +102,17 @@ Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
 `make views`. Its checks are those of its own tag: the buffer, per-level
 SLVT and power checks of 1.1 are not part of it.
 
-Release 1.2 bounds every wait at the slice's ring output (the interface
-specification, section 3.2). It is made as a change after the RTL freeze:
-one patch (`eco/ring_age.patch`) that `make ring-age-src` applies to a copy
-of the RTL and testbench, and a scripted functional ECO on the signed-off
-1.1 top (`make ring-age`), signed off under its own configuration
-`signoff/llc_slice_eco.toml` with the same locked limits, a `[frozen]` table
-on the 1.1 layout and goals of its own. The ECO keeps the routed arbiter
-gate for gate and masks each source's valid nets with its allow bit through
-one new gate, adds the 47 registers of the age rule with their logic on
-three new leaf buffers of the clock tree, and wins the setup back by
-flavour swaps of existing cells, moving none (run record
-`runs/ring_age_eco.rst`). `make signoff` now signs off the bank, the 1.1
-top and the ECO configuration, and `make targets` and `make views` take the
-ECO top. The release run from a clean clone and the tag `v1.2` are still to
-be made, so the figures below come from the working build (runs eco_r2 and
-bank_r12 of the bank), not from a release run.
-
-![Slice top after the ring age ECO, around the ring stop: the ring stop's cells in green, the 495 cells that the ECO added in red](runs/ring_age_eco_r2_zoom.png)
-
-The routed top of run eco_r2 around the ring stop, wiring left out (`make
-ring-age-picture`, which also draws the whole die,
-`runs/ring_age_eco_r2.png`). The cluster in the middle holds the age rule's
-registers, their logic and the mask gates; the scattered cells are the hold
-cells of the ECO's timing stage.
-
-| Figure | 1.1 (slice_r18) | 1.2 (eco_r2) |
-|---|---|---|
-| Whole sign-off, bank and 1.1 top | SIGNOFF PASS | SIGNOFF PASS (bank, bank_r12); 1.1 top unchanged |
-| Whole sign-off, ECO configuration | none | 29 of 30 checks pass; `levels` failed since this build had written the bank's GDS again after the bank's own run (the bank's rerun, bank_r12, passes); the second whole run was cut off before its verdict |
-| Longest wait of a slice message at the ring output (bound 41 cycles) | unbounded (169 cycles in `+test=ring_age` on the 1.1 RTL) | 22 cycles |
-| Setup at SS / hold at FF, top | +10.0 / +8.7 ps | +9.0 / +8.0 ps |
-| Flat timing, every bank context, both modes and corners | setup +9.9 ps, hold +5.5 ps | setup +8.5 ps, hold +8.0 ps, every group within budget |
-| Existing cells moved, removed | none | 0, 0 (3,736 take a faster flavour of the same footprint) |
-| Cells added | none | 495 (287 of the patch, 208 hold cells) |
-| Read hit, express channel | 34.15 GB/s, 12 cycles, 4 cycles | 34.15 GB/s, 12 cycles, 4 cycles |
-| Top cell area (limit 11,000 um2) | 9,912 um2 | 9,965 um2 |
-| Top hold buffers (limit 4,000) | 1,964 | 2,172 |
-| Top SLVT share (limit 14.8%) | 0.95% | 8.1% |
-| Slice power at TT, top's workload (limit 197.8 mW) | 195.2 mW | 195.6 mW |
-| Clock skew across both levels (limit 100 ps) | 83 ps | 85 ps |
-| Static IR drop, top (limit 2%) | 1.50% | 1.51% |
-
 To build release 1.1 or 1.0, clone the repository, check out the tag
 (`v1.1` or `v1.0`), link `build/` to an empty folder and run `make signoff`
-there, then `make views`. Each tag's checks are its own.
+there, then `make views`. Each tag's checks are its own. The tags stand on
+these commits, whose layouts were built from the release commit named
+beside them; a clone without the tags can check out the commits:
+
+| Tag | Commit | Release run on commit |
+|---|---|---|
+| `v1.0` | 0d67d63 | 61452b8 |
+| `v1.1` | 4302dd6 | 4138e5b |
+| `v1.2` | the commit that ends the records of 1.2 | 913c2e9 |
 
 ## Targets and results
 
@@ -103,6 +121,10 @@ release 1.1 (bank run bank_r11 and top run slice_r18, commit 4138e5b) beside
 that of release 1.0 (bank run bank_r10 and top run slice_r17, commit
 61452b8), each from its release run. "Targets" names the project's target
 checks (`make targets`) and "flat" its flat timing.
+
+Release 1.2 changes the top alone. Its figures stand in the table of the
+release section above and in the run record of its release run
+(`runs/release_v12.rst`); every target below holds on the 1.2 layouts too.
 
 | Target | Limit | Release 1.1 | Run, 1.1 | Release 1.0 | Run, 1.0 |
 |---|---|---|---|---|---|
@@ -156,26 +178,35 @@ take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-Closed: both levels of release 1.1 pass their whole sign-off with no item
-pending, and both pass the release bars (`signoff run --release`). Every
-target of release 1.1 is met: cell area, hold buffers and SLVT share at
-both levels, and the slice's power at TT under the top's workload 4.3%
-below release 1.0's. Flat timing across both levels meets setup and hold
-by at least 5 ps in both modes at both corners in all four bank contexts,
-and keeps every port group of every bank within the bank constraint set
-frozen at commit 9106728 (the budget record, section 7). The hand-off views
-of both levels are built by `make views`, and each hand-off SDC reads back
-in a fresh timer session with no unmatched object and sign-off's slack. No
-locked limit was found to misstate the requirements, so none is pending.
+Closed: release 1.2 bounds the wait at the ring output by a functional ECO
+on the 1.1 top. The bank, the 1.1 top and the ECO configuration each pass
+their whole sign-off with no item pending, `[frozen]` and the ECO's goals
+included (no existing cell moved), and all three pass the release bars
+(`signoff run --release`). Every target of
+release 1.2 is met, and those of 1.1 still hold on the 1.2 layouts: cell
+area, hold buffers and SLVT share at both levels, and the slice's power at
+TT under the top's workload (195.6 mW of 197.8). Flat timing across both
+levels meets setup by 8.5 ps and hold by 8.0 ps in both modes at both
+corners in all four bank contexts, and keeps every port group of every
+bank within the bank constraint set frozen at commit 9106728 (the budget
+record, section 8). The hand-off views of both levels, with the ECO top,
+are built by `make views`, and each hand-off SDC reads back in a fresh
+timer session. No locked limit was found to misstate the requirements, so
+none is pending.
 
 Open: the known weaknesses listed in the specification, section 12 (zero
-credit margin at the read-hit rate, no age limit at the ring output), and
-the top's mutant survivors that no test reaches, explained in the testbench
-description. The slice's power and IR drop are estimates, since the SRAMs
-have no power model of their own. The slice's flat hold (+5.5 ps, func FF)
-and the bank's IR drop (0.97% of its 1%) keep little in hand.
+credit margin at the read-hit rate; the 1.2 wait bound holds only while a
+second slot of the class returns within each hold), and survivor 95 of the
+top's mutants, explained in the testbench description. The ring model's
+proofs of the 1.2 rule, of the uncapped hold and of three mutants time out
+at 300 s and stand as misses (run record of the ring model), so the bound
+rests on the testbench's runs. The slice's power and IR drop are estimates,
+since the SRAMs have no power model of their own. The bank's IR drop
+(0.97% of its 1%) keeps little in hand (cause and fix in
+`runs/bank_ir_v11.rst`).
 
-The RTL is frozen at commit fa745b7 (the specification, section 13).
+The RTL is frozen at commit fa745b7 (the specification, section 13); the
+ring age patch under `eco/` is the one change after the freeze.
 
 ## Building and checking
 
