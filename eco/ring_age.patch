@@ -52,7 +52,7 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
    logic [1:0]         out_credit_q;
    logic               rsp_pass_ok;
    logic               rsp_inject_ok;
-@@ -95,6 +106,33 @@
+@@ -95,6 +106,34 @@
    logic [FLIT_W-1:0]  out_flit_q;
    logic [FLIT_W-1:0]  out_flit_next;
  
@@ -66,6 +66,7 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
 +  logic [SOURCES-1:0] older_next [SOURCES];
 +  logic [SOURCES-1:0] eligible_next;
 +  logic [SOURCES-1:0] oldest_next;
++  logic               req_head_ahead_next;
 +
 +  logic               rsp_blocked;
 +  logic               req_blocked;
@@ -86,7 +87,7 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
    // Nothing leaves the buffers while the core is in reset or initialising
    assign active = ~rst & init_done;
  
-@@ -205,12 +243,16 @@
+@@ -205,12 +244,16 @@
    assign req_inject_ok = (req_credits_q >= 3'd2);
  
    // Output arbiter
@@ -109,7 +110,7 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
  
    assign source_last[SRC_RSP_PASS]  = rsp_head_flit[HDR_LAST_BIT];
    assign source_last[SRC_LINE]      = line_flit[HDR_LAST_BIT];
-@@ -284,8 +326,164 @@
+@@ -284,8 +327,172 @@
        rsp_credits_q <= 3'(RSP_SLOTS);
        req_credits_q <= 3'(REQ_SLOTS);
      end else begin
@@ -191,9 +192,17 @@ diff -ruN a/rtl/llc_ring_stop.sv b/rtl/llc_ring_stop.sv
 +  assign eligible_next[SRC_RSP_PASS]  = 1'b0;
 +  assign eligible_next[SRC_LINE]      = aged_next[SRC_LINE] & (rsp_credits_next >= 3'd2);
 +  assign eligible_next[SRC_MSG_RSP]   = aged_next[SRC_MSG_RSP] & (rsp_credits_next >= 3'd2);
-+  assign eligible_next[SRC_REQ_PASS]  = aged_next[SRC_REQ_PASS] & (req_credits_next != 3'd0);
++  assign eligible_next[SRC_REQ_PASS]  = aged_next[SRC_REQ_PASS] & (req_credits_next != 3'd0)
++                                      & (~req_holding_next | req_head_ahead_next);
 +  assign eligible_next[SRC_WRITEBACK] = aged_next[SRC_WRITEBACK] & (req_credits_next >= 3'd2);
 +  assign eligible_next[SRC_MSG_REQ]   = aged_next[SRC_MSG_REQ] & (req_credits_next >= 3'd2);
++
++  // While the request hold is active, every aged local request lacks its
++  // second slot, and the request pass-through head is eligible only if it
++  // ranks ahead of each of them in the age order, so that no source outside
++  // a held message's L takes the slot kept for it.
++  assign req_head_ahead_next = (~aged_next[SRC_WRITEBACK] | older_next[SRC_REQ_PASS][SRC_WRITEBACK])
++                             & (~aged_next[SRC_MSG_REQ]   | older_next[SRC_REQ_PASS][SRC_MSG_REQ]);
 +
 +  always_comb begin
 +    for (int s = 0; s < SOURCES; s++) begin
