@@ -133,8 +133,10 @@ SLICE_AGE_FINAL = $(addprefix $(SLICE_AGE)/,6_final.odb 6_final.def 6_final.v 6_
 AGE_PADDING     = 2
 # Calls of the router, each going on from the wires of the last
 AGE_ROUTE_CALLS = 8
-# New registers on each new leaf buffer of the clock tree
+# New registers on each new leaf buffer of the clock tree, and the reach
+# in um from their centre to the branch that takes the buffer
 AGE_CLOCK_GROUP = 16
+AGE_CLOCK_REACH = 60
 # Setup slack that the swaps aim for on the project's extraction (the 1.1
 # layout reads up to 16 ps less on the bank input budgets than sign-off
 # does, and those ends are left to the budgets), and hold slack for the
@@ -142,8 +144,21 @@ AGE_CLOCK_GROUP = 16
 AGE_SETUP_MARGIN = 10
 AGE_HOLD_MARGIN  = 6
 
-build/llc_slice/keys/ring_age_patch.key: FORCE $(SLICE_ECO_FINAL) $(AGE_WORK)/patch.tcl
-	$(call stage_key,$(SLICE_ECO)/6_final.odb $(AGE_WORK)/patch.tcl $(llc_slice_RESULTS)/scan_chains_tree.txt flow/scripts/eco_ring_age.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_CLOCK_GROUP))
+# Endpoint slacks of the signed-off 1.1 top on the project's extraction,
+# against which the timing stage tells the paths that the ECO slowed
+AGE_SLACK_LIMIT = 40
+AGE_SLACKS_V11  = $(AGE_WORK)/slacks_v11.txt
+
+$(AGE_SLACKS_V11): $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef flow/scripts/eco_endpoint_slacks.tcl
+	@mkdir -p $(@D)
+	$(call orfs,llc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_endpoint_slacks.tcl \
+	  RUN_LOG_NAME_STEM=eco_endpoint_slacks ECO_SPEF=$(CURDIR)/$(SLICE_ECO)/6_final_rc.spef \
+	  ECO_SLACKS_FILE=$(CURDIR)/$@.new ECO_SLACK_LIMIT=$(AGE_SLACK_LIMIT) > $(AGE_WORK)/slacks_v11.log 2>&1 \
+	  || { tail -20 $(AGE_WORK)/slacks_v11.log; exit 1; }
+	mv $@.new $@
+
+build/llc_slice/keys/ring_age_patch.key: FORCE $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef $(AGE_WORK)/patch.tcl
+	$(call stage_key,$(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final_rc.spef $(AGE_WORK)/patch.tcl $(llc_slice_RESULTS)/scan_chains_tree.txt flow/scripts/eco_ring_age.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_CLOCK_GROUP) $(AGE_CLOCK_REACH) $(AGE_SETUP_MARGIN) $(AGE_HOLD_MARGIN))
 
 $(SLICE_AGE_PATCH_FINAL) &: build/llc_slice/keys/ring_age_patch.key
 	rm -rf $(SLICE_AGE_PATCH)
@@ -153,7 +168,8 @@ $(SLICE_AGE_PATCH_FINAL) &: build/llc_slice/keys/ring_age_patch.key
 	cp $(SLICE_ECO)/5_route.sdc $(SLICE_AGE_PATCH)/
 	$(call orfs,llc_slice) FLOW_VARIANT=ring_age_patch run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ring_age.tcl \
 	  RUN_LOG_NAME_STEM=ring_age_patch ECO_PATCH_TCL=$(CURDIR)/$(AGE_WORK)/patch.tcl ECO_PADDING=$(AGE_PADDING) \
-	  ECO_ROUTE_CALLS=$(AGE_ROUTE_CALLS) ECO_CLOCK_GROUP=$(AGE_CLOCK_GROUP) \
+	  ECO_ROUTE_CALLS=$(AGE_ROUTE_CALLS) ECO_CLOCK_GROUP=$(AGE_CLOCK_GROUP) ECO_CLOCK_REACH=$(AGE_CLOCK_REACH) \
+	  ECO_SPEF_V11=$(CURDIR)/$(SLICE_ECO)/6_final_rc.spef ECO_SETUP_MARGIN=$(AGE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(AGE_HOLD_MARGIN) \
 	  ECO_CHAINS_IN=$(CURDIR)/$(llc_slice_RESULTS)/scan_chains_tree.txt
 	$(call orfs,llc_slice) FLOW_VARIANT=ring_age_patch do-6_final.sdc do-6_report
 
@@ -162,8 +178,8 @@ $(SLICE_AGE_PATCH)/6_final_rc.spef: $(SLICE_AGE_PATCH)/6_final.def flow/scripts/
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/extract_spef.tcl \
 	  > build/llc_slice/extract_spef_ring_age_patch.log 2>&1 || { tail -5 build/llc_slice/extract_spef_ring_age_patch.log; exit 1; }
 
-build/llc_slice/keys/ring_age.key: FORCE $(SLICE_AGE_PATCH_FINAL) $(SLICE_AGE_PATCH)/6_final_rc.spef
-	$(call stage_key,$(SLICE_AGE_PATCH)/6_final.odb $(SLICE_AGE_PATCH)/6_final_rc.spef flow/scripts/eco_ring_age_timing.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_SETUP_MARGIN) $(AGE_HOLD_MARGIN))
+build/llc_slice/keys/ring_age.key: FORCE $(SLICE_AGE_PATCH_FINAL) $(SLICE_AGE_PATCH)/6_final_rc.spef $(AGE_SLACKS_V11)
+	$(call stage_key,$(SLICE_AGE_PATCH)/6_final.odb $(SLICE_AGE_PATCH)/6_final_rc.spef $(AGE_SLACKS_V11) flow/scripts/eco_ring_age_timing.tcl flow/scripts/llc_slice_bank_budgets.tcl flow/llc_slice/config.mk tools/tools.mk $(PNR_SETTINGS),$(ORFS_SETTINGS) $(AGE_PADDING) $(AGE_ROUTE_CALLS) $(AGE_SETUP_MARGIN) $(AGE_HOLD_MARGIN))
 
 $(SLICE_AGE_FINAL) &: build/llc_slice/keys/ring_age.key
 	rm -rf $(SLICE_AGE)
@@ -175,6 +191,7 @@ $(SLICE_AGE_FINAL) &: build/llc_slice/keys/ring_age.key
 	$(call orfs,llc_slice) FLOW_VARIANT=ring_age run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ring_age_timing.tcl \
 	  RUN_LOG_NAME_STEM=ring_age_timing ECO_SPEF=$(CURDIR)/$(SLICE_AGE_PATCH)/6_final_rc.spef \
 	  ECO_SETUP_MARGIN=$(AGE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(AGE_HOLD_MARGIN) ECO_PADDING=$(AGE_PADDING) \
+	  ECO_SLACKS_V11=$(CURDIR)/$(AGE_SLACKS_V11) \
 	  ECO_ROUTE_CALLS=$(AGE_ROUTE_CALLS)
 	$(call orfs,llc_slice) FLOW_VARIANT=ring_age do-6_final.sdc do-6_report do-gds
 

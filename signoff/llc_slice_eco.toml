@@ -32,10 +32,10 @@ plusargs = [
 
 # The ECO starts from the signed-off 1.1 top after its threshold recovery.
 # The age rule's registers are new clock sinks on three new leaf buffers of
-# the tree, siblings of existing leaf buffers; every other new cell (mask
-# gates, taps, the registers' logic, hold cells) has the ECO's prefix.
-# Existing cells keep their places; some take a faster flavour of the same
-# footprint. No cell is removed.
+# the tree, each on a branch whose registers have slack for its load; every
+# other new cell (mask gates, taps, the registers' logic, hold cells) has
+# the ECO's prefix. Existing cells keep their places; some take a faster
+# flavour of the same footprint. No cell is removed.
 [frozen]
 start  = "build/llc_slice/results/asap7/llc_slice/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -46,25 +46,24 @@ except = [
 reason = "a functional ECO adds the age rule's 47 registers with their logic and three new leaf buffers of the clock tree that clock only them; every existing cell, pin and clock tree cell keeps its place"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
 
-# No existing cell moves and none is removed. The ECO's lists give 287
-# cells of the patch (47 registers, 18 mask gates, 21 taps, 3 leaf
-# buffers, 198 cells of the registers' logic) and 208 hold cells, 495 in
-# all; the allowance of 25 covers a change of the hold repair. The patch
-# and the hold cells route 741 nets; the router moves neighbouring wires
-# where it makes room in the crowded arbiter (706 more for the 546 nets of
-# run eco_r1), and the allowance is 900. The timing stage's flavour swaps
-# (3,736 cells, same footprint) count as resized cells; the allowance is
-# 64.
+# No existing cell moves and none is removed. The ECO's lists give 272
+# cells of the patch (47 registers, 18 mask gates, the taps and the
+# registers' logic, 204 cells, and 3 leaf buffers) and 125 hold cells, 397
+# in all; the allowance of 25 covers a change of the hold repair. The patch
+# and the hold cells route 565 nets, and the allowance of 900 for wires
+# that the router moves beside them is that of release 1.2. The timing
+# stage changes the flavour of 735 cells (same footprint), which count as
+# resized; the allowance of 65 covers a change in the order of its swaps.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 520
+max    = 422
 
 [[goal]]
 figure = "cells_removed"
@@ -72,14 +71,12 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1641
+max    = 1465
 
 [[goal]]
 figure = "cells_resized"
-max    = 3800
+max    = 800
 
-# Longest wait of a slice message at the ring output, within the bound of
-# the interface specification (section 3.2)
 [[goal]]
 figure = "bench_ring_wait_max"
 max    = 41

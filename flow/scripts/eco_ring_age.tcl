@@ -15,6 +15,54 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set touched [dict create]
 
+# ----------------------------------------------------------------------------
+# Clock branches with slack, read before the edits
+# ----------------------------------------------------------------------------
+
+# A new leaf buffer loads its parent and makes every register below that
+# parent a little later, which costs setup on the paths that they launch
+# and hold on the paths that they capture. Each ungated branch of clk that
+# drives leaf buffers is rated by the least of those slacks, less the
+# margins, on the signed-off top's extraction.
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF_V11)
+
+set branch_slack [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk [$net getName]]} continue
+  set setup 1e30
+  set hold  1e30
+  set leaves 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || ![string match BUF* [[[$term getInst] getMaster] getName]]} continue
+    foreach out [[$term getInst] getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      incr leaves
+      foreach sink [[$out getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set cell [get_cells -quiet [[$sink getInst] getName]]
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $setup} {
+            set setup $slack
+          }
+        }
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $hold} {
+            set hold $slack
+          }
+        }
+      }
+    }
+  }
+  if {$leaves} {
+    dict set branch_slack [$net getName] \
+      [expr {min($setup - $::env(ECO_SETUP_MARGIN), $hold - $::env(ECO_HOLD_MARGIN))}]
+  }
+}
+puts "eco: [dict size $branch_slack] clock branches rated"
+
 proc touch {net} {
   if {$net ne "NULL" && $net ne ""} {
     dict set ::touched [$net getName] $net
@@ -147,19 +195,11 @@ foreach inst $eco_insts {
 # Clock, scan enable and scan chains
 # ----------------------------------------------------------------------------
 
-# Each new register or clock gate takes the clock leaf of the nearest
-# ungated register and the scan enable of the nearest scan flop; a new
-# clock gate's test enable joins scan_en as the floorplan step does for the
-# others.
-set leaf_flops {}
+# Each new register takes the scan enable of the nearest scan flop.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $eco_insts $inst] >= 0} continue
   lappend scan_flops $inst
-  set clock [[$inst findITerm CLK] getNet]
-  if {$clock ne "NULL" && [string match clknet_leaf_* [$clock getName]]} {
-    lappend leaf_flops $inst
-  }
 }
 
 proc nearest {inst candidates} {
@@ -177,10 +217,12 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# New registers are clocked by new leaf buffers, siblings of the leaf
-# buffer of the nearest register: the existing leaves keep their load and
-# the new registers arrive with their neighbours. A group holds registers
-# in order of x, as many as ECO_CLOCK_GROUP.
+# New registers are clocked by new leaf buffers, as many registers to a
+# buffer as ECO_CLOCK_GROUP, in order of x. Each buffer hangs on the branch
+# within ECO_CLOCK_REACH of its registers that has most slack left, one
+# buffer to a branch, and copies the master of a leaf buffer on it: the
+# existing leaves keep their load, and the registers below that branch can
+# lose the few picoseconds that the new load costs.
 set clocked {}
 foreach special $specials {
   lassign $special inst pin what
@@ -190,6 +232,7 @@ foreach special $specials {
 }
 set clocked [lmap item [lsort -real -index 0 $clocked] {lindex $item 1}]
 set clock_net [dict create]
+set used_branches [dict create]
 set group_index 0
 for {set first 0} {$first < [llength $clocked]} {incr first $::env(ECO_CLOCK_GROUP)} {
   set group [lrange $clocked $first [expr {$first + $::env(ECO_CLOCK_GROUP) - 1}]]
@@ -202,14 +245,33 @@ for {set first 0} {$first < [llength $clocked]} {incr first $::env(ECO_CLOCK_GRO
   }
   set x [expr {int($sum_x / [llength $group])}]
   set y [expr {int($sum_y / [llength $group])}]
-  set leaf_net [[[nearest [lindex $group 0] $leaf_flops] findITerm CLK] getNet]
-  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
   set parent ""
-  foreach term [$leaf_buffer getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      set parent [$term getNet]
+  set best_slack -1e30
+  foreach name [dict keys $branch_slack] {
+    if {[dict exists $used_branches $name]} continue
+    set candidate [$block findNet $name]
+    set sibling ""
+    set distance 1e30
+    foreach term [$candidate getITerms] {
+      if {![$term isInputSignal] || ![string match BUF* [[[$term getInst] getMaster] getName]]} continue
+      set box [[$term getInst] getBBox]
+      set reach [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$reach < $distance} {
+        set distance $reach
+        set sibling [$term getInst]
+      }
+    }
+    if {$distance > $::env(ECO_CLOCK_REACH) * 1000} continue
+    if {[dict get $branch_slack $name] > $best_slack} {
+      set best_slack [dict get $branch_slack $name]
+      set parent $candidate
+      set leaf_buffer $sibling
     }
   }
+  if {$parent eq ""} {
+    error "eco: no clock branch within $::env(ECO_CLOCK_REACH) um of the new registers"
+  }
+  dict set used_branches [$parent getName] 1
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "ring_age_eco_clkbuf_$group_index"]
   set net [odb::dbNet_create $block "ring_age_eco_clknet_$group_index"]
   $net setSigType CLOCK
@@ -227,7 +289,8 @@ for {set first 0} {$first < [llength $clocked]} {incr first $::env(ECO_CLOCK_GRO
   foreach inst $group {
     dict set clock_net [$inst getName] $net
   }
-  puts "eco: [llength $group] registers on ring_age_eco_clkbuf_$group_index ([[$leaf_buffer getMaster] getName]), a sibling of [$leaf_buffer getName]"
+  puts [format "eco: %d registers on ring_age_eco_clkbuf_%d (%s) on branch %s, %.1f ps left, beside %s" \
+    [llength $group] $group_index [[$leaf_buffer getMaster] getName] [$parent getName] $best_slack [$leaf_buffer getName]]
   incr group_index
 }
 
