@@ -9,24 +9,37 @@ build=${1:-build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_LIMIT:-300}
 here=$(cd "$(dirname "$0")" && pwd)
-mkdir -p "$build"
 failed=0
 passed=0
 
-# run NAME MODEL EXPECT SED [RUMUR OPTIONS]
-# EXPECT is pass or fail. A mutant must stop on an error trace, a time-out
-# or a build failure never counts as the expected result.
+# tools
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL model: $tool not found, no model was checked"
+    [ "$tool" = rumur ] && echo "  install it with: apt-get install rumur"
+    exit 1
+  fi
+done
+mkdir -p "$build"
+
+# run NAME MODEL EXPECT EDIT [RUMUR OPTIONS]
+# EXPECT is pass, fail, or fail:TEXT where TEXT must be in the error found.
+# A mutant must stop on an error trace or a failed liveness property. A
+# time-out or a build failure never counts as the expected result.
 run() {
-  local name=$1 model=$2 expect=$3 edit=$4
+  local name=$1 model=$2 expect=${3%%:*} reason= edit=$4
+  [ "$3" != "$expect" ] && reason=${3#*:}
   shift 4
   local src=$build/$name.m log=$build/$name.log
   sed -e "$edit" "$here/$model" > "$src"
   if [ -n "$edit" ] && cmp -s "$src" "$here/$model"; then
-    echo "FAIL $name: mutant edit did not apply"
+    echo "FAIL $name: edit did not apply"
     failed=$((failed + 1)); return
   fi
-  if ! rumur --threads "$threads" "$@" "$src" -o "$build/$name.c" > "$build/$name.rumur.log" 2>&1 ||
-     ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
+  if ! rumur --threads "$threads" --pack-state off "$@" "$src" -o "$build/$name.c" \
+         > "$build/$name.rumur.log" 2>&1 ||
+     ! cc -O3 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
+         > "$build/$name.cc.log" 2>&1; then
     echo "FAIL $name: verifier did not build"
     failed=$((failed + 1)); return
   fi
@@ -39,16 +52,21 @@ run() {
     echo "FAIL $name: ran past ${limit} s"
     failed=$((failed + 1)); return
   fi
+  local why=
+  if grep -q 'error trace for' "$log"; then
+    why=$(grep -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+  elif grep -q 'liveness property .* violated' "$log"; then
+    why=$(grep -o 'liveness property .* violated' "$log" | head -1)
+  fi
   if [ "$expect" = pass ] && [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then
     echo "PASS $name: $states, ${took} s"
     passed=$((passed + 1))
-  elif [ "$expect" = fail ] && [ "$rc" -eq 1 ] && grep -q 'error trace' "$log"; then
-    local why
-    why=$(grep -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+  elif [ "$expect" = fail ] && [ "$rc" -eq 1 ] && [ -n "$why" ] &&
+       { [ -z "$reason" ] || [[ "$why" == *"$reason"* ]]; }; then
     echo "PASS $name: caught ($why), $states, ${took} s"
     passed=$((passed + 1))
   else
-    echo "FAIL $name: expected $expect, exit $rc, see $log"
+    echo "FAIL $name: expected $3, exit $rc${why:+ ($why)}, see $log"
     failed=$((failed + 1))
   fi
 }
@@ -60,16 +78,25 @@ run protocol_victim_free    llc_protocol.m fail 's/^  VICTIM_BUSY     : true;/  
 run protocol_getm_group     llc_protocol.m fail 's/^  GETM_FAST_GROUP : false;/  GETM_FAST_GROUP : true;/'
 
 # ring credits, every stop in any order
-run ring_any_order          llc_ring.m     pass 's/^  SLICE_STOP   : true;/  SLICE_STOP   : false;/'   --deadlock-detection stuck
-run ring_one_slot           llc_ring.m     fail 's/^  SLICE_STOP   : true;/  SLICE_STOP   : false;/; s/^  INJECT_SLOTS : 2;/  INJECT_SLOTS : 1;/'   --deadlock-detection stuck
+plain='s/^  SLICE_STOP   : true;/  SLICE_STOP   : false;/'
+run ring_any_order          llc_ring.m     pass "$plain"                                            --deadlock-detection stuck
+run ring_one_slot           llc_ring.m     fail "$plain; s/^  INJECT_SLOTS : 2;/  INJECT_SLOTS : 1;/" --deadlock-detection stuck
 
-# slice stop output order
-run ring                    llc_ring.m     pass ''                                                     --deadlock-detection stuck
-run ring_order_v11          llc_ring.m     fail 's/^  AGE_RULE     : true;/  AGE_RULE     : false;/'   --deadlock-detection stuck
-run ring_hold_uncapped      llc_ring.m     fail 's/^  HOLD_CAP     : true;/  HOLD_CAP     : false;/'   --deadlock-detection stuck
-run ring_hold_kept          llc_ring.m     fail 's/^  HOLD_CLEAR   : true;/  HOLD_CLEAR   : false;/'   --deadlock-detection stuck
-run ring_count_kept         llc_ring.m     fail 's/^  COUNT_CLEAR  : true;/  COUNT_CLEAR  : false;/'  --deadlock-detection stuck
-run ring_hold_long          llc_ring.m     fail 's/^  AGE_HOLD     : 1;/  AGE_HOLD     : 2;/'         --deadlock-detection stuck
+# slice stop on the open ring: rule, order and bound
+bound='watched message past its bound'
+run ring_open               llc_ring.m     pass ''                                                                --deadlock-detection off
+run ring_order_v11          llc_ring.m     "fail:$bound" 's/^  RELEASE      : 13;/  RELEASE      : 11;/'       --deadlock-detection off
+run ring_rule_v12           llc_ring.m     "fail:$bound" 's/^  RELEASE      : 13;/  RELEASE      : 12;/'       --deadlock-detection off
+run ring_bound_v12          llc_ring.m     "fail:$bound" 's/^  STRETCH_LOCK : 2;/  STRETCH_LOCK : 0;/; s/^  HEAD_COUNTED : true;/  HEAD_COUNTED : false;/' --deadlock-detection off
+run ring_hold_kept          llc_ring.m     fail          's/^  HOLD_CLEAR   : true;/  HOLD_CLEAR   : false;/'    --deadlock-detection off
+run ring_count_kept         llc_ring.m     fail          's/^  COUNT_CLEAR  : true;/  COUNT_CLEAR  : false;/'   --deadlock-detection off
+run ring_hold_long          llc_ring.m     "fail:held head released once the hold has run" \
+                                                         's/^  ARBITER_HOLD : AGE_HOLD;/  ARBITER_HOLD : AGE_HOLD + 1;/' --deadlock-detection off
+
+# slice stop on the closed ring: deadlock
+closed='s/^  OPEN_RING    : true;/  OPEN_RING    : false;/'
+run ring_closed             llc_ring.m     pass               "$closed"                                        --deadlock-detection off
+run ring_hold_uncapped      llc_ring.m     "fail:liveness"    "$closed; s/^  HOLD_CAP     : true;/  HOLD_CAP     : false;/" --deadlock-detection off
 
 # tag pipeline
 run pipeline                llc_pipeline.m pass ''
