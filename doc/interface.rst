@@ -153,9 +153,10 @@ responses, line data and one-flit responses take turns, and within its own
 requests, ``MemWr`` and one-flit requests take turns. Messages of one class
 that pass through leave in the order in which they arrived.
 
-Release 1.2 of the ring stop limits the wait at its output. Release 1.1 had
-no age limit, so a pass-through or response stream could hold the slice's
-own messages back without limit. Five sources are counted: line data,
+The ring stop limits the wait at its output (release 1.2, with the hold
+rule changed in release 1.3). Release 1.1 had no age limit, so a
+pass-through or response stream could hold the slice's own messages back
+without limit. Five sources are counted: line data,
 one-flit responses, ``MemWr``, one-flit requests and the request
 pass-through head. The response pass-through head is not counted. The
 constants are given in the following table.
@@ -186,9 +187,11 @@ aged and older. With no eligible aged source, the order of release 1.1
 applies.
 
 An aged local message that lacks its second slot holds the pass-through
-head of its class. While the hold is active the pass-through head is not
-granted, unless it is itself the oldest eligible aged source of its class,
-so the slot that returns next is kept for the local message. The hold of a
+head of its class. While the hold is active the pass-through head is
+granted only if it ranks ahead, in the order of aged sources, of every aged
+local message of its class that lacks its second slot, so the slot that
+returns next is kept for the oldest of them. The response pass-through head
+is not counted and ranks behind every aged source. The hold of a
 class counts the cycles in which it is active, locked cycles included, and
 ends after ``RING_AGE_HOLD`` of them. Its count is cleared when the
 pass-through head of the class or an aged local message of the class is
@@ -200,19 +203,43 @@ rule above.
 
 A slice message, or the request pass-through head, waits at most
 
-   ``RING_AGE_LIMIT`` + 2 + *L* + ``RING_AGE_HOLD`` x *n*
+   ``RING_AGE_LIMIT`` + 2 + *L* + (``RING_AGE_HOLD`` + 2) x *n*
 
 cycles from the first cycle in which it is valid at the output to the cycle
 in which its first flit is granted. Its first flit is on ``ring_out`` one
-cycle later. The 2 cycles cover the rest of a three-flit message in
-progress. *L* is the sum of the lengths of the messages that became aged
-before it or rank ahead of it in the same cycle, at most 2 + 1 + 3 + 3 = 9
-flits. *n* is the number of aged local messages of its class served before
-it, itself included, at most 2. With the constants above the bound is
-16 + 2 + 9 + 14 = 41 cycles. It holds only if a second slot of the class
-returns within each hold. If none returns, the local message waits and the
-pass-through head goes once the hold ends. The two-slot rule then keeps the
-ring free of deadlock, as without the age limit. Pass-through traffic loses
+cycle later. *L* is the sum of the lengths of the messages that rank ahead
+of it when it ages, and *n* is one more than the number of those that are
+of its class. The bound holds while no hold of its class runs out, that
+is, while the second slot returns within each hold, and, for the request
+head, while a slot returns within ``RING_AGE_HOLD`` cycles whenever none is
+free. A hold that a grant clears counts again from zero.
+
+The bound follows from the rule at any value of the constants. The message
+is aged ``RING_AGE_LIMIT`` cycles after it became valid. In each later
+cycle in which it is not granted, one of the following holds.
+
+* The link carries the rest of a message granted before it aged, at most 2
+  cycles.
+* A message that ranks ahead of it is granted a flit, at most *L* cycles,
+  since a source that is granted drops out of the order and its next
+  message ranks behind.
+* It is not eligible: it lacks its slots, or it is the request head and an
+  aged local request that ranks ahead lacks its second slot. While no hold
+  runs out, each such stretch lasts at most ``RING_AGE_HOLD`` cycles, and
+  during it the hold keeps every message of its class that ranks behind
+  from taking a slot. A message of the other class granted in the
+  stretch's last cycle can hold the link for at most 2 more cycles.
+* It is eligible and the link is free, which cannot happen, since the
+  oldest eligible aged source is granted.
+
+A new stretch starts only when a message of its class that ranks ahead
+takes a slot, so there are at most *n* of them. *L* is at most
+2 + 1 + 3 + 3 = 9 flits, and *n* at most 3 for a request and 2 for a
+response, so with the constants above no message waits more than
+16 + 2 + 9 + 9 x 3 = 54 cycles. If the slots do not return, the local
+message waits and the pass-through head goes once the hold ends. The
+two-slot rule then keeps the ring free of deadlock, as without the age
+limit. Pass-through traffic loses
 at most one message for each aged local message. With no pass-through
 traffic, as under the read-hit workload, no count reaches the limit, so
 the read-hit rate and latency are those of release 1.1. The ring therefore delivers the messages of one class from one

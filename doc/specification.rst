@@ -1003,15 +1003,15 @@ revision, with the fix that was considered.
                                   decided (section 5). One passing response        response buffer.
                                   delays the next line, so the 34 GB/s figure
                                   holds only with no other traffic on the link.
-   wait bound of release 1.2      The wait bound of an aged local message holds    A hold without a cap, which lasts until the
-                                  only while a second slot of its class returns    second slot returns. Its freedom from
-                                  within each hold. Downstream congestion that     deadlock is not shown.
-                                  returns one slot at a time lets one
-                                  pass-through message go after every hold, and
-                                  the local message waits without limit.
+   proviso of the wait bound      The wait bound of an aged message holds only     A hold without a cap, which lasts until the
+                                  while the slots that it needs return within      second slot returns. The ring model shows
+                                  each hold. Downstream congestion that returns    that it deadlocks a closed ring.
+                                  one slot at a time lets one pass-through
+                                  message go after every hold, and the local
+                                  message waits without limit.
    ============================== ================================================ =============================================
 
-The following table lists the weaknesses of earlier releases that have
+The following tables list the weaknesses of earlier releases that have
 been fixed.
 
 .. table:: Fixed weaknesses
@@ -1029,6 +1029,23 @@ been fixed.
                                   returning credit.                                interface specification, section 3.2).
    ============================== ================================================ =============================================
 
+.. table:: Fixed weaknesses of release 1.2
+
+   ============================== ================================================ =============================================
+   Weakness                       Effect in release 1.2                            Fix
+   ============================== ================================================ =============================================
+   per-message bound missed       While the hold of a class was active, the        Release 1.3 grants the held head only if it
+                                  pass-through head went whenever it was the       ranks ahead of every aged local message of
+                                  oldest eligible aged source. A head that aged    its class that lacks its second slot, so no
+                                  after an aged ``MemWr`` lacking its second       message outside *L* takes the slot kept for
+                                  slot took the one slot that returned and         an older one (the interface specification,
+                                  restarted the hold. With the downstream          section 3.2). The ring model checks the rule
+                                  request slots taken, the ``MemWr`` waited 27     at every grant and the bound of every
+                                  cycles against its own bound of 25, with the     message, and the testbench's ``ring_age``
+                                  proviso met. The bench's check against 41        run replays the case above.
+                                  cycles and the ring model passed it.
+   ============================== ================================================ =============================================
+
 13 RTL freeze
 =============
 
@@ -1039,9 +1056,12 @@ de314fd, which changes no read without its plusarg. A later change of the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit, and the landing checks run coverage from the freeze on.
 
-The age limit at the ring output of release 1.2 is the one change after
-the freeze. Its reason is the weakness of section 12, a pass-through or
+The age limit at the ring output is the one change after the freeze. Its
+reason in release 1.2 was the weakness of section 12, a pass-through or
 response stream that could hold the slice's own messages back without
-limit. The change is kept as a patch under ``eco/``, and make applies it
-to a copy of the RTL and the testbench, so the committed ``rtl/`` and
-``tb/`` remain those of release 1.1.
+limit, and in release 1.3 the per-message bound that the 1.2 rule missed.
+The change is kept as one patch under ``eco/``, and make applies it to a
+copy of the RTL and the testbench, so the committed ``rtl/`` and ``tb/``
+remain those of release 1.1. The patch of release 1.3 differs from that of
+release 1.2 in one term of the request pass-through head's eligibility and
+in the testbench.
