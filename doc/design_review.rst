@@ -13,8 +13,9 @@ that covers it. R1 to R14 come from the first review, S1 to S6 from a second
 reading of the revised plan, M1 and M2 from the model checking of the
 protocol and the pipeline, T1 to T16 from a review of the revised plan
 against the design as built and measured, and P1 to P5 from a review of the
-plan of release 1.1 against the requirements, and E1 to E8 from a review of
-the plan of release 1.2 (the ring age rule). A bench case to add is a directed testbench case that the
+plan of release 1.1 against the requirements, E1 to E8 from a review of
+the plan of release 1.2 (the ring age rule), and G1 to G5 from a review of
+the plan of release 1.3 (the ring age rule proven, and its ECO redone). A bench case to add is a directed testbench case that the
 finding needs and the testbench does not have yet.
 
 .. table:: Review findings
@@ -246,5 +247,31 @@ finding needs and the testbench does not have yet.
    E8   Limits from the patch's synthesized size do    minor    The bounds on cells added and nets rerouted come the goals of the ECO sign-off
         not measure the ECO.                                    from the ECO script's own lists plus a stated    configuration
                                                                 allowance.
+   G1   No slice run of the ring model could report a  serious  Deadlock runs use a closed ring of three stops   ``make model``
+        deadlock: the slice's output cycle was enabled          with the request class alone and two slots a     (``ring_hold_uncapped`` fails
+        in every state, and a credit that can always            buffer, checked by a liveness property that the  by liveness, ``ring_closed``
+        return hid the deadlock of the uncapped hold.           ring drains. Slots freed in any cycle are left   passes)
+                                                                to the open ring of the bound runs.
+   G2   The longer-hold mutant raised a constant that  serious  The arbiter's cap is a constant of its own, and  ``make model``
+        the checker reads too, so it was a legal                the mutant raises it alone against an invariant  (``ring_hold_long``), the
+        variant and could not fail.                             that a held head is released once the checker's  bench's exact-hold cases
+                                                                hold has run.
+   G3   The 1.2 rule misses its per-message bound: an  serious  Release 1.3 grants a held head only if it ranks  ``+test=ring_age`` phase
+        aged ``MemWr`` lacking its second slot waits            ahead of every aged local message of its class   ``age_order_case`` (fails on
+        27 cycles against 25 when a head that aged              lacking its second slot. The bench and the model 1.2, passes on 1.3), the
+        later takes the one returned slot.                      check the rule at every grant and every wait     model's rule and bound runs
+                                                                against its own bound. The bound's derivation    (``ring_rule_v12`` and
+                                                                needed the head ranked ahead and a lock after    ``ring_bound_v12`` fail,
+                                                                each stretch, so it reads LIMIT + 2 + L +        ``ring_open`` passes)
+                                                                (HOLD + 2) x n (interface, section 3.2).
+   G4   The ECO's targets were set before the cause of minor    The timing stage groups the endpoints under zero the ECO run record of release
+        its setup loss was known.                               by cause before any swap, the new leaf buffers   1.3 and the goals of the ECO
+                                                                hang on branches with slack, and only cells of   sign-off configuration
+                                                                failing paths change flavour, with a recovery
+                                                                pass. Resized cells 735 and top SLVT 2.2%
+                                                                against targets of 1,800 and 4.0%.
+   G5   "Became aged before" cannot be built from the  minor    The rule reads "ranks ahead of in the age        the model's rule check in
+        age order register, which cannot tell a tie             order", as *L* is defined.                       ``ring_open``, the bench's
+        from an earlier aging.                                                                                   age-order check
 
    ==== ============================================== ======== ================================================ ==============================
