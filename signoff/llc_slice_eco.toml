@@ -77,6 +77,10 @@ max    = 1465
 figure = "cells_resized"
 max    = 800
 
+# Longest wait of a slice message at the ring output in the bench, held to
+# the 41 cycles of release 1.2; the bound of the interface specification
+# (section 3.2) is 54 cycles, and the bench checks each message against
+# its own bound
 [[goal]]
 figure = "bench_ring_wait_max"
 max    = 41
