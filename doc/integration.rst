@@ -410,19 +410,24 @@ accepted in this revision (the specification, section 12).
                                   when the next line is decided. One passing response delays the
                                   next line, so the slice's 34 GB/s of read hits hold only while
                                   no other flit needs its output link.
-   wait bound of release 1.2      Release 1.2 bounds the wait of the slice's own messages at its
-                                  ring output (interface specification, section 3.2) while a
-                                  second slot of the class returns within each capped hold. A
-                                  downstream stop that returns one slot at a time lets one
-                                  pass-through message go after every hold, and the local message
-                                  then waits without limit. The hold is capped and the credit
-                                  rules are those of 1.1, so the ring stays free of deadlock by
-                                  that argument; the ring model's proof of it timed out.
+   proviso of the wait bound      The slice bounds the wait of its own messages at its ring output
+                                  (interface specification, section 3.2, 54 cycles at most) while
+                                  no hold runs out, that is, while the downstream stop returns a
+                                  second slot within each capped hold. A downstream stop that
+                                  returns one slot at a time lets one pass-through message go
+                                  after every hold, and the local message then waits without
+                                  limit. The hold is capped and the credit rules are those of
+                                  1.1, so the ring stays free of deadlock; the ring model shows
+                                  it on a closed ring, where an uncapped hold deadlocks.
    ============================== ================================================================
 
 Release 1.1 had no age limit at the output: a stream of pass-through
 messages, or of responses, could hold the slice's own messages back
-without limit. Release 1.2 fixes it by the ring stop's age rule.
+without limit. Release 1.2 fixed it by the ring stop's age rule, whose
+hold let a later pass-through head take the slot kept for an older local
+message, so a ``MemWr`` could wait 27 cycles against its own bound of 25.
+Release 1.3 grants a held head only if it ranks ahead of every aged local
+message of its class, and chip integration should take release 1.3.
 
 The bank, the 1.1 top and the ECO configuration are signed off in the
 release run of 1.2 (bank_r11, slice_r18 and eco_r2, SIGNOFF PASS), and no
