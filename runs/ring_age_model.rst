@@ -425,7 +425,41 @@ cycles, and ``LINE`` cannot go before cycle 19.
                                                                          passed
    =====  ==  ==  ====================  ====  ==================  =====  ============================
 
-7 Runs of release 1.2
+7 Counterexamples in the testbench
+==================================
+
+Each counterexample of section 6 that shows a fault of a rule or of a
+mutant has a testbench case at the design constants in the patch's
+``+test=ring_age`` run. The cases were run in the simulator on the patched
+RTL of release 1.3, on that of release 1.2 and on copies of the 1.3 RTL
+with each mutant made by hand, with the testbench of the patch. The
+following table gives each case and what it does on the faulty design.
+
+.. table:: Counterexamples and their testbench cases
+
+   ============================  ======================================  ====================================
+   Counterexample                Testbench case                          Faulty design
+   ============================  ======================================  ====================================
+   6.2 rule of release 1.2       ``age_order_case``, both schedules      1.2 patch fails: 2 grants out of
+                                                                         order in a hold, a ``MemWr`` 30
+                                                                         cycles against its bound of 27
+   6.3 order of release 1.1      the waves of ``ring_age``               1.1 RTL fails: 169 cycles (bench of
+                                                                         release 1.2, not run again)
+   6.4 hold never cleared        the exact-hold cases, with a second     head 4 cycles early, fails
+                                 head after the first one's grant
+   6.5 count kept on a grant     every phase                             the ring stalls, fails
+   6.6 longer hold               the exact-hold cases                    fails by one cycle
+   6.7 uncapped hold             the exact-hold cases                    the hold never ends, fails
+   ============================  ======================================  ====================================
+
+The traces of sections 6.1 and 6.8 show where a weaker bound fails under the
+rule of release 1.3, and no fault of the design, so they have no case of
+their own. At the design constants the trace of section 6.1 gives a wait of
+26 cycles, against 25 under the bound of release 1.2 and 27 under the
+corrected bound, by the trace's own cycles; it was not run in the
+simulator.
+
+8 Runs of release 1.2
 =====================
 
 The model of release 1.2 was run with the ring runs of ``make model``
@@ -435,7 +469,7 @@ ring. Only the order of release 1.1 finished, failing the bound after
 on the bound after 2,582,779 states, on the miss that section 6.2 shows.
 That model is replaced by the one of this record.
 
-8 Not checked
+9 Not checked
 =============
 
 The corrected bound is checked at holds of 2 (``make model``), 3 and 5 (by
