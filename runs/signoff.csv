@@ -34,17 +34,17 @@ llc_slice_eco,bench_express_latency_max,4
 llc_slice_eco,bench_express_latency_min,4
 llc_slice_eco,bench_read_hit_gbps,34.15
 llc_slice_eco,bench_read_hit_latency_max,12
-llc_slice_eco,bench_ring_wait_max,22
-llc_slice_eco,cell_area_um2,9965.42
+llc_slice_eco,bench_ring_wait_max,29
+llc_slice_eco,cell_area_um2,9960.55
 llc_slice_eco,core_area_um2,186341
 llc_slice_eco,die_area_um2,188293
 llc_slice_eco,excepted_endpoints,8
 llc_slice_eco,exceptions,5
-llc_slice_eco,hold_slack_ns,0.008008
+llc_slice_eco,hold_slack_ns,0.01119
 llc_slice_eco,max_delays_ns,0.937
 llc_slice_eco,period_ns,0.937
-llc_slice_eco,power_mw,399.234
-llc_slice_eco,setup_slack_ns,0.008956
+llc_slice_eco,power_mw,398.968
+llc_slice_eco,setup_slack_ns,0.009054
 llc_slice_eco,synth_cells,41430
 llc_slice_eco,timed_endpoints,89091
-llc_slice_eco,wire_length_um,961056
+llc_slice_eco,wire_length_um,960938
