@@ -77,5 +77,9 @@ slice_r18 that of 1.1 (``release_v11.rst``, with the release bars in
 with its verdict lines in ``release_v12_excerpt.txt``) rebuilds bank_r11
 and slice_r18 and makes the ring age ECO eco_r2 on the routed top (run
 record ``ring_age_eco.rst``, pictures ``ring_age_eco_r2.png`` and
-``ring_age_eco_r2_zoom.png``). The slice's router violations are those of the
+``ring_age_eco_r2_zoom.png``). Release 1.3 rebuilds both in bank_r13 and
+slice_r19 on commit 582a4ee and makes its ring age ECO eco_r3 (run record
+``ring_age_eco_v13.rst``, pictures ``ring_age_eco_r3.png`` and
+``ring_age_eco_r3_zoom.png``), with the ring model's runs in
+``ring_age_model.rst``. The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

@@ -111,9 +111,9 @@ line for each context.
 3 Results
 =========
 
-The results below are those of the release run of 1.2 (bank_r11, and
-eco_r2 on slice_r18, a clean build of commit 913c2e9, run record
-release_v12). The databases read are the bank's ``6_final`` after its
+The results below are those of the build of commit 582a4ee for release
+1.3 (bank_r13, and eco_r3 on the 1.1 top slice_r19), run after the whole
+sign-off of eco_r3. The databases read are the bank's ``6_final`` after its
 threshold recovery and the top's ``6_final`` after the ring age ECO, both
 routed, with the routed SPEF with vias. The four-state run reads the
 patched RTL. The following table gives each check's result.
@@ -123,12 +123,12 @@ Check        Figure                                                             
 ============ ================================================================== ======
 utilization  53.4% on the routed bank                                           PASS
 channels     10.80 um between banks, 2.41 um to the spine                       PASS
-slvt         5.7% bank, 8.1% top, 7.0% over the slice                           PASS
-buffers      999 hold buffers and 1,734.2 um2 bank, 2,172 and 9,965.4 um2 top   PASS
-ir_drop      2.48% for both levels (bank 0.97%, top 1.51%)                      PASS
-power        195.6 mW at TT under the top's workload                            PASS
-flat_timing  setup +8.5 ps, hold +8.0 ps, every group within budget             PASS
-clock_tree   insertion 399 ps on clk, 364 ps on axi_clk, skew 85 ps             PASS
+slvt         5.7% bank, 2.16% top (limit 4.0%), 3.9% over the slice             PASS
+buffers      999 hold buffers and 1,734.2 um2 bank, 2,089 and 9,960.5 um2 top   PASS
+ir_drop      2.48% for both levels (bank 0.97%, top 1.50%)                      PASS
+power        195.3 mW at TT under the top's workload                            PASS
+flat_timing  setup +9.2 ps, hold +11.2 ps, every group within budget            PASS
+clock_tree   insertion 400 ps on clk, 364 ps on axi_clk, skew 87 ps             PASS
 four_state   no control output unknown after reset                              PASS
 ============ ================================================================== ======
 
@@ -136,37 +136,38 @@ four_state   no control output unknown after reset                              
 
    PASS  utilization  53.4% on llc_bank 6_final, limit 52% +/- 3 points
    PASS  channels     widest 10.80 um on llc_slice 6_final, limit 12 um
-   PASS  slvt         7.0% over the slice (limit 32%), bank 5.746% (limit 20.0%), top 8.101% (limit 14.8%)
-   PASS  buffers      bank hold 999 (limit 1100), 1734.2 um2 (limit 1750); top hold 2172 (limit 4000), 9965.4 um2 (limit 11000)
+   PASS  slvt         3.9% over the slice (limit 32%), bank 5.746% (limit 20.0%), top 2.160% (limit 4.0%)
+   PASS  buffers      bank hold 999 (limit 1100), 1734.2 um2 (limit 1750); top hold 2089 (limit 4000), 9960.5 um2 (limit 11000)
    PASS  ir_drop      2.48% for both levels, limit 3.0% (bank 1%, top 2%)
-   PASS  power        slice 195.6 mW at TT (top's workload), limit 197.8 mW, 0.02% of pins without activity
+   PASS  power        slice 195.3 mW at TT (top's workload), limit 197.8 mW, 0.02% of pins without activity
    PASS  flat_timing  0 of 5 contexts fail; report build/flat_timing/report.txt
-   PASS  clock_tree   insertion 399 ps on clk and 364 ps on axi_clk, limits 595 and 714 ps; skew 85 ps, limit 100 ps
+   PASS  clock_tree   insertion 400 ps on clk and 364 ps on axi_clk, limits 595 and 714 ps; skew 87 ps, limit 100 ps
    PASS  four_state   no control output unknown after reset, RTL in build/ring_age/src/rtl
    9 passed, 0 failed
 
 The bank's utilization stands 1.4 points over the 52% target, inside the
 band of 3 points. The time outside each bank for every group is in the
-budget record, section 8. The following table sets the figures of the
+budget record, section 9. The following table sets the figures of the
 checks that release 1.0 already ran against those of its release run
 (bank_r10 and slice_r17, commit 61452b8, run record release_v1) and of
 release 1.1 (bank_r11 and slice_r18, commit 4138e5b, run record
-release_v11).
+release_v11) and 1.2 (release run of commit 913c2e9, run record
+release_v12).
 
-============ ==================== ================ ================ ================
-Check        Figure               Release 1.0      Release 1.1      Release 1.2
-============ ==================== ================ ================ ================
-utilization  bank                 54.0%            53.4%            53.4%
-channels     widest               10.80 um         10.80 um         10.80 um
-slvt         bank                 28.4%            5.7%             5.7%
-slvt         top                  14.8%            0.95%            8.1%
-slvt         slice                20.8%            3.2%             7.0%
-ir_drop      both levels          2.27%            2.48%            2.48%
-flat_timing  setup, hold          +20.3, +12.8 ps  +9.9, +5.5 ps    +8.5, +8.0 ps
-clock_tree   insertion on clk     489 ps           396 ps           399 ps
-clock_tree   insertion on axi_clk 483 ps           364 ps           364 ps
-clock_tree   skew                 48 ps            83 ps            85 ps
-============ ==================== ================ ================ ================
+============ ==================== ================ ================ ================ ================
+Check        Figure               Release 1.0      Release 1.1      Release 1.2      Release 1.3
+============ ==================== ================ ================ ================ ================
+utilization  bank                 54.0%            53.4%            53.4%            53.4%
+channels     widest               10.80 um         10.80 um         10.80 um         10.80 um
+slvt         bank                 28.4%            5.7%             5.7%             5.7%
+slvt         top                  14.8%            0.95%            8.1%             2.16%
+slvt         slice                20.8%            3.2%             7.0%             3.9%
+ir_drop      both levels          2.27%            2.48%            2.48%            2.48%
+flat_timing  setup, hold          +20.3, +12.8 ps  +9.9, +5.5 ps    +8.5, +8.0 ps    +9.2, +11.2 ps
+clock_tree   insertion on clk     489 ps           396 ps           399 ps           400 ps
+clock_tree   insertion on axi_clk 483 ps           364 ps           364 ps           364 ps
+clock_tree   skew                 48 ps            83 ps            85 ps            87 ps
+============ ==================== ================ ================ ================ ================
 
 The threshold recovery of both levels spends setup slack down to its
 margins of 12 ps in the bank and 10 ps at the top, so flat timing keeps
@@ -177,7 +178,9 @@ registers are the 47 of the ring stop's age rule, on the three leaf buffers
 that the ECO added (398.7 ps), which makes 85 ps; the ECO's timing stage
 also takes 3,736 cells on paths under its setup margin to the fastest
 flavour, which raises the top's SLVT share to 8.1% (run record of the ring
-age ECO). Earlier results of these checks
+age ECO). At 1.3 the ECO's timing stage changes 735 cells by one flavour
+step and the top's share is 2.16%; the latest top register is clocked at
+400.5 ps, which makes 87 ps (run record ring_age_eco_v13). Earlier results of these checks
 are in the run records of slice_r13 to slice_r16 and release_v1.
 
 4 Checks for release 1.1
@@ -191,7 +194,8 @@ slice) after ``ir_drop``.
 
 ``slvt`` keeps the requirements' 32% over the slice and adds a limit on the
 SLVT share of each level's standard cells without taps, fill and decap: at
-most 20.0% in the bank and 14.8% at the top. It prints each level's LVT,
+most 20.0% in the bank and 14.8% at the top, and 4.0% for the top after the
+ring age ECO of release 1.3. It prints each level's LVT,
 RVT and SLVT counts and compares each share exactly, in whole cells.
 
 ``buffers`` counts each level's standard cells by the instance names that
