@@ -331,3 +331,50 @@ at SS, within the 0.20 ns budget, and the banks' own insertion is 123.7 to
 1,066.0 ps in shift at SS, so the comment in ``constraints/llc_bank.sdc``
 (891.8 to 1,066.4 ps, release run of 1.1) stands within a picosecond and
 is left as it is, with no value of the set changed.
+
+9 Release 1.3
+=============
+
+Release 1.3 changes the top alone, by the ring age ECO of release 1.3 on
+its routed 1.1 layout (run record ``ring_age_eco_v13.rst``), and no value
+of the frozen set. Flat timing on the build of commit 582a4ee (bank run
+r13 and ECO run r3, the project's ``flat_timing`` check) keeps every group
+of every bank within its frozen budget in both modes at both corners, and
+meets setup by 9.2 ps and hold by 11.2 ps over the slice (8.5 and 8.0 ps in
+1.2). Within every bank setup is met by 12.0 ps and hold by 14.7 ps, as in
+1.1 and 1.2.
+
+The following table lists the time outside each bank in ps at SS in the
+functional mode, with the worst setup slack through the group, as in
+section 7; the scan enable again in shift.
+
+============ ====== ============== ============== ============== ============== ========
+Group        Budget u_bank0        u_bank1        u_bank2        u_bank3        Binds
+============ ====== ============== ============== ============== ============== ========
+Command      655    620.5 (+92)    506.9 (+220)   343.4 (+380)   537.9 (+187)   u_bank0
+Write data   695    687.3 (+40)    628.2 (+113)   588.4 (+136)   684.6 (+37)    u_bank0
+Read data    630    615.8 (+75)    607.3 (+96)    593.1 (+96)    613.4 (+44)    u_bank0
+Express in   640    512.8 (+206)   311.0 (+391)   310.4 (+399)   469.3 (+197)   u_bank0
+Express out  570    436.0 (+176)   223.4 (+409)   240.2 (+391)   459.9 (+137)   u_bank3
+Scan enable  9513   1065.8 (+8467) 1004.7 (+8528) 892.0 (+8640)  988.4 (+8543)  u_bank0
+Scan in      670    579.5 (+127)   575.0 (+129)   590.2 (+114)   559.2 (+148)   u_bank2
+Scan out     565    456.3 (+149)   485.9 (+120)   471.1 (+158)   486.8 (+117)   u_bank3
+============ ====== ============== ============== ============== ============== ========
+
+The write data of ``u_bank0`` keeps the least margin, 7.7 ps (7.5 ps in
+1.2). The least margin of each mode and corner is listed in the following
+table.
+
+====== ====== ======== ====== ======== ====================
+Mode   Corner Setup    Hold   Margin   Group and context
+              (ps)     (ps)   (ps)
+====== ====== ======== ====== ======== ====================
+func   SS     9.2      32.3   7.7      write data, u_bank0
+func   FF     230.2    11.2   66.5     scan out, u_bank3
+shift  SS     4,596.4  32.3   4,609.7  scan out, u_bank3
+shift  FF     4,761.8  11.2   4,598.0  scan out, u_bank3
+====== ====== ======== ====== ======== ====================
+
+The top's tree reaches the bank clock pins 173.0 to 193.6 ps after the root
+at SS, within the 0.20 ns budget, and the banks' own insertion is 123.7 to
+124.7 ps, within 0.25 ns.

@@ -16,9 +16,10 @@ behaviour, and the specification gives the floorplan and clocking. These
 notes give what the chip team needs to place, supply, clock and connect the
 slice.
 
-Measured figures name the run that made them, eco_r2 for the top (the
-ring age ECO of release 1.2 on the routed top of slice_r18) and bank_r11
-for the bank, the release run of 1.2, unless a table names another. The
+Measured figures name the run that made them, eco_r3 for the top (the
+ring age ECO of release 1.3 on the routed 1.1 top, in the build of commit
+582a4ee) and bank_r11 for the bank, whose rebuild bank_r13 gives the same
+figures, unless a table names another. The
 geometry comes from the routed DEFs through ``scripts/doc/def_outline.py``,
 the top's from slice_r18 (the ECO keeps its outline, ports and pins) and
 the bank's pins from bank_r10. The top's sign-off layout is the variant
@@ -176,11 +177,11 @@ with these feed points and the macro power of the specification, section
    =============== ====== ================== ======== ====================
    Level           Rail   Drop               Limit    Run
    =============== ====== ================== ======== ====================
-   top             VDD    1.51% (10.5 mV)    2%       eco_r2
-   top             VSS    1.46% (10.2 mV)    2%       eco_r2
+   top             VDD    1.50% (10.5 mV)    2%       eco_r3
+   top             VSS    1.46% (10.2 mV)    2%       eco_r3
    bank            VDD    0.85% (5.97 mV)    1%       bank_r11
    bank            VSS    0.97% (6.81 mV)    1%       bank_r11
-   both levels     worse  2.48%              3%       eco_r2, bank_r11
+   both levels     worse  2.48%              3%       eco_r3, bank_r11
    =============== ====== ================== ======== ====================
 
 4 Clocks
@@ -209,12 +210,12 @@ mean arrival.
    ======================================== ================== ==================== ===========================
    setup uncertainty, every clock           30 ps              assumed              constraints
    hold uncertainty, every clock            10 ps              assumed              constraints
-   insertion, ``clk`` to the latest sink    595 ps             399 ps               eco_r2, bank_r11
-   insertion on ``axi_clk``                 714 ps             364 ps               eco_r2, bank_r11
-   skew across both levels                  100 ps             85 ps                eco_r2, bank_r11
-   mean arrival at the top's registers                         365 ps               eco_r2
-   ``clk`` to each bank clock pin           0.20 ns, frozen    173 to 194 ps        eco_r2, bank_r11
-   bank clock pin to the bank's registers   0.25 ns            124 to 125 ps        eco_r2, bank_r11
+   insertion, ``clk`` to the latest sink    595 ps             400 ps               eco_r3, bank_r11
+   insertion on ``axi_clk``                 714 ps             364 ps               eco_r3, bank_r11
+   skew across both levels                  100 ps             87 ps                eco_r3, bank_r11
+   mean arrival at the top's registers                         365 ps               eco_r3
+   ``clk`` to each bank clock pin           0.20 ns, frozen    173 to 194 ps        eco_r3, bank_r11
+   bank clock pin to the bank's registers   0.25 ns            124 to 125 ps        eco_r3, bank_r11
    ======================================== ================== ==================== ===========================
 
 The slice was closed with this uncertainty and keeps no further margin for
@@ -222,9 +223,8 @@ the jitter of the chip's clock. The latency to each bank clock pin stays
 within its frozen budget in flat timing, and in the top's own timing of its
 sign-off layout, which puts the bank clock pins at 172.8 to 193.6 ps. The
 skew lies between the banks' earliest registers, clocked 313.3 ps after the
-root, and the top's latest, clocked 398.7 ps after it: these are the
-registers of the ring stop's age rule, on the three leaf buffers that the
-ECO added (396.0 ps in release 1.1).
+root, and the top's latest, clocked 400.5 ps after it (flat timing of
+eco_r3; 396.0 ps in release 1.1 and 398.7 ps in release 1.2).
 
 The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
 ``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an
@@ -245,7 +245,7 @@ every output carries 4 fF. The following table gives the budgets with the
 time that each leaves inside the slice (the period less the setup
 uncertainty and the budget), the worst setup slack at SS and the worst
 hold slack at FF in the functional mode, from the sign-off layout and
-parasitics of eco_r2 (``make slice-port-slack
+parasitics of eco_r3 (``make slice-port-slack
 SLICE_SIGNOFF_OUT=build/signoff/llc_slice_eco``).
 
 .. table:: Port budgets
@@ -253,18 +253,18 @@ SLICE_SIGNOFF_OUT=build/signoff/llc_slice_eco``).
    ================= ================================================ =========== ======== ======== ========= ========
    Group             Ports                                            Clock       Outside  Inside   Setup SS  Hold FF
    ================= ================================================ =========== ======== ======== ========= ========
-   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   79.5 ps   21.1 ps
+   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   84.0 ps   22.6 ps
                      ``ring_out_credit``
-   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   77.3 ps   56.9 ps
+   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   73.8 ps   61.7 ps
                      ``ring_in_credit``
-   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   120.6 ps  28.5 ps
-   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   188.5 ps  17.6 ps
-   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   192.4 ps  86.9 ps
+   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   125.1 ps  30.0 ps
+   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   192.9 ps  19.2 ps
+   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   188.1 ps  85.3 ps
    AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 644.1 ps  36.0 ps
    AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 766.3 ps  60.3 ps
-   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   145.6 ps  80.1 ps
-   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   82.8 ps   25.6 ps
-   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   181.4 ps  78.9 ps
+   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   141.1 ps  78.6 ps
+   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   84.9 ps   26.7 ps
+   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   116.1 ps  93.9 ps
    resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   895.4 ps  none
    ================= ================================================ =========== ======== ======== ========= ========
 
@@ -284,7 +284,7 @@ wire and the clock skew between the two slices. The express budgets allow
 each side 532 ps, which together exceed the cycle, so the express channel
 between two slices does not close on the budgets. With the slacks of the
 table, each side takes its inside time less its setup slack, which leaves
-about 280 ps on the ring and 224 ps on the express channel (eco_r2). The
+about 281 ps on the ring and 224 ps on the express channel (eco_r3). The
 paths between slices must be timed at chip level with the hand-off views.
 
 6 Resets
@@ -390,10 +390,10 @@ shift, in which every clock gate is open. Shift runs at 100 MHz on the
 ``clk`` port.
 
 The chains of the bank hold 353 flops each, and those of the slice 2,588
-to 2,589 flops, banks included, except chain 5, which in release 1.2 also
-holds the 47 registers of the ring stop's age rule (2,635 flops, scan
-shift simulation of the release run of 1.2). The chain order files come
-with the hand-off netlists.
+to 2,589 flops, banks included, except chain 4, which in release 1.3 also
+holds the 47 registers of the ring stop's age rule (2,636 flops, scan
+shift simulation of eco_r3; chain 5 in release 1.2). The chain order files
+come with the hand-off netlists.
 
 11 Known weaknesses
 ===================
@@ -429,9 +429,10 @@ message, so a ``MemWr`` could wait 27 cycles against its own bound of 25.
 Release 1.3 grants a held head only if it ranks ahead of every aged local
 message of its class, and chip integration should take release 1.3.
 
-The bank, the 1.1 top and the ECO configuration are signed off in the
-release run of 1.2 (bank_r11, slice_r18 and eco_r2, SIGNOFF PASS), and no
-item of the delivered layout misses a limit.
+The bank, the 1.1 top and the ECO configuration of release 1.3 are signed
+off in the build of commit 582a4ee (bank_r13, slice_r19 and eco_r3, SIGNOFF
+PASS each), and no item of the delivered layout misses a limit. The
+release run of 1.3 on a clean clone has not been made yet.
 
 12 Hand-off views
 =================

@@ -705,6 +705,8 @@ those of the routed layout without taps, fill, decap and macros.
    slice, top and four banks    about 100,000 78,385        106,302    slice_r18, bank_r11
    top, release 1.2             16,000        41,430        56,117     eco_r2
    slice, release 1.2           about 100,000 78,690        106,797    eco_r2, bank_r11
+   top, release 1.3             16,000        41,430        56,019     eco_r3
+   slice, release 1.3           about 100,000 78,690        106,699    eco_r3, bank_r11
    ============================ ============= ============= ========== ==================
 
 The bank synthesizes to 44% of its estimate and the top to 2.6 times its
@@ -744,7 +746,9 @@ of the 14,497 cells that the top gains, and 2,269 of the 3,355 that the
 bank gains. The top of release 1.2 (eco_r2) places the 55,622 cells of
 slice_r18 and the 495 that the ring age ECO adds: 287 of the patch (the
 age rule's 47 registers and their logic, 18 mask gates, 21 tap buffers and
-3 leaf clock buffers) and 208 hold cells. Every bank port has a buffer of its own beside its pin, a BUFx2
+3 leaf clock buffers) and 208 hold cells. That of release 1.3 (eco_r3)
+places the 55,622 cells of slice_r18 and 397 more: 272 of the patch (the
+same kinds, with 183 cells of the registers' logic) and 125 hold cells. Every bank port has a buffer of its own beside its pin, a BUFx2
 on an input and a BUFx4f on an output.
 
 Sign-off's size check, whose limits are locked and unchanged, passes at both
@@ -752,7 +756,7 @@ levels. It counts 9,310 cells in the bank against at most 63,000 and 41,115
 at the top against at most 48,000, buffers and ties aside, and 78,355 over
 both levels with the four banks (bank_r11, slice_r18). On the ECO top of
 release 1.2 it counts 41,420 cells at the top and 78,660 over both levels
-(eco_r2).
+(eco_r2), and the same on that of release 1.3 (eco_r3).
 
 9 Clock and power
 =================
@@ -862,11 +866,17 @@ run of 1.1 (bank_r11, slice_r18).
    slice, top and four banks    3,438      106,302    3.2%     32%
    top, release 1.2             4,546      56,117     8.1%     14.8%
    slice, release 1.2           7,458      106,797    7.0%     32%
+   top, release 1.3             1,210      56,019     2.16%    4.0%
+   slice, release 1.3           4,122      106,699    3.9%     32%
    ============================ ========== ========== ======== ========
 
 The ring age ECO of release 1.2 gives 3,736 cells of the top on paths
 under its setup margin the fastest flavour of their footprint, which raises the
-top's share to 8.1% (``make targets``, release run of 1.2).
+top's share to 8.1% (``make targets``, release run of 1.2). That of
+release 1.3 changes 735 cells of failing paths by one flavour step each
+and returns those that keep their goals, 415 of them to SLVT, so the top's
+share is 2.16%, within the 4.0% that release 1.3 sets for it (``make
+targets`` on eco_r3).
 
 10 Bank constraint set
 ======================
