@@ -32,57 +32,68 @@ constraint set's budget record are in `doc/`, the run records in `runs/`.
 
 ## Release
 
-Release 1.2 is the tag `v1.2`. It bounds every wait at the slice's ring
-output (the interface specification, section 3.2). It is made as a change
-after the RTL freeze: one patch (`eco/ring_age.patch`) that `make
-ring-age-src` applies to a copy of the RTL and testbench, and a scripted
-functional ECO on the signed-off 1.1 top (`make ring-age`), signed off under
-its own configuration `signoff/llc_slice_eco.toml` with the same locked
-limits, a `[frozen]` table on the 1.1 layout and goals of its own. The ECO
-keeps the routed arbiter gate for gate and masks each source's valid nets
-with its allow bit through one new gate, adds the 47 registers of the age
-rule with their logic on three new leaf buffers of the clock tree, and wins
-the setup back by flavour swaps of existing cells, moving none (run record
-`runs/ring_age_eco.rst`). The bank and the 1.1 top are unchanged.
+Release 1.3 bounds every wait at the slice's ring output by an age rule
+that the ring model proves and the testbench checks at every grant (the
+interface specification, section 3.2). Release 1.2 let a pass-through head
+that aged after a waiting local message take the slot kept for it, so a
+`MemWr` could wait 27 cycles against its own bound of 25. Release 1.3 grants
+a held head only if it ranks ahead of every aged local message of its
+class, and states the bound that follows from the rule at any constants,
+54 cycles at most. The change is one patch (`eco/ring_age.patch`) that `make
+ring-age-src` applies to a copy of the RTL and testbench, made as a
+scripted functional ECO on the signed-off 1.1 top (`make ring-age`) and
+signed off under `signoff/llc_slice_eco.toml` with the `[frozen]` table of
+release 1.2. The ECO was redone at its causes: the endpoints under zero are
+grouped by cause before any swap, the new leaf buffers hang on clock
+branches with slack, and only cells of failing paths change flavour, with a
+recovery pass (run record `runs/ring_age_eco_v13.rst`). `make model` proves
+the rule, the bound and freedom from deadlock at small constants within
+300 s a run (run record `runs/ring_age_model.rst`). The bank and the 1.1
+top are unchanged.
 
-Its figures come from the release run (`runs/release_v12.rst`) on a clean
-clone of commit 913c2e9 with a fresh build folder: `make signoff
-SIGNOFF_ARGS=--record`, which rebuilt the bank and the 1.1 top exactly,
-made the ECO and signed off all three configurations (SIGNOFF PASS each),
-passed the scan shift simulations and all nine project target checks on
-the 1.2 layouts; `make views`, which hands off the ECO top; and `signoff
-run signoff/NAME.toml --release` for the bank, the 1.1 top and the ECO
-configuration, which all three pass (verdict lines in
-`runs/release_v12_excerpt.txt`). The commits after 913c2e9 up to the tag hold
-only the run records and the documents.
+Release 1.3 is not tagged yet. Its figures below come from one build of
+commit 582a4ee (bank run bank_r13, 1.1 top run slice_r19 and ECO run eco_r3,
+each a whole sign-off, run record `runs/ring_age_eco_v13.rst`). Its release
+run on a clean clone, with `make views` and the release bars, was started
+on that commit and stopped unfinished, because it could not end within the
+working session; it is the step that remains before the tag `v1.3`.
 
-![Slice top after the ring age ECO, around the ring stop: the ring stop's cells in green, the 495 cells that the ECO added in red](runs/ring_age_eco_r2_zoom.png)
+![Slice top after the ring age ECO of release 1.3, around the ring stop: the ring stop's cells in green, the cells that the ECO added in red](runs/ring_age_eco_r3_zoom.png)
 
-The routed top of run eco_r2 around the ring stop, wiring left out (`make
+The routed top of run eco_r3 around the ring stop, wiring left out (`make
 ring-age-picture`, which also draws the whole die,
-`runs/ring_age_eco_r2.png`). The cluster in the middle holds the age rule's
+`runs/ring_age_eco_r3.png`). The cluster in the middle holds the age rule's
 registers, their logic and the mask gates; the scattered cells are the hold
 cells of the ECO's timing stage.
 
-| Figure | 1.1 (release run of 1.1) | 1.2 (release run of 1.2, eco_r2) |
+| Figure | 1.2 (release run of 1.2, eco_r2) | 1.3 (build of 582a4ee, eco_r3) |
 |---|---|---|
 | Whole sign-off, bank and 1.1 top | SIGNOFF PASS | SIGNOFF PASS, every figure as in 1.1 |
-| Whole sign-off, ECO configuration | none | SIGNOFF PASS, 30 checks, `[frozen]` and goals passing |
-| Longest wait of a slice message at the ring output (bound 41 cycles) | unbounded (169 cycles in `+test=ring_age` on the 1.1 RTL) | 22 cycles |
-| Setup at SS / hold at FF, top, both modes | +10.0 / +8.7 ps | +9.0 / +8.0 ps |
-| Flat timing, every bank context, both modes and corners | setup +9.9 ps, hold +5.5 ps | setup +8.5 ps, hold +8.0 ps, every group within budget |
-| Existing cells moved, removed | none | 0, 0 (3,736 take a faster flavour of the same footprint) |
-| Cells added, nets rerouted | none | 495 (287 of the patch, 208 hold cells), 1,445 |
+| Whole sign-off, ECO configuration | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `[frozen]` and 13 goals passing |
+| `make model` | rule, uncapped hold and three mutants time out | 19 runs within 300 s, each with its expected verdict |
+| Longest wait at the ring output | 22 cycles (bound 41 as then stated) | 29 cycles, each message within its own bound (bound 54) |
+| The 1.2 miss replayed (`age_order_case`) | `MemWr` 27 cycles against its bound of 25 | 21 cycles |
+| Setup at SS / hold at FF, ECO top, both modes | +9.0 / +8.0 ps | +9.1 / +11.2 ps |
+| Flat timing, every bank context, both modes and corners | setup +8.5 ps, hold +8.0 ps | setup +9.2 ps, hold +11.2 ps, every group within budget |
+| Existing cells moved, removed | 0, 0 | 0, 0 |
+| Cells resized (target 1,800) | 3,736 | 735 |
+| Top SLVT share (target 4.0%) | 8.1% | 2.16% |
+| Cells added, nets rerouted | 495, 1,445 | 397 (272 of the patch, 125 hold cells), 1,173 |
 | Read hit, express channel | 34.15 GB/s, 12 cycles, 4 cycles | 34.15 GB/s, 12 cycles, 4 cycles |
-| Top cell area (limit 11,000 um2) | 9,912 um2 | 9,965 um2 |
-| Top hold buffers (limit 4,000) | 1,964 | 2,172 |
-| Top SLVT share (limit 14.8%) | 0.95% | 8.1% |
-| Slice power at TT, top's workload (limit 197.8 mW) | 195.2 mW | 195.6 mW |
-| Clock skew across both levels (limit 100 ps) | 83 ps | 85 ps |
-| Static IR drop, top (limit 2%) | 1.50% | 1.51% |
+| Top cell area (limit 11,000 um2), hold buffers (limit 4,000) | 9,965 um2, 2,172 | 9,961 um2, 2,089 |
+| Slice power at TT, top's workload (target 195.6 mW) | 195.6 mW | 195.3 mW |
+| Clock insertion, skew across both levels | 399 ps, 85 ps | 400 ps, 87 ps |
+| Static IR drop, top (limit 2%) | 1.51% | 1.50% |
+| Mutants of the patched RTL, top, by the design bench | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control (survivor 24 shown equivalent, 95 as in 1.1) |
 
-The 1.1 column comes from the release run of 1.1 (commit 4138e5b), the 1.2
-column from that of 1.2 (commit 913c2e9).
+The 1.2 column comes from the release run of 1.2 (commit 913c2e9), the 1.3
+column from the build of commit 582a4ee, its mutants from the function
+checks run again with the testbench of commit 51c7608.
+
+Release 1.2 is the tag `v1.2`. It first bounded the wait at the ring output
+by the same patch and ECO method (run records `runs/ring_age_eco.rst` and
+`runs/release_v12.rst`), with the miss of its per-message bound that release
+1.3 fixes (the specification, section 12).
 
 Release 1.1 is the tag `v1.1`. It takes area and power out of release 1.0
 by the layouts alone, with the same RTL, outline, floorplan, clock gates
@@ -97,22 +108,20 @@ level, which passes at both. The commits after 4138e5b up to the tag hold
 only the run records, the recorded figures and the documents.
 
 Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
-`runs/release_v1.rst`). To build it, clone the repository, check out
-`v1.0`, link `build/` to an empty folder and run `make signoff` there, then
-`make views`. Its checks are those of its own tag: the buffer, per-level
-SLVT and power checks of 1.1 are not part of it.
+`runs/release_v1.rst`). Its checks are those of its own tag: the buffer,
+per-level SLVT and power checks of 1.1 are not part of it.
 
-To build release 1.1 or 1.0, clone the repository, check out the tag
-(`v1.1` or `v1.0`), link `build/` to an empty folder and run `make signoff`
-there, then `make views`. Each tag's checks are its own. The tags stand on
-these commits, whose layouts were built from the release commit named
-beside them; a clone without the tags can check out the commits:
+To build release 1.2, 1.1 or 1.0, clone the repository, check out the tag
+(`v1.2`, `v1.1` or `v1.0`), link `build/` to an empty folder and run `make
+signoff` there, then `make views`. Each tag's checks are its own. The tags
+stand on these commits, whose layouts were built from the release commit
+named beside them; a clone without the tags can check out the commits:
 
 | Tag | Commit | Release run on commit |
 |---|---|---|
 | `v1.0` | 0d67d63 | 61452b8 |
 | `v1.1` | 4302dd6 | 4138e5b |
-| `v1.2` | the commit that ends the records of 1.2 | 913c2e9 |
+| `v1.2` | 904f547 | 913c2e9 |
 
 ## Targets and results
 
@@ -122,9 +131,10 @@ that of release 1.0 (bank run bank_r10 and top run slice_r17, commit
 61452b8), each from its release run. "Targets" names the project's target
 checks (`make targets`) and "flat" its flat timing.
 
-Release 1.2 changes the top alone. Its figures stand in the table of the
-release section above and in the run record of its release run
-(`runs/release_v12.rst`); every target below holds on the 1.2 layouts too.
+Releases 1.2 and 1.3 change the top alone. Their figures stand in the
+table of the release section above and in the run records
+`runs/release_v12.rst` and `runs/ring_age_eco_v13.rst`; every target below
+holds on the 1.3 layouts too.
 
 | Target | Limit | Release 1.1 | Run, 1.1 | Release 1.0 | Run, 1.0 |
 |---|---|---|---|---|---|
@@ -178,32 +188,43 @@ take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-Closed: release 1.2 bounds the wait at the ring output by a functional ECO
-on the 1.1 top. The bank, the 1.1 top and the ECO configuration each pass
-their whole sign-off with no item pending, `[frozen]` and the ECO's goals
-included (no existing cell moved), and all three pass the release bars
-(`signoff run --release`). Every target of
-release 1.2 is met, and those of 1.1 still hold on the 1.2 layouts: cell
-area, hold buffers and SLVT share at both levels, and the slice's power at
-TT under the top's workload (195.6 mW of 197.8). Flat timing across both
-levels meets setup by 8.5 ps and hold by 8.0 ps in both modes at both
-corners in all four bank contexts, and keeps every port group of every
-bank within the bank constraint set frozen at commit 9106728 (the budget
-record, section 8). The hand-off views of both levels, with the ECO top,
-are built by `make views`, and each hand-off SDC reads back in a fresh
-timer session. No locked limit was found to misstate the requirements, so
-none is pending.
+Closed (figures from the build of commit 582a4ee): release 1.3's age rule
+is proven by `make model` (rule at every grant, order, the per-message
+bound and freedom from deadlock, each run within 300 s at four threads,
+with the 1.1 order, the 1.2 rule, the bound of 1.2 and the three mutants
+failing as expected), and the testbench's `ring_age` run replays the 1.2
+miss, checks the rule at every grant and each message against its own
+bound, and fails on the 1.2 patch. The bank, the 1.1 top and the ECO
+configuration each pass their whole sign-off with no item pending,
+`[frozen]` and the ECO's goals included (no existing cell moved or
+removed). Every target of release 1.3 but one is met: the ECO resizes 735 cells
+(target 1,800), the top's SLVT share is 2.16% (target 4.0%), setup and hold
+of the ECO top keep 9.1 and 11.2 ps, flat timing meets setup by 9.2 ps and
+hold by 11.2 ps in every bank context, both modes and corners, with every
+port group within the bank constraint set frozen at commit 9106728, and the
+slice's power at TT under the top's workload is 195.3 mW. `make ci` passes
+on a clean clone of commit 1dccb21. No locked limit was found to misstate
+the requirements, so none is pending.
 
-Open: the known weaknesses listed in the specification, section 12 (zero
-credit margin at the read-hit rate; the 1.2 wait bound holds only while a
-second slot of the class returns within each hold), and survivor 95 of the
-top's mutants, explained in the testbench description. The ring model's
-proofs of the 1.2 rule, of the uncapped hold and of three mutants time out
-at 300 s and stand as misses (run record of the ring model), so the bound
-rests on the testbench's runs. The slice's power and IR drop are estimates,
-since the SRAMs have no power model of their own. The bank's IR drop
-(0.97% of its 1%) keeps little in hand (cause and fix in
-`runs/bank_ir_v11.rst`).
+The target missed is the design bench's mutants of the patched top, at
+least 29 of 30 as in 1.2: the draw of the 1.3 RTL gives 28 of 30 (19 of 20
+in control). Its new survivor 24, a stuck compare in the tag pipeline's
+partner word at an error position that the tag decoder gives only with an
+error, changes no output. A SAT check of the decoder outside the project's
+checks shows it, and the testbench description lists it; sign-off's own
+proof leaves it undecided, so no test can catch it.
+
+Open: the release run of 1.3 (clean clone, `make signoff
+SIGNOFF_ARGS=--record`, `make views`, the three release bars) and its tag
+`v1.3`; the hand-off views of the 1.3 top, which `make views` builds from the
+ECO sign-off. The known weaknesses listed in the specification, section 12
+(zero credit margin at the read-hit rate; the wait bound holds only while
+no hold runs out), and survivor 95 of the top's mutants, explained in the
+testbench description. The bound is checked by the model at holds of 2,
+3 and 5, not at the design constants, where the testbench checks it in its
+own runs. The slice's power and IR drop are estimates, since the SRAMs have
+no power model of their own. The bank's IR drop (0.97% of its 1%) keeps
+little in hand (cause and fix in `runs/bank_ir_v11.rst`).
 
 The RTL is frozen at commit fa745b7 (the specification, section 13); the
 ring age patch under `eco/` is the one change after the freeze.
@@ -214,20 +235,20 @@ The test command is `make ci`, which `.ci/run` calls. It runs the lock,
 design, bench and mutant checks of both levels, the bank's flow through
 global placement with its checks, the floorplan check, the equivalence of the
 bank's netlist with its RTL, the early constraint checks of both levels, and
-the lock, design and bench checks of release 1.2's patched copy.
+the lock, design and bench checks of the ring age patch's copy.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
 | `make bench` | the testbench runs in the simulator |
-| `make model` | the Murphi models of the protocol, pipeline and ring (needs `rumur`) |
+| `make model` | the Murphi models of the protocol, pipeline and ring, each run within 300 s at four threads (needs `rumur`, Debian's package) |
 | `make bank-eco bank-views` | the bank to GDS, its threshold recovery (the bank's sign-off layout) and its LEF and Liberty views |
 | `make slice-place` | the top through placement |
 | `make slice-eco` | the ECO on the routed top (threshold swaps, bank clock pins, threshold recovery, slew buffers), the sign-off layout of 1.1 |
-| `make ring-age` | release 1.2's functional ECO on that layout (patch, placement, route, timing stage), the sign-off layout of 1.2 |
+| `make ring-age` | the ring age functional ECO on that layout (patch, placement, route, timing stage), the sign-off layout of 1.3 |
 | `make ring-age-picture` | the README's pictures of the ECO top with the added cells marked |
 | `make views` | the hand-off views of both levels in `build/handoff`, with the SDCs resolved and read back |
-| `make targets` | the project's own target checks, among them flat timing, the buffer counts, the slice power at TT under the top's workload and the four-state run, on the layouts and RTL of release 1.2 (`TARGETS_RELEASE=1.1` takes those of 1.1) |
+| `make targets` | the project's own target checks, among them flat timing, the buffer counts, the slice power at TT under the top's workload and the four-state run, on the layouts and RTL of release 1.3 (`TARGETS_RELEASE=1.1` takes those of 1.1) |
 | `scripts/reports/*` | the repair and hold buffers of a build by cause and the top's routed slew against the placement's (`runs/buffers_v1_v11.rst`) |
 | `make slice-port-slack` | each top port group's worst slack and the mean clock arrival, from the last whole sign-off |
 | `make slice-picture-units` | the README's picture of the routed top |
