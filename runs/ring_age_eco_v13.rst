@@ -207,11 +207,28 @@ control logic, leaving survivors 24 and 95, with ``ring_wait_max`` 29. The
 layout does not depend on the testbench, so the other checks of eco_r3
 stand.
 
-6 Open
+6 Hand-off views
+================
+
+``make views`` on the same build wrote both levels' views with the ECO top
+and the SPEF of eco_r3's sign-off. Each of the eight SDCs read back in a
+fresh timer session with no unmatched object and the slack of sign-off,
+for the slice:
+
+.. code-block:: text
+
+   read_check: llc_slice func SS: build/handoff/llc_slice_func_slow.sdc, unmatched 0, setup +9.054 ps (sign-off +9.054), hold +32.319 ps (sign-off +32.319)
+   read_check: llc_slice func FF: build/handoff/llc_slice_func_fast.sdc, unmatched 0, setup +231.647 ps (sign-off +231.647), hold +11.190 ps (sign-off +11.190)
+   read_check: llc_slice shift SS: build/handoff/llc_slice_shift_slow.sdc, unmatched 0, setup +4598.795 ps (sign-off +4598.795), hold +32.319 ps (sign-off +32.319)
+   read_check: llc_slice shift FF: build/handoff/llc_slice_shift_fast.sdc, unmatched 0, setup +4763.147 ps (sign-off +4763.147), hold +11.190 ps (sign-off +11.190)
+
+7 Open
 ======
 
 - The release run of 1.3 on a clean clone, ``make views`` on it and the
-  three release bars, and the tag ``v1.3``.
+  three release bars, and the tag ``v1.3``. A release run was started on a
+  clean clone of commit 582a4ee and stopped after the bank's sign-off,
+  because it could not end within the working session.
 - Mutation survivors 24 (equivalent, above) and 95 (as in release 1.1),
   so the design's bench catches 28 of 30 mutants of this draw where the
   release 1.2 draw gave 29 of 30.
