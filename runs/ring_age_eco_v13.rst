@@ -227,7 +227,7 @@ for the slice:
 
 - The release run of 1.3 on a clean clone, ``make views`` on it and the
   three release bars, and the tag ``v1.3``. A release run was started on a
-  clean clone of commit 582a4ee and stopped after the bank's sign-off,
+  clean clone of commit 582a4ee and stopped during the bank's sign-off,
   because it could not end within the working session.
 - Mutation survivors 24 (equivalent, above) and 95 (as in release 1.1),
   so the design's bench catches 28 of 30 mutants of this draw where the
