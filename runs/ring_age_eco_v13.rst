@@ -222,7 +222,23 @@ for the slice:
    read_check: llc_slice shift SS: build/handoff/llc_slice_shift_slow.sdc, unmatched 0, setup +4598.795 ps (sign-off +4598.795), hold +32.319 ps (sign-off +32.319)
    read_check: llc_slice shift FF: build/handoff/llc_slice_shift_fast.sdc, unmatched 0, setup +4763.147 ps (sign-off +4763.147), hold +11.190 ps (sign-off +11.190)
 
-7 Open
+7 Release bars on the same build
+================================
+
+The ECO configuration was run with ``--release`` on the same build, with
+the testbench of commit 51c7608 (04:27 to 05:41):
+
+.. code-block:: text
+
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS llc_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its mutation run leaves survivors 24 and 95 and the bank decoder residue
+survivor known from the release runs of 1.1 and 1.2. The bank and the 1.1
+top were not run with ``--release`` in this build.
+
+8 Open
 ======
 
 - The release run of 1.3 on a clean clone, ``make views`` on it and the

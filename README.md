@@ -217,7 +217,8 @@ proof leaves it undecided, so no test can catch it.
 Open: the release run of 1.3 (clean clone, `make signoff
 SIGNOFF_ARGS=--record`, `make views`, the three release bars) and its tag
 `v1.3`. `make views` on the build of 582a4ee hands off the 1.3 top, and its
-eight SDCs read back with sign-off's slack. The known weaknesses listed in the specification, section 12
+eight SDCs read back with sign-off's slack; the ECO configuration also
+passes its release bars on that build (31 checks, run record of the ECO). The known weaknesses listed in the specification, section 12
 (zero credit margin at the read-hit rate; the wait bound holds only while
 no hold runs out), and survivor 95 of the top's mutants, explained in the
 testbench description. The bound is checked by the model at holds of 2,
