@@ -209,8 +209,8 @@ cycles from the first cycle in which it is valid at the output to the cycle
 in which its first flit is granted. Its first flit is on ``ring_out`` one
 cycle later. *L* is the sum of the lengths of the messages that rank ahead
 of it when it ages, and *n* is one more than the number of those that are
-of its class. The bound holds while no hold of its class runs out, that
-is, while the second slot returns within each hold, and, for the request
+of its class. The bound holds while no hold of its class runs out after
+the message ages, that is, while the second slot returns within each hold, and, for the request
 head, while a slot returns within ``RING_AGE_HOLD`` cycles whenever none is
 free. A hold that a grant clears counts again from zero.
 

@@ -428,9 +428,8 @@ cycles, and ``LINE`` cannot go before cycle 19.
 7 Counterexamples in the testbench
 ==================================
 
-Each counterexample of section 6 that shows a fault of a rule or of a
-mutant has a testbench case at the design constants in the patch's
-``+test=ring_age`` run. The cases were run in the simulator on the patched
+Each counterexample of section 6 has a testbench case at the design
+constants in the patch's ``+test=ring_age`` run. The cases were run in the simulator on the patched
 RTL of release 1.3, on that of release 1.2 and on copies of the 1.3 RTL
 with each mutant made by hand, with the testbench of the patch. The
 following table gives each case and what it does on the faulty design.
@@ -450,14 +449,26 @@ following table gives each case and what it does on the faulty design.
    6.5 count kept on a grant     every phase                             the ring stalls, fails
    6.6 longer hold               the exact-hold cases                    fails by one cycle
    6.7 uncapped hold             the exact-hold cases                    the hold never ends, fails
+   6.1 bound of release 1.2      ``MemRd`` aged under a three-flit       bench with the bound of release 1.2
+                                 pass-through request                    fails: ``MemRd`` 26 cycles against
+                                                                         25
+   6.8 term of each stretch      ``DataS`` behind two stretches          bench with ``RING_AGE_HOLD`` + 1 for
+                                                                         each stretch fails: ``DataS`` 39
+                                                                         cycles against 38
    ============================  ======================================  ====================================
 
-The traces of sections 6.1 and 6.8 show where a weaker bound fails under the
-rule of release 1.3, and no fault of the design, so they have no case of
-their own. At the design constants the trace of section 6.1 gives a wait of
-26 cycles, against 25 under the bound of release 1.2 and 27 under the
-corrected bound, by the trace's own cycles; it was not run in the
-simulator.
+The traces of sections 6.1 and 6.8 show where a weaker bound fails under
+the rule of release 1.3, and no fault of the design. Their cases scale the
+traces to the design constants, and every message leaves in the cycle that
+the rule gives. The ``MemRd`` waits 26 cycles, against 25 under the bound
+of release 1.2 and 27 under the corrected bound, and the ``DataS`` waits
+39, against 38 with ``AGE_HOLD`` + 1 for each stretch and 40 under the
+corrected bound. Each case checks that its message exceeds the weaker bound
+and stays within its own, so a testbench that checked the weaker bound
+fails on it. The RTL of release 1.2 gives the same cycles in both cases.
+The testbench checks a message's own bound from the cycle in which it ages,
+as the model does, so a hold that ran out before that cycle does not exempt
+it.
 
 8 Runs of release 1.2
 =====================
