@@ -262,8 +262,10 @@ finding needs and the testbench does not have yet.
         later takes the one returned slot.                      check the rule at every grant and every wait     model's rule and bound runs
                                                                 against its own bound. The bound's derivation    (``ring_rule_v12`` and
                                                                 needed the head ranked ahead and a lock after    ``ring_bound_v12`` fail,
-                                                                each stretch, so it reads LIMIT + 2 + L +        ``ring_open`` passes)
-                                                                (HOLD + 2) x n (interface, section 3.2).
+                                                                each stretch, so it reads LIMIT + 2 + L +        ``ring_open`` passes),
+                                                                (HOLD + 2) x n (interface, section 3.2).         the ``ring_age`` cases of
+                                                                                                                 the model's bound traces
+                                                                                                                 (fail on the weaker bounds)
    G4   The ECO's targets were set before the cause of minor    The timing stage groups the endpoints under zero the ECO run record of release
         its setup loss was known.                               by cause before any swap, the new leaf buffers   1.3 and the goals of the ECO
                                                                 hang on branches with slack, and only cells of   sign-off configuration

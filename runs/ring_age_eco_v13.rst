@@ -207,6 +207,24 @@ control logic, leaving survivors 24 and 95, with ``ring_wait_max`` 29. The
 layout does not depend on the testbench, so the other checks of eco_r3
 stand.
 
+The testbench of commit fa1806d adds the cases of the ring model's bound
+traces (model record, section 7). Its function checks, with ``gatesim``,
+were run alone on the same build (output folder ``signoff_fn14``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  coverage     3 of 3 items passed, 656 s
+   PASS  bench        15 of 15 items passed, 758 s
+   PASS  mutants      2 of 2 items passed, 1000 s
+   PASS  gatesim      24 of 24 items passed, 1041 s
+   figures: bench_read_hit_gbps=34.15 bench_read_hit_latency_max=12 bench_express_latency_min=4 bench_express_latency_max=4 bench_cycles=1765 bench_ring_wait_max=39
+
+The longest wait becomes 39 cycles, the ``DataS`` of the second case
+(bound 40), within the goal of 41. The survivors stay 24 and 95. The
+checks ran beside the release run, at a lower priority, so their times are
+longer than alone.
+
 6 Hand-off views
 ================
 
