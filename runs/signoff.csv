@@ -34,7 +34,7 @@ llc_slice_eco,bench_express_latency_max,4
 llc_slice_eco,bench_express_latency_min,4
 llc_slice_eco,bench_read_hit_gbps,34.15
 llc_slice_eco,bench_read_hit_latency_max,12
-llc_slice_eco,bench_ring_wait_max,29
+llc_slice_eco,bench_ring_wait_max,39
 llc_slice_eco,cell_area_um2,9960.55
 llc_slice_eco,core_area_um2,186341
 llc_slice_eco,die_area_um2,188293
