@@ -18,8 +18,9 @@ slice.
 
 Measured figures name the run that made them, eco_r3 for the top (the
 ring age ECO of release 1.3 on the routed 1.1 top, in the build of commit
-582a4ee) and bank_r11 for the bank, whose rebuild bank_r13 gives the same
-figures, unless a table names another. The
+582a4ee, which the release run of 1.3 repeats figure for figure) and
+bank_r11 for the bank, whose rebuilds bank_r13 and that of the release run
+give the same figures, unless a table names another. The
 geometry comes from the routed DEFs through ``scripts/doc/def_outline.py``,
 the top's from slice_r18 (the ECO keeps its outline, ports and pins) and
 the bank's pins from bank_r10. The top's sign-off layout is the variant
@@ -430,9 +431,9 @@ Release 1.3 grants a held head only if it ranks ahead of every aged local
 message of its class, and chip integration should take release 1.3.
 
 The bank, the 1.1 top and the ECO configuration of release 1.3 are signed
-off in the build of commit 582a4ee (bank_r13, slice_r19 and eco_r3, SIGNOFF
-PASS each), and no item of the delivered layout misses a limit. The
-release run of 1.3 on a clean clone has not been made yet.
+off in its release run on a clean clone of commit f15834d (SIGNOFF PASS
+each, with the figures of bank_r13, slice_r19 and eco_r3), and no item of
+the delivered layout misses a limit. The tag ``v1.3`` holds the release.
 
 12 Hand-off views
 =================

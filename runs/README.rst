@@ -81,5 +81,7 @@ record ``ring_age_eco.rst``, pictures ``ring_age_eco_r2.png`` and
 slice_r19 on commit 582a4ee and makes its ring age ECO eco_r3 (run record
 ``ring_age_eco_v13.rst``, pictures ``ring_age_eco_r3.png`` and
 ``ring_age_eco_r3_zoom.png``), with the ring model's runs in
-``ring_age_model.rst``. The slice's router violations are those of the
+``ring_age_model.rst``. The release run of 1.3 (``release_v13.rst``, with
+its verdict lines in ``release_v13_excerpt.txt``) repeats bank_r13,
+slice_r19 and eco_r3 on commit f15834d. The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

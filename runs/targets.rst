@@ -113,7 +113,8 @@ line for each context.
 
 The results below are those of the build of commit 582a4ee for release
 1.3 (bank_r13, and eco_r3 on the 1.1 top slice_r19), run after the whole
-sign-off of eco_r3. The databases read are the bank's ``6_final`` after its
+sign-off of eco_r3. The release run of 1.3 on commit f15834d printed the
+same nine lines (run record release_v13). The databases read are the bank's ``6_final`` after its
 threshold recovery and the top's ``6_final`` after the ring age ECO, both
 routed, with the routed SPEF with vias. The four-state run reads the
 patched RTL. The following table gives each check's result.

@@ -51,12 +51,17 @@ the rule, the bound and freedom from deadlock at small constants within
 300 s a run (run record `runs/ring_age_model.rst`). The bank and the 1.1
 top are unchanged.
 
-Release 1.3 is not tagged yet. Its figures below come from one build of
-commit 582a4ee (bank run bank_r13, 1.1 top run slice_r19 and ECO run eco_r3,
-each a whole sign-off, run record `runs/ring_age_eco_v13.rst`). Its release
-run on a clean clone, with `make views` and the release bars, was started
-on that commit and stopped unfinished, because it could not end within the
-working session; it is the step that remains before the tag `v1.3`.
+Release 1.3 is the tag `v1.3`. Its figures below come from its release run
+(`runs/release_v13.rst`) on a clean clone of commit f15834d with a fresh
+build folder: `make signoff SIGNOFF_ARGS=--record`, in which the bank, the
+1.1 top and the ECO configuration each end SIGNOFF PASS with every figure
+of runs bank_r13, slice_r19 and eco_r3 (run record
+`runs/ring_age_eco_v13.rst`), the scan shift simulations pass and all nine
+project target checks pass; `make views`; and the release bars of the three
+configurations. The testbench of commit fa1806d, which the tag carries,
+adds the cases of the ring model's bound traces. Its function checks were
+run on a build whose layouts equal the release run's and renew the
+recorded bench figures; the release bars were not run again with it.
 
 ![Slice top after the ring age ECO of release 1.3, around the ring stop: the ring stop's cells in green, the cells that the ECO added in red](runs/ring_age_eco_r3_zoom.png)
 
@@ -66,12 +71,13 @@ ring-age-picture`, which also draws the whole die,
 registers, their logic and the mask gates; the scattered cells are the hold
 cells of the ECO's timing stage.
 
-| Figure | 1.2 (release run of 1.2, eco_r2) | 1.3 (build of 582a4ee, eco_r3) |
+| Figure | 1.2 (release run of 1.2, eco_r2) | 1.3 (release run of 1.3, eco_r3) |
 |---|---|---|
 | Whole sign-off, bank and 1.1 top | SIGNOFF PASS | SIGNOFF PASS, every figure as in 1.1 |
 | Whole sign-off, ECO configuration | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `[frozen]` and 13 goals passing |
+| Release bars (`--release`), bank, 1.1 top, ECO configuration | SIGNOFF PASS, 29, 30 and 31 checks | SIGNOFF PASS, 29, 30 and 31 checks, record included |
 | `make model` | rule, uncapped hold and three mutants time out | 19 runs within 300 s, each with its expected verdict |
-| Longest wait at the ring output | 22 cycles (bound 41 as then stated) | 29 cycles, each message within its own bound (bound 54) |
+| Longest wait at the ring output | 22 cycles (bound 41 as then stated) | 39 cycles with the bound cases of fa1806d (29 before them), each message within its own bound (bound 54) |
 | The 1.2 miss replayed (`age_order_case`) | `MemWr` 27 cycles against its bound of 25 | 21 cycles |
 | Setup at SS / hold at FF, ECO top, both modes | +9.0 / +8.0 ps | +9.1 / +11.2 ps |
 | Flat timing, every bank context, both modes and corners | setup +8.5 ps, hold +8.0 ps | setup +9.2 ps, hold +11.2 ps, every group within budget |
@@ -84,11 +90,11 @@ cells of the ECO's timing stage.
 | Slice power at TT, top's workload (target 195.6 mW) | 195.6 mW | 195.3 mW |
 | Clock insertion, skew across both levels | 399 ps, 85 ps | 400 ps, 87 ps |
 | Static IR drop, top (limit 2%) | 1.51% | 1.50% |
-| Mutants of the patched RTL, top, by the design bench | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control (survivor 24 shown equivalent, 95 as in 1.1) |
+| Mutants of the patched RTL, top, by the design bench (target 29 of 30) | 29 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control, missed and listed in `signoff/pending` (survivor 24 shown equivalent, 95 as in 1.1) |
 
 The 1.2 column comes from the release run of 1.2 (commit 913c2e9), the 1.3
-column from the build of commit 582a4ee, its mutants from the function
-checks run again with the testbench of commit 51c7608.
+column from the release run of 1.3 (commit f15834d), its longest wait from
+the function checks with the testbench of commit fa1806d.
 
 Release 1.2 is the tag `v1.2`. It first bounded the wait at the ring output
 by the same patch and ECO method (run records `runs/ring_age_eco.rst` and
@@ -111,8 +117,8 @@ Release 1.0 is the tag `v1.0` (commit 61452b8 for its layouts,
 `runs/release_v1.rst`). Its checks are those of its own tag: the buffer,
 per-level SLVT and power checks of 1.1 are not part of it.
 
-To build release 1.2, 1.1 or 1.0, clone the repository, check out the tag
-(`v1.2`, `v1.1` or `v1.0`), link `build/` to an empty folder and run `make
+To build release 1.3, 1.2, 1.1 or 1.0, clone the repository, check out the
+tag (`v1.3`, `v1.2`, `v1.1` or `v1.0`), link `build/` to an empty folder and run `make
 signoff` there, then `make views`. Each tag's checks are its own. The tags
 stand on these commits, whose layouts were built from the release commit
 named beside them; a clone without the tags can check out the commits:
@@ -133,7 +139,7 @@ checks (`make targets`) and "flat" its flat timing.
 
 Releases 1.2 and 1.3 change the top alone. Their figures stand in the
 table of the release section above and in the run records
-`runs/release_v12.rst` and `runs/ring_age_eco_v13.rst`; every target below
+`runs/release_v12.rst` and `runs/release_v13.rst`; every target below
 holds on the 1.3 layouts too.
 
 | Target | Limit | Release 1.1 | Run, 1.1 | Release 1.0 | Run, 1.0 |
@@ -188,44 +194,44 @@ take the SRAMs' power from their Liberty and the locked macro power.
 
 ## Status
 
-Closed (figures from the build of commit 582a4ee): release 1.3's age rule
-is proven by `make model` (rule at every grant, order, the per-message
-bound and freedom from deadlock, each run within 300 s at four threads,
-with the 1.1 order, the 1.2 rule, the bound of 1.2 and the three mutants
-failing as expected), and the testbench's `ring_age` run replays the 1.2
-miss, checks the rule at every grant and each message against its own
-bound, and fails on the 1.2 patch. The bank, the 1.1 top and the ECO
-configuration each pass their whole sign-off with no item pending,
+Closed (figures from the release run of 1.3 on commit f15834d): release
+1.3's age rule is proven by `make model` (rule at every grant, order, the
+per-message bound and freedom from deadlock, each run within 300 s at four
+threads, with the 1.1 order, the 1.2 rule, the bound of 1.2 and the three
+mutants failing as expected), and the testbench's `ring_age` run replays
+the 1.2 miss and the model's bound traces, checks the rule at every grant
+and each message against its own bound, and fails on the 1.2 patch. The
+bank, the 1.1 top and the ECO configuration each pass their whole sign-off,
 `[frozen]` and the ECO's goals included (no existing cell moved or
-removed). Every target of release 1.3 but one is met: the ECO resizes 735 cells
-(target 1,800), the top's SLVT share is 2.16% (target 4.0%), setup and hold
-of the ECO top keep 9.1 and 11.2 ps, flat timing meets setup by 9.2 ps and
-hold by 11.2 ps in every bank context, both modes and corners, with every
-port group within the bank constraint set frozen at commit 9106728, and the
-slice's power at TT under the top's workload is 195.3 mW. `make ci` passes
-on a clean clone of commit 1dccb21. No locked limit was found to misstate
-the requirements, so none is pending.
+removed), and each passes its release bars in the release run (29, 30 and 31 checks, the record of `runs/signoff.csv` included). Every target of release 1.3 but one is met:
+the ECO resizes 735 cells (target 1,800), the top's SLVT share is 2.16%
+(target 4.0%), setup and hold of the ECO top keep 9.1 and 11.2 ps, flat
+timing meets setup by 9.2 ps and hold by 11.2 ps in every bank context,
+both modes and corners, with every port group within the bank constraint
+set frozen at commit 9106728, and the slice's power at TT under the top's
+workload is 195.3 mW. `make ci` passes on a clean clone of commit 11b8e16, which carries the testbench of the tag.
+No locked limit was found to misstate the requirements.
 
 The target missed is the design bench's mutants of the patched top, at
 least 29 of 30 as in 1.2: the draw of the 1.3 RTL gives 28 of 30 (19 of 20
-in control). Its new survivor 24, a stuck compare in the tag pipeline's
-partner word at an error position that the tag decoder gives only with an
-error, changes no output. A SAT check of the decoder outside the project's
-checks shows it, and the testbench description lists it; sign-off's own
-proof leaves it undecided, so no test can catch it.
+in control), and the item stands in `signoff/pending` as the project's own
+row. Its new survivor 24, a stuck compare in the tag pipeline's partner
+word at an error position that the tag decoder gives only with an error,
+changes no output. A SAT check of the decoder outside the project's checks
+shows it, and the testbench description lists it; sign-off's own proof
+leaves it undecided, so no test can catch it. Survivor 95, as in 1.1, acts
+only in cycles that a core reset also holds.
 
-Open: the release run of 1.3 (clean clone, `make signoff
-SIGNOFF_ARGS=--record`, `make views`, the three release bars) and its tag
-`v1.3`. `make views` on the build of 582a4ee hands off the 1.3 top, and its
-eight SDCs read back with sign-off's slack; the ECO configuration also
-passes its release bars on that build (31 checks, run record of the ECO). The known weaknesses listed in the specification, section 12
-(zero credit margin at the read-hit rate; the wait bound holds only while
-no hold runs out), and survivor 95 of the top's mutants, explained in the
-testbench description. The bound is checked by the model at holds of 2,
-3 and 5, not at the design constants, where the testbench checks it in its
-own runs. The slice's power and IR drop are estimates, since the SRAMs have
-no power model of their own. The bank's IR drop (0.97% of its 1%) keeps
-little in hand (cause and fix in `runs/bank_ir_v11.rst`).
+Open: the known weaknesses listed in the specification,
+section 12 (zero credit margin at the read-hit rate; the wait bound holds
+only while no hold runs out after the message ages). The bound is checked
+by the model at holds of 2, 3 and 5, not at the design constants, where
+the testbench checks it in its own runs, the model's bound traces among
+them. The release bars ran with the testbench of f15834d, not with that of
+fa1806d, whose function checks alone were run and recorded. The slice's
+power and IR drop are estimates, since the SRAMs have no power model of
+their own. The bank's IR drop (0.97% of its 1%) keeps little in hand (cause
+and fix in `runs/bank_ir_v11.rst`).
 
 The RTL is frozen at commit fa745b7 (the specification, section 13); the
 ring age patch under `eco/` is the one change after the freeze.
