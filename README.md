@@ -128,6 +128,7 @@ named beside them; a clone without the tags can check out the commits:
 | `v1.0` | 0d67d63 | 61452b8 |
 | `v1.1` | 4302dd6 | 4138e5b |
 | `v1.2` | 904f547 | 913c2e9 |
+| `v1.3` | 12e3857 | f15834d |
 
 ## Targets and results
 
