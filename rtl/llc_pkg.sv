@@ -26,6 +26,10 @@ package llc_pkg;
   localparam int REQ_SLOT_FLITS  = 3;
   localparam int RSP_SLOT_FLITS  = 2;
 
+  // Ring output age rule, in cycles
+  localparam int RING_AGE_LIMIT  = 16;
+  localparam int RING_AGE_HOLD   = 7;
+
   // Flit header bit positions
   localparam int HDR_DEST_LSB    = 256;
   localparam int HDR_SRC_LSB     = 265;

@@ -5,7 +5,8 @@
 
 BENCH_BUILD ?= build/tb
 BENCH_RUNS  := workload phases misses coherence ring writeback reset_core \
-               reset_axi errors regs random1 random2 faults1 faults2
+               reset_axi errors regs random1 random2 faults1 faults2 \
+               ring_age ring_age_reset
 BENCH_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*.sv)) \
                $(wildcard models/*.sv) tb/kit_cells.sv \
                tb/llc_tb_pkg.sv tb/llc_tb_model.sv tb/llc_tb_agents.sv tb/llc_tb.sv

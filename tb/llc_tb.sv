@@ -2904,6 +2904,1673 @@ module llc_tb;
   endtask
 
   // ==========================================================================
+  // ring_age: waits at the ring output
+  // ==========================================================================
+
+  // Output sources, in the order that ranks sources aged in the same cycle
+  localparam int SOURCE_LINE       = 0;
+  localparam int SOURCE_MSG_RSP    = 1;
+  localparam int SOURCE_REQ_PASS   = 2;
+  localparam int SOURCE_WRITEBACK  = 3;
+  localparam int SOURCE_MSG_REQ    = 4;
+  localparam int SOURCE_RSP_PASS   = 5;
+  localparam int SOURCES           = 6;
+  localparam int AGE_STREAM_CYCLES = 160;
+  localparam int AGE_BURST_PERIOD  = 7;
+  localparam int AGE_BURST_SLOTS   = 4;
+  localparam int AGE_REPORT_LIMIT  = 3;
+  localparam int AGE_QUIET_CYCLES  = 32;
+  localparam int AGE_SLACK         = 2;
+
+  typedef struct {
+    longint     t_in;
+    int         opcode;
+    line_addr_t line;
+  } age_request_t;
+
+  // A message on ring_out as the age rule sees it. The valid cycle is -1
+  // where the bench cannot place the message, and the aged cycle is -1 for a
+  // message granted before it aged. A slice message may become valid up to
+  // slack cycles after the cycle that the bench gives it.
+  typedef struct {
+    int     source;
+    int     cls;
+    int     flits;
+    int     slack;
+    longint valid;
+    longint aged;
+    longint grant;
+    string  what;
+  } age_grant_t;
+
+  // An aged message against its own bound, kept until the next review. The
+  // lapse is the first cycle from its aging to its grant in which the
+  // proviso failed for its class, -1 if none.
+  typedef struct {
+    string  what;
+    int     source;
+    int     flits_ahead;
+    int     takers_ahead;
+    int     waited;
+    int     bound;
+    longint lapse;
+  } age_bound_t;
+
+  // Input buffer entry. A request or MemData for the slice keeps the key
+  // and line under which its arrival is recorded.
+  typedef struct {
+    longint     t_in;
+    bit         pass;
+    int         flits;
+    int         key;
+    line_addr_t line;
+  } age_entry_t;
+
+  // Port monitor
+  bit           age_watch     = 1'b0;
+  bit           age_calibrate = 1'b0;
+  bit           age_measure   = 1'b0;
+  bit           age_probe     = 1'b0;
+  bit           age_in_busy   = 1'b0;
+  bit           age_out_busy  = 1'b0;
+  age_request_t age_requests     [int];
+  longint       age_line_request [line_addr_t];
+  longint       age_set_request  [int];
+  line_addr_t   age_memrd_line   [int];
+  longint       age_memdata      [line_addr_t];
+  longint       age_memwr_out    [int];
+  longint       age_pass_in      [2][$];
+  longint       age_last_out     [SOURCES];
+  longint       age_next_valid   [SOURCES];
+  longint       age_probe_out    [3];
+  longint       age_probe_second [2];
+  longint       age_line_out;
+  int           age_idle         [string];
+
+  // Record since the last review: grants, the stop's downstream slots of
+  // both classes in every cycle and the input buffers
+  age_grant_t   age_grants         [$];
+  age_bound_t   age_bounds         [$];
+  int           age_slots_log      [$];
+  longint       age_log_from       = -1;
+  bit           age_out_start      [2];
+  bit           age_pulse_prev     [2];
+  age_entry_t   age_req_buffer     [$];
+  age_entry_t   age_rsp_buffer     [$];
+  longint       age_req_pass_valid [$];
+  longint       age_last_pop       [2];
+  longint       age_local_in       [$];
+  int           age_in_class       = 0;
+
+  // Figures of a phase and of the run
+  int           age_slice_count  = 0;
+  int           age_pass_count   = 0;
+  int           age_early        = 0;
+  int           age_unmeasured   = 0;
+  string        age_unknown      = "";
+  int           age_phase_max    = 0;
+  string        age_phase_worst  = "";
+  int           age_stream_count = 0;
+  int           age_stream_busy  = 0;
+  int           ring_wait_max    = 0;
+  string        ring_wait_worst  = "";
+  int           age_over         = 0;
+  int           age_rule_over    = 0;
+  int           age_bound_over   = 0;
+  int           age_margin_min   = 1000;
+  string        age_margin_worst = "";
+
+  // Pass-through stream and waves
+  int           age_stream_class  = -1;
+  int           age_stream_flits  = 1;
+  bit           age_stream_bursts = 1'b0;
+  int           age_next_set      = 0;
+  line_addr_t   age_hits  [3];
+  line_addr_t   age_owned;
+  line_addr_t   age_dirty [2];
+
+  function automatic void age_record_clear();
+    age_grants.delete();
+    age_slots_log.delete();
+    age_log_from = -1;
+    age_req_pass_valid.delete();
+  endfunction
+
+  function automatic void age_monitor_reset();
+    age_in_busy  = 1'b0;
+    age_out_busy = 1'b0;
+    age_requests.delete();
+    age_line_request.delete();
+    age_set_request.delete();
+    age_memrd_line.delete();
+    age_memdata.delete();
+    age_memwr_out.delete();
+    for (int c = 0; c < 2; c++) begin
+      age_pass_in[c].delete();
+      age_out_start[c]  = 1'b0;
+      age_pulse_prev[c] = 1'b0;
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      age_last_out[s]   = -1000;
+      age_next_valid[s] = -1000;
+    end
+    age_line_out = -1;
+    age_record_clear();
+    age_req_buffer.delete();
+    age_rsp_buffer.delete();
+    age_local_in.delete();
+    age_last_pop = '{-1000, -1000};
+  endfunction
+
+  // Messages that enter the slice
+  function automatic void age_watch_in();
+    header_t h;
+    if (!ring_in_valid)
+      return;
+    h = ring_in_flit[287:256];
+    if (age_in_busy) begin
+      if (age_in_class == CLS_REQ && age_req_buffer.size() > 0)
+        age_req_buffer[age_req_buffer.size() - 1].flits++;
+      if (age_in_class == CLS_RSP && age_rsp_buffer.size() > 0)
+        age_rsp_buffer[age_rsp_buffer.size() - 1].flits++;
+    end else begin
+      age_entry_t e;
+      e.t_in       = now;
+      e.pass       = (h.dest != SLICE_NODE);
+      e.flits      = 1;
+      e.key        = -1;
+      e.line       = '0;
+      age_in_class = int'(h.cls);
+      if (!e.pass) begin
+        age_local_in.push_back(now);
+        while (age_local_in[0] < now - 4 * AGE_QUIET_CYCLES)
+          void'(age_local_in.pop_front());
+      end
+      if (h.dest != SLICE_NODE) begin
+        age_pass_in[h.cls].push_back(now);
+      end else if (h.cls == CLS_REQ) begin
+        age_request_t r;
+        r.t_in   = now;
+        r.opcode = int'(h.opcode);
+        r.line   = line_of(ring_in_flit[43:0]);
+        e.key    = int'(h.src) * 256 + int'(h.tag);
+        e.line   = r.line;
+        age_requests[e.key]             = r;
+        age_line_request[r.line]        = now;
+        age_set_request[set_of(r.line)] = now;
+      end else if (h.opcode == OP_MEMDATA && age_memrd_line.exists(int'(h.tag))) begin
+        e.key  = 0;
+        e.line = age_memrd_line[int'(h.tag)];
+        age_memdata[e.line] = now;
+      end
+      if (h.cls == CLS_REQ)
+        age_req_buffer.push_back(e);
+      else
+        age_rsp_buffer.push_back(e);
+    end
+    age_in_busy = !h.last;
+  endfunction
+
+  function automatic void age_record(int wait_cycles, string what);
+    note($sformatf("ring_age: %s waited %0d cycles", what, wait_cycles));
+    if (wait_cycles < 0)
+      age_early++;
+    if (wait_cycles > age_phase_max || age_phase_worst == "") begin
+      age_phase_max   = wait_cycles;
+      age_phase_worst = $sformatf("%s on ring_out in cycle %0d", what, now);
+    end
+  endfunction
+
+  // A pass-through message waits for what it takes beyond the three cycles
+  // of an idle stop
+  function automatic void age_pass_out(int cls, ref age_grant_t g);
+    longint t_in;
+    g.source = (cls == CLS_REQ) ? SOURCE_REQ_PASS : SOURCE_RSP_PASS;
+    g.what   = $sformatf("pass-through %s", class_name(cls));
+    if (age_pass_in[cls].size() == 0) begin
+      age_unmeasured++;
+      age_unknown = $sformatf("pass-through %s never seen on ring_in", class_name(cls));
+      return;
+    end
+    t_in   = age_pass_in[cls].pop_front();
+    g.what = $sformatf("pass-through %s from ring_in cycle %0d", class_name(cls), t_in);
+    if (age_probe && age_probe_out[cls] < 0)
+      age_probe_out[cls] = now;
+    else if (age_probe && age_probe_second[cls] < 0)
+      age_probe_second[cls] = now;
+    if (age_measure) begin
+      age_pass_count++;
+      age_record(int'(now - t_in) - 3, g.what);
+    end
+  endfunction
+
+  // A slice message is timed from the last port event that it needs: the
+  // request's arrival, the MemData of its fill or the victim's MemWr
+  function automatic void age_slice_out(header_t h, line_addr_t line, ref age_grant_t g);
+    string  kind;
+    longint trigger;
+    int     set;
+    int     key;
+    trigger = -1;
+    set     = set_of(line);
+    if (h.cls == CLS_REQ) begin
+      g.source = (h.opcode == OP_MEMWR) ? SOURCE_WRITEBACK : SOURCE_MSG_REQ;
+      case (int'(h.opcode))
+        OP_MEMWR: begin
+          if (age_set_request.exists(set)) begin
+            trigger = age_set_request[set];
+            kind    = "MemWr after a miss";
+          end
+          age_memwr_out[set] = now;
+        end
+        OP_MEMRD: begin
+          age_memrd_line[int'(h.tag)] = line;
+          if (age_probe && age_probe_out[2] < 0)
+            age_probe_out[2] = now;
+          if (age_line_request.exists(line)) begin
+            trigger = age_line_request[line];
+            kind    = "MemRd after a miss";
+            if (age_memwr_out.exists(set) && age_memwr_out[set] > trigger) begin
+              trigger = age_memwr_out[set];
+              kind    = "MemRd after MemWr";
+            end
+          end
+        end
+        default:
+          if (age_set_request.exists(set)) begin
+            trigger = age_set_request[set];
+            kind    = $sformatf("%s after a request", op_name(CLS_REQ, h.opcode));
+          end
+      endcase
+      g.what = $sformatf("%s of line %h", op_name(CLS_REQ, h.opcode), line);
+    end else begin
+      g.source = (h.opcode == OP_DATAS || h.opcode == OP_DATAM) ? SOURCE_LINE : SOURCE_MSG_RSP;
+      key      = int'(h.dest) * 256 + int'(h.tag);
+      if (age_requests.exists(key)) begin
+        age_request_t r;
+        r       = age_requests[key];
+        trigger = r.t_in;
+        kind    = $sformatf("%s after %s", op_name(CLS_RSP, h.opcode), op_name(CLS_REQ, r.opcode));
+        if (g.source == SOURCE_LINE && age_memdata.exists(r.line) && age_memdata[r.line] > r.t_in) begin
+          trigger = age_memdata[r.line];
+          kind    = $sformatf("%s after MemData", op_name(CLS_RSP, h.opcode));
+        end
+      end
+      g.what = $sformatf("%s to core %0d tag %0d", op_name(CLS_RSP, h.opcode), h.dest, h.tag);
+      if (g.source == SOURCE_LINE)
+        age_line_out = now;
+    end
+
+    // The next message of a source is valid at the arbiter at the earliest
+    // in the cycle after the last flit of the one before it
+    if (trigger < 0) begin
+      if (age_calibrate || age_measure) begin
+        age_unmeasured++;
+        age_unknown = $sformatf("%s with no request seen", g.what);
+      end
+    end else if (age_calibrate) begin
+      if (!age_idle.exists(kind) || int'(now - trigger) < age_idle[kind])
+        age_idle[kind] = int'(now - trigger);
+    end else if (!age_idle.exists(kind)) begin
+      if (age_measure) begin
+        age_unmeasured++;
+        age_unknown = $sformatf("%s, no idle latency of %s", g.what, kind);
+      end
+    end else begin
+      int arrivals;
+      g.valid = trigger + age_idle[kind] - 1;
+      if (age_next_valid[g.source] > g.valid) begin
+        g.valid = age_next_valid[g.source];
+        g.slack = AGE_SLACK;
+      end
+
+      // Slack where other messages for the slice came shortly before, as
+      // they can hold it back inside the slice
+      arrivals = 0;
+      foreach (age_local_in[i])
+        if (age_local_in[i] >= g.valid - AGE_QUIET_CYCLES && age_local_in[i] <= g.valid)
+          arrivals++;
+      if (arrivals > 1)
+        g.slack = AGE_SLACK;
+      g.what = $sformatf("%s (%s)", g.what, kind);
+      if (age_measure) begin
+        age_slice_count++;
+        age_record(int'(g.grant - g.valid), g.what);
+      end
+    end
+    age_last_out[g.source]   = now;
+    age_next_valid[g.source] = g.grant + flits_of(int'(h.cls), int'(h.opcode));
+  endfunction
+
+  function automatic void age_watch_out();
+    header_t    h;
+    age_grant_t g;
+    if (!ring_out_valid)
+      return;
+    h = ring_out_flit[287:256];
+    if (age_out_busy) begin
+      if (age_grants.size() > 0)
+        age_grants[age_grants.size() - 1].flits++;
+    end else begin
+      g.cls   = int'(h.cls);
+      g.flits = 1;
+      g.slack = 0;
+      g.valid = -1;
+      g.aged  = -1;
+      g.grant = now - 1;
+      if (h.src != SLICE_NODE)
+        age_pass_out(int'(h.cls), g);
+      else
+        age_slice_out(h, line_of(ring_out_flit[43:0]), g);
+      age_grants.push_back(g);
+      age_out_start[h.cls] = 1'b1;
+    end
+    age_out_busy = !h.last;
+  endfunction
+
+  // A message for the slice that leaves the input buffer late is timed as if
+  // it had arrived that much later, because the idle latencies count from
+  // ring_in and an idle stop takes the first flit in cycle 2 after it. Only
+  // the slot of the last flit shows, so the first flit of a longer message is
+  // placed no later than the cycle after the message ahead of it left.
+  function automatic void age_late_arrival(age_entry_t e, int cls, longint ahead_left);
+    longint t;
+    t = (e.flits == 1) ? now - 4 : ahead_left - 1;
+    if (e.pass || e.key < 0 || t <= e.t_in)
+      return;
+    if (cls == CLS_RSP) begin
+      if (age_memdata.exists(e.line) && age_memdata[e.line] == e.t_in)
+        age_memdata[e.line] = t;
+      return;
+    end
+    if (age_requests.exists(e.key) && age_requests[e.key].t_in == e.t_in)
+      age_requests[e.key].t_in = t;
+    if (age_line_request.exists(e.line) && age_line_request[e.line] == e.t_in)
+      age_line_request[e.line] = t;
+    if (age_set_request.exists(set_of(e.line)) && age_set_request[set_of(e.line)] == e.t_in)
+      age_set_request[set_of(e.line)] = t;
+  endfunction
+
+  // The stop counts a slot that ring_out_credit returns two cycles after the
+  // pulse, and a slot taken from the cycle after the grant. A slot of the
+  // slice's input buffer is freed two cycles before its ring_in_credit
+  // pulse, and the message behind it heads the buffer in the next cycle.
+  function automatic void age_watch_credits();
+    age_entry_t e;
+    longint     ahead_left;
+    if (!ring_live(now))
+      return;
+    if (age_log_from < 0)
+      age_log_from = now;
+    for (int c = 0; c < 2; c++) begin
+      age_slots_log.push_back(out_free[c] - int'(age_out_start[c]) - int'(age_pulse_prev[c]));
+      age_pulse_prev[c] = credit_pulse[c];
+      age_out_start[c]  = 1'b0;
+    end
+    if (ring_in_credit[CLS_REQ] && age_req_buffer.size() > 0) begin
+      e          = age_req_buffer.pop_front();
+      ahead_left = age_last_pop[CLS_REQ];
+      if (e.pass)
+        age_req_pass_valid.push_back((e.t_in + 2 > ahead_left + 1) ? e.t_in + 2 : ahead_left + 1);
+      age_last_pop[CLS_REQ] = now - 2;
+      age_late_arrival(e, CLS_REQ, ahead_left);
+    end
+    if (ring_in_credit[CLS_RSP] && age_rsp_buffer.size() > 0) begin
+      e          = age_rsp_buffer.pop_front();
+      ahead_left = age_last_pop[CLS_RSP];
+      age_last_pop[CLS_RSP] = now - 2;
+      age_late_arrival(e, CLS_RSP, ahead_left);
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (age_watch && !core_in_reset) begin
+      age_watch_in();
+      age_watch_out();
+      age_watch_credits();
+      if (age_stream_class >= 0) begin
+        age_stream_count++;
+        age_stream_busy += int'(ring_out_valid);
+      end
+    end
+
+  // Pass-through stream, topped up after the upstream stop has chosen. With
+  // bursts the downstream stop returns its freed slots only in the first
+  // AGE_BURST_SLOTS cycles of every AGE_BURST_PERIOD.
+  always @(tick)
+    if (age_stream_class >= 0 && ring_live(now)) begin
+      if (to_slice[age_stream_class].size() < 2)
+        queue_pass(age_stream_class, age_stream_flits);
+      if (age_stream_bursts)
+        withhold[age_stream_class] = ((now + 1) % AGE_BURST_PERIOD) >= AGE_BURST_SLOTS;
+    end
+
+  task automatic age_stream(int cls, int flits, bit bursts);
+    age_stream_flits  = flits;
+    age_stream_bursts = bursts;
+    age_stream_class  = cls;
+    wait_cycles(AGE_STREAM_CYCLES);
+    age_stream_class  = -1;
+    age_stream_bursts = 1'b0;
+    withhold[cls]     = 1'b0;
+  endtask
+
+  // Downstream slots of a class taken by one-flit pass-through messages,
+  // kept until withhold is cleared
+  task automatic age_take_slots(int cls, int count);
+    longint start;
+    withhold[cls] = 1'b1;
+    repeat (count)
+      queue_pass(cls, 1);
+    start = now;
+    while ((to_slice[cls].size() > 0 || pass_expected[cls].size() > 0) && now - start < 100)
+      @(tick);
+    wait_cycles(4);
+  endtask
+
+  // One kept slot, registered by the stop in the given cycle
+  task automatic age_return_slot(int cls, longint registered);
+    while (now < registered - 2)
+      @(tick);
+    withhold[cls] = 1'b0;
+    @(tick);
+    withhold[cls] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // ring_age: age rule and wait bound of each message
+  // ==========================================================================
+
+  // Longest wait from the first valid cycle to the grant, as the sum of
+  //   RING_AGE_LIMIT      cycles to age
+  //   2                   rest of a three-flit message in progress
+  //   flits_ahead         flits of the messages ranked ahead when it ages
+  //   RING_AGE_HOLD + 2   for each hold, its own and one for each message of
+  //                       its class ranked ahead that takes a slot, the 2 for
+  //                       a message of the other class that keeps the link
+  //                       once the slots are back
+  function automatic int age_wait_bound(int flits_ahead, int takers_ahead);
+    return RING_AGE_LIMIT + 2 + flits_ahead + (RING_AGE_HOLD + 2) * (1 + takers_ahead);
+  endfunction
+
+  // Weaker bounds that the ring model refutes: that of release 1.2, whose n
+  // counts aged local messages only, and one with RING_AGE_HOLD + 1 for each
+  // hold
+  function automatic int age_bound_release12(int flits_ahead, int locals_ahead);
+    return RING_AGE_LIMIT + 2 + flits_ahead + RING_AGE_HOLD * (1 + locals_ahead);
+  endfunction
+
+  function automatic int age_bound_short_hold(int flits_ahead, int takers_ahead);
+    return RING_AGE_LIMIT + 2 + flits_ahead + (RING_AGE_HOLD + 1) * (1 + takers_ahead);
+  endfunction
+
+  // Last message of a source that the last review held to its own bound
+  function automatic bit age_bound_of(int source, output age_bound_t entry);
+    for (int i = age_bounds.size() - 1; i >= 0; i--)
+      if (age_bounds[i].source == source) begin
+        entry = age_bounds[i];
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit age_is_local(age_grant_t g);
+    return g.source != SOURCE_REQ_PASS && g.source != SOURCE_RSP_PASS;
+  endfunction
+
+  function automatic bit age_ahead(age_grant_t a, age_grant_t b);
+    return a.aged >= 0 && (a.aged < b.aged || (a.aged == b.aged && a.source < b.source));
+  endfunction
+
+  // Behind whatever cycle within its slack the holder really aged in
+  function automatic bit age_surely_behind(age_grant_t a, age_grant_t holder);
+    return a.aged < 0 || a.aged > holder.aged + holder.slack ||
+           (holder.slack == 0 && a.aged == holder.aged && a.source > holder.source);
+  endfunction
+
+  function automatic int age_slots_in(int cls, longint t);
+    int index;
+    index = 2 * int'(t - age_log_from) + cls;
+    if (t < age_log_from || index >= age_slots_log.size())
+      return 2;
+    return age_slots_log[index];
+  endfunction
+
+  // Checks the record since the last review with the link idle, then
+  // clears it. The hold of a class is rebuilt cycle by cycle from the aged
+  // locals, the downstream slots and the grants. Its count is cleared only by
+  // a local that surely aged before its grant, so that it is never below the
+  // stop's own count, and a grant fails only behind a holder that surely
+  // aged. A hold that runs out only in the rebuilt count can leave a bound
+  // unchecked, but never fails one.
+  function automatic void age_review(string phase);
+    int     pass_index;
+    int     aged_locals [$];
+    int     holders [$];
+    int     count [2];
+    int     low;
+    int     in_holds;
+    int     broken;
+    int     bounded;
+    int     unbounded;
+    int     over;
+    int     margin;
+    string  tightest;
+    longint last;
+    int     lapse_cls  [$];
+    longint lapse_from [$];
+    longint lapse_to   [$];
+
+    // Valid and aged cycles
+    age_bounds.delete();
+    pass_index = 0;
+    foreach (age_grants[i]) begin
+      if (age_grants[i].source == SOURCE_REQ_PASS) begin
+        if (pass_index < age_req_pass_valid.size())
+          age_grants[i].valid = age_req_pass_valid[pass_index];
+        pass_index++;
+      end
+      if (age_grants[i].source != SOURCE_RSP_PASS && age_grants[i].valid >= 0 &&
+          age_grants[i].grant - age_grants[i].valid >= RING_AGE_LIMIT)
+        age_grants[i].aged = age_grants[i].valid + RING_AGE_LIMIT;
+      if (age_grants[i].aged >= 0 && age_is_local(age_grants[i]))
+        aged_locals.push_back(i);
+      note($sformatf("ring_age: %s valid %0d (slack %0d) aged %0d granted %0d", age_grants[i].what,
+                     age_grants[i].valid, age_grants[i].slack, age_grants[i].aged, age_grants[i].grant));
+    end
+    if (pass_index != age_req_pass_valid.size())
+      fail($sformatf("bench: %s: %0d pass-through requests on ring_out, %0d left the input buffer",
+                     phase, pass_index, age_req_pass_valid.size()));
+
+    // Grants while a hold is active
+    in_holds = 0;
+    broken   = 0;
+    count    = '{0, 0};
+    low      = 0;
+    last     = age_log_from + age_slots_log.size() / 2 - 1;
+    for (longint t = age_log_from; t <= last; t++) begin
+      while (low < age_grants.size() && age_grants[low].grant + 3 < t)
+        low++;
+      for (int c = 0; c < 2; c++) begin
+        bit blocked;
+        bit active;
+        bit clear;
+        holders.delete();
+        foreach (aged_locals[k])
+          if (age_grants[aged_locals[k]].cls == c && age_grants[aged_locals[k]].aged <= t &&
+              age_grants[aged_locals[k]].grant >= t)
+            holders.push_back(aged_locals[k]);
+        blocked = holders.size() > 0 && age_slots_in(c, t) < 2;
+        active  = blocked && count[c] < RING_AGE_HOLD;
+        clear   = !blocked;
+        for (int i = low; i < age_grants.size() && age_grants[i].grant <= t; i++) begin
+          if (age_grants[i].cls != c)
+            continue;
+          if (age_grants[i].grant == t && active) begin
+            in_holds++;
+            foreach (holders[k])
+              if (age_grants[holders[k]].aged + age_grants[holders[k]].slack <= t &&
+                  age_surely_behind(age_grants[i], age_grants[holders[k]])) begin
+                broken++;
+                if (broken <= AGE_REPORT_LIMIT)
+                  fail($sformatf("%s: %s granted in cycle %0d (%s) in the %s hold of %s, aged in cycle %0d",
+                                 phase, age_grants[i].what, t,
+                                 (age_grants[i].aged < 0) ? "not aged" : $sformatf("aged in cycle %0d", age_grants[i].aged),
+                                 class_name(c), age_grants[holders[k]].what, age_grants[holders[k]].aged));
+                break;
+              end
+          end
+          if (!age_is_local(age_grants[i]) && t < age_grants[i].grant + age_grants[i].flits)
+            clear = 1'b1;
+          if (age_is_local(age_grants[i]) && age_grants[i].aged >= 0 &&
+              age_grants[i].aged + age_grants[i].slack <= t && age_grants[i].grant == t)
+            clear = 1'b1;
+        end
+        if (blocked && !active) begin
+          lapse_cls.push_back(c);
+          lapse_from.push_back(t);
+          lapse_to.push_back(t);
+        end
+        count[c] = clear ? 0 : (active ? count[c] + 1 : count[c]);
+      end
+    end
+
+    // Aged request head without a slot for longer than a hold
+    foreach (age_grants[i])
+      if (age_grants[i].source == SOURCE_REQ_PASS && age_grants[i].aged >= 0) begin
+        longint from;
+        from = -1;
+        for (longint t = age_grants[i].aged; t <= age_grants[i].grant + 1; t++) begin
+          bit lacking;
+          lacking = t <= age_grants[i].grant && age_slots_in(CLS_REQ, t) == 0;
+          if (lacking && from < 0)
+            from = t;
+          if (!lacking && from >= 0) begin
+            if (t - from > RING_AGE_HOLD) begin
+              lapse_cls.push_back(CLS_REQ);
+              lapse_from.push_back(from);
+              lapse_to.push_back(t - 1);
+            end
+            from = -1;
+          end
+        end
+      end
+
+    // Wait of each aged message against its own bound
+    bounded   = 0;
+    unbounded = 0;
+    over      = 0;
+    margin    = 1000;
+    tightest  = "";
+    foreach (age_grants[i])
+      if (age_grants[i].aged >= 0) begin
+        int         flits_ahead;
+        int         takers_ahead;
+        int         bound;
+        int         waited;
+        longint     lapse;
+        age_bound_t entry;
+        flits_ahead  = 0;
+        takers_ahead = 0;
+        foreach (age_grants[j])
+          if (j != i && age_grants[j].aged >= 0 && age_grants[j].grant >= age_grants[i].aged &&
+              age_ahead(age_grants[j], age_grants[i])) begin
+            flits_ahead += age_grants[j].flits;
+            if (age_grants[j].cls == age_grants[i].cls)
+              takers_ahead++;
+          end
+        bound   = age_wait_bound(flits_ahead, takers_ahead);
+        waited  = int'(age_grants[i].grant - age_grants[i].valid);
+        lapse   = -1;
+
+        // A hold that ran out before the message aged and was then cleared
+        // does not lengthen its wait, and one still run out is a lapse in
+        // the aged cycle itself
+        foreach (lapse_cls[k])
+          if (lapse < 0 && lapse_cls[k] == age_grants[i].cls && lapse_from[k] <= age_grants[i].grant &&
+              lapse_to[k] >= age_grants[i].aged)
+            lapse = lapse_from[k];
+        entry.what         = age_grants[i].what;
+        entry.source       = age_grants[i].source;
+        entry.flits_ahead  = flits_ahead;
+        entry.takers_ahead = takers_ahead;
+        entry.waited       = waited;
+        entry.bound        = bound;
+        entry.lapse        = lapse;
+        age_bounds.push_back(entry);
+        if (lapse >= 0) begin
+          unbounded++;
+          note($sformatf("ring_age: %s waited %0d cycles, not bounded (proviso failed in cycle %0d)",
+                         age_grants[i].what, waited, lapse));
+        end else begin
+          bounded++;
+          if (bound - waited < margin) begin
+            margin   = bound - waited;
+            tightest = $sformatf("%s, %0d of %0d cycles (%0d flits and %0d of its class ahead)",
+                                 age_grants[i].what, waited, bound, flits_ahead, takers_ahead);
+          end
+          if (waited > bound) begin
+            over++;
+            if (over <= AGE_REPORT_LIMIT)
+              fail($sformatf("%s: %s granted in cycle %0d waited %0d cycles, over its bound of %0d (%0d flits and %0d of its class ahead when it aged in cycle %0d)",
+                             phase, age_grants[i].what, age_grants[i].grant, waited, bound, flits_ahead,
+                             takers_ahead, age_grants[i].aged));
+          end
+        end
+      end
+
+    if (in_holds > 0 || bounded > 0 || unbounded > 0)
+      $display("ring_age:   age rule: %0d grants in an active hold, %0d out of order; %0d aged messages against their own bound, %0d over%s; %0d not bounded",
+               in_holds, broken, bounded, over,
+               (bounded > 0) ? $sformatf(", least margin %0d: %s", margin, tightest) : "", unbounded);
+    if (broken > AGE_REPORT_LIMIT || over > AGE_REPORT_LIMIT)
+      $display("ring_age:   %0d grants out of order and %0d waits over the bound not listed",
+               (broken > AGE_REPORT_LIMIT) ? broken - AGE_REPORT_LIMIT : 0,
+               (over > AGE_REPORT_LIMIT) ? over - AGE_REPORT_LIMIT : 0);
+    age_rule_over  += broken;
+    age_bound_over += over;
+    if (bounded > 0 && margin < age_margin_min) begin
+      age_margin_min   = margin;
+      age_margin_worst = $sformatf("%s, %s", phase, tightest);
+    end
+    age_record_clear();
+  endfunction
+
+  // ==========================================================================
+  // Waves of slice messages
+  // ==========================================================================
+
+  function automatic line_addr_t age_fresh_line();
+    age_next_set = (age_next_set + 1) % 128;
+    return random_line_in(age_next_set);
+  endfunction
+
+  // Three lines with a group marked and one owned line, for DataS and WbAck
+  task automatic age_prepare_responses();
+    int keys [$];
+    foreach (age_hits[i]) begin
+      age_hits[i] = age_fresh_line();
+      keys.push_back(request(1 + i, OP_GETS, age_hits[i]));
+    end
+    age_owned = age_fresh_line();
+    keys.push_back(request(9, OP_GETM, age_owned));
+    foreach (keys[i])
+      wait_request(keys[i]);
+  endtask
+
+  // Two dirty lines in the one way that the mask allows, for MemWr
+  task automatic age_prepare_requests();
+    int keys [$];
+    foreach (age_dirty[i]) begin
+      age_dirty[i] = age_fresh_line();
+      keys.push_back(request(17 + i, OP_GETM, age_dirty[i]));
+    end
+    foreach (keys[i])
+      wait_request(keys[i]);
+    keys.delete();
+    foreach (age_dirty[i])
+      keys.push_back(request(17 + i, OP_PUTM, age_dirty[i]));
+    foreach (keys[i])
+      wait_request(keys[i]);
+  endtask
+
+  // Responses: three read hits and a PutM. Requests: two misses on the
+  // dirty lines' sets (MemWr, then MemRd) and one on a set never used
+  // (MemRd at once).
+  task automatic age_launch(bit of_requests, int gap);
+    int keys [$];
+    if (of_requests) begin
+      keys.push_back(request(70, OP_GETS, random_line_in(set_of(age_dirty[0]))));
+      wait_cycles(gap);
+      keys.push_back(request(71, OP_GETS, random_line_in(set_of(age_dirty[1]))));
+      wait_cycles(gap);
+      keys.push_back(request(72, OP_GETS, age_fresh_line()));
+    end else begin
+      keys.push_back(request(60, OP_GETS, age_hits[0]));
+      wait_cycles(gap);
+      keys.push_back(request(61, OP_GETS, age_hits[1]));
+      wait_cycles(gap);
+      keys.push_back(request(9, OP_PUTM, age_owned));
+      wait_cycles(gap);
+      keys.push_back(request(62, OP_GETS, age_hits[2]));
+    end
+    wait_sent(keys[keys.size() - 1]);
+  endtask
+
+  function automatic void age_phase_begin();
+    age_slice_count  = 0;
+    age_pass_count   = 0;
+    age_early        = 0;
+    age_unmeasured   = 0;
+    age_unknown      = "";
+    age_phase_max    = 0;
+    age_phase_worst  = "";
+    age_stream_count = 0;
+    age_stream_busy  = 0;
+  endfunction
+
+  function automatic void age_phase_end(string phase);
+    string verdict;
+    verdict = "";
+    if (age_phase_max > RING_WAIT_BOUND) begin
+      verdict = $sformatf(", over the bound of %0d", RING_WAIT_BOUND);
+      age_over++;
+    end
+    $display("ring_age: %s: %0d slice and %0d pass-through messages%s, wait max %0d%s",
+             phase, age_slice_count, age_pass_count,
+             (age_stream_count > 0) ? $sformatf(", link busy in %0d of %0d stream cycles", age_stream_busy,
+                                                age_stream_count) : "",
+             age_phase_max, verdict);
+    $display("ring_age:   longest wait: %s", age_phase_worst);
+    age_review(phase);
+    if (age_early > 0)
+      $display("ring_age:   %0d messages left before their idle latency", age_early);
+    if (age_phase_max > ring_wait_max || ring_wait_worst == "") begin
+      ring_wait_max   = age_phase_max;
+      ring_wait_worst = $sformatf("%s, %s", phase, age_phase_worst);
+    end
+    if (age_unmeasured > 0)
+      fail($sformatf("bench: %s: %0d messages not measured (%s)", phase, age_unmeasured, age_unknown));
+    if (age_slice_count == 0)
+      fail($sformatf("bench: %s: no slice message measured", phase));
+  endfunction
+
+  // One wave, on an idle link (calibration) or behind a stream of the given
+  // class and length
+  task automatic age_wave(string phase, bit of_requests, int stream_class = -1, int flits = 1,
+                          bit bursts = 1'b0, int gap = 2);
+    if (of_requests)
+      age_prepare_requests();
+    else
+      age_prepare_responses();
+    wait_idle();
+    if (!age_calibrate)
+      age_phase_begin();
+    age_measure = !age_calibrate;
+    age_launch(of_requests, (stream_class < 0) ? 40 : gap);
+    if (stream_class >= 0)
+      age_stream(stream_class, flits, bursts);
+    wait_idle();
+    age_measure = 1'b0;
+    if (!age_calibrate)
+      age_phase_end(phase);
+  endtask
+
+  task automatic age_calibrate_waves(bit with_requests);
+    age_calibrate = 1'b1;
+    age_phase_begin();
+    age_wave("idle responses", 1'b0);
+    if (with_requests)
+      age_wave("idle requests", 1'b1);
+    age_calibrate = 1'b0;
+    foreach (age_idle[kind])
+      $display("ring_age: idle latency of %s: %0d cycles", kind, age_idle[kind]);
+    if (age_unmeasured > 0)
+      fail($sformatf("bench: %0d messages not timed on the idle link (%s)", age_unmeasured, age_unknown));
+    if (!age_idle.exists("DataS after GetS") || age_idle["DataS after GetS"] != HIT_CYCLES)
+      fail($sformatf("read hit on an idle link not at %0d cycles", HIT_CYCLES));
+  endtask
+
+  function automatic void age_verdict();
+    $display("FIGURE ring_wait_max %0d", ring_wait_max);
+    if (age_margin_worst != "")
+      $display("ring_age: least margin to a message's own bound %0d cycles, in %s", age_margin_min, age_margin_worst);
+    if (age_over > 0)
+      fail($sformatf("ring_wait_max %0d over the bound of %0d cycles in %0d phases, longest in %s",
+                     ring_wait_max, RING_WAIT_BOUND, age_over, ring_wait_worst));
+    if (age_rule_over > 0 || age_bound_over > 0)
+      fail($sformatf("age rule: %0d grants out of order in a hold, %0d waits over their own bound",
+                     age_rule_over, age_bound_over));
+  endfunction
+
+  // ==========================================================================
+  // ring_age: hold of a pass-through head
+  // ==========================================================================
+
+  // The downstream stop keeps all but one slot of the class, so the aged
+  // local message lacks its second slot and the pass-through head that comes
+  // in just after it ages must leave exactly when RING_AGE_HOLD runs out. Its
+  // grant restarts the hold, and the next head must wait for a whole hold
+  // although a slot returns early in it.
+  task automatic age_hold_case(int cls);
+    string      kind;
+    string      local_name;
+    int         slots;
+    int         idle;
+    int         key;
+    longint     start;
+    longint     ready;
+    longint     aged_at;
+    longint     pass_in;
+    longint     pass_out;
+    longint     second_out;
+    longint     local_out;
+    longint     expected;
+    line_addr_t line;
+
+    line = age_fresh_line();
+    if (cls == CLS_RSP) begin
+      kind       = "DataS after GetS";
+      local_name = "DataS";
+      slots      = RSP_SLOTS;
+      serve(30, OP_GETS, line);
+    end else begin
+      kind       = "MemRd after a miss";
+      local_name = "MemRd";
+      slots      = REQ_SLOTS;
+    end
+    wait_idle();
+    idle = age_idle[kind];
+
+    // Leave one downstream slot
+    age_take_slots(cls, slots - 1);
+
+    // Local message, then two pass-through heads from one cycle after it ages
+    age_probe_out    = '{-1, -1, -1};
+    age_probe_second = '{-1, -1};
+    age_line_out     = -1;
+    age_probe        = 1'b1;
+    start = now;
+    key   = request(31, OP_GETS, line);
+    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
+      @(tick);
+    ready   = age_line_request[line] + idle - 1;
+    aged_at = ready + RING_AGE_LIMIT;
+    while (now < aged_at - 2)
+      @(tick);
+    queue_pass(cls, 1);
+    queue_pass(cls, 1);
+    start = now;
+    while (age_pass_in[cls].size() == 0 && now - start < 100)
+      @(tick);
+    pass_in = age_pass_in[cls][0];
+
+    // The head reaches the arbiter two cycles after ring_in. It must be
+    // there within the hold and early enough that a short hold shows.
+    if (pass_in + 2 < aged_at || pass_in + 2 > aged_at + 2)
+      fail($sformatf("bench: pass-through %s at the arbiter in cycle %0d, the %s ages in cycle %0d",
+                     class_name(cls), pass_in + 2, local_name, aged_at));
+
+    // One slot back, pulsed two cycles after the first head's grant
+    age_return_slot(cls, aged_at + RING_AGE_HOLD + 3);
+
+    while (age_probe_second[cls] < 0 && now - start < 100)
+      @(tick);
+    pass_out   = age_probe_out[cls];
+    second_out = age_probe_second[cls];
+    local_out  = (cls == CLS_RSP) ? age_line_out : age_probe_out[2];
+    expected   = aged_at + RING_AGE_HOLD + 1;
+    $display("ring_age: hold of the %s class: %s aged in cycle %0d, pass-through on ring_out in cycles %0d and %0d, expected %0d and %0d",
+             class_name(cls), local_name, aged_at, pass_out, second_out, expected, expected + RING_AGE_HOLD + 1);
+    if (pass_out != expected)
+      fail($sformatf("pass-through %s on ring_out in cycle %0d, expected %0d after a hold of %0d cycles behind the %s aged in cycle %0d",
+                     class_name(cls), pass_out, expected, RING_AGE_HOLD, local_name, aged_at));
+    if (second_out != expected + RING_AGE_HOLD + 1)
+      fail($sformatf("second pass-through %s on ring_out in cycle %0d, expected %0d after a hold restarted by the first",
+                     class_name(cls), second_out, expected + RING_AGE_HOLD + 1));
+    if (local_out >= 0)
+      fail($sformatf("%s on ring_out in cycle %0d with one downstream slot", local_name, local_out));
+
+    // Return the slots
+    withhold[cls] = 1'b0;
+    wait_request(key);
+    age_probe = 1'b0;
+    wait_idle();
+    age_review($sformatf("hold of the %s class", class_name(cls)));
+  endtask
+
+  // ==========================================================================
+  // ring_age: request pass-through head and a held local request
+  // ==========================================================================
+
+  // Cycles, counted from the local request's first valid cycle, in which the
+  // stop registers a returned request slot. The pulse on ring_out_credit
+  // comes one cycle earlier, and the slot can be granted one cycle later.
+  localparam int AGE_ORDER_RETURNS [3] = '{18, 20, 26};
+
+  // The first slot comes in the last cycle of the MemWr's hold, so that
+  // release 1.2 grants the head with it, and the third in the last cycle of
+  // the hold that this grant restarts. The MemWr then misses its own bound
+  // although no hold runs out.
+  localparam int AGE_THEFT_RETURNS [3] = '{21, 22, 29};
+
+  // Every downstream request slot is taken when the local request becomes
+  // valid. It is the MemWr of a miss with a dirty victim, or with memrd the
+  // MemRd of a miss on a set never used. A one-flit pass-through request
+  // heads the input buffer one cycle later and ages one cycle after it, so
+  // the slots returned in the hold must be kept for the local request, which
+  // leaves with the second slot, ahead of the pass-through request. With
+  // head_first the pass-through request comes one cycle earlier and ages
+  // first. It must then leave with the first slot, and the MemWr with the
+  // third.
+  task automatic age_order_case(string phase, bit memrd, bit head_first, int returns [3]);
+    string      local_name;
+    int         key;
+    int         set;
+    int         idle;
+    int         lead;
+    bit         found;
+    longint     start;
+    longint     valid;
+    longint     pass_in;
+    longint     pass_out;
+    longint     pass_expected;
+    longint     local_out;
+    longint     local_expected;
+    age_bound_t held;
+    line_addr_t dirty;
+    line_addr_t line;
+
+    if (memrd) begin
+      local_name = "MemRd";
+      idle       = age_idle["MemRd after a miss"];
+      line       = age_fresh_line();
+      set        = set_of(line);
+    end else begin
+      local_name = "MemWr";
+      idle       = age_idle["MemWr after a miss"];
+      dirty      = age_fresh_line();
+      set        = set_of(dirty);
+      line       = random_line_in(set);
+      serve(25, OP_GETM, dirty);
+      serve(25, OP_PUTM, dirty);
+    end
+    lead = head_first ? -1 : 1;
+    wait_idle();
+    age_take_slots(CLS_REQ, REQ_SLOTS);
+
+    // Miss
+    age_phase_begin();
+    age_measure   = 1'b1;
+    age_probe_out = '{-1, -1, -1};
+    age_probe     = 1'b1;
+    start = now;
+    key   = request(26, OP_GETS, line);
+    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
+      @(tick);
+    valid = age_line_request[line] + idle - 1;
+
+    // Pass-through request at the arbiter one cycle after or before the
+    // local request. For a MemRd it is queued in the cycle of the miss's
+    // credit pulse, which can still move the miss's arrival, so the valid
+    // cycle is taken again once the pass-through request is in.
+    while (now < valid + lead - 3)
+      @(tick);
+    queue_pass(CLS_REQ, 1);
+    start = now;
+    while (age_pass_in[CLS_REQ].size() == 0 && now - start < 100)
+      @(tick);
+    pass_in = age_pass_in[CLS_REQ][0];
+    valid   = age_line_request[line] + idle - 1;
+    if (pass_in + 2 != valid + lead)
+      fail($sformatf("bench: %s: pass-through request at the arbiter in cycle %0d, the %s valid from %0d",
+                     phase, pass_in + 2, local_name, valid));
+
+    foreach (returns[i])
+      age_return_slot(CLS_REQ, valid + returns[i]);
+    while (now < valid + returns[2] + 8)
+      @(tick);
+
+    // Each message is granted one cycle after the slot that it needs is
+    // registered, or after the flits of the message ahead of it
+    if (head_first) begin
+      pass_expected  = valid + returns[0] + 2;
+      local_expected = valid + returns[2] + 2;
+    end else begin
+      local_expected = valid + returns[1] + 2;
+      pass_expected  = local_expected + flits_of(CLS_REQ, memrd ? OP_MEMRD : OP_MEMWR);
+    end
+    if (memrd)
+      local_out = age_probe_out[2];
+    else
+      local_out = (age_memwr_out.exists(set) && age_memwr_out[set] > valid) ? age_memwr_out[set] : -1;
+    pass_out = age_probe_out[CLS_REQ];
+    $display("ring_age: %s: %s valid from cycle %0d, on ring_out at +%0d (expected +%0d), pass-through request at +%0d (expected +%0d)",
+             phase, local_name, valid, (local_out < 0) ? -1 : local_out - valid, local_expected - valid,
+             (pass_out < 0) ? -1 : pass_out - valid, pass_expected - valid);
+    if (local_out != local_expected)
+      fail($sformatf("%s: %s on ring_out in cycle %0d, expected %0d with the %s slot registered in cycle %0d",
+                     phase, local_name, local_out, local_expected, head_first ? "third" : "second",
+                     valid + returns[head_first ? 2 : 1]));
+    if (pass_out != pass_expected)
+      fail($sformatf("%s: pass-through request on ring_out in cycle %0d, expected %0d %s",
+                     phase, pass_out, pass_expected,
+                     head_first ? "with the first slot" : $sformatf("after the %s", local_name)));
+
+    // Return the slots
+    withhold[CLS_REQ] = 1'b0;
+    wait_request(key);
+    age_probe = 1'b0;
+    wait_idle();
+    age_measure = 1'b0;
+    age_phase_end(phase);
+
+    // The local request must be held to its own bound, with the
+    // pass-through request ranked ahead if it aged first
+    found = age_bound_of(memrd ? SOURCE_MSG_REQ : SOURCE_WRITEBACK, held);
+    if (found)
+      $display("ring_age:   %s waited %0d cycles against its own bound of %0d (%0d flits and %0d of its class ahead)%s",
+               local_name, held.waited, held.bound, held.flits_ahead, held.takers_ahead,
+               (held.lapse < 0) ? "" : $sformatf(", not bounded from cycle %0d", held.lapse));
+    if (!found || held.lapse >= 0 || held.flits_ahead != int'(head_first) || held.takers_ahead != int'(head_first))
+      fail($sformatf("bench: %s: %s not held to its own bound with %s ranked ahead", phase, local_name,
+                     head_first ? "the pass-through request" : "nothing"));
+  endtask
+
+  // ==========================================================================
+  // ring_age: MemWr aged behind a held MemRd
+  // ==========================================================================
+
+  // Cycles, counted from the cycle in which the MemRd ages, in which the stop
+  // registers a returned request slot: the last two of the MemRd's hold and
+  // the last of the hold that its grant restarts for the MemWr.
+  localparam int AGE_RANKED_RETURNS [3] = '{5, 6, 14};
+  localparam int AGE_RANKED_LEAD     = 2;
+
+  // Every downstream request slot is taken. A miss with a dirty victim and
+  // a miss on a set never used follow each other so that the MemRd is valid
+  // AGE_RANKED_LEAD cycles before the MemWr. The MemWr ages with the MemRd
+  // ranked ahead (L = 1, n = 2), and each of them gets its second slot only
+  // at the end of its hold.
+  task automatic age_ranked_case();
+    string      phase;
+    int         memwr_key;
+    int         memrd_key;
+    int         set;
+    bit         found;
+    longint     start;
+    longint     memwr_in;
+    longint     memrd_in;
+    longint     memwr_valid;
+    longint     memrd_valid;
+    longint     aged_at;
+    longint     memrd_out;
+    longint     memwr_out;
+    age_bound_t memwr;
+    line_addr_t dirty;
+    line_addr_t fresh;
+    line_addr_t line;
+
+    phase = "MemWr aged behind a held MemRd";
+    dirty = age_fresh_line();
+    set   = set_of(dirty);
+    fresh = age_fresh_line();
+    serve(27, OP_GETM, dirty);
+    serve(27, OP_PUTM, dirty);
+    wait_idle();
+    age_take_slots(CLS_REQ, REQ_SLOTS);
+
+    // Miss with the dirty victim, then the miss that only reads
+    age_phase_begin();
+    age_measure   = 1'b1;
+    age_probe_out = '{-1, -1, -1};
+    age_probe     = 1'b1;
+    line      = random_line_in(set);
+    start     = now;
+    memwr_key = request(28, OP_GETS, line);
+    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
+      @(tick);
+    memwr_in    = age_line_request[line];
+    memwr_valid = memwr_in + age_idle["MemWr after a miss"] - 1;
+    while (now < memwr_valid - AGE_RANKED_LEAD - age_idle["MemRd after a miss"])
+      @(tick);
+    start     = now;
+    memrd_key = request(29, OP_GETS, fresh);
+    while (!(age_line_request.exists(fresh) && age_line_request[fresh] >= start) && now - start < 100)
+      @(tick);
+    memrd_in    = age_line_request[fresh];
+    memrd_valid = memrd_in + age_idle["MemRd after a miss"] - 1;
+    if (memrd_valid != memwr_valid - AGE_RANKED_LEAD)
+      fail($sformatf("bench: %s: MemRd valid from cycle %0d, the MemWr from %0d", phase, memrd_valid, memwr_valid));
+
+    aged_at = memrd_valid + RING_AGE_LIMIT;
+    foreach (AGE_RANKED_RETURNS[i])
+      age_return_slot(CLS_REQ, aged_at + AGE_RANKED_RETURNS[i]);
+    wait_cycles(8);
+    memrd_out = age_probe_out[2];
+    memwr_out = (age_memwr_out.exists(set) && age_memwr_out[set] > memwr_valid) ? age_memwr_out[set] : -1;
+    $display("ring_age: %s: MemRd valid from cycle %0d, MemWr from %0d, on ring_out at +%0d and +%0d from the MemRd's aged cycle",
+             phase, memrd_valid, memwr_valid, (memrd_out < 0) ? -1 : memrd_out - aged_at,
+             (memwr_out < 0) ? -1 : memwr_out - aged_at);
+    if (memrd_out < 0 || memwr_out < 0 || memwr_out < memrd_out)
+      fail($sformatf("%s: MemRd on ring_out in cycle %0d, MemWr in cycle %0d, not both in the order in which they aged",
+                     phase, memrd_out, memwr_out));
+
+    // Return the slots
+    withhold[CLS_REQ] = 1'b0;
+    wait_request(memwr_key);
+    wait_request(memrd_key);
+    age_probe = 1'b0;
+    wait_idle();
+    age_measure = 1'b0;
+    age_phase_end(phase);
+
+    // The MemWr must need the MemRd's share of its bound
+    found = age_bound_of(SOURCE_WRITEBACK, memwr);
+    if (found)
+      $display("ring_age:   MemWr waited %0d cycles against its own bound of %0d (%0d flits and %0d of its class ahead)%s",
+               memwr.waited, memwr.bound, memwr.flits_ahead, memwr.takers_ahead,
+               (memwr.lapse < 0) ? "" : $sformatf(", not bounded from cycle %0d", memwr.lapse));
+    if (!found || memwr.lapse >= 0 || memwr.flits_ahead != 1 || memwr.takers_ahead != 1 ||
+        memwr.waited <= age_wait_bound(0, 0))
+      fail($sformatf("bench: %s: MemWr not held to a bound with the MemRd ranked ahead, beyond the bound of one hold", phase));
+  endtask
+
+  // ==========================================================================
+  // ring_age: MemRd aged under a three-flit pass-through request
+  // ==========================================================================
+
+  // A message of a case on ring_out exactly offset cycles after the case's
+  // cycle 0
+  function automatic void age_expect_out(string phase, string what, longint seen, longint origin, int offset);
+    if (seen != origin + offset)
+      fail($sformatf("%s: %s on ring_out in cycle %0d (+%0d), expected %0d (+%0d)", phase, what, seen,
+                     (seen < 0) ? -1 : seen - origin, origin + offset, offset));
+  endfunction
+
+  function automatic void age_show_bound(string what, age_bound_t entry, int weaker, string weaker_name);
+    $display("ring_age:   %s waited %0d cycles against its own bound of %0d and %0d %s (%0d flits and %0d of its class ahead)%s",
+             what, entry.waited, entry.bound, weaker, weaker_name, entry.flits_ahead, entry.takers_ahead,
+             (entry.lapse < 0) ? "" : $sformatf(", not bounded from cycle %0d", entry.lapse));
+  endfunction
+
+  // Cycles are counted from the MemRd's first valid cycle. Every downstream
+  // request slot and all but one response slot are taken. A three-flit
+  // pass-through request takes the request slot registered in cycle 14, so
+  // that its last two flits keep the link as the MemRd ages in cycle 16
+  // with one slot. The DataS of a read hit, valid from cycle 1, takes the
+  // response slot registered in cycle 23, the last cycle of the MemRd's
+  // hold, and its second flit keeps the link when the MemRd has both slots.
+  task automatic age_locked_stretch_case();
+    string      phase;
+    int         hit_key;
+    int         miss_key;
+    bit         found;
+    longint     start;
+    longint     valid;
+    longint     hit_valid;
+    longint     pass_in;
+    age_bound_t memrd;
+    line_addr_t hit;
+    line_addr_t line;
+
+    phase = "MemRd aged under a three-flit pass-through request";
+    hit   = age_fresh_line();
+    line  = age_fresh_line();
+    serve(32, OP_GETS, hit);
+    wait_idle();
+    age_take_slots(CLS_REQ, REQ_SLOTS);
+    age_take_slots(CLS_RSP, RSP_SLOTS - 1);
+
+    age_phase_begin();
+    age_measure   = 1'b1;
+    age_probe_out = '{-1, -1, -1};
+    age_line_out  = -1;
+    age_probe     = 1'b1;
+
+    // Read hit, then the miss, so that the MemRd is valid one cycle before
+    // the DataS
+    start   = now;
+    hit_key = request(33, OP_GETS, hit);
+    while (!(age_line_request.exists(hit) && age_line_request[hit] >= start) && now - start < 100)
+      @(tick);
+    hit_valid = age_line_request[hit] + age_idle["DataS after GetS"] - 1;
+    while (now < hit_valid - 1 - age_idle["MemRd after a miss"])
+      @(tick);
+    start    = now;
+    miss_key = request(34, OP_GETS, line);
+    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
+      @(tick);
+    while (now < age_line_request[line] + age_idle["MemRd after a miss"] - 1)
+      @(tick);
+    valid     = age_line_request[line] + age_idle["MemRd after a miss"] - 1;
+    hit_valid = age_line_request[hit] + age_idle["DataS after GetS"] - 1;
+    if (hit_valid != valid + 1)
+      fail($sformatf("bench: %s: DataS valid from cycle %0d, the MemRd from %0d", phase, hit_valid, valid));
+
+    // Pass-through request at the arbiter before its slot
+    while (now < valid + 10)
+      @(tick);
+    queue_pass(CLS_REQ, 3);
+    start = now;
+    while (age_pass_in[CLS_REQ].size() == 0 && now - start < 100)
+      @(tick);
+    pass_in = age_pass_in[CLS_REQ][0];
+    if (pass_in + 2 > valid + 15)
+      fail($sformatf("bench: %s: pass-through request at the arbiter in cycle %0d, the MemRd valid from %0d",
+                     phase, pass_in + 2, valid));
+
+    // Request slots for cycles 15, 16 and 25, the response slot for 24
+    age_return_slot(CLS_REQ, valid + 14);
+    age_return_slot(CLS_REQ, valid + 15);
+    age_return_slot(CLS_RSP, valid + 23);
+    age_return_slot(CLS_REQ, valid + 24);
+    while (now < valid + 32)
+      @(tick);
+
+    $display("ring_age: %s: MemRd valid from cycle %0d, pass-through request, DataS and MemRd on ring_out at +%0d, +%0d and +%0d (expected +16, +25 and +27)",
+             phase, valid, (age_probe_out[CLS_REQ] < 0) ? -1 : age_probe_out[CLS_REQ] - valid,
+             (age_line_out < 0) ? -1 : age_line_out - valid, (age_probe_out[2] < 0) ? -1 : age_probe_out[2] - valid);
+    age_expect_out(phase, "pass-through request", age_probe_out[CLS_REQ], valid, 16);
+    age_expect_out(phase, "DataS", age_line_out, valid, 25);
+    age_expect_out(phase, "MemRd", age_probe_out[2], valid, 27);
+
+    // Return the slots
+    withhold[CLS_REQ] = 1'b0;
+    withhold[CLS_RSP] = 1'b0;
+    wait_request(miss_key);
+    wait_request(hit_key);
+    age_probe = 1'b0;
+    wait_idle();
+    age_measure = 1'b0;
+    age_phase_end(phase);
+
+    // Past the bound of release 1.2 with nothing ranked ahead
+    found = age_bound_of(SOURCE_MSG_REQ, memrd);
+    if (found)
+      age_show_bound("MemRd", memrd, age_bound_release12(memrd.flits_ahead, memrd.takers_ahead),
+                     "of release 1.2");
+    if (!found || memrd.lapse >= 0 || memrd.flits_ahead != 0 || memrd.takers_ahead != 0 ||
+        memrd.waited <= age_bound_release12(0, 0))
+      fail($sformatf("bench: %s: MemRd not held to its own bound with nothing ranked ahead, beyond the bound of release 1.2",
+                     phase));
+  endtask
+
+  // ==========================================================================
+  // ring_age: DataS behind two stretches
+  // ==========================================================================
+
+  // Cycles are counted from the DataS's first valid cycle, and every
+  // downstream slot is taken. A WbAck (valid from -11) and the MemWr of a
+  // miss with a dirty victim (from -2) age first. The WbAck's hold has run
+  // out by cycle 15, and a two-flit pass-through response takes the
+  // response slot registered in cycle 14, so that its second flit keeps the
+  // link as the DataS ages in cycle 16 and clears the response hold. Each
+  // stretch of the DataS then lasts the whole hold and ends with a
+  // three-flit pass-through request granted in its last cycle, the first
+  // with the request slot of cycle 22 and the second with that of cycle 32.
+  // The WbAck goes between them and the MemWr after them.
+  task automatic age_two_stretch_case();
+    string      phase;
+    int         miss_key;
+    int         putm_key;
+    int         hit_key;
+    int         set;
+    bit         found;
+    longint     start;
+    longint     valid;
+    longint     miss_in;
+    longint     pass_in;
+    age_bound_t data;
+    line_addr_t dirty;
+    line_addr_t owned;
+    line_addr_t hit;
+    line_addr_t line;
+
+    phase = "DataS behind two stretches";
+    dirty = age_fresh_line();
+    owned = age_fresh_line();
+    hit   = age_fresh_line();
+    set   = set_of(dirty);
+    line  = random_line_in(set);
+    serve(41, OP_GETM, dirty);
+    serve(41, OP_PUTM, dirty);
+    serve(42, OP_GETM, owned);
+    serve(43, OP_GETS, hit);
+    wait_idle();
+    age_take_slots(CLS_REQ, REQ_SLOTS);
+    age_take_slots(CLS_RSP, RSP_SLOTS);
+
+    age_phase_begin();
+    age_measure      = 1'b1;
+    age_probe_out    = '{-1, -1, -1};
+    age_probe_second = '{-1, -1};
+    age_line_out     = -1;
+    age_probe        = 1'b1;
+
+    // Miss, PutM and read hit on ring_in in cycles -18, -16 and -11
+    start    = now;
+    miss_key = request(44, OP_GETS, line);
+    while (!(age_line_request.exists(line) && age_line_request[line] >= start) && now - start < 100)
+      @(tick);
+    miss_in = age_line_request[line];
+    while (now < miss_in + 1)
+      @(tick);
+    putm_key = request(42, OP_PUTM, owned);
+    while (now < miss_in + 6)
+      @(tick);
+    start   = now;
+    hit_key = request(45, OP_GETS, hit);
+    while (!(age_line_request.exists(hit) && age_line_request[hit] >= start) && now - start < 100)
+      @(tick);
+    while (now < age_line_request[hit] + age_idle["DataS after GetS"] - 1)
+      @(tick);
+    valid = age_line_request[hit] + age_idle["DataS after GetS"] - 1;
+    if (age_line_request[line] + age_idle["MemWr after a miss"] - 1 != valid - 2 ||
+        !age_requests.exists(putm_key) || age_requests[putm_key].t_in + age_idle["WbAck after PutM"] - 1 != valid - 11)
+      fail($sformatf("bench: %s: MemWr and WbAck not valid 2 and 11 cycles before the DataS (cycle %0d)",
+                     phase, valid));
+
+    // Pass-through response held by its slot, then two pass-through
+    // requests
+    while (now < valid + 9)
+      @(tick);
+    queue_pass(CLS_RSP, 2);
+    start = now;
+    while (age_pass_in[CLS_RSP].size() == 0 && now - start < 100)
+      @(tick);
+    pass_in = age_pass_in[CLS_RSP][0];
+    age_return_slot(CLS_RSP, valid + 14);
+    while (now < valid + 17)
+      @(tick);
+    queue_pass(CLS_REQ, 3);
+    queue_pass(CLS_REQ, 3);
+    if (pass_in + 2 > valid + 15)
+      fail($sformatf("bench: %s: pass-through response at the arbiter in cycle %0d, the DataS valid from %0d",
+                     phase, pass_in + 2, valid));
+
+    // Slots that end the stretches, then the MemWr's
+    age_return_slot(CLS_RSP, valid + 21);
+    age_return_slot(CLS_REQ, valid + 22);
+    age_return_slot(CLS_RSP, valid + 23);
+    age_return_slot(CLS_REQ, valid + 32);
+    age_return_slot(CLS_RSP, valid + 33);
+    age_return_slot(CLS_REQ, valid + 34);
+    age_return_slot(CLS_REQ, valid + 35);
+    while (now < valid + 44)
+      @(tick);
+
+    $display("ring_age: %s: DataS valid from cycle %0d; pass-through response, pass-through request, WbAck, pass-through request, MemWr and DataS on ring_out at +%0d, +%0d, +%0d, +%0d, +%0d and +%0d (expected +16, +24, +27, +34, +37 and +40)",
+             phase, valid, age_probe_out[CLS_RSP] - valid, age_probe_out[CLS_REQ] - valid,
+             age_last_out[SOURCE_MSG_RSP] - valid, age_probe_second[CLS_REQ] - valid,
+             age_memwr_out.exists(set) ? age_memwr_out[set] - valid : -1, age_line_out - valid);
+    age_expect_out(phase, "pass-through response", age_probe_out[CLS_RSP], valid, 16);
+    age_expect_out(phase, "first pass-through request", age_probe_out[CLS_REQ], valid, 24);
+    age_expect_out(phase, "WbAck", age_last_out[SOURCE_MSG_RSP], valid, 27);
+    age_expect_out(phase, "second pass-through request", age_probe_second[CLS_REQ], valid, 34);
+    age_expect_out(phase, "MemWr", age_memwr_out.exists(set) ? age_memwr_out[set] : -1, valid, 37);
+    age_expect_out(phase, "DataS", age_line_out, valid, 40);
+
+    // Return the slots
+    withhold[CLS_REQ] = 1'b0;
+    withhold[CLS_RSP] = 1'b0;
+    wait_request(miss_key);
+    wait_request(putm_key);
+    wait_request(hit_key);
+    age_probe = 1'b0;
+    wait_idle();
+    age_measure = 1'b0;
+    age_phase_end(phase);
+
+    // Past the bound with RING_AGE_HOLD + 1 for each hold, with the MemWr
+    // and the WbAck ranked ahead (L = 4, n = 2)
+    found = age_bound_of(SOURCE_LINE, data);
+    if (found)
+      age_show_bound("DataS", data, age_bound_short_hold(data.flits_ahead, data.takers_ahead),
+                     "with RING_AGE_HOLD + 1 for each hold");
+    if (!found || data.lapse >= 0 || data.flits_ahead != 4 || data.takers_ahead != 1 ||
+        data.waited <= age_bound_short_hold(4, 1))
+      fail($sformatf("bench: %s: DataS not held to its own bound with the MemWr and the WbAck ranked ahead, beyond the bound with RING_AGE_HOLD + 1 for each hold",
+                     phase));
+  endtask
+
+  // ==========================================================================
+  // ring_age: one-flit response alone behind pass-through responses
+  // ==========================================================================
+
+  // Only the MSG_RSP wait count can end the wait of a WbAck that is the only
+  // slice message. The downstream stop withholds its slots until the
+  // upstream stop has none left, and the backlog in the slice's response
+  // buffer then keeps the pass-through head valid while the PutM takes
+  // ring_in.
+  task automatic age_lone_response_case(int stream_flits);
+    string      phase;
+    int         key;
+    int         waited;
+    longint     start;
+    longint     ready;
+    longint     response_out;
+    line_addr_t line;
+
+    phase = $sformatf("WbAck alone behind %s pass-through", (stream_flits == 1) ? "one-flit" : "two-flit");
+    line  = age_fresh_line();
+    serve(40, OP_GETM, line);
+    wait_idle();
+
+    age_phase_begin();
+    age_measure = 1'b1;
+    fork
+      age_stream(CLS_RSP, stream_flits, 1'b0);
+      begin
+        // Backlog in the response buffer
+        wait_cycles(20);
+        withhold[CLS_RSP] = 1'b1;
+        start = now;
+        while (in_free[CLS_RSP] > 0 && now - start < 100)
+          @(tick);
+        if (in_free[CLS_RSP] > 0)
+          fail($sformatf("bench: %s: response slots still free at the upstream stop after 100 cycles", phase));
+        withhold[CLS_RSP] = 1'b0;
+
+        // PutM between pass-through messages
+        in_hold[CLS_RSP] = 1'b1;
+        key = request(40, OP_PUTM, line);
+        wait_sent(key);
+        in_hold[CLS_RSP] = 1'b0;
+      end
+    join
+    wait_idle();
+    age_measure = 1'b0;
+    age_phase_end(phase);
+
+    // A WbAck granted before it aged found the link free
+    if (!age_requests.exists(key)) begin
+      fail($sformatf("bench: %s: PutM never seen on ring_in", phase));
+      return;
+    end
+    ready        = age_requests[key].t_in + age_idle["WbAck after PutM"];
+    response_out = age_last_out[SOURCE_MSG_RSP];
+    waited       = int'(response_out - ready);
+    $display("ring_age:   WbAck valid from cycle %0d, on ring_out in cycle %0d, waited %0d cycles",
+             ready - 1, response_out, waited);
+    if (waited < RING_AGE_LIMIT)
+      fail($sformatf("bench: %s: WbAck waited %0d cycles, less than RING_AGE_LIMIT, so the stream left the link free",
+                     phase, waited));
+  endtask
+
+  task automatic run_ring_age();
+    cycle_limit    = 14000;
+    keep_shared    = 1'b0;
+    mc_latency_min = 20;
+    mc_latency_max = 24;
+    pass_one_slot  = 1'b1;
+    age_monitor_reset();
+    age_watch = 1'b1;
+    set_way_mask(16'h0001);
+    age_calibrate_waves(1'b1);
+    age_hold_case(CLS_RSP);
+    age_hold_case(CLS_REQ);
+    age_order_case("pass-through request aged behind a held MemWr", 1'b0, 1'b0, AGE_ORDER_RETURNS);
+    age_order_case("pass-through request aged behind a held MemWr, slots late in the holds", 1'b0, 1'b0,
+                   AGE_THEFT_RETURNS);
+    age_order_case("pass-through request aged behind a held MemRd", 1'b1, 1'b0, AGE_ORDER_RETURNS);
+    age_order_case("pass-through request aged ahead of a held MemWr", 1'b0, 1'b1, AGE_ORDER_RETURNS);
+    age_ranked_case();
+    age_locked_stretch_case();
+    age_two_stretch_case();
+
+    for (int round = 0; round < 2; round++) begin
+      age_wave("responses behind two-flit pass-through", 1'b0, CLS_RSP, 2, 1'b0, 2 + round);
+      age_wave("requests behind three-flit pass-through", 1'b1, CLS_REQ, 3, 1'b0, 2 + round);
+      age_wave("responses behind one-flit pass-through, credit bursts", 1'b0, CLS_RSP, 1, 1'b1, 2 + round);
+      age_wave("requests behind one-flit pass-through, credit bursts", 1'b1, CLS_REQ, 1, 1'b1, 2 + round);
+      age_wave("requests behind two-flit pass-through responses", 1'b1, CLS_RSP, 2, 1'b0, 2 + round);
+    end
+    age_lone_response_case(2);
+    age_lone_response_case(1);
+    if (pass_seen != pass_sent)
+      fail($sformatf("%0d pass-through messages sent, %0d came out", pass_sent, pass_seen));
+    age_watch     = 1'b0;
+    pass_one_slot = 1'b0;
+    set_way_mask(16'hFFFF);
+    age_verdict();
+  endtask
+
+  // ==========================================================================
+  // ring_age_reset: core reset with a wait count one below its limit
+  // ==========================================================================
+
+  // Core reset of the slice and its neighbours. With waited >= 0, a read
+  // hit's DataS has waited that many cycles behind pass-through responses
+  // when the reset is asserted at the port. After the release a pass-through
+  // response, a miss and a pass-through request are queued, and the cycles
+  // of their first messages on ring_out are returned, counted from the
+  // release.
+  task automatic age_core_reset(int waited, output longint first [3]);
+    int         key;
+    longint     t_in;
+    string      state;
+    line_addr_t line;
+    state = "waiting for";
+    if (waited >= 0) begin
+      line = age_fresh_line();
+      serve(1, OP_GETS, line);
+      wait_idle();
+      key = request(20, OP_GETS, line);
+      wait_sent(key);
+      t_in = reqs[key].t_sent;
+      age_stream_flits  = 2;
+      age_stream_bursts = 1'b0;
+      age_stream_class  = CLS_RSP;
+      while (now < t_in + age_idle["DataS after GetS"] - 1 + waited)
+        @(tick);
+      age_stream_class = -1;
+      if (age_line_out > t_in)
+        state = "sent after";
+    end
+
+    age_watch = 1'b0;
+    core_reset_assert(0.25);
+    core_reset_release(RESET_MIN);
+    age_monitor_reset();
+    age_watch     = 1'b1;
+    age_probe_out = '{-1, -1, -1};
+    age_probe     = 1'b1;
+    queue_pass(CLS_RSP, 2);
+    key = request(21, OP_GETS, age_fresh_line());
+    queue_pass(CLS_REQ, 1);
+    while ((age_probe_out[0] < 0 || age_probe_out[1] < 0 || age_probe_out[2] < 0) &&
+           now < core_release_cycle + INIT_CYCLES + 200)
+      @(tick);
+    age_probe = 1'b0;
+    for (int i = 0; i < 3; i++)
+      first[i] = (age_probe_out[i] < 0) ? -1 : age_probe_out[i] - core_release_cycle;
+    if (waited >= 0)
+      $display("ring_age_reset: reset in cycle %0d with the DataS %s %0d cycles; first pass-through response, pass-through request and MemRd at r+%0d, r+%0d, r+%0d",
+               core_assert_cycle, state, waited, first[1], first[0],
+               first[2]);
+    wait_idle();
+  endtask
+
+  task automatic run_ring_age_reset();
+    longint reference [3];
+    longint first [3];
+    string  names [3] = '{"pass-through request", "pass-through response", "MemRd"};
+    cycle_limit    = 16000;
+    keep_shared    = 1'b0;
+    mc_latency_min = 20;
+    mc_latency_max = 24;
+    pass_one_slot  = 1'b1;
+    age_monitor_reset();
+    age_watch = 1'b1;
+    age_calibrate_waves(1'b0);
+
+    // First messages after a reset of the idle slice
+    age_core_reset(-1, reference);
+    $display("ring_age_reset: after a reset of the idle slice, first pass-through response, pass-through request and MemRd at r+%0d, r+%0d, r+%0d",
+             reference[1], reference[0], reference[2]);
+    foreach (reference[i])
+      if (reference[i] < 0 || reference[i] > INIT_CYCLES + 40)
+        fail($sformatf("%s not on ring_out within 40 cycles of the initialisation", names[i]));
+
+    // The DataS waits from cycle 11 after its request. The reset reaches the
+    // ring stop a few cycles after the port, so the sweep of waits covers a
+    // count of RING_AGE_LIMIT - 1 at the stop.
+    for (int waited = RING_AGE_LIMIT - 6; waited <= RING_AGE_LIMIT + 3; waited++) begin
+      age_core_reset(waited, first);
+      foreach (first[i])
+        if (first[i] != reference[i])
+          fail($sformatf("reset with a DataS waiting %0d cycles: first %s at r+%0d, r+%0d after a reset of the idle slice",
+                         waited, names[i], first[i], reference[i]));
+      age_wave($sformatf("responses behind two-flit pass-through after the reset at wait %0d", waited),
+               1'b0, CLS_RSP, 2);
+    end
+    age_watch     = 1'b0;
+    pass_one_slot = 1'b0;
+    age_verdict();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2963,6 +4630,8 @@ module llc_tb;
       "regs":       run_regs();
       "faults":     run_faults();
       "random":     run_random();
+      "ring_age":   run_ring_age();
+      "ring_age_reset": run_ring_age_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
