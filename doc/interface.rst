@@ -193,9 +193,10 @@ local message of its class that lacks its second slot, so the slot that
 returns next is kept for the oldest of them. The response pass-through head
 is not counted and ranks behind every aged source. The hold of a
 class counts the cycles in which it is active, locked cycles included, and
-ends after ``RING_AGE_HOLD`` of them. Its count is cleared when the
-pass-through head of the class or an aged local message of the class is
-granted, or when no aged local message of the class lacks its second slot.
+ends after ``RING_AGE_HOLD`` of them. Its count is cleared in every cycle
+in which the pass-through head of the class is granted a flit, continuation
+flits included, or an aged local message of the class is granted, or when
+no aged local message of the class lacks its second slot.
 A locked message continues as in release 1.1, and the counts keep running
 while it does. The stop decides which sources may be granted one cycle
 ahead, from registers, and the result is the same in every cycle as the
@@ -207,12 +208,15 @@ A slice message, or the request pass-through head, waits at most
 
 cycles from the first cycle in which it is valid at the output to the cycle
 in which its first flit is granted. Its first flit is on ``ring_out`` one
-cycle later. *L* is the sum of the lengths of the messages that rank ahead
-of it when it ages, and *n* is one more than the number of those that are
-of its class. The bound holds while no hold of its class runs out after
-the message ages, that is, while the second slot returns within each hold, and, for the request
-head, while a slot returns within ``RING_AGE_HOLD`` cycles whenever none is
-free. A hold that a grant clears counts again from zero.
+cycle later. The pass-through head is valid at the output from the cycle in
+which its first flit reaches the head of its input buffer, two cycles after
+it was on ``ring_in`` at the earliest. *L* is the sum of the lengths of the
+messages that rank ahead of it when it ages, and *n* is one more than the
+number of those that are of its class. The bound holds while no hold of its
+class runs out after the message ages, that is, while the second slot
+returns within each hold, and, for the request head, while a slot returns
+within ``RING_AGE_HOLD`` cycles whenever none is free. A hold that a grant
+clears counts again from zero.
 
 The bound follows from the rule at any value of the constants. The message
 is aged ``RING_AGE_LIMIT`` cycles after it became valid. In each later
@@ -252,13 +256,14 @@ which it receives them. The slice relies on it: a MemRd for a line that it
 has just written back is sent after that MemWr, and would otherwise return
 the old data.
 
-A slot is normally freed four cycles after the message's first flit
-arrived, and its credit is on ``ring_in_credit`` one cycle later. A flit
-that passes through is on ``ring_out`` three cycles after it was on
-``ring_in`` when the output is free and a slot downstream allows it. Five
-response slots therefore let the slice send one line every two cycles
-against a stop of its own kind, with exactly the two free slots that an
-injection needs and none to spare.
+A slot is freed in the cycle after the last flit of its message leaves the
+buffer, and its credit is on ``ring_in_credit`` one cycle later, so a
+passing message of *n* flits with a free output gives its credit *n* + 3
+cycles after its first flit arrived. A flit that passes through is on
+``ring_out`` three cycles after it was on ``ring_in`` when the output is
+free and a slot downstream allows it. Five response slots therefore let the
+slice send one line every two cycles against a stop of its own kind, with
+exactly the two free slots that an injection needs and none to spare.
 
 3.3 Ejection
 ------------
@@ -300,7 +305,8 @@ answer to them carries the same tag.
    ========= ===== ====== ============================ ===== =====================
 
 Payload bits that the table does not name are zero in messages that the slice
-sends, and are ignored in those it receives.
+sends, and so are bits 5:0 of the addresses that it sends. Unnamed payload
+bits are ignored in the messages that it receives.
 
 5 Coherence
 ===========
@@ -338,17 +344,22 @@ below.
                                             clean with no group marked, and the request is then
                                             handled as a hit
    PutM from the owner, line not busy       line written, dirty, no group marked; WbAck
-   PutM from a core that is not the owner   data discarded; WbAck
+   PutM from a core that is not the owner   data discarded; WbAck; a core stops being the owner when
+                                            its FwdData is written, so a PutM that crossed the forward
+                                            gets WbAck even while the line is busy
    ======================================== ==========================================================
 
 A request that needs a miss and fill queue entry when none is free gets
-Retry. A miss whose set has no way that the way mask allows and that no entry
-holds gets Retry before it takes an entry. A miss records its victim's
-address, and both the victim and the requested line are busy until the fill
-has written the new tag. A victim with sharers is invalidated first, and an
-owned victim is recalled with FwdGetM. A dirty victim, or a recalled one, is
-sent to its memory controller as MemWr. MemRd is sent only after the victim's
-MemWr has been sent, or at once when there is none. The slice's data answer
+Retry. PutM never needs one. A miss whose set has no way that the way mask
+allows and that no entry holds gets Retry before it takes an entry. A miss
+records its victim's address. Every transaction keeps its line busy, and a
+miss also its victim, until the lookup that reads its answer from the bank
+after the fill, the last InvAck or the FwdData. A victim with sharers is
+invalidated first, and an owned victim is recalled with FwdGetM. A dirty
+victim, or a recalled one, is sent to its memory controller as MemWr. MemRd
+is sent once the victim has left: after its MemWr has been sent if it is
+dirty or recalled, after its last InvAck if it is clean with sharers, and at
+once if it is clean without sharers or invalid. The slice's data answer
 for a request that needed a transaction is read again from the bank after the
 fill or the forward has written it.
 
@@ -379,10 +390,12 @@ again.
 
 Tag entries carry a single-error-correcting, double-error-detecting code. A
 single error is corrected for the lookup and counted. The stored entry is
-rewritten only if the lookup updates that way. A way with a double error is
-taken as invalid and counted as uncorrectable. Line data carries a
-double-error-correcting code in each 128-bit word. Corrected words are counted.
-An uncorrectable word is counted and logged, and the data is sent as read.
+rewritten only if the lookup changes that way's tag or state, so a GetS that
+only adds a group leaves a corrected error in place. A way with a double
+error is taken as invalid and counted as uncorrectable. Line data carries a
+double-error-correcting code in each 128-bit word. Corrected and
+uncorrectable words are counted and logged, and an uncorrectable word is sent
+as read.
 
 6 Clocks and resets
 ===================
@@ -445,8 +458,10 @@ following table. Where the table allows two outcomes, either is correct.
    =========================== ===================================================================
    ``rst_n``                   The registers of section 7 take their reset values, also when a
                                write to them was accepted before or during the reset, and the B
-                               response of such a write may or may not be sent. A transfer that
-                               is not yet accepted waits until ``STATUS.ready`` is set.
+                               response of such a write may or may not be sent. A read accepted
+                               before or during the reset is answered, with the register's value
+                               from before or after the reset. A transfer that is not yet
+                               accepted waits until ``STATUS.ready`` is set.
    ``axi_rst_n`` alone         The transfer is abandoned without a response. A write whose data
                                has reached its register takes effect and one that has not is
                                lost. Which of the two happens depends on where the reset falls
@@ -469,8 +484,9 @@ start at the first divided edge at which ``s_axi_awready`` or
 The registers are 32 bits wide and are reached through AXI4-Lite. Address bits
 1:0 are ignored. The slave handles one write and one read at a time; it takes
 a write's address and data in either order and answers on B once it has both.
-Write strobes select the bytes written. Reads of a write-only register return
-zero. An address that no register uses answers DECERR, and a write to a
+Write strobes select the bytes written. Bits that the table does not name
+read as zero, and writes to them are ignored. Reads of a write-only register
+return zero. An address that no register uses answers DECERR, and a write to a
 read-only register answers SLVERR and changes nothing. All registers belong
 to the core clock and are reset by ``rst_n`` only.
 
@@ -500,8 +516,9 @@ to the core clock and are reset by ``rst_n`` only.
    0x05C   ``MC_NODE7``      RW   0x00000107
    ======= ================= ==== ============ ====================================================
 
-When two error events of one kind happen in one cycle, both are counted and
-the log holds the one from the lower bank or way. A clear in the same cycle
+When several tag errors, or several data errors, happen in one cycle, all
+are counted, and the log holds an uncorrectable one ahead of a corrected
+one, and then the one in the lower way or word. A clear in the same cycle
 as an event wins.
 
 An ``MC_NODE`` entry may be changed only while no memory traffic for its

@@ -305,20 +305,22 @@ The slice is a blocking home. At most one transaction is open on a line, and
 every transaction ends at the slice. A hit that needs no other party is
 answered from the pipeline. ``GetS`` on a clean or dirty line sets the
 requester's group bit. ``GetM`` on a line whose presence vector is empty
-makes the requester the owner. Every other case takes a miss and fill queue
-entry, which makes the line busy. A request to a busy line, or one that
-needs an entry when none is free, is answered with ``Retry``. The interface
-specification, section 5, gives the outcome of every request and the line
-states.
+makes the requester the owner. Every other ``GetS`` or ``GetM`` takes a miss
+and fill queue entry, which makes the line busy, and ``PutM`` never does. A
+request to a busy line, or one that needs an entry when none is free, is
+answered with ``Retry``. The interface specification, section 5, gives
+the outcome of every request and the line states.
 
 A miss chooses its victim by pseudo-LRU among the ways that the way mask
 allows and that no entry holds. The entry records the victim's address as
-well as the requested one, and both are busy until the fill has written the
-new tag. A victim with sharers is invalidated first, an owned victim is
-recalled, and a dirty victim is read from its bank and sent as ``MemWr``.
-``MemRd`` is sent only when the victim has left, so fill data never needs a
-buffer. ``MemData`` is written to the bank as it arrives, and the request is
-then replayed through the pipeline as a hit.
+well as the requested one. Every transaction keeps its line busy, and a miss
+also its victim, until the lookup that reads its answer from the bank after
+the fill, the last ``InvAck`` or the ``FwdData``. A victim with sharers is
+invalidated first, an owned victim is recalled, and a dirty victim is read
+from its bank and sent as ``MemWr``. ``MemRd`` is sent only when the
+victim has left, so fill data never needs a buffer. ``MemData`` is written
+to the bank as it arrives, and the request is then replayed through the
+pipeline as a hit.
 
 The following decisions fix faults that the design review found in the
 protocol, and the interface specification states each of them as a rule.
