@@ -90,6 +90,28 @@ module llc_mfq #(
 
   localparam int FIFO_W = 9 + 4 + 8 + 38;
 
+  // First requesting entry after the last one served, wrapping round; the
+  // last one itself comes last, and with no request the last is kept
+  function automatic logic [INDEX_W-1:0] next_in_rotation(input logic [DEPTH-1:0] request,
+                                                          input logic [INDEX_W-1:0] last);
+    logic [INDEX_W-1:0] above;
+    logic [INDEX_W-1:0] lowest;
+    logic               above_found;
+    above       = '0;
+    lowest      = last;
+    above_found = 1'b0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (request[e]) begin
+        lowest = INDEX_W'(e);
+        if (INDEX_W'(e) > last) begin
+          above       = INDEX_W'(e);
+          above_found = 1'b1;
+        end
+      end
+    end
+    return above_found ? above : lowest;
+  endfunction
+
   // ==========================================================================
   // Entry storage
   // ==========================================================================
@@ -192,6 +214,8 @@ module llc_mfq #(
 
   logic                queue_valid;
   logic [INDEX_W-1:0]  queue_index;
+  logic                sequencer_ready;
+  logic                sequencer_turn_q;
   logic [3:0]          sequencer_group;
   logic [6:0]          sequencer_target;
   logic                sequencer_skip;
@@ -199,15 +223,16 @@ module llc_mfq #(
   logic                sequencer_step;
   logic                sequencer_last;
 
+  // Waiting entries are served in rotation after the last one, so an entry
+  // waits for at most DEPTH - 1 others. The index register keeps the last
+  // one while the sequencer is idle.
   always_comb begin
-    queue_valid = 1'b0;
-    queue_index = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (state_q[e] == E_INV_QUEUE) begin
-        queue_valid = 1'b1;
-        queue_index = INDEX_W'(e);
-      end
+    logic [DEPTH-1:0] waiting;
+    for (int e = 0; e < DEPTH; e++) begin
+      waiting[e] = (state_q[e] == E_INV_QUEUE);
     end
+    queue_valid = |waiting;
+    queue_index = next_in_rotation(waiting, sequencer_index_q);
   end
 
   always_comb begin
@@ -229,19 +254,27 @@ module llc_mfq #(
 
   logic                sender_valid;
   logic [INDEX_W-1:0]  sender_index;
+  logic [INDEX_W-1:0]  sender_last_q;
+  logic                sender_push;
   logic [FIFO_W-1:0]   sender_message;
   logic [FIFO_W-1:0]   entry_message;
   logic                fifo_full;
   logic                fifo_push;
 
   always_comb begin
-    sender_valid = 1'b0;
-    sender_index = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if ((state_q[e] == E_FWD_SEND) || (state_q[e] == E_MEMRD_SEND)) begin
-        sender_valid = 1'b1;
-        sender_index = INDEX_W'(e);
-      end
+    logic [DEPTH-1:0] sending;
+    for (int e = 0; e < DEPTH; e++) begin
+      sending[e] = (state_q[e] == E_FWD_SEND) || (state_q[e] == E_MEMRD_SEND);
+    end
+    sender_valid = |sending;
+    sender_index = next_in_rotation(sending, sender_last_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sender_last_q <= '0;
+    end else if (sender_push) begin
+      sender_last_q <= sender_index;
     end
   end
 
@@ -268,11 +301,24 @@ module llc_mfq #(
     entry_message = {dest, opcode, 8'(sender_index), line};
   end
 
-  assign sequencer_push = sequencer_active_q && !sequencer_skip && !sender_valid && !fifo_full;
-  assign sequencer_step = sequencer_active_q && (sequencer_skip || sequencer_push);
-  assign fifo_push      = (sender_valid && !fifo_full) || sequencer_push;
-  assign sender_message = sender_valid ? entry_message
+  // The sender and the sequencer take turns when both have a message
+  assign sequencer_ready = sequencer_active_q && !sequencer_skip;
+  assign sender_push     = sender_valid && !fifo_full && !(sequencer_ready && sequencer_turn_q);
+  assign sequencer_push  = sequencer_ready && !fifo_full && !sender_push;
+  assign sequencer_step  = sequencer_active_q && (sequencer_skip || sequencer_push);
+  assign fifo_push       = sender_push || sequencer_push;
+  assign sender_message  = sender_push ? entry_message
                                        : {2'd0, sequencer_target, OP_INV, 8'(sequencer_index_q), sequencer_line_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sequencer_turn_q <= 1'b0;
+    end else if (sender_push && sequencer_ready) begin
+      sequencer_turn_q <= 1'b1;
+    end else if (sequencer_push) begin
+      sequencer_turn_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,8 +331,15 @@ module llc_mfq #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      sequencer_index_q <= '0;
+    end else if (!sequencer_active_q) begin
+      sequencer_index_q <= queue_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!sequencer_active_q) begin
-      sequencer_index_q      <= queue_index;
       sequencer_groups_q     <= dir_q[queue_index];
       sequencer_core_q       <= 3'd0;
       sequencer_skip_valid_q <= (kind_q[queue_index] == KIND_INV) && (requester_q[queue_index][8:7] == 2'd0);
@@ -401,12 +454,12 @@ module llc_mfq #(
               end
             end
             E_FWD_SEND: begin
-              if (!fifo_full && (sender_index == INDEX_W'(e))) begin
+              if (sender_push && (sender_index == INDEX_W'(e))) begin
                 state_q[e] <= E_FWD_WAIT;
               end
             end
             E_MEMRD_SEND: begin
-              if (!fifo_full && (sender_index == INDEX_W'(e))) begin
+              if (sender_push && (sender_index == INDEX_W'(e))) begin
                 state_q[e] <= E_MEM_WAIT;
               end
             end

@@ -67,15 +67,20 @@ module llc_ring_stop
 
   logic              req_head_valid;
   logic [FLIT_W-1:0] req_head_flit;
-  logic              req_head_local;
   logic              req_pop;
   logic              rsp_head_valid;
   logic [FLIT_W-1:0] rsp_head_flit;
-  logic              rsp_head_local;
   logic              rsp_pop;
+  logic              req_local_valid;
+  logic              rsp_local_valid;
+  logic              req_local_pop;
+  logic              rsp_local_pop;
 
-  logic [1:0]        freed;
-  logic [1:0]        freed_q;
+  logic [1:0]        req_freed;
+  logic [1:0]        rsp_freed;
+  logic [2:0]        req_owed_q;
+  logic [2:0]        rsp_owed_q;
+  logic [1:0]        credit_due;
   logic [1:0]        in_credit_q;
 
   logic [SOURCES-1:0] source_pending;
@@ -174,56 +179,67 @@ module llc_ring_stop
   assign in_class = spine_flit_q[HDR_CLASS_BIT];
 
   // Input buffers
+  // The pass-through head and the head for the slice leave each buffer
+  // apart.
   llc_ring_buffer #(
     .DEPTH (REQ_SLOTS * REQ_SLOT_FLITS)
   ) u_req_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (spine_valid_q & (in_class == CLASS_REQ)),
-    .in_flit    (spine_flit_q),
-    .in_local   (in_local),
-    .head_valid (req_head_valid),
-    .head_flit  (req_head_flit),
-    .head_local (req_head_local),
-    .pop        (req_pop)
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (spine_valid_q & (in_class == CLASS_REQ)),
+    .in_flit     (spine_flit_q),
+    .in_local    (in_local),
+    .pass_valid  (req_head_valid),
+    .pass_flit   (req_head_flit),
+    .pass_pop    (req_pop),
+    .local_valid (req_local_valid),
+    .local_flit  (req_flit),
+    .local_pop   (req_local_pop)
   );
 
   llc_ring_buffer #(
     .DEPTH (RSP_SLOTS * RSP_SLOT_FLITS)
   ) u_rsp_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .in_valid   (spine_valid_q & (in_class == CLASS_RSP)),
-    .in_flit    (spine_flit_q),
-    .in_local   (in_local),
-    .head_valid (rsp_head_valid),
-    .head_flit  (rsp_head_flit),
-    .head_local (rsp_head_local),
-    .pop        (rsp_pop)
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (spine_valid_q & (in_class == CLASS_RSP)),
+    .in_flit     (spine_flit_q),
+    .in_local    (in_local),
+    .pass_valid  (rsp_head_valid),
+    .pass_flit   (rsp_head_flit),
+    .pass_pop    (rsp_pop),
+    .local_valid (rsp_local_valid),
+    .local_flit  (rsp_flit),
+    .local_pop   (rsp_local_pop)
   );
 
   // Ejection
-  assign req_valid = active & req_head_valid & req_head_local;
-  assign req_flit  = req_head_flit;
-  assign rsp_valid = active & rsp_head_valid & rsp_head_local;
-  assign rsp_flit  = rsp_head_flit;
+  assign req_valid = active & req_local_valid;
+  assign rsp_valid = active & rsp_local_valid;
 
-  assign req_pop = (req_valid & req_ready) | grant[SRC_REQ_PASS];
-  assign rsp_pop = (rsp_valid & rsp_ready) | grant[SRC_RSP_PASS];
+  assign req_local_pop = req_valid & req_ready;
+  assign rsp_local_pop = rsp_valid & rsp_ready;
+  assign req_pop       = grant[SRC_REQ_PASS];
+  assign rsp_pop       = grant[SRC_RSP_PASS];
 
   // Credit return
-  // A slot is free once its last flit has left; the credit goes out one
-  // cycle later from a register at the west edge.
-  assign freed[0] = req_pop & req_head_flit[HDR_LAST_BIT];
-  assign freed[1] = rsp_pop & rsp_head_flit[HDR_LAST_BIT];
+  // A slot is free once its last flit has left. Both heads of a class can
+  // free one in the same cycle, and the port returns one a cycle, so freed
+  // slots queue and go out one cycle later from a register at the west edge.
+  assign req_freed = {req_local_pop & req_flit[HDR_LAST_BIT], req_pop & req_head_flit[HDR_LAST_BIT]};
+  assign rsp_freed = {rsp_local_pop & rsp_flit[HDR_LAST_BIT], rsp_pop & rsp_head_flit[HDR_LAST_BIT]};
+
+  assign credit_due = {rsp_owed_q != 3'd0, req_owed_q != 3'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      freed_q     <= '0;
+      req_owed_q  <= '0;
+      rsp_owed_q  <= '0;
       in_credit_q <= '0;
     end else begin
-      freed_q     <= freed;
-      in_credit_q <= freed_q;
+      req_owed_q  <= req_owed_q + 3'(req_freed[0]) + 3'(req_freed[1]) - 3'(credit_due[0]);
+      rsp_owed_q  <= rsp_owed_q + 3'(rsp_freed[0]) + 3'(rsp_freed[1]) - 3'(credit_due[1]);
+      in_credit_q <= credit_due;
     end
   end
 
@@ -246,10 +262,10 @@ module llc_ring_stop
   // Output arbiter
   // The age rule enters only through allow_q, decided one cycle ahead, so
   // the grant path to out_flit_q keeps the depth of release 1.1.
-  assign source_pending[SRC_RSP_PASS]  = active & rsp_head_valid & ~rsp_head_local;
+  assign source_pending[SRC_RSP_PASS]  = active & rsp_head_valid;
   assign source_pending[SRC_LINE]      = active & line_valid;
   assign source_pending[SRC_MSG_RSP]   = active & msg_rsp_valid;
-  assign source_pending[SRC_REQ_PASS]  = active & req_head_valid & ~req_head_local;
+  assign source_pending[SRC_REQ_PASS]  = active & req_head_valid;
   assign source_pending[SRC_WRITEBACK] = active & writeback_valid;
   assign source_pending[SRC_MSG_REQ]   = active & msg_req_valid;
 

@@ -221,13 +221,12 @@ module llc_tag_pipe #(
   assign rsp_index    = rsp_tag[INDEX_W-1:0];
   assign rsp_in_range = (rsp_tag < 8'(MFQ_DEPTH));
 
-  // Port holds while data flits wait for the compare stage
-  logic req_hold_q;
+  // Data flits following a granted message
   logic req_drop_q;
-  logic putm_beat_q;
-  logic rsp_hold_q;
+  logic putm_first_q;
+  logic putm_second_q;
   logic rsp_drop_q;
-  logic fill_beat_q;
+  logic fill_second_q;
 
   logic rsp_head;
   logic rsp_ack;
@@ -238,7 +237,7 @@ module llc_tag_pipe #(
   logic req_unexpected;
   logic req_drop_now;
 
-  assign rsp_head       = rsp_valid && !rsp_hold_q && !rsp_drop_q;
+  assign rsp_head       = rsp_valid && !fill_second_q && !rsp_drop_q;
   assign rsp_ack        = rsp_head && rsp_class && (rsp_opcode == OP_INVACK) && rsp_in_range
                           && awaiting_ack[rsp_index];
   assign rsp_fill       = rsp_head && rsp_class && rsp_in_range
@@ -246,7 +245,7 @@ module llc_tag_pipe #(
                            || ((rsp_opcode == OP_FWDDATA) && awaiting_forward[rsp_index]));
   assign rsp_unexpected = rsp_head && !rsp_ack && !rsp_fill;
 
-  assign req_head       = req_valid && !req_hold_q && !req_drop_q;
+  assign req_head       = req_valid && !putm_first_q && !putm_second_q && !req_drop_q;
   assign req_known      = (req_class == CLASS_REQ)
                           && ((req_opcode == OP_GETS) || (req_opcode == OP_GETM) || (req_opcode == OP_PUTM));
   assign req_unexpected = req_head && !req_known;
@@ -278,18 +277,32 @@ module llc_tag_pipe #(
   logic                 entry_candidate;
   logic [INDEX_W-1:0]   entry_pick;
 
+  // Entries take turns in rotation after the last one granted, so an entry
+  // waits for at most MFQ_DEPTH - 1 others.
+  logic [INDEX_W-1:0]   entry_last_q;
+
   always_comb begin
+    logic [INDEX_W-1:0] above;
+    logic [INDEX_W-1:0] lowest;
+    logic               above_found;
     for (int e = 0; e < MFQ_DEPTH; e++) begin
       entry_eligible[e] = ((replay_pending[e] && read_ok) || (writeback_pending[e] && writeback_ok))
                           && !s3_entry_busy_q[e];
     end
     entry_candidate = |entry_eligible;
-    entry_pick = '0;
+    above       = '0;
+    lowest      = '0;
+    above_found = 1'b0;
     for (int e = MFQ_DEPTH - 1; e >= 0; e--) begin
       if (entry_eligible[e]) begin
-        entry_pick = INDEX_W'(e);
+        lowest = INDEX_W'(e);
+        if (INDEX_W'(e) > entry_last_q) begin
+          above       = INDEX_W'(e);
+          above_found = 1'b1;
+        end
       end
     end
+    entry_pick = above_found ? above : lowest;
   end
 
   // Fills, then replays and writebacks, then new requests
@@ -308,38 +321,36 @@ module llc_tag_pipe #(
   assign grant_request = can_lookup && !rsp_fill && !entry_candidate && req_head && req_known && answer_ok
                          && ((req_opcode == OP_PUTM) || read_ok);
   assign lookup_now    = grant_fill || grant_entry || grant_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_last_q <= '0;
+    end else if (grant_entry) begin
+      entry_last_q <= entry_pick;
+    end
+  end
   assign op_index      = rsp_fill ? rsp_index : entry_pick;
   assign op_line       = grant_request ? req_flit[43:6] : target_line[op_index];
   assign lookup_set    = op_line[13:7];
 
   // Port handshakes
-  assign req_ready = grant_request || req_drop_now || (req_drop_q && req_valid)
-                     || (s3_valid_q && (s3_kind_q == K_PUTM)) || putm_beat_q;
-  assign rsp_ready = rsp_ack || rsp_unexpected || (rsp_drop_q && rsp_valid)
-                     || (s3_valid_q && (s3_kind_q == K_FILL)) || fill_beat_q;
+  // The flits of a message arrive in consecutive cycles, so the data flits
+  // of a granted PutM or fill are taken in the cycles after its grant.
+  assign req_ready = grant_request || req_drop_now || (req_drop_q && req_valid) || putm_first_q || putm_second_q;
+  assign rsp_ready = rsp_ack || rsp_unexpected || (rsp_drop_q && rsp_valid) || grant_fill || fill_second_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_hold_q  <= 1'b0;
-      req_drop_q  <= 1'b0;
-      putm_beat_q <= 1'b0;
-      rsp_hold_q  <= 1'b0;
-      rsp_drop_q  <= 1'b0;
-      fill_beat_q <= 1'b0;
-      proto_err   <= 1'b0;
+      req_drop_q    <= 1'b0;
+      putm_first_q  <= 1'b0;
+      putm_second_q <= 1'b0;
+      rsp_drop_q    <= 1'b0;
+      fill_second_q <= 1'b0;
+      proto_err     <= 1'b0;
     end else begin
-      putm_beat_q <= s3_valid_q && (s3_kind_q == K_PUTM);
-      fill_beat_q <= s3_valid_q && (s3_kind_q == K_FILL);
-      if (grant_request && (req_opcode == OP_PUTM)) begin
-        req_hold_q <= 1'b1;
-      end else if (putm_beat_q) begin
-        req_hold_q <= 1'b0;
-      end
-      if (grant_fill) begin
-        rsp_hold_q <= 1'b1;
-      end else if (fill_beat_q) begin
-        rsp_hold_q <= 1'b0;
-      end
+      putm_first_q  <= grant_request && (req_opcode == OP_PUTM);
+      putm_second_q <= putm_first_q;
+      fill_second_q <= grant_fill;
       if (req_drop_now) begin
         req_drop_q <= !req_last;
       end else if (req_drop_q && req_valid && req_last) begin
@@ -840,12 +851,41 @@ module llc_tag_pipe #(
     end
   end
 
-  // Data beats are taken off the port as they are written
+  // Line data
+  // Both data flits wait here from the port until the compare stage writes
+  // them, first at the command and second in the cycle after it. Lookups
+  // are two cycles apart, so the next message's flits never overwrite them
+  // before they are read.
+  logic [255:0] first_data_q;
+  logic [255:0] second_data_q;
+  logic         second_write_q;
+
   always_ff @(posedge clk) begin
-    if ((s3_valid_q && (s3_kind_q == K_FILL)) || fill_beat_q) begin
-      bank_wdata <= rsp_flit[255:0];
-    end else if ((s3_valid_q && (s3_kind_q == K_PUTM)) || putm_beat_q) begin
-      bank_wdata <= req_flit[255:0];
+    if (grant_fill) begin
+      first_data_q <= rsp_flit[255:0];
+    end else if (putm_first_q) begin
+      first_data_q <= req_flit[255:0];
+    end
+    if (fill_second_q) begin
+      second_data_q <= rsp_flit[255:0];
+    end else if (putm_second_q) begin
+      second_data_q <= req_flit[255:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_write_q <= 1'b0;
+    end else begin
+      second_write_q <= s3_valid_q && ((s3_kind_q == K_FILL) || (s3_kind_q == K_PUTM));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid_q && ((s3_kind_q == K_FILL) || (s3_kind_q == K_PUTM))) begin
+      bank_wdata <= first_data_q;
+    end else if (second_write_q) begin
+      bank_wdata <= second_data_q;
     end
   end
 
