@@ -70,7 +70,7 @@
       "+test=errors",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=ring_age"
     ]
   },
   "spec": "doc/specification.rst",
