@@ -405,6 +405,11 @@ BANK_SCAN_CHAINS   = $(llc_bank_RESULTS)/scan_chains_tree.txt
 BANK_SCAN_DIR      = build/llc_bank/scan_shift
 KIT_CELL_MODELS    = $(filter-out %/dff.v,$(wildcard $(ASAP7_DIR)/verilog/stdcell/*.v))
 
+# The clock tree stage writes each level's chains as it stitches them again,
+# so this rule only checks that the file is there.
+$(BANK_SCAN_CHAINS): $(llc_bank_RESULTS)/4_cts.odb
+	@test -s $@ || { echo "$@ is missing after the clock tree stage"; exit 1; }
+
 bank-scan-sim: $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) scripts/scan_shift/scan_shift_tb.sv
 	@mkdir -p $(BANK_SCAN_DIR)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BANK_SCAN_NETLIST) > $(BANK_SCAN_DIR)/llc_bank.v
@@ -455,13 +460,16 @@ build/llc_slice/llc_slice_units.png: $(llc_slice_RESULTS)/3_place.odb flow/scrip
 # Slice scan shift
 # ----------------------------------------------------------------------------
 
-# The routed top and the routed bank's netlist shift a random stream through
+# The top's and the bank's sign-off netlists shift a random stream through
 # every top chain. A chain's length is its own top flops plus those of the two
 # bank chains that it passes. Another top netlist can be given as
 # SLICE_SCAN_NETLIST.
-SLICE_SCAN_NETLIST ?= $(llc_slice_RESULTS)/6_final.v
+SLICE_SCAN_NETLIST ?= build/llc_slice/results/asap7/llc_slice/eco/6_final.v
 SLICE_SCAN_CHAINS   = $(llc_slice_RESULTS)/scan_chains_tree.txt
 SLICE_SCAN_DIR      = build/llc_slice/scan_shift
+
+$(SLICE_SCAN_CHAINS): $(llc_slice_RESULTS)/4_cts.odb
+	@test -s $@ || { echo "$@ is missing after the clock tree stage"; exit 1; }
 
 .PHONY: slice-scan-sim
 slice-scan-sim: $(SLICE_SCAN_NETLIST) $(SLICE_SCAN_CHAINS) $(BANK_SCAN_NETLIST) $(BANK_SCAN_CHAINS) \
@@ -547,12 +555,6 @@ slice-eco: $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 # for each mode and corner with their clock references resolved
 # (scripts/handoff), and each is read back in a fresh timer session.
 HANDOFF = build/handoff
-# The top of release 1.2 is the ring age ECO on the signed-off 1.1 top
-# (flow/ring_age.mk); its sign-off configuration is llc_slice_eco. The 1.1
-# top is handed off from the tag v1.1.
-SLICE_RELEASE = build/llc_slice/results/asap7/llc_slice/ring_age
-SLICE_RELEASE_FINAL = $(addprefix $(SLICE_RELEASE)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds)
-SLICE_RELEASE_SIGNOFF = build/signoff/llc_slice_eco
 SLICE_VIEW_CORNERS = slow fast
 SLICE_HANDOFF_VIEWS = $(HANDOFF)/llc_slice.lef $(SLICE_VIEW_CORNERS:%=$(HANDOFF)/llc_slice_%.lib)
 
@@ -560,13 +562,13 @@ SLICE_HANDOFF_VIEWS = $(HANDOFF)/llc_slice.lef $(SLICE_VIEW_CORNERS:%=$(HANDOFF)
 # budget view that its layout reads.
 SLICE_HANDOFF_SLOW_LIBS = $(SYNTH_LIBS) $(SRAMS_llc_slice:%=$(ASAP7_LIB)/%.lib) $(CURDIR)/build/llc_bank/views/llc_bank_slow.lib
 
-$(SLICE_HANDOFF_VIEWS) &: $(SLICE_RELEASE_FINAL) $(SLICE_RELEASE)/6_final_rc.spef flow/scripts/write_views.tcl
+$(SLICE_HANDOFF_VIEWS) &: $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef flow/scripts/write_views.tcl
 	@mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SLICE_RELEASE)/6_final.sdc > $(SLICE_RELEASE)/6_final_views.sdc
+	grep -v set_driving_cell $(SLICE_ECO)/6_final.sdc > $(SLICE_ECO)/6_final_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
-	  $(call orfs,llc_slice) FLOW_VARIANT=$(notdir $(SLICE_RELEASE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  $(call orfs,llc_slice) FLOW_VARIANT=$(notdir $(SLICE_ECO)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=6_final.odb VIEW_SDC=6_final_views.sdc \
-	    SLOW_LIB_FILES='$(SLICE_HANDOFF_SLOW_LIBS)' VIEW_SPEF=$(CURDIR)/$(SLICE_RELEASE)/6_final_rc.spef \
+	    SLOW_LIB_FILES='$(SLICE_HANDOFF_SLOW_LIBS)' VIEW_SPEF=$(CURDIR)/$(SLICE_ECO)/6_final_rc.spef \
 	    VIEW_DIR=$(CURDIR)/$(HANDOFF) VIEW_ROUTED=1 CORNERS=$$corner || exit 1; \
 	done
 
@@ -580,15 +582,15 @@ slice-picture-units: $(SLICE_ECO)/6_final.def flow/scripts/units_picture.tcl
 	  > build/llc_slice/picture_units_routed.log 2>&1
 
 .PHONY: views
-views: $(BANK_ECO_FINAL) $(llc_bank_VIEWS) $(SLICE_RELEASE_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
+views: $(BANK_ECO_FINAL) $(llc_bank_VIEWS) $(SLICE_ECO_FINAL) $(SLICE_HANDOFF_VIEWS) handoff-sdc handoff-check
 	@mkdir -p $(HANDOFF)
 	cp $(BANK_ECO)/6_final.gds $(HANDOFF)/llc_bank.gds
 	cp $(BANK_ECO)/6_final.v $(HANDOFF)/llc_bank.v
 	cp build/llc_bank/views/llc_bank.lef $(VIEW_CORNERS:%=build/llc_bank/views/llc_bank_%.lib) $(HANDOFF)/
-	cp $(SLICE_RELEASE)/6_final.gds $(HANDOFF)/llc_slice.gds
-	cp $(SLICE_RELEASE)/6_final.v $(HANDOFF)/llc_slice.v
+	cp $(SLICE_ECO)/6_final.gds $(HANDOFF)/llc_slice.gds
+	cp $(SLICE_ECO)/6_final.v $(HANDOFF)/llc_slice.v
 	for corner in slow:SS fast:FF typical:TT; do \
-	  cp build/signoff/llc_bank/parasitics/$${corner#*:}.spef $(HANDOFF)/llc_bank_$${corner%:*}.spef || exit 1; \
-	  cp $(SLICE_RELEASE_SIGNOFF)/parasitics/$${corner#*:}.spef $(HANDOFF)/llc_slice_$${corner%:*}.spef || exit 1; \
+	  cp $(SIGNOFF_llc_bank)/parasitics/$${corner#*:}.spef $(HANDOFF)/llc_bank_$${corner%:*}.spef || exit 1; \
+	  cp $(SIGNOFF_llc_slice)/parasitics/$${corner#*:}.spef $(HANDOFF)/llc_slice_$${corner%:*}.spef || exit 1; \
 	done
 	ls -l $(HANDOFF)

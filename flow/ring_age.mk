@@ -1,6 +1,7 @@
 # ============================================================================
 # ring_age.mk
 # Release 1.2 ring age rule as an ECO on the 1.1 top
+# Runs at release 1.3 (tag v1.3, commit 12e3857) and is outside the build
 # ============================================================================
 
 # The committed rtl/ and tb/ stay those of release 1.1. The age rule is one

@@ -42,11 +42,6 @@ step lock           signoff lock
 step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,coverage,mutants
 step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 
-# Release 1.2 patch on a copy of the RTL and testbench, and its sign-off
-# configuration's lock, design and bench
-step eco_patch      make ring-age-src
-step eco_function   signoff_step build/ci/signoff_eco signoff/llc_slice_eco.toml --only lock,design,bench
-
 # Bank through global placement, its checks, and equivalence of its netlist
 step bank_flow      make ci-flow
 step bank_floorplan make check-floorplan

@@ -16,12 +16,11 @@ HANDOFF_OPENROAD         ?= openroad
 HANDOFF_STA              ?= sta
 
 # Sign-off output folders, whose layout, parasitics and figures are read
-SIGNOFF_llc_slice        ?= build/signoff/llc_slice_eco
+SIGNOFF_llc_slice        ?= build/signoff/llc_slice
 SIGNOFF_llc_bank         ?= build/signoff/llc_bank
 
-# Netlists of the hand-off, the same layouts as sign-off's: the top of
-# release 1.2 is the ring age ECO
-HANDOFF_NETLIST_llc_slice ?= build/llc_slice/results/asap7/llc_slice/ring_age/6_final.v
+# Netlists of the hand-off, the same layouts as sign-off's
+HANDOFF_NETLIST_llc_slice ?= build/llc_slice/results/asap7/llc_slice/eco/6_final.v
 HANDOFF_NETLIST_llc_bank  ?= build/llc_bank/results/asap7/llc_bank/eco/6_final.v
 
 HANDOFF_CORNER_slow    = SS
@@ -55,6 +54,11 @@ handoff_corner = $(HANDOFF_CORNER_$(word 4,$(subst _, ,$1)))
 handoff-sdc: $(HANDOFF_SDCS)
 
 HANDOFF_SDC_SCRIPTS = scripts/handoff/resolve_sdc.tcl scripts/handoff/libraries.tcl
+
+# The sign-off reports are written by make signoff, which the hand-off does
+# not run
+$(SIGNOFF_llc_bank)/report.json $(SIGNOFF_llc_slice)/report.json:
+	@test -s $@ || { echo "$@ is missing, so make signoff must run first"; exit 1; }
 
 # A failed session leaves no file behind
 define handoff_resolve
