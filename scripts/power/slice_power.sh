@@ -19,13 +19,8 @@ fail() {
   exit 1
 }
 
-# Sign-off layouts of both levels and the limit. The top of release 1.2 is
-# the ring age ECO on the 1.1 top, unless TARGETS_RELEASE is 1.1.
-top_stage=eco
-if [ "${TARGETS_RELEASE:-1.2}" != 1.1 ] && [ -e "$build/llc_slice/keys/ring_age.key" ]; then
-  top_stage=ring_age
-fi
-top_results=$build/llc_slice/results/asap7/llc_slice/$top_stage
+# Sign-off layouts of both levels and the limit
+top_results=$build/llc_slice/results/asap7/llc_slice/eco
 bank_results=$build/llc_bank/results/asap7/llc_bank/eco
 for file in "$top_results"/6_final.v "$top_results"/6_final_rc.spef \
             "$bank_results"/6_final.v "$bank_results"/6_final_rc.spef scripts/power/limit.txt; do
@@ -34,7 +29,7 @@ done
 
 # A layout older than the key of its make stage is left from an earlier run,
 # and parasitics older than their netlist belong to an earlier layout
-for entry in "llc_slice $top_stage $top_results" "llc_bank eco $bank_results"; do
+for entry in "llc_slice eco $top_results" "llc_bank eco $bank_results"; do
   read -r level stage results <<< "$entry"
   key=$build/$level/keys/$stage.key
   if [ -e "$key" ] && [ "$key" -nt "$results"/6_final.v ]; then

@@ -17,7 +17,7 @@ set limits {
 # the scan enable tree, the bank output buffers and the gates that repair
 # remapped, which keep their synthesized role.
 set classes {
-  hold   {hold* ring_age_eco_hold_*}
+  hold   {hold*}
   repair {rebuffer* split* wire* load_slew* max_cap* max_length*}
   clock  {clkbuf* clkload* cts* macro_clock*}
   port   {input* output* port_buffer*}

@@ -42,17 +42,10 @@ proc newest_database {level} {
     set found [list $stage $kind $odb]
   }
 
-  # The top's sign-off layout of release 1.1 is the final database of its
-  # threshold swaps; that of release 1.3 is the ring age ECO on it, unless
-  # TARGETS_RELEASE is 1.1
+  # A level's sign-off layout is the final database of its threshold swaps
   set eco [file dirname [results_dir $level]]/eco/6_final.odb
   if {[lindex $found 0] eq "6_final" && [current $eco $build_dir/$level/keys/eco.key]} {
     set found [list 6_final "routed, threshold swaps" $eco]
-    set age [file dirname [results_dir $level]]/ring_age/6_final.odb
-    set release [expr {[info exists ::env(TARGETS_RELEASE)] ? $::env(TARGETS_RELEASE) : "1.3"}]
-    if {$release ne "1.1" && [current $age $build_dir/$level/keys/ring_age.key]} {
-      set found [list 6_final "routed, ring age ECO" $age]
-    }
   }
   return $found
 }

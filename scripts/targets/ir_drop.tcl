@@ -34,12 +34,7 @@ proc sha256 {path} {
 
 set total 0.0
 foreach level {llc_bank llc_slice} {
-  # The ring age ECO is signed off under a configuration of its own
-  set config $level
-  if {[string match "*ring age*" [lindex [newest_database $level] 1]]} {
-    set config llc_slice_eco
-  }
-  set found [latest_report $config]
+  set found [latest_report $level]
   if {![llength $found]} {
     verdict ir_drop 0 "no sign-off report of $level gives ir_drop_pct yet"
   }
@@ -51,19 +46,18 @@ foreach level {llc_bank llc_slice} {
   if {![llength $database] || ![is_routed [lindex $database 0]]} {
     verdict ir_drop 0 "$level has no routed database, so its drop of $drop% is of an older layout"
   }
-  # The layout's DEF must be among the report's inputs, with its hash; a
-  # frozen start, also a DEF, is another input
+  # The layout's DEF must be among the report's inputs, with its hash
   set def [file rootname [lindex $database 2]].def
   set judged 0
   dict for {input hash} $inputs {
     if {[file normalize $input] ne [file normalize $def]} continue
     set judged 1
     if {![file exists $def] || $hash ne [sha256 $def]} {
-      verdict ir_drop 0 "the report of $config was made on an older layout than $def"
+      verdict ir_drop 0 "the report of $level was made on an older layout than $def"
     }
   }
   if {!$judged} {
-    verdict ir_drop 0 "the report of $config was not made on $def"
+    verdict ir_drop 0 "the report of $level was not made on $def"
   }
   set total [expr {$total + $drop}]
 }

@@ -31,11 +31,6 @@ checks=(
 )
 only=${TARGETS_ONLY:-}
 
-# Release 1.2 is the patched copy of the RTL that make ring-age-src writes
-if [ -z "${FOUR_STATE_RTL:-}" ] && [ "${TARGETS_RELEASE:-1.2}" != 1.1 ] && [ -d "$build/ring_age/src/rtl" ]; then
-  export FOUR_STATE_RTL=$build/ring_age/src/rtl
-fi
-
 passed=0
 failed=0
 for entry in "${checks[@]}"; do

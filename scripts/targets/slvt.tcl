@@ -7,10 +7,9 @@ source scripts/targets/database.tcl
 
 # Limits in tenths of a percent, so that a share is compared exactly: the
 # requirements' 32% over the slice, and the limits of release 1.1 on each
-# level. The ring age ECO of release 1.3 keeps the top within 4.0%.
+# level
 set slice_limit 320
 set level_limit {llc_bank 200 llc_slice 148}
-set eco_limit   40
 
 # Fill, decap and tap cells are left out: they carry no logic, and the flow
 # places them in one flavour, so counting them would only dilute the share.
@@ -74,10 +73,6 @@ foreach level {llc_bank llc_slice} {
   lassign [count_cells $def] lvt($level) rvt($level) slvt($level)
   set cells($level) [expr {$lvt($level) + $rvt($level) + $slvt($level)}]
   set limit [dict get $level_limit $level]
-  if {$kind eq "routed, ring age ECO"} {
-    set limit $eco_limit
-    dict set level_limit $level $eco_limit
-  }
   set allowed [expr {$limit * $cells($level) / 1000}]
   set ok($level) [expr {$cells($level) > 0 && 1000 * $slvt($level) <= $limit * $cells($level)}]
   puts [format "slvt: %-9s %-8s %-30s LVT %6d, RVT %6d, SLVT %6d of %6d cells, %7.3f%%, limit %.1f%% (%d cells), %s" \
