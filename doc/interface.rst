@@ -259,7 +259,10 @@ the old data.
 A slot is freed in the cycle after the last flit of its message leaves the
 buffer, and its credit is on ``ring_in_credit`` one cycle later, so a
 passing message of *n* flits with a free output gives its credit *n* + 3
-cycles after its first flit arrived. A flit that passes through is on
+cycles after its first flit arrived. A message that the slice takes frees
+its slot as a passing message of its length does. When the last flits of
+two messages of one class leave in the same cycle, the second credit
+follows one cycle after the first. A flit that passes through is on
 ``ring_out`` three cycles after it was on ``ring_in`` when the output is
 free and a slot downstream allows it. Five response slots therefore let the
 slice send one line every two cycles against a stop of its own kind, with
@@ -269,7 +272,12 @@ exactly the two free slots that an injection needs and none to spare.
 ------------
 
 A flit whose ``dest`` equals ``ring_node_id`` is taken off the ring by the
-slice. Every other flit passes through. A message for the slice that it does
+slice. Every other flit passes through. Each input buffer keeps the flits
+for the slice and the passing flits of its class in arrival order, and each
+kind leaves from a head of its own, so a message for the slice never waits
+behind a passing message, nor a passing message behind one for the slice.
+Once the slice has taken a message, its data flits leave the buffer as they
+arrive. A message for the slice that it does
 not expect (an unknown opcode, an opcode of the wrong class, or an
 acknowledgement or data message that no entry awaits) is dropped and counted
 in ``PROTO_ERR_CNT``.
@@ -364,7 +372,12 @@ for a request that needed a transaction is read again from the bank after the
 fill or the forward has written it.
 
 Requests enter the tag pipeline in the order fills, replays from the miss and
-fill queue, new requests. New requests from different cores are handled in
+fill queue, new requests. The miss and fill queue serves its entries in
+rotation after the last one served, in the choice among replays and
+writebacks, in sending forwards and MemRd, and in sending each entry's Inv,
+and the sending of Inv and of forwards and MemRd take turns when both have a
+message. An entry therefore waits for at most ``MFQ_DEPTH`` - 1 others at
+each of these steps. New requests from different cores are handled in
 the order in which their first flits arrived on ``ring_in``. Two requests to
 one line from different cores: the first that reaches the pipeline is served,
 and the second is served after it or gets Retry while the line is busy.

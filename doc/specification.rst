@@ -622,8 +622,10 @@ times as far from the centre as the inner banks, so the bus registers at the
 centre are placed for the end banks. Ring registers sit within about 20 um of
 their pins.
 
-The top's buffers are flop-heavy. The ring input buffers hold 22 flits of
-288 bits, the response buffer five lines and the writeback buffer two. The
+The top's buffers are flop-heavy. The ring input buffers hold 24 flits of
+288 bits, a store in arrival order and two heads for each class, the tag
+pipeline one line of data on its way to the banks, the response buffer five
+lines and the writeback buffer two. The
 first synthesis of the top, with 16 entries in the miss and fill queue and
 before synthesis gated any clock, counted 65,666 cells and 15,417 registers,
 four times the estimate of 16,000 cells. ``MFQ_DEPTH`` was then set to 8, the
@@ -1068,12 +1070,13 @@ de314fd, which changes no read without its plusarg. A later change of the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit, and the landing checks run coverage from the freeze on.
 
-The age limit at the ring output is the one change after the freeze. Its
-reason in release 1.2 was the weakness of section 12, a pass-through or
-response stream that could hold the slice's own messages back without
-limit, and in release 1.3 the per-message bound that the 1.2 rule missed.
-The change is kept as one patch under ``eco/``, and make applies it to a
-copy of the RTL and the testbench, so the committed ``rtl/`` and ``tb/``
-remain those of release 1.1. The patch of release 1.3 differs from that of
-release 1.2 in one term of the request pass-through head's eligibility and
-in the testbench.
+Two changes followed the freeze, and ``rtl/`` holds both. The age limit at
+the ring output (releases 1.2 and 1.3) bounds the wait of the slice's own
+messages, which a pass-through or response stream could hold back without
+limit. Release 1.4 gives each input buffer a head for the slice beside the
+pass-through head, takes the data flits of a message for the slice as they
+arrive, and serves the miss and fill queue's entries in rotation, because
+testbench cases showed a read hit held behind a passing request, a passing
+message held behind one for the slice and an ``Inv`` that was never sent.
+The testbench files of the freeze stay as they were, and the cases added
+since are kept as one patch under ``tb/``, which make applies to a copy.
