@@ -33,7 +33,7 @@ SIGNOFF_ARGS ?=
 signoff-bank: $(BANK_ECO_FINAL) $(llc_bank_VIEWS)
 	signoff run signoff/llc_bank.toml $(SIGNOFF_ARGS)
 
-signoff-slice: signoff-bank $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
+signoff-slice: signoff-bank tb-src $(SLICE_ECO_FINAL) $(SLICE_ECO)/6_final_rc.spef
 	signoff run signoff/llc_slice.toml $(SIGNOFF_ARGS)
 
 # The command's verdicts on both levels, then the project's own checks

@@ -48,10 +48,10 @@
   "bench": {
     "top": "llc_tb",
     "files": [
-      "tb/llc_tb_pkg.sv",
-      "tb/llc_tb_model.sv",
-      "tb/llc_tb_agents.sv",
-      "tb/llc_tb.sv"
+      "build/tb_src/tb/llc_tb_pkg.sv",
+      "build/tb_src/tb/llc_tb_model.sv",
+      "build/tb_src/tb/llc_tb_agents.sv",
+      "build/tb_src/tb/llc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -39,6 +39,7 @@ signoff_step() {
 # Installed tools, then lock, design, bench, coverage and mutants of both levels
 step tools          make tools-check
 step lock           signoff lock
+step tb_src         make tb-src
 step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,coverage,mutants
 step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 

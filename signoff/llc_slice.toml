@@ -16,7 +16,8 @@ gds   = "build/llc_slice/results/asap7/llc_slice/eco/6_final.gds"
 # stand here as an extra bench.
 [[extra_bench]]
 top      = "llc_tb"
-files    = ["tb/llc_tb_pkg.sv", "tb/llc_tb_model.sv", "tb/llc_tb_agents.sv", "tb/llc_tb.sv"]
+files    = ["build/tb_src/tb/llc_tb_pkg.sv", "build/tb_src/tb/llc_tb_model.sv",
+            "build/tb_src/tb/llc_tb_agents.sv", "build/tb_src/tb/llc_tb.sv"]
 plusargs = [
   "+test=random +seed=2",
   "+test=ring_age_reset",

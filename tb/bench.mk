@@ -3,13 +3,36 @@
 # Build and run the slice testbench
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Testbench sources
+# ----------------------------------------------------------------------------
+
+# The testbench files of the RTL freeze stay as they are. The cases added
+# since are one patch, applied to a copy that every run of the bench reads.
+TB_PATCH  := tb/llc_tb_cases.patch
+TB_SRC    := build/tb_src
+TB_FROZEN := tb/llc_tb_pkg.sv tb/llc_tb_model.sv tb/llc_tb_agents.sv tb/llc_tb.sv
+TB_FILES  := $(TB_FROZEN:tb/%=$(TB_SRC)/tb/%)
+
+$(TB_FILES) &: $(TB_PATCH) $(TB_FROZEN)
+	rm -rf $(TB_SRC)
+	mkdir -p $(TB_SRC)/tb
+	cp $(TB_FROZEN) $(TB_SRC)/tb/
+	patch -s -F0 --no-backup-if-mismatch -d $(TB_SRC) -p1 < $(TB_PATCH)
+
+.PHONY: tb-src
+tb-src: $(TB_FILES)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
 BENCH_BUILD ?= build/tb
 BENCH_RUNS  := workload phases misses coherence ring writeback reset_core \
                reset_axi errors regs random1 random2 faults1 faults2 \
                ring_age ring_age_reset
 BENCH_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*.sv)) \
-               $(wildcard models/*.sv) tb/kit_cells.sv \
-               tb/llc_tb_pkg.sv tb/llc_tb_model.sv tb/llc_tb_agents.sv tb/llc_tb.sv
+               $(wildcard models/*.sv) tb/kit_cells.sv $(TB_FILES)
 BENCH_BIN   := $(BENCH_BUILD)/obj_dir/llc_tb
 
 plusargs_random1 := +test=random +seed=1

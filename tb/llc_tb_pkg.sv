@@ -16,12 +16,6 @@ package llc_tb_pkg;
   localparam int INIT_CYCLES = 128;
   localparam int RESET_MIN   = 16;
 
-  // Ring output age rule. The bench keeps its own copies of the two
-  // constants, because the release 1.1 package and a netlist carry none.
-  localparam int RING_AGE_LIMIT  = 16;
-  localparam int RING_AGE_HOLD   = 7;
-  localparam int RING_WAIT_BOUND = RING_AGE_LIMIT + 2 + 9 + 3 * (RING_AGE_HOLD + 2);
-
   // Every line of this slice carries one slice field in address bits 12:6
   localparam logic [6:0] SLICE_FIELD = 7'h2B;
 
