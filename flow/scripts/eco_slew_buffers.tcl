@@ -23,21 +23,31 @@ proc centre {term} {
 }
 
 # Pins over their slew limit at the slow corner
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set nets {}
-foreach line [split $text \n] {
-  if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
-  set name [lindex $line 0]
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} continue
-  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  set net [$term getNet]
-  if {[dict exists $nets [$net getName]]} continue
-  dict set nets [$net getName] [list $net $term]
+proc slew_violators {block nets pattern} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
+    set name [lindex $line 0]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$term getNet]
+    if {[dict exists $nets [$net getName]] || ![string match $pattern [$net getName]]} continue
+    dict set nets [$net getName] [list $net $term]
+  }
+  return $nets
 }
+
+set nets [slew_violators $block {} *]
+
+# The functional constraints hold scan_en low, which leaves its tree without
+# slew here, while sign-off checks its slew in both modes. Loads can move
+# after the tree is built, so the tree's nets are checked with scan_en free.
+unset_case_analysis [get_ports scan_en]
+set nets [slew_violators $block $nets scan_enable_*]
 puts "eco: [dict size $nets] nets with a pin over its slew limit"
 if {![dict size $nets]} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
