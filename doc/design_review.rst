@@ -15,7 +15,10 @@ protocol and the pipeline, T1 to T16 from a review of the revised plan
 against the design as built and measured, and P1 to P5 from a review of the
 plan of release 1.1 against the requirements, E1 to E8 from a review of
 the plan of release 1.2 (the ring age rule), and G1 to G5 from a review of
-the plan of release 1.3 (the ring age rule proven, and its ECO redone). A bench case to add is a directed testbench case that the
+the plan of release 1.3 (the ring age rule proven, and its ECO redone), and
+H1 to H5 from a review of the plan of release 1.4 (the ring stop's input
+buffers with a head for each kind, data flits taken as they arrive, and the
+miss and fill queue's entries served in rotation). A bench case to add is a directed testbench case that the
 finding needs and the testbench does not have yet.
 
 .. table:: Review findings
@@ -275,5 +278,24 @@ finding needs and the testbench does not have yet.
    G5   "Became aged before" cannot be built from the  minor    The rule reads "ranks ahead of in the age        the model's rule check in
         age order register, which cannot tell a tie             order", as *L* is defined.                       ``ring_open``, the bench's
         from an earlier aging.                                                                                   age-order check
-
+   H1   The plan refilled an emptied head only from    serious  A head that is taken loads the oldest flit of    ``+test=ring`` input cases
+        the store, so a flit arriving in the cycle in           its kind among the stored flits and the          (a ``MemData`` and a ``PutM``
+        which its head is taken went to the store, the          arriving one, and the arriving flit is stored    taken after a wait, passing
+        head stood empty and a fill's second flit or a          only while the head stays held or an older flit  messages behind them), the
+        passing ``MemWr``'s third came out of order.            of its kind is stored.                           random runs
+   H2   A message for the slice that no unit takes     serious  The tag pipeline's drop path takes such a        ``+test=errors`` (unexpected
+        (a ``DataS`` to the slice, an unknown opcode,           message from the head for the slice flit by      messages counted and dropped)
+        a ``MemData`` that no entry awaits) would stay          flit up to its last flit and counts it in
+        at the head for the slice for good.                     ``PROTO_ERR_CNT``, as before the change.
+   H3   "Freed" in the plan was the cycle in which the minor    The interface specification, section 3.2, keeps  ``+test=ring`` input cases
+        last flit leaves, one cycle earlier than in             its definition: freed in the cycle after the     (credit *n* + 3 cycles after
+        the documents, so a reader adding two cycles            last flit leaves, credit one cycle later.        the first flit, taken or
+        to the documents' freeing cycle loses the                                                                passing)
+        read-hit rate.
+   H4   The top's standard cells exceed the area goal  minor    The miss is stated with its cause and listed in  sign-off goal
+        of release 1.1 (11,250 against 11,000 um2),             ``signoff/pending``. No unit, depth or buffer    ``cell_area_um2``
+        and ``MFQ_DEPTH`` is already at its least.              is cut.
+   H5   34.15 GB/s exceeds 64 B x 1.067 GHz / 2.       minor    None. The figure is the bench's at the 0.937 ns  ``+test=workload``
+                                                                period, which sign-off and the constraints use
+                                                                (34.14 GB/s at 1.067 GHz exactly).
    ==== ============================================== ======== ================================================ ==============================
