@@ -35,26 +35,43 @@ BENCH_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(wildcard rtl/*.sv)) 
                $(wildcard models/*.sv) tb/kit_cells.sv $(TB_FILES)
 BENCH_BIN   := $(BENCH_BUILD)/obj_dir/llc_tb
 
+# A second build with a miss and fill queue of 24 entries
+DEPTH24_RUNS := inv_order24
+DEPTH24_BIN  := $(BENCH_BUILD)/depth24/llc_tb
+
 plusargs_random1 := +test=random +seed=1
 plusargs_random2 := +test=random +seed=2
 plusargs_faults1 := +test=faults +sram_fault_seed=5
 plusargs_faults2 := +test=faults +sram_fault_seed=6 +sram_fault_bits=3
+plusargs_inv_order24 := +test=inv_order
 plusargs_for = $(if $(plusargs_$(1)),$(plusargs_$(1)),+test=$(1))
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+# Build: object folder, log name, extra options
+verilate_bench = mkdir -p $(BENCH_BUILD); \
+  verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module llc_tb -Mdir $(BENCH_BUILD)/$(1) -o llc_tb $(3) $(BENCH_FILES) \
+  > $(BENCH_BUILD)/$(2).log 2>&1 || (tail -40 $(BENCH_BUILD)/$(2).log; exit 1)
+
+# Run: binary, run name
+run_bench = $(1) $(call plusargs_for,$(2)) +period_ns=0.937 +verilator+quiet > $(BENCH_BUILD)/$(2).log 2>&1; \
+  tail -1 $(BENCH_BUILD)/$(2).log | grep -qx 'BENCH PASS' \
+  && echo "$(2): pass" || (grep -m5 'FAIL\|Error' $(BENCH_BUILD)/$(2).log; echo "$(2): FAIL"; exit 1)
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS) $(DEPTH24_RUNS))
 
 $(BENCH_BIN): $(BENCH_FILES)
-	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module llc_tb -Mdir $(BENCH_BUILD)/obj_dir -o llc_tb $(BENCH_FILES) \
-	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
+	$(call verilate_bench,obj_dir,build)
+
+$(DEPTH24_BIN): $(BENCH_FILES)
+	$(call verilate_bench,depth24,build_depth24,+define+LLC_TB_MFQ_DEPTH=24)
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
-	@$(BENCH_BIN) $(call plusargs_for,$*) +period_ns=0.937 +verilator+quiet > $(BENCH_BUILD)/$*.log 2>&1; \
-	  tail -1 $(BENCH_BUILD)/$*.log | grep -qx 'BENCH PASS' \
-	  && echo "$*: pass" || (grep -m5 'FAIL\|Error' $(BENCH_BUILD)/$*.log; echo "$*: FAIL"; exit 1)
+	@$(call run_bench,$(BENCH_BIN),$*)
 
-bench: $(BENCH_BIN)
-	@status=0; for run in $(BENCH_RUNS); do \
+$(addprefix bench-,$(DEPTH24_RUNS)): bench-%: $(DEPTH24_BIN)
+	@$(call run_bench,$(DEPTH24_BIN),$*)
+
+bench: $(BENCH_BIN) $(DEPTH24_BIN)
+	@status=0; for run in $(BENCH_RUNS) $(DEPTH24_RUNS); do \
 	  $(MAKE) --no-print-directory -f tb/bench.mk bench-$$run || status=1; \
 	done; exit $$status
