@@ -43,6 +43,10 @@ step tb_src         make tb-src
 step bank_function  signoff_step build/ci/signoff_bank  signoff/llc_bank.toml  --only lock,design,bench,coverage,mutants
 step slice_function signoff_step build/ci/signoff_slice signoff/llc_slice.toml --only lock,design,bench,coverage,mutants
 
+# The invalidation order case at 24 miss and fill queue entries, a second
+# build that the sign-off bench cannot make
+step slice_mfq24    make bench-inv_order24
+
 # Bank through global placement, its checks, and equivalence of its netlist
 step bank_flow      make ci-flow
 step bank_floorplan make check-floorplan
