@@ -56,6 +56,9 @@ bank_r10   llc_bank  sign-off       +7.7      0            +17.9     0         0
 slice_r17  llc_slice sign-off       +20.6     0            +9.2      4         0     12,260     73,875
 bank_r11   llc_bank  sign-off       +11.4     0            +13.2     1         0     1,734      12,670
 slice_r18  llc_slice sign-off       +10.0     0            +8.7      1         0     9,912      55,622
+bank_r14   llc_bank  sign-off       +11.4     0            +13.2     1         0     1,734      12,670
+slice_r20  llc_slice sign-off (1)   +9.6      0            +8.4      6         0     11,250     64,942
+slice_r20b llc_slice sign-off       +5.1      0            +8.4      6         0     11,250     64,943
 ========== ========= ============== ========= ============ ========= ========= ===== ========== =======
 
 Synthesis slack is the synthesis tool's estimate of the layout, in ps to
@@ -83,5 +86,9 @@ slice_r19 on commit 582a4ee and makes its ring age ECO eco_r3 (run record
 ``ring_age_eco_r3_zoom.png``), with the ring model's runs in
 ``ring_age_model.rst``. The release run of 1.3 (``release_v13.rst``, with
 its verdict lines in ``release_v13_excerpt.txt``) repeats bank_r13,
-slice_r19 and eco_r3 on commit f15834d. The slice's router violations are those of the
+slice_r19 and eco_r3 on commit f15834d. Release 1.4 lays the top out
+again from the mended RTL (run record ``slice_r20.rst``): slice_r20 is the
+first layout and slice_r20b its ECO stage redone with the scan enable
+slew check, on the bank of bank_r14, a rebuild of bank_r11 with every
+figure equal (picture ``slice_r20b_units.png``). The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.
