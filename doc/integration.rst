@@ -16,18 +16,19 @@ behaviour, and the specification gives the floorplan and clocking. These
 notes give what the chip team needs to place, supply, clock and connect the
 slice.
 
-Measured figures name the run that made them, eco_r3 for the top (the
-ring age ECO of release 1.3 on the routed 1.1 top, in the build of commit
-582a4ee, which the release run of 1.3 repeats figure for figure) and
-bank_r11 for the bank, whose rebuilds bank_r13 and that of the release run
-give the same figures, unless a table names another. The
-geometry comes from the routed DEFs through ``scripts/doc/def_outline.py``,
-the top's from slice_r18 (the ECO keeps its outline, ports and pins) and
-the bank's pins from bank_r10. The top's sign-off layout is the variant
-that the ring age ECO wrote,
-``build/llc_slice/results/asap7/llc_slice/ring_age/6_final.*``, and the
-bank's the variant that its threshold swaps wrote,
-``build/llc_bank/results/asap7/llc_bank/eco/6_final.*``.
+Measured figures name the run that made them, slice_r20b for the top and
+bank_r11 for the bank, unless a table names another. The top of release
+1.4 is laid out from the committed RTL by the top's flow on the build of
+commit 957b8a5. Run slice_r20 routes it, and slice_r20b redoes its
+threshold-swap, recovery and slew buffer stage with the scan enable's slew
+checked. The bank's rebuild in the same build, bank_r14, gives every figure
+of bank_r11. The geometry comes from the routed DEFs through
+``scripts/doc/def_outline.py``, the top's from slice_r18, whose outline,
+ports and pins the flow places unchanged, and the bank's pins from
+bank_r10. The sign-off layout of each level is the one its
+threshold-swap stage writes,
+``build/llc_slice/results/asap7/llc_slice/eco/6_final.*`` for the top and
+``build/llc_bank/results/asap7/llc_bank/eco/6_final.*`` for the bank.
 
 1 Outline
 =========
@@ -178,11 +179,11 @@ with these feed points and the macro power of the specification, section
    =============== ====== ================== ======== ====================
    Level           Rail   Drop               Limit    Run
    =============== ====== ================== ======== ====================
-   top             VDD    1.50% (10.5 mV)    2%       eco_r3
-   top             VSS    1.46% (10.2 mV)    2%       eco_r3
+   top             VDD    1.84% (12.9 mV)    2%       slice_r20b
+   top             VSS    1.46% (10.2 mV)    2%       slice_r20b
    bank            VDD    0.85% (5.97 mV)    1%       bank_r11
    bank            VSS    0.97% (6.81 mV)    1%       bank_r11
-   both levels     worse  2.48%              3%       eco_r3, bank_r11
+   both levels     worse  2.81%              3%       slice_r20b, bank_r11
    =============== ====== ================== ======== ====================
 
 4 Clocks
@@ -211,21 +212,21 @@ mean arrival.
    ======================================== ================== ==================== ===========================
    setup uncertainty, every clock           30 ps              assumed              constraints
    hold uncertainty, every clock            10 ps              assumed              constraints
-   insertion, ``clk`` to the latest sink    595 ps             400 ps               eco_r3, bank_r11
-   insertion on ``axi_clk``                 714 ps             364 ps               eco_r3, bank_r11
-   skew across both levels                  100 ps             87 ps                eco_r3, bank_r11
-   mean arrival at the top's registers                         365 ps               eco_r3
-   ``clk`` to each bank clock pin           0.20 ns, frozen    173 to 194 ps        eco_r3, bank_r11
-   bank clock pin to the bank's registers   0.25 ns            124 to 125 ps        eco_r3, bank_r11
+   insertion, ``clk`` to the latest sink    595 ps             403 ps               slice_r20b, bank_r11
+   insertion on ``axi_clk``                 714 ps             380 ps               slice_r20b, bank_r11
+   skew across both levels                  100 ps             91 ps                slice_r20b, bank_r11
+   mean arrival at the top's registers                         374 ps               slice_r20b
+   ``clk`` to each bank clock pin           0.20 ns, frozen    171.7 to 186.0 ps    slice_r20b, bank_r11
+   bank clock pin to the bank's registers   0.25 ns            122.5 to 124.9 ps    slice_r20b, bank_r11
    ======================================== ================== ==================== ===========================
 
 The slice was closed with this uncertainty and keeps no further margin for
 the jitter of the chip's clock. The latency to each bank clock pin stays
 within its frozen budget in flat timing, and in the top's own timing of its
-sign-off layout, which puts the bank clock pins at 172.8 to 193.6 ps. The
-skew lies between the banks' earliest registers, clocked 313.3 ps after the
-root, and the top's latest, clocked 400.5 ps after it (flat timing of
-eco_r3; 396.0 ps in release 1.1 and 398.7 ps in release 1.2).
+sign-off layout, which puts the bank clock pins at 171.5 to 185.7 ps. The
+skew lies between the banks' earliest registers, clocked 312.1 ps after the
+root, and the top's latest, clocked 403.2 ps after it (flat timing of
+slice_r20b).
 
 The output ``axi_phase`` is high in each ``clk`` cycle that ends with an
 ``axi_clk`` rising edge. An AXI4-Lite master on ``clk`` uses it as an
@@ -246,27 +247,26 @@ every output carries 4 fF. The following table gives the budgets with the
 time that each leaves inside the slice (the period less the setup
 uncertainty and the budget), the worst setup slack at SS and the worst
 hold slack at FF in the functional mode, from the sign-off layout and
-parasitics of eco_r3 (``make slice-port-slack
-SLICE_SIGNOFF_OUT=build/signoff/llc_slice_eco``).
+parasitics of slice_r20b (``make slice-port-slack``).
 
 .. table:: Port budgets
 
    ================= ================================================ =========== ======== ======== ========= ========
    Group             Ports                                            Clock       Outside  Inside   Setup SS  Hold FF
    ================= ================================================ =========== ======== ======== ========= ========
-   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   84.0 ps   22.6 ps
+   ring in           ``ring_in_valid``, ``ring_in_flit``,             ``clk``     515 ps   392 ps   25.3 ps   23.6 ps
                      ``ring_out_credit``
-   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   73.8 ps   61.7 ps
+   ring out          ``ring_out_valid``, ``ring_out_flit``,           ``clk``     515 ps   392 ps   104.1 ps  62.4 ps
                      ``ring_in_credit``
-   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   125.1 ps  30.0 ps
-   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   192.9 ps  19.2 ps
-   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   188.1 ps  85.3 ps
-   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 644.1 ps  36.0 ps
-   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 766.3 ps  60.3 ps
-   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   141.1 ps  78.6 ps
-   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   84.9 ps   26.7 ps
-   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   116.1 ps  93.9 ps
-   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   895.4 ps  none
+   node number       ``ring_node_id``                                 ``clk``     515 ps   392 ps   32.7 ps   56.2 ps
+   express in        ``exp_e_in``, ``exp_w_in``                       ``clk``     375 ps   532 ps   170.4 ps  23.1 ps
+   express out       ``exp_e_out``, ``exp_w_out``                     ``clk``     375 ps   532 ps   214.9 ps  81.5 ps
+   AXI4-Lite in      ``s_axi_*`` inputs                               ``axi_clk`` 840 ps   1,004 ps 612.7 ps  36.0 ps
+   AXI4-Lite out     ``s_axi_*`` outputs                              ``axi_clk`` 840 ps   1,004 ps 755.1 ps  54.5 ps
+   phase             ``axi_phase``                                    ``clk``     515 ps   392 ps   146.3 ps  81.5 ps
+   scan in           ``scan_in``                                      ``clk``     515 ps   392 ps   67.0 ps   37.9 ps
+   scan out          ``scan_out``                                     ``clk``     515 ps   392 ps   129.8 ps  71.0 ps
+   resets            ``rst_n``, ``axi_rst_n``                         none        none     937 ps   914.2 ps  none
    ================= ================================================ =========== ======== ======== ========= ========
 
 ``ring_node_id`` is a static strap, but it is registered once under its pins
@@ -285,7 +285,7 @@ wire and the clock skew between the two slices. The express budgets allow
 each side 532 ps, which together exceed the cycle, so the express channel
 between two slices does not close on the budgets. With the slacks of the
 table, each side takes its inside time less its setup slack, which leaves
-about 281 ps on the ring and 224 ps on the express channel (eco_r3). The
+about 252 ps on the ring and 228 ps on the express channel (slice_r20b). The
 paths between slices must be timed at chip level with the hand-off views.
 
 6 Resets
@@ -390,11 +390,10 @@ a chain crosses between the top's clock tree and a bank's. ``scan_en`` selects
 shift, in which every clock gate is open. Shift runs at 100 MHz on the
 ``clk`` port.
 
-The chains of the bank hold 353 flops each, and those of the slice 2,588
-to 2,589 flops, banks included, except chain 4, which in release 1.3 also
-holds the 47 registers of the ring stop's age rule (2,636 flops, scan
-shift simulation of eco_r3; chain 5 in release 1.2). The chain order files
-come with the hand-off netlists.
+The chains of the bank hold 353 flops each. Those of the slice hold 2,737
+flops each, banks included, except chain 7, which holds 2,736 (scan shift
+simulation of slice_r20b). The chain order files come with the hand-off
+netlists.
 
 11 Known weaknesses
 ===================
@@ -428,22 +427,30 @@ without limit. Release 1.2 fixed it by the ring stop's age rule, whose
 hold let a later pass-through head take the slot kept for an older local
 message, so a ``MemWr`` could wait 27 cycles against its own bound of 25.
 Release 1.3 grants a held head only if it ranks ahead of every aged local
-message of its class, and chip integration should take release 1.3.
+message of its class. Release 1.4 gives each input buffer a head for the
+slice beside the pass-through head, takes the data flits of a message for
+the slice as they arrive, and serves the miss and fill queue's entries in
+rotation. A read hit then no longer waits behind a passing request, a
+passing message no longer waits behind one for the slice, and every ``Inv``
+is sent. Chip integration should take release 1.4.
 
-The bank, the 1.1 top and the ECO configuration of release 1.3 are signed
-off in its release run on a clean clone of commit f15834d (SIGNOFF PASS
-each, with the figures of bank_r13, slice_r19 and eco_r3), and no item of
-the delivered layout misses a limit. The tag ``v1.3`` holds the release.
+The bank and the top of release 1.4 are signed off on the build of commit
+957b8a5 (bank_r14 and slice_r20b). The bank passes every check (SIGNOFF
+PASS). The top passes every check and is SIGNOFF OPEN on one goal alone.
+Its standard cells take 11,250 um2 against the goal of 11,000 um2 set in
+release 1.1, which is recorded as pending with its cause, the input
+buffers' second head and read port and the tag pipeline's line-data
+registers. No other item of the delivered layout misses a limit or goal.
 
 12 Hand-off views
 =================
 
 ``make views`` builds the following views of both levels for hand-off into
 ``build/handoff``, from the repository and the installed tools. Each level's
-views come from its sign-off layout: the top's ring age ECO variant, with
-the SPEF of the ECO configuration's sign-off, and the bank's threshold
-recovery variant. The top of release 1.1 is handed off from the tag
-``v1.1``.
+views come from its sign-off layout. The top's are taken from the layout of
+slice_r20b with the SPEF of its sign-off in ``build/signoff/llc_slice``, and
+the bank's from its threshold recovery variant. The top of release 1.1 is
+handed off from the tag ``v1.1``.
 
 * GDS of the slice, with the four banks merged
 * LEF abstract of the slice, and of the bank
