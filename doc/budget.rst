@@ -378,3 +378,52 @@ shift  FF     4,761.8  11.2   4,598.0  scan out, u_bank3
 The top's tree reaches the bank clock pins 173.0 to 193.6 ps after the root
 at SS, within the 0.20 ns budget, and the banks' own insertion is 123.7 to
 124.7 ps, within 0.25 ns.
+
+10 Release 1.4
+==============
+
+Release 1.4 lays the top out again from the mended RTL (slice run r20b, the
+routed top of slice run r20 with its threshold-swap stage redone) and
+changes no value of the frozen set. Flat timing on the build of commit
+957b8a5 (bank run r14 and slice run r20b, the project's ``flat_timing``
+check) keeps every group of every bank within its frozen budget in both
+modes at both corners, and meets setup by 5.1 ps and hold by 8.4 ps over
+the slice (9.2 and 11.2 ps in 1.3). Within every bank setup is met by
+12.0 ps and hold by 14.7 ps, as in every release since 1.1.
+
+The following table lists the time outside each bank in ps at SS in the
+functional mode, with the worst setup slack through the group, as in
+section 7, and the scan enable again in shift.
+
+============ ====== ============== ============== ============== ============== ========
+Group        Budget u_bank0        u_bank1        u_bank2        u_bank3        Binds
+============ ====== ============== ============== ============== ============== ========
+Command      655    619.3 (+95)    482.9 (+240)   429.8 (+307)   593.4 (+110)   u_bank0
+Write data   695    688.0 (+30)    610.8 (+114)   603.7 (+127)   670.9 (+51)    u_bank0
+Read data    630    614.0 (+69)    608.1 (+95)    604.9 (+90)    626.8 (+30)    u_bank3
+Express in   640    522.3 (+195)   317.0 (+394)   305.6 (+403)   484.6 (+182)   u_bank0
+Express out  570    434.5 (+177)   218.7 (+414)   237.4 (+394)   444.6 (+156)   u_bank3
+Scan enable  9513   1082.5 (+8450) 994.4 (+8539)  975.1 (+8558)  1066.0 (+8466) u_bank0
+Scan in      670    604.1 (+102)   585.7 (+122)   618.3 (+82)    609.9 (+95)    u_bank2
+Scan out     565    455.0 (+150)   512.7 (+138)   442.2 (+160)   465.0 (+169)   u_bank1
+============ ====== ============== ============== ============== ============== ========
+
+The read data of ``u_bank3`` keeps the least margin, 3.2 ps. The write
+data of ``u_bank0``, which kept the least in 1.3 (7.7 ps), follows with
+7.0 ps. The least margin of each mode and corner is listed in the following
+table.
+
+====== ====== ======== ====== ======== ====================
+Mode   Corner Setup    Hold   Margin   Group and context
+              (ps)     (ps)   (ps)
+====== ====== ======== ====== ======== ====================
+func   SS     5.1      24.9   3.2      read data, u_bank3
+func   FF     225.4    8.4    59.8     scan out, u_bank1
+shift  SS     4,561.0  24.9   4,583.2  scan in, u_bank2
+shift  FF     4,768.4  8.4    4,591.3  scan out, u_bank1
+====== ====== ======== ====== ======== ====================
+
+The top's tree reaches the bank clock pins 171.7 to 186.0 ps after the root
+at SS, within the 0.20 ns budget, and the banks' own insertion is 122.5 to
+124.9 ps, within 0.25 ns. The scan enable's times outside lie at 975.1 to
+1,082.5 ps in shift at SS, within its budget of 9,513 ps.
