@@ -701,9 +701,9 @@ those of the routed layout without taps, fill, decap and macros.
 
 .. table:: Size
 
-   ============================ ============= ============= ========== ==================
+   ============================ ============= ============= ========== ====================
    Level                        Planned       Synthesized   Placed     Run
-   ============================ ============= ============= ========== ==================
+   ============================ ============= ============= ========== ====================
    bank, each                   21,000        9,315         12,670     bank_r11
    top                          16,000        41,125        55,622     slice_r18
    slice, top and four banks    about 100,000 78,385        106,302    slice_r18, bank_r11
@@ -711,14 +711,20 @@ those of the routed layout without taps, fill, decap and macros.
    slice, release 1.2           about 100,000 78,690        106,797    eco_r2, bank_r11
    top, release 1.3             16,000        41,430        56,019     eco_r3
    slice, release 1.3           about 100,000 78,690        106,699    eco_r3, bank_r11
-   ============================ ============= ============= ========== ==================
+   top, release 1.4             16,000        47,202        64,943     slice_r20b
+   slice, release 1.4           about 100,000 84,462        115,623    slice_r20b, bank_r11
+   ============================ ============= ============= ========== ====================
 
 The bank synthesizes to 44% of its estimate and the top to 2.6 times its
 estimate. The top's 15,065 registers alone come near its estimate, and most
 of them hold the ring input buffers, the response and writeback buffers and
 the miss and fill queue (the run record of slice_r1 counts them by unit).
 The design review found that these buffers need more flops than the
-estimate allowed (R12).
+estimate allowed (R12). The RTL of release 1.4 synthesizes to 47,202 cells
+with 16,251 registers, 2.95 times the estimate, where that of release 1.3
+gives 41,447 cells with 15,088 registers in the same synthesis. Most of
+the difference lies in the input buffers' second head and read port and the
+tag pipeline's two line-data registers.
 
 Placement and routing add cells at both levels. Every register becomes a
 scan flop, which adds area but no cell, and the top adds a lockup latch
@@ -752,15 +758,20 @@ slice_r18 and the 495 that the ring age ECO adds: 287 of the patch (the
 age rule's 47 registers and their logic, 18 mask gates, 21 tap buffers and
 3 leaf clock buffers) and 208 hold cells. That of release 1.3 (eco_r3)
 places the 55,622 cells of slice_r18 and 397 more: 272 of the patch (the
-same kinds, with 183 cells of the registers' logic) and 125 hold cells. Every bank port has a buffer of its own beside its pin, a BUFx2
-on an input and a BUFx4f on an output.
+same kinds, with 183 cells of the registers' logic) and 125 hold cells.
+The top of release 1.4 (slice_r20b) is laid out again from its RTL and
+places 64,943 cells, 2,614 of them hold buffers. Every bank port has a
+buffer of its own beside its pin, a BUFx2 on an input and a BUFx4f on an
+output.
 
 Sign-off's size check, whose limits are locked and unchanged, passes at both
 levels. It counts 9,310 cells in the bank against at most 63,000 and 41,115
 at the top against at most 48,000, buffers and ties aside, and 78,355 over
 both levels with the four banks (bank_r11, slice_r18). On the ECO top of
 release 1.2 it counts 41,420 cells at the top and 78,660 over both levels
-(eco_r2), and the same on that of release 1.3 (eco_r3).
+(eco_r2), and the same on that of release 1.3 (eco_r3). On the top of
+release 1.4 it counts 47,192 cells at the top and 84,432 over both levels
+(slice_r20b, bank_r11).
 
 9 Clock and power
 =================
@@ -872,6 +883,8 @@ run of 1.1 (bank_r11, slice_r18).
    slice, release 1.2           7,458      106,797    7.0%     32%
    top, release 1.3             1,210      56,019     2.16%    4.0%
    slice, release 1.3           4,122      106,699    3.9%     32%
+   top, release 1.4             n/a        64,943     2.334%   14.8%
+   slice, release 1.4           n/a        115,623    3.8%     32%
    ============================ ========== ========== ======== ========
 
 The ring age ECO of release 1.2 gives 3,736 cells of the top on paths
@@ -880,7 +893,10 @@ top's share to 8.1% (``make targets``, release run of 1.2). That of
 release 1.3 changes 735 cells of failing paths by one flavour step each
 and returns those that keep their goals, 415 of them to SLVT, so the top's
 share is 2.16%, within the 4.0% that release 1.3 sets for it (``make
-targets`` on eco_r3).
+targets`` on eco_r3). The top of release 1.4 takes its flavours from the
+threshold-swap and recovery stage of its own flow, which leaves 2.334% of
+its cells SLVT, within the limit of 14.8% that applies to it again (``make
+targets`` on slice_r20b).
 
 10 Bank constraint set
 ======================
