@@ -883,8 +883,8 @@ run of 1.1 (bank_r11, slice_r18).
    slice, release 1.2           7,458      106,797    7.0%     32%
    top, release 1.3             1,210      56,019     2.16%    4.0%
    slice, release 1.3           4,122      106,699    3.9%     32%
-   top, release 1.4             n/a        64,943     2.334%   14.8%
-   slice, release 1.4           n/a        115,623    3.8%     32%
+   top, release 1.4             1,516      64,943     2.33%    14.8%
+   slice, release 1.4           4,428      115,623    3.8%     32%
    ============================ ========== ========== ======== ========
 
 The ring age ECO of release 1.2 gives 3,736 cells of the top on paths
@@ -895,7 +895,7 @@ and returns those that keep their goals, 415 of them to SLVT, so the top's
 share is 2.16%, within the 4.0% that release 1.3 sets for it (``make
 targets`` on eco_r3). The top of release 1.4 takes its flavours from the
 threshold-swap and recovery stage of its own flow, which leaves 2.334% of
-its cells SLVT, within the limit of 14.8% that applies to it again (``make
+its cells SLVT (1,516), within the limit of 14.8% that applies to it again (``make
 targets`` on slice_r20b).
 
 10 Bank constraint set
