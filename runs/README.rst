@@ -90,5 +90,8 @@ slice_r19 and eco_r3 on commit f15834d. Release 1.4 lays the top out
 again from the mended RTL (run record ``slice_r20.rst``): slice_r20 is the
 first layout and slice_r20b its ECO stage redone with the scan enable
 slew check, on the bank of bank_r14, a rebuild of bank_r11 with every
-figure equal (picture ``slice_r20b_units.png``). The slice's router violations are those of the
+figure equal (picture ``slice_r20b_units.png``). The clean run of 1.4
+(``release_v14.rst``, with its verdict lines in
+``release_v14_excerpt.txt``) repeats bank_r14 and slice_r20b on commit
+7085bf6. The slice's router violations are those of the
 router's own check, and its cell counts leave out taps, fill and decap.

@@ -66,7 +66,13 @@ tag pipeline's two line-data registers add 1,129 registers and 988 um2 to
 the synthesized top, and the item stands in `signoff/pending` with this
 cause. The function checks were run again with the testbench of the
 release (`--only lock,design,bench,coverage,mutants,gatesim --record`)
-and give the same figures.
+and give the same figures. A clean clone of commit 7085bf6 with a fresh
+build folder repeats every figure of both sign-offs, the scan shift
+simulations, the targets and the hand-off views (`make signoff
+SIGNOFF_ARGS=--record`, 61 minutes, and `make views`; run record
+`runs/release_v14.rst` with its verdict lines in
+`runs/release_v14_excerpt.txt`), and `make ci` passes 12 of 12 steps on a
+clean clone of commit 5183fd7.
 
 | Figure | 1.3 (eco_r3) | 1.4 (slice_r20b) |
 |---|---|---|
